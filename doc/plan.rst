@@ -1,0 +1,276 @@
+.. ============================================================================
+.. plan.rst : design specification, floorplan and clocking
+.. ============================================================================
+
+================================
+Paxton-RFBE Design Specification
+================================
+
+1. Design
+=========
+
+Paxton-RFBE is a Hextile and ZRLE remote-framebuffer encoder for KVM-over-IP
+appliances in IHP SG13G2. It takes 64x64 tiles of RGB565 pixels from a video
+capture device and sends RFB rectangle payloads to a network SoC. The core
+runs at 118 MHz (8.47 ns). The chip holds eight single-port SRAM macros and
+is wire-bonded in a BGA with 41 signal pads. Its pins, frames and registers
+are given in the Paxton-RFBE Interface Specification.
+
+The chip is built at two levels. ``rfbe_deflate`` is a hardened partition
+with the deflate compressor, its four macros and its own BIST engine.
+``rfbe_chip`` is the top level with the pad ring, the four tile-buffer macros
+and every other unit.
+
+2. Units and Pipeline
+=====================
+
+Tiles move through a two-slot pipeline. While the video port fills one slot,
+the encoder reads the other. The units are listed below.
+
+.. table:: Units
+
+   ===================== ========= ===================================================== ==================
+   Module                Level     Function                                              Macros
+   ===================== ========= ===================================================== ==================
+   ``rfbe_vin``          chip      Video capture, video FIFO into ``core_clk``           none
+   ``rfbe_tile_writer``  chip      Packs four pixels a word, owns the two slots          tb0 to tb3
+   ``rfbe_color``        chip      Background, foreground and palette CAM                none
+   ``rfbe_hextile``      chip      Subtile encoding, greedy merger, subrectangle lists   none
+   ``rfbe_zrle``         chip      Solid, packed-palette, palette-RLE, plain-RLE, raw    none
+   ``rfbe_deflate``      partition LZ77 with hash chains, fixed Huffman, own BIST         hist, head, link0, link1
+   ``rfbe_framer``       chip      Frames payloads into chunks, writes the output FIFO   none
+   ``rfbe_sout``         chip      Output FIFO, stream launch, forwarded clock           none
+   ``rfbe_spi``          chip      SPI target, toggle handshake into ``core_clk``        none
+   ``rfbe_regs``         chip      Register file, counters, interrupt                    none
+   ``rfbe_bist``         both      March C- engine for the macros of its level           none
+   ===================== ========= ===================================================== ==================
+
+Clock gates, clock muxes, synchronizers and SRAMs stand behind the wrappers
+``rfbe_clock_gate``, ``rfbe_clock_mux``, ``rfbe_sync``, ``rfbe_reset_sync``,
+``rfbe_sram_512x64`` and ``rfbe_sram_512x16``. An SRAM wrapper captures the
+macro's read data in a register at its pins, so read data is seen two cycles
+after the address is presented, and holds until the next read.
+
+2.1 Tile slots
+--------------
+
+Slot 0 is held in tb0 and tb1, slot 1 in tb2 and tb3. A slot word holds four
+pixels of one row, the leftmost in bits 15:0. Even rows are in the first macro
+of the slot and odd rows in the second, at word address ``(row / 2) * 16 +
+column / 4``. One read of both macros at the same address therefore returns a
+4x2 block, rows ``2k`` and ``2k+1`` of one column word.
+
+2.2 Internal streams
+--------------------
+
+Payload bytes move between units as streams of up to four bytes per cycle.
+A beat carries ``data[31:0]`` with the first byte in bits 7:0, ``count`` (1 to
+4 bytes), ``last`` on the final beat of a tile, and ``valid`` and ``ready``.
+A beat is taken in a cycle with both ``valid`` and ``ready`` high. Every
+partition port is registered inside the partition.
+
+The streams are: Hextile encoder to framer, ZRLE encoder to deflate, and
+deflate to framer. The framer takes the tiles' payloads in tile order. When
+the encoding changes between two tiles, the encoder starts the second only
+after the framer has taken the last beat of the first.
+
+2.3 Unit boundaries
+-------------------
+
+The ports between the units are listed below. All are in ``core_clk`` unless
+the table says otherwise.
+
+.. table:: Unit boundaries
+
+   ======================== ============================== ===========================================================
+   Boundary                 Signals                        Protocol
+   ======================== ============================== ===========================================================
+   ``rfbe_vin`` to          ``pixel_valid``,               Pixels in ``core_clk`` with the tile-start flag, taken when
+   ``rfbe_tile_writer``     ``pixel_data[15:0]``,          ``pixel_ready`` is high. ``tile_abort`` pulses when the tile
+                            ``pixel_first``,               being received must be discarded (video reset, overflow)
+                            ``pixel_ready``, ``tile_abort``
+   ``rfbe_tile_writer`` to  ``tile_valid``, ``tile_slot``,  ``tile_valid`` high while a whole tile waits in
+   ``rfbe_encoder``         ``tile_release``                ``tile_slot``. One ``tile_release`` pulse hands the slot
+                                                            back after its last read
+   Slot read port           ``read_enable``,               ``read_address[8:0]`` is ``(row / 2) * 16 + column / 4`` of
+                            ``read_address[8:0]``,         the slot held by the encoder. ``read_data[127:0]`` holds
+                            ``read_data[127:0]``           the odd row's word in bits 127:64 and the even row's in
+                                                           63:0, two cycles after the address
+   ``rfbe_encoder`` to      Stream (section 2.2)           Hextile payload of each tile
+   ``rfbe_framer``
+   ``rfbe_encoder`` to      Stream (section 2.2)           ZRLE bytes of each tile
+   ``rfbe_deflate``
+   ``rfbe_deflate`` to      Stream (section 2.2) and       zlib bytes of each tile. ``new_stream`` is valid with the
+   ``rfbe_framer``          ``new_stream``                 first beat of a tile
+   ``rfbe_framer`` to       ``frame_done``                 Pulses when the framer has taken the last beat of a tile
+   ``rfbe_encoder``
+   ``rfbe_framer`` to       ``fifo_write``,                One word of 1 to 4 bytes (``fifo_count`` 0 for 1 byte, up
+   ``rfbe_sout``            ``fifo_data[31:0]``,           to 3 for 4), first byte in bits 7:0, written when
+                            ``fifo_count[1:0]``,           ``fifo_full`` is low
+                            ``fifo_full``
+   ``rfbe_regs`` to         ``restart``, ``depth[2:0]``,   ``restart`` pulses for ``CMD.RESTART`` and for a stream-out
+   ``rfbe_deflate``         ``bist_start``                 reset. ``depth`` is ``CTRL.DEPTH``. ``bist_start`` pulses
+                                                           for an accepted BIST start
+   ``rfbe_deflate`` to      ``bist_running``,              ``bist_running`` is high from the start until the guard
+   ``rfbe_regs``            ``bist_fail[3:0]``             cycles after the run have passed. ``bist_fail`` (hist, head,
+                                                           link0, link1) is valid once it falls
+   ======================== ============================== ===========================================================
+
+``rfbe_deflate`` has the ports ``clk``, ``rst_n`` (the chip reset of its
+BIST engine), ``pipe_rst_n`` (the encoder pipeline reset, which also holds
+during BIST), the two streams, ``new_stream``, ``restart``, ``depth``, the
+BIST ports, and the scan ports ``test_mode``, ``scan_en``, ``scan_in[3:0]``
+and ``scan_out[3:0]``. Its outputs come from registers and its inputs go
+into registers. In the RTL, ``scan_out`` is tied low, because scan stitching
+adds the chains after synthesis.
+
+3. Encodings
+============
+
+This section fixes every output byte. The reference model follows it, and
+the RTL must match the model byte for byte. Pixels are sent as two bytes,
+bits 7:0 first (RFB pixel format: 16 bits per pixel, depth 16, little-endian,
+true colour with red, green and blue maxima 31, 63, 31 and shifts 11, 5, 0).
+
+3.1 Palette
+-----------
+
+A palette lists the distinct colours of a region (a subtile for Hextile, the
+whole tile for ZRLE) in the order of their first appearance in raster order.
+Its index is a colour's position in that list. The palette CAM holds
+``PALETTE_ENTRIES`` colours. A region with more colours than a limit has no
+palette encoding: the Hextile limit is the smaller of ``PALETTE_ENTRIES`` and
+16, the ZRLE limit the smaller of ``PALETTE_ENTRIES`` and 127. The background
+is the most frequent colour, and among equally frequent colours the one with
+the lowest index.
+
+3.2 Hextile
+-----------
+
+A tile is one Hextile rectangle of sixteen 16x16 subtiles, sent in raster
+order. Each subtile begins with its subencoding byte (bit 0 ``Raw``, bit 1
+``BackgroundSpecified``, bit 2 ``ForegroundSpecified``, bit 3
+``AnySubrects``, bit 4 ``SubrectsColoured``). The encoder keeps the last
+background and foreground colours sent in the tile, each valid or not. Both
+are invalid at the start of every tile.
+
+For a subtile with n colours and background B:
+
+- n = 1 (solid): ``BackgroundSpecified`` and B are sent unless B equals the
+  valid last background.
+- n = 2: the foreground F is the other colour. The subrectangles cover the F
+  pixels. Bits ``AnySubrects``, ``BackgroundSpecified`` (unless B equals the
+  valid last background) and ``ForegroundSpecified`` (unless F equals the
+  valid last foreground) are set. Then follow B, F, the subrectangle count,
+  and each subrectangle as two bytes: ``x << 4 | y`` and ``(w - 1) << 4 |
+  (h - 1)``.
+- 3 <= n <= the Hextile limit: bits ``AnySubrects``, ``SubrectsColoured`` and,
+  unless B equals the valid last background, ``BackgroundSpecified``. Then
+  follow B, the count, and each subrectangle as its colour (two bytes), then
+  the same two bytes as above. If the list reaches 128 subrectangles the
+  subtile is sent raw.
+- n above the Hextile limit: raw.
+- Raw: subencoding byte 1, then the 256 pixels in raster order.
+
+Afterwards the last background becomes B for every subtile that is not raw.
+The last foreground becomes F after a two-colour subtile, and invalid after a
+coloured or raw subtile. After a raw subtile the last background is invalid.
+
+The subrectangles come from a greedy merge. Of the pixels that differ from B
+and are not yet covered, take the first in raster order, at (x, y) with
+colour C. Its width w is the length of the run of colour C in row y starting
+at x, whether or not those pixels are covered. Its height h is the number of
+rows from y down in which all pixels x to x+w-1 have colour C. The rectangle
+is sent and its pixels are marked covered. The merge repeats until every
+pixel that differs from B is covered.
+
+A two-colour subtile has at most 128 foreground pixels, so its list has at
+most 128 entries and it is never sent raw. A coloured list is cut at 128
+entries, because the raw subtile of 513 bytes is then no larger.
+
+3.3 ZRLE
+--------
+
+A tile is one ZRLE tile of 64x64 pixels. Its bytes are the subencoding byte
+and the data below, for the tile's n colours.
+
+.. table:: ZRLE subencodings
+
+   ============== ======================= =================================================================
+   Subencoding    Byte                    Data and size in bytes
+   ============== ======================= =================================================================
+   Solid          1                       The colour: 3 bytes
+   Packed palette n (2 to 16)             The palette, then each row packed at 1, 2 or 4 bits a pixel
+                                          (n = 2, up to 4, up to 16), first pixel in the most significant
+                                          bits, each row padded to a byte: 1 + 2n + 512 x bits
+   Palette RLE    128 + n (2 to 127)      The palette, then per run: the index for a run of 1, else index
+                                          + 128 followed by the run length: 1 + 2n + sum of run bytes
+   Plain RLE      128                     Per run: the colour, then the run length: 1 + sum of run bytes
+   Raw            0                       The 4,096 pixels: 8,193
+   ============== ======================= =================================================================
+
+Runs are taken over the whole tile in raster order and carry on from one row
+to the next. A run of length L is written as L - 1 in bytes of 255 followed
+by one byte below 255, so it takes ``(L - 1) / 255 + 1`` bytes (integer
+division).
+
+A tile with one colour is sent solid. Otherwise the encoder computes the
+size of each subencoding allowed for n (packed palette for n up to the
+smaller of 16 and the ZRLE limit, palette RLE for n up to the ZRLE limit,
+plain RLE and raw always) and sends the smallest. Among equal sizes it takes
+packed palette, then palette RLE, then plain RLE, then raw.
+
+3.4 Deflate
+-----------
+
+The ZRLE bytes of the tiles form one zlib stream with a 4 KB window and fixed
+Huffman codes. A new stream begins with the first ZRLE tile after reset,
+after a ``CMD.RESTART``, after an ``ENC_RST`` or ``SO_RST``, and after BIST.
+It opens with the zlib header ``48 0D`` (deflate, 4 KB window, no
+dictionary). The stream is never finished, so it carries no Adler-32.
+
+Each tile is compressed as one fixed-Huffman block (``BFINAL`` 0, ``BTYPE``
+01) that ends with the end-of-block code, followed by a sync flush: an empty
+stored block (three zero bits, zero bits to the next byte boundary, then
+``00 00 FF FF``). Codes, extra bits and bit order are those of deflate (RFC
+1951).
+
+Positions count the stream's bytes modulo 65,536, from 0 at the stream's
+first byte. The history holds the last 4,096 bytes at address ``position mod
+4096``. The hash of the three bytes b0, b1, b2 at a position is ``(b0 ^ (b1
+<< 1) ^ (b2 << 2)) mod 512``. ``head`` holds a position for each hash value,
+and ``link`` holds, at ``position mod 4096``, the head that the position's
+insertion replaced. Inserting position q sets ``link[q mod 4096] =
+head[hash(q)]`` and then ``head[hash(q)] = q``. A position is inserted only if
+its three bytes lie in the same tile.
+
+At position p, with R bytes of the tile left from p:
+
+1. If R < 3, the byte is sent as a literal and p is not inserted.
+2. Otherwise the first candidate is ``head[hash(p)]``, read before p is
+   inserted, and p is inserted. Each next candidate is ``link[c mod 4096]`` of
+   the last candidate c. At most ``DEPTH + 1`` candidates are tried.
+3. A candidate c has distance ``d = (p - c) mod 65536``. It is taken only if
+   1 <= d <= 3,834 and d is no more than the bytes since the stream began.
+   The first candidate that fails ends the chain.
+4. A candidate's length is the number of equal bytes from c and from p, at
+   most 258 and at most R. The longest wins, and among equal lengths the
+   first tried.
+5. A length of 3 or more is sent as a match. Positions p+1 to p+L-1 are then
+   inserted only if L <= 4. Otherwise p is sent as a literal. The next
+   position is p+L or p+1.
+
+The 3,834 limit keeps the comparison off the 262 bytes of lookahead that are
+written into ``hist`` ahead of the current position. The bytes-sent rule keeps
+entries of an earlier stream out, and the rule d >= 1 keeps a head that points
+at the current position out, after a wrap of 65,536 bytes or after BIST has
+left every head at 0. A stale head or link is otherwise harmless, because the
+comparison reads the history at distance d and so checks the very bytes that
+the decoder copies.
+
+3.5 Framer
+----------
+
+The framer sends each tile as the frame of the Interface Specification,
+section 2.2. The new-stream flag is set on the frame whose payload begins with
+the zlib header.
