@@ -274,3 +274,181 @@ the decoder copies.
 The framer sends each tile as the frame of the Interface Specification,
 section 2.2. The new-stream flag is set on the frame whose payload begins with
 the zlib header.
+
+4. Clocks, Resets and Crossings
+===============================
+
+Every clock is asynchronous to every other. The SDC clock names below are
+used by the timing constraints and by the sign-off limits.
+
+.. table:: Clocks
+
+   ============== ============== ============================ ==========================================
+   SDC clock      Source port    Period                       Registers
+   ============== ============== ============================ ==========================================
+   ``core_clk``   ``clk``        8.47 ns (40 ns in ``shift``) All units and all eight macros
+   ``vi_clk``     ``vi_clk``     10 ns                        Video capture, write side of the video FIFO
+   ``so_clk``     ``so_clk``     10 ns                        Read side of the output FIFO, stream launch
+   ``so_fwd_clk`` ``so_clk_out`` 10 ns, generated             None: the forwarded clock
+   ``spi_clk``    ``spi_sclk``   40 ns                        SPI shift register
+   ============== ============== ============================ ==========================================
+
+Three crossings carry data. The video FIFO and the output FIFO pass
+Gray-coded pointers through two-flop synchronizers, and a write moves a
+pointer by exactly one. SPI accesses cross into ``core_clk`` by a toggle
+handshake, with address and data held stable from the toggle until the next
+transfer. ``so_ready`` is synchronized in ``so_clk``.
+
+``rst_n`` is asserted asynchronously and released by a synchronizer in each
+of ``core_clk``, ``vi_clk`` and ``so_clk``. A soft-reset bit asserts its
+domain's reset at once and releases it through the same synchronizer. The SPI
+domain has no free-running clock, so ``spi_cs_n`` resets only the bit counter
+and the shift register, and its release is timed as recovery against the
+first rising edge half a period later.
+
+5. Memories and BIST
+====================
+
+The eight macros are listed below. Each has ``A_DLY`` tied high.
+
+.. table:: Macros
+
+   ============ ==================================== ========== ========================================
+   Instance     Macro                                Level      Use
+   ============ ==================================== ========== ========================================
+   tb0, tb1     ``RM_IHPSG13_1P_512x64_c2_bm_bist``  chip       Slot 0, even and odd rows
+   tb2, tb3     ``RM_IHPSG13_1P_512x64_c2_bm_bist``  chip       Slot 1, even and odd rows
+   hist         ``RM_IHPSG13_1P_512x64_c2_bm_bist``  partition  4 KB history, eight bytes a word
+   head         ``RM_IHPSG13_1P_512x16_c2_bm_bist``  partition  512 hash heads
+   link0, link1 ``RM_IHPSG13_1P_512x64_c2_bm_bist``  partition  4,096 chain links, four a word
+   ============ ==================================== ========== ========================================
+
+Each level has one ``rfbe_bist`` engine that runs March C- on all of its
+macros at once through their ``A_BIST_*`` pins, clocked by ``core_clk``. The
+elements are up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0) and
+up(r0), so a run takes 10 x 512 accesses. BIST data drives all bits of a
+macro from one net, and read data is compared in the SRAM wrapper beside the
+capture register. The macro forbids any access in the cycle before and after
+``A_BIST_EN`` changes, so the engine holds ``A_BIST_MEN`` low for two cycles
+on each side of every change. No gate is added to a functional address, data
+or enable path. The functional side is held in reset for the whole run, so
+its enables are low.
+
+5.1 SRAM timing budgets
+-----------------------
+
+At the slow corner a macro's clock-to-output is 6.4 to 6.6 ns. With the 8.47 ns
+period, 0.254 ns of setup uncertainty, a 5% late derate (0.33 ns) and about
+0.15 ns of setup at the capture register, about 1.1 ns is left for wire, clock
+skew and the scan mux. ``A_DOUT`` therefore goes only into the wrapper's
+capture register, placed at the macro's pins. The macro's inputs need about
+1.05 ns of hold against a clock-to-output of about 0.35 ns, so about 0.7 ns of
+hold delay is added by the flow. They have over 7 ns of setup slack.
+
+6. Scan and Test Modes
+======================
+
+Every flip-flop is on one of four scan chains, and the longest chain is at
+most 1.05 times the shortest. Chain k enters on ``vi_data[k]`` and leaves on
+``so_data[k]`` (k = 0 to 3), and runs through the partition's ``scan_in[k]``
+and ``scan_out[k]``. A lockup latch is placed wherever a chain changes clock
+tree. No chain ends on a synchronizer's first stage. ``scan_en`` and
+``test_mode`` go straight to their loads and are never registered.
+
+With ``test_mode`` high the clock muxes run every domain from ``clk``, every
+domain reset is taken from ``rst_n`` after the synchronizer and the soft-reset
+gating, and the ``spi_cs_n`` reset is blocked, so shifted data never resets a
+flip-flop.
+
+The three timing modes are listed below.
+
+.. table:: Timing modes
+
+   ========== =================================== ===========================================================
+   Mode       Clocks                              Case analysis
+   ========== =================================== ===========================================================
+   ``func``   All five at the periods above       ``test_mode`` = 0, ``scan_en`` = 0
+   ``shift``  ``core_clk`` on ``clk`` at 40 ns    ``test_mode`` = 1; ``scan_en`` free, so that shift and
+                                                  capture paths, including those between the former
+                                                  domains, are timed for setup and hold
+   ``bist``   As ``func``                         As ``func``, with every macro's ``A_BIST_EN`` at 1
+   ========== =================================== ===========================================================
+
+7. Floorplan
+============
+
+7.1 Outline
+-----------
+
+The core outline follows from 53% flat utilization at about 3.5 to 1, with
+the long side south to hold the south pad row. Utilization here is the
+standard cells of both levels and the eight macros over the chip's core, and
+a script of the project's own computes it. The macros take 1.096 mm2 (seven
+512x64 macros of 784.48 by 191.34 um and one 512x16 macro of 236.8 by 191.34
+um). With an estimated 0.80 mm2 of standard cells after scan, clock tree and
+repair, the core needs 1.90 / 0.53 = 3.58 mm2, which at 3.5 to 1 is 3,540 by
+1,011 um. The core is set at 3,550 by 1,010 um.
+
+The pad ring takes 340 um on each side: a 70 um seal ring, a 70 um bond pad,
+the 180 um I/O cell and 20 um for the core ring. The die is therefore 4,230
+by 1,690 um. The south edge holds 36 pads (32 signals and two supply pairs)
+in the 3,590 um between its corner cells, a pitch of about 99 um for 80 um
+cells. The outline is fixed at RTL freeze from the first full pass.
+
+7.2 Placement
+-------------
+
+The floorplan follows the data flow from the south-west pads to the
+south-east pads.
+
+- A band about 200 um high along the south edge holds video capture and the
+  video FIFO under the video pads, and the framer, output FIFO and stream
+  launch under the stream pads.
+- The tile buffers fill the west in two columns. tb0 and tb2 sit on the north
+  edge (R0, pins south), and tb1 and tb3 on the south band (MX, pins north).
+  The channel of about 400 um between them holds the tile writer, colour
+  analyzer, Hextile merger and ZRLE encoder. A 100 um gap between the columns
+  lets the video path reach the channel.
+- The partition takes the north-east, about 1,650 by 690 um. Inside it link0
+  (R0) and link1 (MX) face each other across the loop channel, so that both
+  address pin groups lie within about 300 um of the chain-step logic. hist
+  (R0) and head (MX) face each other beside them. Its input and control ports
+  are on its west edge, toward the ZRLE encoder, and its output port is on the
+  east part of its south edge, above the framer.
+
+Every port of the partition is registered inside it.
+
+8. Power
+========
+
+The core supply is 1.2 V (1.08 V at the slow corner) and the pad supply
+3.3 V. A core ring on TopMetal1 and TopMetal2 is fed from the four north VDD
+and VSS pad pairs. TopMetal1 (vertical) and TopMetal2 (horizontal) straps
+cover the core, Metal1 rails carry the cells, and Metal5 straps cross each
+macro's Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins. The partition's grid
+ends on TopMetal1, where its supply pins are, and the top joins it from
+TopMetal2. Signals use Metal1 to Metal5 only.
+
+The static IR-drop limit of 3% per rail (36 mV of 1.2 V) is shared between
+the levels, because their drops add: 2.0% (24 mV) for the top level, from the
+pads to the partition's pins and the top's cells, and 1.0% (12 mV) inside the
+partition. The grid's currents are held against the technology LEF's DC
+current densities and the supply pads' limits by a script of the project's
+own.
+
+9. Capacity
+===========
+
+The capacity figures are the encoder's: the mean number of core cycles from
+a tile's hand-off to the release of its slot (``BUSY_CYCLES`` over
+``TILE_COUNT``), measured with the stream port drained fast enough that the
+output FIFO never fills, so nothing is subtracted. Hextile must meet 4,096
+cycles on every tile, and ZRLE at chain depth 4 must meet 6,144 cycles on the
+mean of the desktop workload.
+
+The ports set their own limits. At 100 MHz the video port delivers one tile
+every 4,096 video cycles, which is 4,833 core cycles. The stream port carries
+100 MB/s, 0.85 bytes per core cycle, so a raw Hextile tile of 8,208 payload
+bytes (8,470 bytes framed) needs about 10,000 core cycles at the port. Larger
+frames are therefore limited by the port, and the output FIFO absorbs
+bursts.

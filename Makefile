@@ -1,0 +1,27 @@
+# ============================================================================
+# Makefile : build, test and sign-off entry points
+# ============================================================================
+
+SHELL   := /bin/bash
+PYTHON  ?= python3
+LEVELS  := rfbe_deflate rfbe_chip
+
+.PHONY: all cases model-test unit bench ci signoff clean
+
+all: cases model-test bench
+
+# ---------------------------------------------------------------- test inputs
+cases:
+	$(PYTHON) tests/cases/gen_workload.py
+	$(PYTHON) tests/cases/gen_bench.py
+
+# ---------------------------------------------------------------- model
+model-test:
+	$(PYTHON) -m unittest discover -s tests/model -t .
+
+# ---------------------------------------------------------------- benches
+bench:
+	bash tb/run_bench.sh
+
+# ---------------------------------------------------------------- implementation
+-include flow/flow.mk
