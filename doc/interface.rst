@@ -293,13 +293,15 @@ in reset for as long as they are set. Their effects are listed below.
    =================== ========================================== ===============================================
    ``VID_RST``         Video capture, video FIFO (both sides)     The tile being received is discarded. Complete
                                                                   tiles in the slots are encoded and sent
-   ``ENC_RST``         Tile writer, both slots, color analyzer,   Every tile in the slots or in the encoder is
-                       encoders, deflate, framer                  discarded. The sequence number returns to 0
-                                                                  and the next ZRLE tile begins a new stream
+   ``ENC_RST``         The whole data path: video capture, both   Every tile being received, in the slots or in
+                       FIFOs, tile writer, both slots, encoders,  the encoder is discarded. The sequence number
+                       deflate, framer, stream launch             returns to 0 and the next ZRLE tile begins a
+                                                                  new stream
    ``SO_RST``          Output FIFO (both sides), stream launch    Bytes in the FIFO are lost. Frames begun before
                                                                   the reset are dropped whole, so the first byte
-                                                                  sent afterwards is a frame header. ZRLE frames
-                                                                  are dropped until one begins a new stream
+                                                                  sent afterwards is a frame header. The release
+                                                                  restarts the zlib stream, and ZRLE frames are
+                                                                  dropped until one begins the new stream
    ``spi_cs_n`` high   SPI bit counter and shift register         A transfer cut short has no effect
    ``rst_n``           Everything                                 All registers return to their reset values
    =================== ========================================== ===============================================

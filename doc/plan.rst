@@ -242,7 +242,8 @@ first byte. The history holds the last 4,096 bytes at address ``position mod
 and ``link`` holds, at ``position mod 4096``, the head that the position's
 insertion replaced. Inserting position q sets ``link[q mod 4096] =
 head[hash(q)]`` and then ``head[hash(q)] = q``. A position is inserted only if
-its three bytes lie in the same tile.
+its three bytes lie in the same tile. Before the first byte of every stream,
+every ``head`` and ``link`` entry is set to 0xFFFF, which takes 512 cycles.
 
 At position p, with R bytes of the tile left from p:
 
@@ -264,9 +265,13 @@ The 3,834 limit keeps the comparison off the 262 bytes of lookahead that are
 written into ``hist`` ahead of the current position. The bytes-sent rule keeps
 entries of an earlier stream out, and the rule d >= 1 keeps a head that points
 at the current position out, after a wrap of 65,536 bytes or after BIST has
-left every head at 0. A stale head or link is otherwise harmless, because the
-comparison reads the history at distance d and so checks the very bytes that
-the decoder copies.
+left every head at 0. A stale head or link could never make the output wrong,
+because the comparison reads the history at distance d and so checks the very
+bytes that the decoder copies. It could still change which match is found: a
+head left by power-up or by an earlier stream may point at a position of the
+current stream that was never inserted (the last two bytes of a tile, or the
+inside of a long match) and pass every rule. Clearing the tables at each
+stream start makes every stream's bytes a function of its own data alone.
 
 3.5 Framer
 ----------
