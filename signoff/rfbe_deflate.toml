@@ -1,0 +1,52 @@
+# ============================================================================
+# rfbe_deflate.toml : sign-off configuration of the deflate partition
+# ============================================================================
+
+include = "signoff/rfbe_deflate.limits.toml"
+design  = "designs/rfbe_deflate.json"
+
+[files]
+synth = "build/rfbe_deflate/synth.v"
+odb   = "build/rfbe_deflate/final.odb"
+gds   = "build/rfbe_deflate/final.gds"
+
+# ---------------------------------------------------------------- macros
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
+# ---------------------------------------------------------------- modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/rfbe_deflate/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rfbe_deflate/shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/rfbe_deflate/bist.sdc"]
+
+# ---------------------------------------------------------------- port budgets
+# Every port is registered inside. The top keeps 60% of the period on each side of a register
+# at the port, and 25% for the reset synchronizers that drive rst_n and pipe_rst_n.
+[[timing.port]]
+name      = ["rst_n", "pipe_rst_n"]
+input_pct = [0, 25]
+
+[[timing.port]]
+name       = "*"
+input_pct  = [0, 60]
+output_pct = [0, 60]
+driver     = "sg13g2_buf_4"
+load_ff    = 50
+
+# ---------------------------------------------------------------- scan
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after placement from scan_in[3:0] to scan_out[3:0], which the RTL ties low"
