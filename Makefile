@@ -25,3 +25,7 @@ bench:
 
 # ---------------------------------------------------------------- implementation
 -include flow/flow.mk
+
+# ---------------------------------------------------------------- continuous integration
+ci:
+	bash scripts/ci.sh

@@ -63,6 +63,7 @@
     "top": "rfbe_tb",
     "files": [
       "tb/rfbe_tb_pkg.sv",
+      "tb/rfbe_tb_sram.sv",
       "tb/rfbe_tb.sv"
     ],
     "inc": [],

@@ -517,12 +517,12 @@ module rfbe_encoder #(
   // Invariants
   // ==========================================================================
 
-  // Each holds in reset as well, so none needs rst_n
+  // Registers are unknown until the reset has acted
   always_ff @(posedge clk) begin
-    assert (!read_enable || held);
-    assert (!fifo_pop || head_valid);
-    assert (!(fifo_push && !head_from_push && !head_from_store && store_count == 3'(STORE_DEPTH)));
-    assert (!(emit_issue && inflight == 3'd7));
+    assert (!rst_n || (!read_enable || held));
+    assert (!rst_n || (!fifo_pop || head_valid));
+    assert (!rst_n || (!(fifo_push && !head_from_push && !head_from_store && store_count == 3'(STORE_DEPTH))));
+    assert (!rst_n || (!(emit_issue && inflight == 3'd7)));
   end
 
 endmodule

@@ -175,7 +175,7 @@ module rfbe_hextile (
   assign tile_settled = last_decided && raw_owed == 5'd0;
 
   always_ff @(posedge clk) begin
-    assert (!(owed_down && !owed_up && raw_owed == 5'd0));
+    assert (!rst_n || (!(owed_down && !owed_up && raw_owed == 5'd0)));
   end
 
 endmodule

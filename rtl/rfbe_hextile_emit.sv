@@ -445,7 +445,7 @@ module rfbe_hextile_emit (
   end
 
   always_ff @(posedge clk) begin
-    assert (!take || state == STATE_IDLE);
+    assert (!rst_n || (!take || state == STATE_IDLE));
   end
 
 endmodule

@@ -373,7 +373,7 @@ module rfbe_hextile_merge (
 
   // A two-colour list stops at 128 by the background majority, a coloured one is cut there
   always_ff @(posedge clk) begin
-    assert (!(issue && rect_count == 8'd128));
+    assert (!rst_n || (!(issue && rect_count == 8'd128)));
   end
 
 endmodule
