@@ -26,6 +26,8 @@ module rfbe_sram_512x16 (
   logic [15:0] macro_dout;
   logic        read_pending;
   logic        compare_pending;
+  logic        compare_ready;
+  logic        expect_pending;
   logic        expect_data;
 
   RM_IHPSG13_1P_512x16_c2_bm_bist u_macro (
@@ -48,11 +50,13 @@ module rfbe_sram_512x16 (
     .A_BIST_BM   ({16{1'b1}})
   );
 
-  // Read capture at the macro pins
+  // Read capture at the macro pins, for functional and BIST reads alike
   always_ff @(posedge clk) begin
-    read_pending <= enable & ~write & ~bist_enable;
+    read_pending <= (enable & ~write & ~bist_enable) | bist_compare;
     compare_pending <= bist_compare;
-    expect_data <= bist_data;
+    compare_ready <= compare_pending;
+    expect_pending <= bist_data;
+    expect_data <= expect_pending;
   end
 
   always_ff @(posedge clk) begin
@@ -61,9 +65,9 @@ module rfbe_sram_512x16 (
     end
   end
 
-  // BIST compare against the one-bit background
+  // BIST compare one cycle after capture, because the macro's output settles too late for a compare in its own cycle
   always_ff @(posedge clk) begin
-    bist_error <= compare_pending & (|(macro_dout ^ {16{expect_data}}));
+    bist_error <= compare_ready & (|(read_data ^ {16{expect_data}}));
   end
 
 endmodule

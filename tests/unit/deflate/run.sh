@@ -1,0 +1,34 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run.sh : build and run the deflate unit bench
+# ============================================================================
+set -euo pipefail
+
+ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
+OUT=${OUT:-$ROOT/build/deflate_unit}
+PYTHON=${PYTHON:-python3}
+SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+HERE=$ROOT/tests/unit/deflate
+CASES=${*:-workload corners long wrap bist}
+
+mkdir -p "$OUT"
+cd "$ROOT"
+
+iverilog -g2012 -DFUNCTIONAL -s deflate_tb -o "$OUT/deflate_tb.vvp" \
+  "$HERE/deflate_tb.sv" \
+  rtl/rfbe_deflate.sv rtl/rfbe_deflate_input.sv rtl/rfbe_deflate_engine.sv \
+  rtl/rfbe_deflate_window.sv rtl/rfbe_deflate_coder.sv rtl/rfbe_bist.sv \
+  rtl/rfbe_sram_512x64.sv rtl/rfbe_sram_512x16.sv \
+  "$SRAM/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$SRAM/RM_IHPSG13_1P_512x16_c2_bm_bist.v" \
+  "$SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v" > "$OUT/compile.log" 2>&1 || { cat "$OUT/compile.log"; exit 1; }
+
+for name in $CASES; do
+  "$PYTHON" "$HERE/deflate_unit.py" gen "$name" "$OUT" ${WORKLOAD:+--workload "$WORKLOAD"}
+  rm -f "$OUT/$name.log"
+  timeout 60 vvp -n "$OUT/deflate_tb.vvp" +stimulus="$OUT/$name.stim" +log="$OUT/$name.log" > "$OUT/$name.out"
+  "$PYTHON" "$HERE/deflate_unit.py" check "$name" "$OUT" ${WORKLOAD:+--workload "$WORKLOAD"}
+done
+if [ -z "${*:-}" ]; then
+  "$PYTHON" "$HERE/deflate_unit.py" selftest all "$OUT" ${WORKLOAD:+--workload "$WORKLOAD"}
+fi
+echo "deflate unit bench: all cases passed"
