@@ -388,17 +388,27 @@ The three timing modes are listed below.
 The core outline follows from 53% flat utilization at about 3.5 to 1, with
 the long side south to hold the south pad row. Utilization here is the
 standard cells of both levels and the eight macros over the chip's core, and
-a script of the project's own computes it. The macros take 1.096 mm2 (seven
-512x64 macros of 784.48 by 191.34 um and one 512x16 macro of 236.8 by 191.34
-um). With an estimated 0.80 mm2 of standard cells after scan, clock tree and
-repair, the core needs 1.90 / 0.53 = 3.58 mm2, which at 3.5 to 1 is 3,540 by
-1,011 um. The core is set at 3,550 by 1,010 um.
+a script of the project's own computes it.
+
+The first placement of the full RTL (``PALETTE_ENTRIES`` = 16, before the
+clock tree) held 1.54 mm2 of standard cells after scan and repair: 1.106 mm2
+at the top and 0.434 mm2 in the partition. Setting ``PALETTE_ENTRIES`` to 8
+removes about 0.05 mm2, and the clock tree and hold repair are taken to add
+8%, so the estimate is 1.61 mm2. The macros take 1.096 mm2 (seven 512x64
+macros of 784.48 by 191.34 um and one 512x16 macro of 236.8 by 191.34 um).
+The core therefore needs 2.71 / 0.53 = 5.11 mm2, which at 3.5 to 1 is 4,229
+by 1,208 um. The core is set at 4,230 by 1,210 um.
 
 The pad ring takes 340 um on each side: a 70 um seal ring, a 70 um bond pad,
-the 180 um I/O cell and 20 um for the core ring. The die is therefore 4,230
-by 1,690 um. The south edge holds 36 pads (32 signals and two supply pairs)
-in the 3,590 um between its corner cells, a pitch of about 99 um for 80 um
-cells. The outline is fixed at RTL freeze from the first full pass.
+the 180 um I/O cell and 20 um for the core ring. The die is therefore 4,910
+by 1,890 um. The south edge holds 36 pads (32 signals and two supply pairs)
+in the 4,270 um between its corner cells, a pitch of about 118 um for 80 um
+cells.
+
+The partition holds 0.47 mm2 of standard cells (same estimate) and 0.496 mm2
+of macros. At 65% utilization of its own outline it needs 1.49 mm2, and it
+is set at 1,900 by 780 um. The outline is fixed at RTL freeze from the first
+full pass.
 
 7.2 Placement
 -------------
@@ -414,7 +424,7 @@ south-east pads.
   The channel of about 400 um between them holds the tile writer, colour
   analyzer, Hextile merger and ZRLE encoder. A 100 um gap between the columns
   lets the video path reach the channel.
-- The partition takes the north-east, about 1,650 by 690 um. Inside it link0
+- The partition takes the north-east, 1,900 by 780 um. Inside it link0
   (R0) and link1 (MX) face each other across the loop channel, so that both
   address pin groups lie within about 300 um of the chain-step logic. hist
   (R0) and head (MX) face each other beside them. Its input and control ports

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module rfbe_encoder #(
-  parameter int PALETTE_ENTRIES = 16
+  parameter int PALETTE_ENTRIES = 8
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -80,7 +80,7 @@ def main(argv=None):
     commands = parser.add_subparsers(dest="command", required=True)
 
     workload = commands.add_parser("workload", help="write tests/cases/workload")
-    workload.add_argument("--palette-entries", type=int, default=16)
+    workload.add_argument("--palette-entries", type=int, default=8)
     workload.add_argument("--out")
     workload.set_defaults(run=command_workload)
 
@@ -88,7 +88,7 @@ def main(argv=None):
     encode.add_argument("--pixels", required=True)
     encode.add_argument("--encoding", choices=sorted(ENCODING_NAMES), required=True)
     encode.add_argument("--depth", type=int, default=4)
-    encode.add_argument("--palette-entries", type=int, default=16)
+    encode.add_argument("--palette-entries", type=int, default=8)
     encode.add_argument("--first-sequence", type=int, default=0)
     encode.add_argument("--out", required=True)
     encode.set_defaults(run=command_encode)

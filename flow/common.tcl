@@ -1,0 +1,118 @@
+# ============================================================================
+# common.tcl : shared setup and procs for OpenROAD stages
+# ============================================================================
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/kit.tcl
+
+set level_name $::env(FLOW_LEVEL)
+set out        $::env(FLOW_OUT)
+# A test may hand in settings of its own
+if {[info exists ::env(FLOW_SETUP)]} {
+  source $::env(FLOW_SETUP)
+} else {
+  source $flow_dir/$level_name/setup.tcl
+}
+
+# Four threads, so that runs repeat exactly
+set_thread_count 4
+
+# ---------------------------------------------------------------- views
+proc flow_read_lefs {} {
+  global kit_tech_lef kit_cell_lef kit_io_lef level_kind
+  read_lef $kit_tech_lef
+  read_lef $kit_cell_lef
+  foreach lef [kit_sram_lefs] {
+    read_lef $lef
+  }
+  if {$level_kind eq "top"} {
+    read_lef $kit_io_lef
+    read_lef $::env(FLOW_BONDPAD_LEF)
+    read_lef $::env(FLOW_PARTITION_LEF)
+  }
+}
+
+proc flow_read_liberty {corner} {
+  global level_kind
+  foreach lib [kit_liberty $corner [expr {$level_kind eq "top"}]] {
+    read_liberty $lib
+  }
+  if {$level_kind eq "top"} {
+    read_liberty [string map [list %CORNER% $corner] $::env(FLOW_PARTITION_LIB)]
+  }
+}
+
+# ---------------------------------------------------------------- timing
+# Placement-stage parasitics from the tech LEF's Metal3 and Metal4 values
+proc flow_timing_setup {} {
+  set_wire_rc -signal -layers {Metal2 Metal3}
+  set_wire_rc -clock -layers {Metal4 Metal5}
+  set_timing_derate -early 0.95
+  set_timing_derate -late 1.05
+}
+
+proc flow_load {odb {sdc ""}} {
+  flow_read_liberty slow
+  read_db $odb
+  if {$sdc eq ""} {
+    set sdc $::env(FLOW_SDC)
+  }
+  flow_read_sdc $sdc
+  flow_timing_setup
+}
+
+# SDC warnings about objects that match nothing are counted, so that the
+# stage can refuse a constraint that names a missing port or pin.
+proc flow_read_sdc {sdc} {
+  global out
+  file mkdir $out/logs
+  set log $out/logs/sdc_[file rootname [file tail $sdc]].log
+  tee -quiet -file $log [list read_sdc $sdc]
+  set unmatched 0
+  set handle [open $log]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {STA-\d+.*(not found|no valid objects|matches nothing)} $line]} {
+      puts "FLOW: unmatched constraint: $line"
+      incr unmatched
+    }
+  }
+  close $handle
+  set ::flow_unmatched_constraints $unmatched
+}
+
+proc flow_dont_use {} {
+  global kit_dont_use
+  foreach pattern $kit_dont_use {
+    set cells [get_lib_cells -quiet */$pattern]
+    if {[llength $cells]} {
+      set_dont_use $cells
+    }
+  }
+}
+
+proc flow_save {name} {
+  global out
+  write_db $out/$name.odb
+}
+
+# ---------------------------------------------------------------- objects
+proc flow_block {} {
+  return [ord::get_db_block]
+}
+
+# Flat names hold escaped dividers in the database, so look them up by STA
+proc flow_inst {name} {
+  set cell [get_cells -quiet $name]
+  if {[llength $cell] != 1} {
+    error "FLOW: no single instance $name"
+  }
+  return [sta::sta_to_db_inst $cell]
+}
+
+proc flow_um {dbu} {
+  return [expr {double($dbu) / [[flow_block] getDbUnitsPerMicron]}]
+}
+
+proc flow_dbu {um} {
+  return [expr {round($um * [[flow_block] getDbUnitsPerMicron])}]
+}

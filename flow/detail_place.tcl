@@ -1,0 +1,25 @@
+# ============================================================================
+# detail_place.tcl : electrical repair and legal placement
+# ============================================================================
+
+source [file dirname [info script]]/common.tcl
+
+flow_load $out/3_1_global_place.odb
+set_routing_layers -signal $route_layers
+flow_dont_use
+
+# ---------------------------------------------------------------- repair
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+foreach tie [list $kit_tie_high $kit_tie_low] {
+  lassign $tie cell port
+  set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+  repair_tie_fanout -separation 5 $library/$cell/$port
+}
+
+# ---------------------------------------------------------------- legalize
+detailed_placement
+check_placement -verbose
+global_connect
+
+flow_save 3_place

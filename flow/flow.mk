@@ -1,0 +1,175 @@
+# ============================================================================
+# flow.mk : implementation stages of both levels
+# ============================================================================
+
+FLOW_PYTHON   ?= python3
+FLOW_YOSYS    ?= yosys
+FLOW_OPENROAD ?= openroad -no_init -no_splash -exit
+FLOW_KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+FLOW_LEVEL_LIST := rfbe_deflate rfbe_chip
+FLOW_CORNERS  := slow typ fast
+
+# Extra RTL: files that the design file does not list yet, or stand-ins for
+# units that have not landed, for example
+#   make flow FLOW_RTL_EXTRA_rfbe_deflate="rtl/rfbe_deflate_engine.sv"
+# With extra files given, design files that do not exist yet are skipped.
+FLOW_RTL_EXTRA_rfbe_deflate ?=
+FLOW_RTL_EXTRA_rfbe_chip    ?=
+
+FLOW_SDC_func_rfbe_deflate ?= constraints/rfbe_deflate/func.sdc
+FLOW_SDC_bist_rfbe_deflate ?= constraints/rfbe_deflate/bist.sdc
+FLOW_SDC_func_rfbe_chip    ?= constraints/rfbe_chip/func.sdc
+FLOW_SDC_bist_rfbe_chip    ?= constraints/rfbe_chip/bist.sdc
+
+FLOW_TOP_rfbe_deflate      := rfbe_deflate
+FLOW_TOP_rfbe_chip         := rfbe_chip
+FLOW_BLACKBOX_rfbe_deflate :=
+FLOW_BLACKBOX_rfbe_chip    := rfbe_deflate
+
+FLOW_COMMON := flow/kit.tcl flow/common.tcl
+
+FLOW_VIEWS := build/rfbe_deflate/rfbe_deflate.lef \
+  $(foreach corner,$(FLOW_CORNERS),build/rfbe_deflate/rfbe_deflate_$(corner).lib)
+FLOW_EXTRA_FLOORPLAN_rfbe_chip := build/rfbe_chip/bondpad_70x70.lef build/rfbe_deflate/rfbe_deflate.lef
+FLOW_EXTRA_PLACE_rfbe_chip     := $(filter %.lib,$(FLOW_VIEWS)) build/rfbe_deflate/scan_chains.txt
+
+.PHONY: flow flow-check flow-test ci-flow
+.PHONY: $(foreach level,$(FLOW_LEVEL_LIST),flow-$(level) flow-synth-$(level) \
+  flow-floorplan-$(level) flow-global-place-$(level) flow-place-$(level) flow-report-$(level))
+.PHONY: flow-abstract FORCE
+FORCE:
+
+# ---------------------------------------------------------------- helpers
+# A stage is redone when the content of an input changes, never for its date
+# alone: its stamp holds a hash of the inputs and is rewritten only when that
+# hash differs. $(call flow_stamp,files,text) hashes the files and the text.
+define flow_stamp
+	@mkdir -p $(dir $@)
+	@set -o pipefail; { sha256sum $(1) && echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "FLOW: inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+# $(call flow_run,level,stage,command): run a tool with its log and time
+define flow_run
+	@mkdir -p build/$(1)/logs
+	@echo "FLOW: $(1) $(2)"
+	@set -o pipefail; start=$$(date +%s); \
+	  ( $(3) ) > build/$(1)/logs/$(2).log 2>&1 || { tail -20 build/$(1)/logs/$(2).log; exit 1; }; \
+	  echo "$(2) $$(( $$(date +%s) - start )) s" > build/$(1)/logs/$(2).time; \
+	  cat build/$(1)/logs/$(2).time
+endef
+
+# ---------------------------------------------------------------- one level
+define flow_level
+B_$(1)   := build/$(1)
+RTL_$(1)  = $$(shell $(FLOW_PYTHON) flow/rtl_files.py $(1) $$(FLOW_RTL_EXTRA_$(1)))
+ENV_$(1)  = FLOW_LEVEL=$(1) FLOW_OUT=build/$(1) FLOW_SDC=$$(FLOW_SDC_func_$(1)) \
+  FLOW_BONDPAD_LEF=build/rfbe_chip/bondpad_70x70.lef \
+  FLOW_PARTITION_LEF=build/rfbe_deflate/rfbe_deflate.lef \
+  FLOW_PARTITION_LIB=build/rfbe_deflate/rfbe_deflate_%CORNER%.lib \
+  FLOW_PARTITION_SCAN=build/rfbe_deflate/scan_chains.txt
+
+# synthesis
+build/$(1)/stamps/synth.sha: FORCE
+	@test -n "$$(RTL_$(1))" || { echo "FLOW: no RTL for $(1)"; exit 1; }
+	$$(call flow_stamp,$$(RTL_$(1)) flow/synth.tcl flow/abc.script flow/cell_count.py flow/bit_ports.py flow/kit.tcl flow/$(1)/setup.tcl,$$(RTL_$(1)))
+
+build/$(1)/1_synth.v: build/$(1)/stamps/synth.sha
+	$$(call flow_run,$(1),1_synth,FLOW_TOP=$(FLOW_TOP_$(1)) FLOW_OUT=build/$(1) FLOW_PERIOD_PS=$$$$(sed -n 's/^set clock_period_ps *//p' flow/$(1)/setup.tcl) \
+	  FLOW_SCAN_ENABLE=$$$$(sed -n 's/^set scan_enable_net *//p' flow/$(1)/setup.tcl) \
+	  FLOW_BLACKBOX="$(FLOW_BLACKBOX_$(1))" FLOW_RTL="$$(RTL_$(1))" $(FLOW_YOSYS) -c flow/synth.tcl)
+	$(foreach box,$(FLOW_BLACKBOX_$(1)),$(FLOW_PYTHON) flow/bit_ports.py build/$(1)/1_synth.v $(box))
+	$(FLOW_PYTHON) flow/cell_count.py build/$(1)/synth_stat.json $(FLOW_TOP_$(1)) build/$(1)/cell_count.txt \
+	  $(foreach box,$(FLOW_BLACKBOX_$(1)),--blackbox $(box))
+	cp build/$(1)/1_synth.v build/$(1)/synth.v
+
+# floorplan, scan flops and grid
+build/$(1)/stamps/floorplan.sha: build/$(1)/1_synth.v $$(FLOW_EXTRA_FLOORPLAN_$(1)) FORCE
+	$$(call flow_stamp,build/$(1)/1_synth.v $$(FLOW_SDC_func_$(1)) $(FLOW_COMMON) flow/floorplan.tcl \
+	  flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl $$(FLOW_EXTRA_FLOORPLAN_$(1)),)
+
+build/$(1)/2_floorplan.odb: build/$(1)/stamps/floorplan.sha
+	$$(call flow_run,$(1),2_floorplan,$$(ENV_$(1)) $(FLOW_OPENROAD) flow/floorplan.tcl)
+
+# global placement and scan chains
+build/$(1)/stamps/global_place.sha: build/$(1)/2_floorplan.odb $$(FLOW_EXTRA_PLACE_$(1)) FORCE
+	$$(call flow_stamp,build/$(1)/2_floorplan.odb $$(FLOW_SDC_func_$(1)) $(FLOW_COMMON) flow/global_place.tcl \
+	  flow/scan.tcl flow/$(1)/setup.tcl $$(FLOW_EXTRA_PLACE_$(1)),)
+
+build/$(1)/3_1_global_place.odb: build/$(1)/stamps/global_place.sha
+	$$(call flow_run,$(1),3_1_global_place,$$(ENV_$(1)) $(FLOW_OPENROAD) flow/global_place.tcl)
+
+# repair and detailed placement
+build/$(1)/stamps/detail_place.sha: build/$(1)/3_1_global_place.odb FORCE
+	$$(call flow_stamp,build/$(1)/3_1_global_place.odb $$(FLOW_SDC_func_$(1)) $(FLOW_COMMON) \
+	  flow/detail_place.tcl flow/$(1)/setup.tcl $$(FLOW_EXTRA_PLACE_$(1)),)
+
+build/$(1)/3_place.odb: build/$(1)/stamps/detail_place.sha
+	$$(call flow_run,$(1),3_place,$$(ENV_$(1)) $(FLOW_OPENROAD) flow/detail_place.tcl)
+
+# reports of a stage: timing per mode, facts for the floorplan check, picture
+.PRECIOUS: build/$(1)/stamps/report_%.sha build/$(1)/reports/%.done
+build/$(1)/stamps/report_%.sha: build/$(1)/%.odb FORCE
+	$$(call flow_stamp,build/$(1)/$$*.odb $$(FLOW_SDC_func_$(1)) $$(FLOW_SDC_bist_$(1)) $(FLOW_COMMON) \
+	  flow/timing.tcl flow/report_floorplan.tcl flow/scan.tcl flow/picture.py flow/summary.py flow/$(1)/setup.tcl,)
+
+build/$(1)/reports/%.done: build/$(1)/stamps/report_%.sha
+	$$(call flow_run,$(1),$$*_timing_func,$$(ENV_$(1)) FLOW_STAGE=$$* FLOW_MODE=func \
+	  FLOW_SDC=$$(FLOW_SDC_func_$(1)) $(FLOW_OPENROAD) flow/timing.tcl)
+	$$(call flow_run,$(1),$$*_timing_bist,$$(ENV_$(1)) FLOW_STAGE=$$* FLOW_MODE=bist \
+	  FLOW_SDC=$$(FLOW_SDC_bist_$(1)) $(FLOW_OPENROAD) flow/timing.tcl)
+	$$(call flow_run,$(1),$$*_floorplan_report,$$(ENV_$(1)) FLOW_STAGE=$$* $(FLOW_OPENROAD) flow/report_floorplan.tcl)
+	$$(call flow_run,$(1),$$*_picture,$(FLOW_KLAYOUT_PYTHON) flow/picture.py $(1) $$* build/$(1)/placed_$$*.png)
+	$(FLOW_PYTHON) flow/summary.py $(1) $$* > build/$(1)/reports/$$*_summary.txt
+	@touch $$@
+
+flow-synth-$(1): build/$(1)/1_synth.v
+flow-floorplan-$(1): build/$(1)/2_floorplan.odb
+flow-global-place-$(1): build/$(1)/3_1_global_place.odb
+flow-place-$(1): build/$(1)/3_place.odb
+flow-report-$(1): build/$(1)/reports/3_place.done
+	cp build/$(1)/placed_3_place.png build/$(1)/placed.png
+	cp build/$(1)/reports/3_place_summary.txt build/$(1)/report.txt
+flow-$(1): flow-report-$(1)
+endef
+
+$(foreach level,$(FLOW_LEVEL_LIST),$(eval $(call flow_level,$(level))))
+
+# ---------------------------------------------------------------- partition views
+# The top starts from the placed partition's LEF and its timing views
+
+build/rfbe_deflate/stamps/abstract.sha: build/rfbe_deflate/3_place.odb FORCE
+	$(call flow_stamp,build/rfbe_deflate/3_place.odb $(FLOW_SDC_func_rfbe_deflate) $(FLOW_COMMON) \
+	  flow/abstract.tcl flow/rfbe_deflate/setup.tcl,)
+
+build/rfbe_deflate/rfbe_deflate.lef: build/rfbe_deflate/stamps/abstract.sha
+	$(call flow_run,rfbe_deflate,abstract_slow,$(ENV_rfbe_deflate) FLOW_CORNER=slow $(FLOW_OPENROAD) flow/abstract.tcl)
+	$(call flow_run,rfbe_deflate,abstract_typ,$(ENV_rfbe_deflate) FLOW_CORNER=typ $(FLOW_OPENROAD) flow/abstract.tcl)
+	$(call flow_run,rfbe_deflate,abstract_fast,$(ENV_rfbe_deflate) FLOW_CORNER=fast $(FLOW_OPENROAD) flow/abstract.tcl)
+
+$(filter %.lib,$(FLOW_VIEWS)): build/rfbe_deflate/rfbe_deflate.lef
+
+flow-abstract: $(FLOW_VIEWS)
+
+build/rfbe_chip/bondpad_70x70.lef: flow/bondpad_lef.py
+	@mkdir -p $(dir $@)
+	$(FLOW_PYTHON) flow/bondpad_lef.py 70 bondpad_70x70 > $@
+
+build/rfbe_deflate/scan_chains.txt: build/rfbe_deflate/3_1_global_place.odb
+
+# ---------------------------------------------------------------- entry points
+flow: flow-rfbe_deflate flow-rfbe_chip
+
+flow-check: flow
+	$(FLOW_PYTHON) scripts/check_floorplan.py --level rfbe_deflate --stage 3_place
+	$(FLOW_PYTHON) scripts/check_floorplan.py --level rfbe_chip --stage 3_place
+
+flow-test:
+	bash tests/flow/run.sh
+
+# CI takes the partition through global placement and holds it to its
+# constraints, macro legality, supplies and floorplan targets.
+ci-flow: build/rfbe_deflate/reports/3_1_global_place.done
+	$(call flow_run,rfbe_deflate,ci_checks,$(ENV_rfbe_deflate) FLOW_STAGE=3_1_global_place $(FLOW_OPENROAD) flow/ci_checks.tcl)
+	$(FLOW_PYTHON) scripts/check_floorplan.py --level rfbe_deflate --stage 3_1_global_place
+	bash tests/flow/run.sh

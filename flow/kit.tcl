@@ -1,0 +1,64 @@
+# ============================================================================
+# kit.tcl : IHP SG13G2 views, corners and cell lists
+# ============================================================================
+
+set kit_root      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set kit_tech_lef  $kit_root/sg13g2_stdcell/lef/sg13g2_tech.lef
+set kit_cell_lef  $kit_root/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set kit_io_lef    $kit_root/sg13g2_io/lef/sg13g2_io.lef
+set kit_sram_list {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist}
+
+# ---------------------------------------------------------------- corners
+# Cell, SRAM and pad corner names differ, so each corner lists its own files.
+set kit_corners {slow typ fast}
+set kit_corner_cell(slow) slow_1p08V_125C
+set kit_corner_cell(typ)  typ_1p20V_25C
+set kit_corner_cell(fast) fast_1p32V_m40C
+set kit_corner_sram(slow) slow_1p08V_125C
+set kit_corner_sram(typ)  typ_1p20V_25C
+set kit_corner_sram(fast) fast_1p32V_m55C
+set kit_corner_io(slow)   slow_1p08V_3p0V_125C
+set kit_corner_io(typ)    typ_1p2V_3p3V_25C
+set kit_corner_io(fast)   fast_1p32V_3p6V_m40C
+
+proc kit_liberty {corner {with_io 1}} {
+  global kit_root kit_sram_list kit_corner_cell kit_corner_sram kit_corner_io
+  set files [list $kit_root/sg13g2_stdcell/lib/sg13g2_stdcell_$kit_corner_cell($corner).lib]
+  foreach sram $kit_sram_list {
+    lappend files $kit_root/sg13g2_sram/lib/${sram}_$kit_corner_sram($corner).lib
+  }
+  if {$with_io} {
+    lappend files $kit_root/sg13g2_io/lib/sg13g2_io_$kit_corner_io($corner).lib
+  }
+  return $files
+}
+
+proc kit_sram_lefs {} {
+  global kit_root kit_sram_list
+  set files {}
+  foreach sram $kit_sram_list {
+    lappend files $kit_root/sg13g2_sram/lef/$sram.lef
+  }
+  return $files
+}
+
+# ---------------------------------------------------------------- cell lists
+# Pads out of mapping, or ABC uses input pads as buffers. The clock gates are
+# placed by synthesis only, and sg13g2_sdfbbp_1 has no non-scan twin.
+set kit_dont_use {
+  sg13g2_IOPad*
+  sg13g2_lgcp_1
+  sg13g2_slgcp_1
+  sg13g2_sighold
+  sg13g2_sdfbbp_1
+  sg13g2_dfrbp_2
+}
+
+set kit_tie_high     {sg13g2_tiehi L_HI}
+set kit_tie_low      {sg13g2_tielo L_LO}
+set kit_clock_gate   sg13g2_slgcp_1
+set kit_lockup_latch sg13g2_dllrq_1
+set kit_site         CoreSite
+set kit_row_height   3.78
+set kit_fill_cells   {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+set kit_io_fillers   {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
