@@ -1,0 +1,22 @@
+.. ============================================================================
+.. runs.rst : table of implementation runs
+.. ============================================================================
+
+=====================
+Paxton-RFBE Run Table
+=====================
+
+Each run that decided something has a record beside this table. Timing is
+the worst setup slack of mode ``func`` at the slow corner; before routing it
+rests on placement parasitics and is an estimate. Overflow and DRC counts
+are given once global and detailed routing have run.
+
+.. table:: Runs
+
+   ===== ============ ================ ========== ========== ========== ======== ===== ================== ==========
+   Run   Commit       Level            Stage      WNS (ns)   TNS (ns)   Hold     Over- Area (std cells,   DRC
+                                                                        (ns)     flow  mm2)
+   ===== ============ ================ ========== ========== ========== ======== ===== ================== ==========
+   r01   d9adba5      ``rfbe_deflate`` placement +0.191     0          -0.714   --    0.434              --
+   r01   d9adba5      ``rfbe_chip``    placement -4.478     -36.085    -0.598   --    1.106              --
+   ===== ============ ================ ========== ========== ========== ======== ===== ================== ==========
