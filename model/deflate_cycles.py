@@ -31,6 +31,10 @@ MASK           = 0xFFFF
 READY_FORWARDED = 4
 READY_READ      = 6
 
+# head and link words written by the clear before a stream
+CLEAR_CYCLES    = 512
+START_ENTRY     = 0xFFFF
+
 
 def hash3(b0, b1, b2):
     return (b0 ^ (b1 << 1) ^ (b2 << 2)) & 511
@@ -101,8 +105,9 @@ class Source:
 
 # ---------------------------------------------------------------- partition
 class DeflateCycles:
-    """Cycle model of the partition: input ring, window, allocator, reorder buffer,
-    three chain walks, commit queue and coder, with the macros' contents."""
+    """Cycle model of the partition: table clear, input ring, window, allocator,
+    reorder buffer, three chain walks, commit queue and coder, with the macros'
+    contents."""
 
     def __init__(self, head=0, link=0):
         self.head_mem = [head & MASK] * 512
@@ -120,7 +125,10 @@ class DeflateCycles:
         self.tiles = []
         self.tile_ends = set()
         self.new_stream_pending = True
+        self.stream_next = False
         self.since_next = 0
+        self.clear_left = 0
+        self.tables_clean = False
 
         # engine
         self.tile = None
@@ -196,7 +204,8 @@ class DeflateCycles:
         return [self.window_byte((first + i) & MASK) for i in range(count)]
 
     def ext_bytes(self, first, count):
-        words = dict(self.ext)
+        # a word read twice is in both entries, and the newer one counts
+        words = {word: data for word, data, _ in self.ext}
         out = []
         for i in range(count):
             x = (first + i) & MASK
@@ -238,8 +247,10 @@ class DeflateCycles:
         self.window_refill(port, later)
         self.input_write(port, later)
         self.sequence_tiles(later)
+        stream_next = self.new_stream_pending
         self.accept_input(source)
         self.output_side()
+        later.append(lambda: setattr(self, "stream_next", stream_next))
 
         for action in later:
             action()
@@ -345,7 +356,16 @@ class DeflateCycles:
     def sequence_tiles(self, later):
         tile = self.tile
         if tile is None:
-            if self.tiles and len(self.symbols) < SYMBOL_ENTRIES:
+            if self.clear_left:
+                later.append(self.clear_step)
+                return
+            first = self.tiles[0] if self.tiles else None
+            starting = first.new_stream if first is not None else self.stream_next
+            if starting and not self.tables_clean and not self.queue:
+                later.append(lambda: setattr(self, "clear_left", CLEAR_CYCLES))
+                return
+            if first is not None and len(self.symbols) < SYMBOL_ENTRIES \
+                    and (self.tables_clean or not first.new_stream):
                 later.append(self.begin_tile)
             return
         if tile.end is None or self.rob or self.next_ptr != tile.end:
@@ -354,9 +374,19 @@ class DeflateCycles:
             return
         later.append(self.end_tile)
 
+    def clear_step(self):
+        """One cycle of the clear: a head word and a word of each link macro."""
+        self.clear_left -= 1
+        self.count("clear_cycles")
+        if self.clear_left == 0:
+            self.head_mem = [START_ENTRY] * 512
+            self.link_mem = [START_ENTRY] * 4096
+            self.tables_clean = True
+
     def begin_tile(self):
         tile = self.tiles[0]
         self.tile = tile
+        self.tables_clean = False
         self.retire_ptr = self.next_ptr = self.expect_ptr = self.cover_ptr = tile.start
         self.rob = []
         self.admit = None
@@ -570,9 +600,10 @@ class DeflateCycles:
                 self.compare(me, hist_data, link_data, port, later, outcome, oldest)
             else:
                 if me.issued == "word":
-                    ext = self.ext[-1:] + [(me.word, hist_data)]
+                    ext = self.ext[-1:] + [(me.word, hist_data, me.word_full)]
                     later.append(lambda ext=ext: setattr(self, "ext", ext))
-                    self.ext_view = ext
+                    # the word just read serves the chunk it was read for
+                    self.ext_view = self.ext[-1:] + [(me.word, hist_data, True)]
                 else:
                     self.ext_view = self.ext
                 self.issue_more(me, port, later, oldest)
@@ -651,9 +682,15 @@ class DeflateCycles:
         ext = self.ext_view if self.ext_owner == me.q else []
         if self.ext_owner != me.q:
             later.append(lambda q=me.q: (setattr(self, "ext_owner", q), setattr(self, "ext", [])))
-        words = dict(ext)
-        needed = [((first + i) & MASK) >> 3 for i in range(count)]
-        if all(word in words for word in needed):
+        # Only whole words, or the word just read, are used. The first and last word of
+        # the chunk are looked for in the older and newer entry.
+        low = ext[-2] if len(ext) >= 2 else None
+        high = ext[-1] if ext else None
+        first_word = first >> 3
+        last_word = ((first + count - 1) & MASK) >> 3
+        high_first = high is not None and high[2] and high[0] == first_word
+        if high is not None and high[2] and high[0] == last_word and (
+                first_word == last_word or (low is not None and low[2] and low[0] == first_word)):
             me.span = count
             me.issued = "chunk"
             port["hist"] = ("read", "hist", ((me.current + me.matched) >> 3) & 511, None, (me, "hist"))
@@ -663,9 +700,12 @@ class DeflateCycles:
             self.count("stall_input")
             self.hungry_next = True
             return
-        missing = next(word for word in needed if word not in words)
+        missing = last_word if high_first else first_word
+        behind = ((self.written >> 3) - last_word) & 0x1FFF
         me.word = missing
+        me.word_full = missing != last_word or (behind != 0 and behind < 0x1000)
         me.issued = "word"
+        self.count("ext_reads")
         port["hist"] = ("read", "hist", missing & 511, None, (me, "hist"))
 
     def take_walk(self, me, port, later):

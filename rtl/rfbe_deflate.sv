@@ -140,15 +140,20 @@ module rfbe_deflate (
   logic restart_pending;
   logic port_in_tile;
   logic first_push;
+  logic stream_next;
 
   assign first_push       = input_push && !port_in_tile;
   assign input_new_stream = restart_pending || restart_q;
 
+  // Every byte taken so far has reached the input side and the next tile begins a
+  // new stream, so the engine may clear its tables before that tile arrives
   always_ff @(posedge clk or negedge pipe_rst_n) begin
     if (!pipe_rst_n) begin
       restart_pending <= 1'b1;
       port_in_tile    <= 1'b0;
+      stream_next     <= 1'b0;
     end else begin
+      stream_next <= restart_pending && !port_in_tile && input_count == 3'd0;
       if (first_push) begin
         restart_pending <= 1'b0;
       end else if (restart_q) begin
@@ -249,6 +254,7 @@ module rfbe_deflate (
     .tile_depth        (tile_depth),
     .tile_since        (tile_since),
     .tile_pop          (tile_pop),
+    .stream_next       (stream_next),
     .written           (written),
     .retire_position   (retire_position),
     .hungry            (hungry),

@@ -15,6 +15,7 @@ module rfbe_deflate_engine (
   input  logic [2:0]  tile_depth,
   input  logic [11:0] tile_since,
   output logic        tile_pop,
+  input  logic        stream_next,
   input  logic [15:0] written,
   output logic [15:0] retire_position,
   output logic        hungry,
@@ -146,6 +147,7 @@ module rfbe_deflate_engine (
   logic [8:0]  thread_length   [THREADS];
   logic [11:0] thread_distance [THREADS];
   logic [12:0] thread_word     [THREADS];
+  logic        thread_full     [THREADS];
   logic        thread_checked  [THREADS];
 
   // commit queue: retired insertions until head and link are written
@@ -164,6 +166,8 @@ module rfbe_deflate_engine (
   logic [12:0] ext_high_word;
   logic        ext_low_valid;
   logic        ext_high_valid;
+  logic        ext_low_full;
+  logic        ext_high_full;
   logic [15:0] ext_owner;
 
   // stages A and B of the thread that issued
@@ -195,6 +199,12 @@ module rfbe_deflate_engine (
   // early cover of the oldest walk, applied a cycle later
   logic        cover_request;
   logic [15:0] cover_value;
+
+  // table clear before a stream
+  logic        clearing;
+  logic        clear_start;
+  logic [8:0]  clear_address;
+  logic        tables_clean;
 
   assign retire_position = retire_ptr;
 
@@ -400,6 +410,7 @@ module rfbe_deflate_engine (
   logic [8:0]  x_length;
   logic [11:0] x_distance;
   logic [12:0] x_word;
+  logic        x_full;
   logic        x_checked;
 
   assign x_checked  = thread_checked[0];
@@ -420,6 +431,7 @@ module rfbe_deflate_engine (
   assign x_length   = thread_length[0];
   assign x_distance = thread_distance[0];
   assign x_word     = thread_word[0];
+  assign x_full     = thread_full[0];
 
   logic        x_alive;
   logic        x_proceed;
@@ -557,9 +569,14 @@ module rfbe_deflate_engine (
   logic        view_high_valid;
   logic [12:0] view_low_word;
   logic [12:0] view_high_word;
+  logic        view_low_full;
+  logic        view_high_full;
+  logic        view_high_first;
   logic        ext_mine;
   logic        ext_holds;
   logic [12:0] ext_missing;
+  logic        missing_full;
+  logic [12:0] last_written;
   logic        more_written;
   logic [8:0]  more_address;
 
@@ -579,9 +596,21 @@ module rfbe_deflate_engine (
   assign view_high_valid = (x_issued == ISSUED_WORD) ? 1'b1 : ext_high_valid;
   assign view_high_word  = (x_issued == ISSUED_WORD) ? x_word : ext_high_word;
 
-  assign ext_holds   = ext_mine && view_high_valid && view_high_word == more_word_b
-                    && (more_word_a == more_word_b || (view_low_valid && view_low_word == more_word_a));
-  assign ext_missing = (ext_mine && view_high_valid && view_high_word == more_word_a) ? more_word_b : more_word_a;
+  // A word read while its last bytes were still on their way into hist serves only
+  // the chunk it was read for, since that chunk's bytes were checked as written. Any
+  // later chunk reads it again.
+  assign view_low_full   = (x_issued == ISSUED_WORD) ? ext_high_full : ext_low_full;
+  assign view_high_full  = (x_issued == ISSUED_WORD) || ext_high_full;
+  assign view_high_first = view_high_valid && view_high_full && view_high_word == more_word_a;
+
+  assign ext_holds   = ext_mine && view_high_valid && view_high_full && view_high_word == more_word_b
+                    && (more_word_a == more_word_b
+                        || (view_low_valid && view_low_full && view_low_word == more_word_a));
+  assign ext_missing = (ext_mine && view_high_first) ? more_word_b : more_word_a;
+
+  // The first word of a two-word chunk is always whole once the chunk is written
+  assign last_written = written[15:3] - check_last;
+  assign missing_full = (ext_missing != more_word_b) || (last_written != 13'd0 && !last_written[12]);
 
 
   // Next walk: the two oldest positions with their first candidate checked are found a
@@ -712,6 +741,7 @@ module rfbe_deflate_engine (
   logic [8:0]  n_length;
   logic [11:0] n_distance;
   logic [12:0] n_word;
+  logic        n_full;
   logic        n_checked;
 
   always_comb begin
@@ -732,6 +762,7 @@ module rfbe_deflate_engine (
     n_length   = finish_length;
     n_distance = finish_distance;
     n_word     = x_word;
+    n_full     = x_full;
     n_checked  = x_checked;
 
     issue_hist         = 1'b0;
@@ -780,6 +811,7 @@ module rfbe_deflate_engine (
         end else if (more_written) begin
           n_issued           = ISSUED_WORD;
           n_word             = ext_missing;
+          n_full             = missing_full;
           issue_hist         = 1'b1;
           issue_hist_address = ext_missing[8:0];
         end else begin
@@ -875,25 +907,36 @@ module rfbe_deflate_engine (
       hist_enable  <= 1'b0;
       hist_write   <= 1'b0;
     end else begin
-      head_enable  <= admit_read || queue_head_write;
-      head_write   <= !admit_read && queue_head_write;
-      link0_enable <= (issue_link && !issue_macro) || (queue_link_write && !queue_link_macro);
-      link0_write  <= !(issue_link && !issue_macro) && queue_link_write && !queue_link_macro;
-      link1_enable <= (issue_link && issue_macro) || (queue_link_write && queue_link_macro);
-      link1_write  <= !(issue_link && issue_macro) && queue_link_write && queue_link_macro;
+      head_enable  <= admit_read || queue_head_write || clearing;
+      head_write   <= (!admit_read && queue_head_write) || clearing;
+      link0_enable <= (issue_link && !issue_macro) || (queue_link_write && !queue_link_macro) || clearing;
+      link0_write  <= (!(issue_link && !issue_macro) && queue_link_write && !queue_link_macro) || clearing;
+      link1_enable <= (issue_link && issue_macro) || (queue_link_write && queue_link_macro) || clearing;
+      link1_write  <= (!(issue_link && issue_macro) && queue_link_write && queue_link_macro) || clearing;
       hist_enable  <= issue_hist || refill_request || write_request;
       hist_write   <= !issue_hist && !refill_request && write_request;
     end
   end
 
+  // The clear runs only while the engine is idle and the commit queue is empty, so
+  // it has the head and link ports to itself.
   always_ff @(posedge clk) begin
-    head_address    <= admit_read ? admit_bucket : queue_bucket[queue_head_index];
-    head_write_data <= queue_position[queue_head_index];
-    link0_address   <= (issue_link && !issue_macro) ? issue_link_address : queue_position[queue_link_index][11:3];
-    link1_address   <= (issue_link && issue_macro) ? issue_link_address : queue_position[queue_link_index][11:3];
-    link_write_data <= {4{queue_old[queue_link_index]}};
-    for (int lane = 0; lane < 4; lane++) begin
-      link_write_mask[16 * lane +: 16] <= {16{queue_position[queue_link_index][1:0] == 2'(lane)}};
+    if (clearing) begin
+      head_address    <= clear_address;
+      head_write_data <= 16'hFFFF;
+      link0_address   <= clear_address;
+      link1_address   <= clear_address;
+      link_write_data <= {64{1'b1}};
+      link_write_mask <= {64{1'b1}};
+    end else begin
+      head_address    <= admit_read ? admit_bucket : queue_bucket[queue_head_index];
+      head_write_data <= queue_position[queue_head_index];
+      link0_address   <= (issue_link && !issue_macro) ? issue_link_address : queue_position[queue_link_index][11:3];
+      link1_address   <= (issue_link && issue_macro) ? issue_link_address : queue_position[queue_link_index][11:3];
+      link_write_data <= {4{queue_old[queue_link_index]}};
+      for (int lane = 0; lane < 4; lane++) begin
+        link_write_mask[16 * lane +: 16] <= {16{queue_position[queue_link_index][1:0] == 2'(lane)}};
+      end
     end
     if (issue_hist) begin
       hist_address <= issue_hist_address;
@@ -940,9 +983,10 @@ module rfbe_deflate_engine (
     end
   end
 
-  // The first byte of the eight lies lane bytes before the position's byte
+  // The first byte of the eight lies lane bytes before the position's byte. A word
+  // read again sits in both extension words, and the newer copy in ext_high is used.
   assign stage_a_first = stage_a_base - {2'd0, stage_a_lane};
-  assign ext_pair  = {ext_high, (ext_low_valid && ext_low_word == stage_a_word) ? ext_low : ext_high};
+  assign ext_pair  = {ext_high, (ext_high_word == stage_a_word) ? ext_high : ext_low};
   assign ext_bytes = 64'(ext_pair >> {stage_a_first[2:0], 3'b000});
 
   always_ff @(posedge clk) begin
@@ -972,11 +1016,46 @@ module rfbe_deflate_engine (
   // Tile sequence and symbols
   // ==========================================================================
 
-  assign tile_take   = !active && tile_valid && symbol_ready;
+  assign tile_take   = !active && !clearing && tile_valid && symbol_ready && (tables_clean || !tile_new_stream);
   assign tile_finish = active && tile_end_known && rob_count == 4'd0 && next_ptr == tile_end && symbol_ready;
   assign tile_pop    = tile_finish;
 
   assign window_clear = tile_take;
+
+  // ==========================================================================
+  // Table clear
+  // ==========================================================================
+
+  // Every head and link entry is set to 0xFFFF before a stream's first tile is
+  // taken. The clear begins once the last tile of the old stream has finished and
+  // its insertions have left the commit queue, or earlier, while the input side
+  // waits for the first byte of the new stream.
+  logic queue_empty;
+
+  assign queue_empty = (queue_head == queue_write) && (queue_link == queue_write);
+  assign clear_start = !active && !clearing && !tables_clean && queue_empty
+                    && (tile_valid ? tile_new_stream : stream_next);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clearing      <= 1'b0;
+      clear_address <= 9'd0;
+      tables_clean  <= 1'b0;
+    end else begin
+      if (clear_start) begin
+        clearing <= 1'b1;
+      end else if (clearing && clear_address == 9'd511) begin
+        clearing     <= 1'b0;
+        tables_clean <= 1'b1;
+      end
+      if (clearing) begin
+        clear_address <= clear_address + 9'd1;
+      end
+      if (tile_take) begin
+        tables_clean <= 1'b0;
+      end
+    end
+  end
 
   always_comb begin
     symbol_valid      = retire_symbol || tile_take || tile_finish;
@@ -1226,6 +1305,7 @@ module rfbe_deflate_engine (
     thread_length[1]   <= n_length;
     thread_distance[1] <= n_distance;
     thread_word[1]     <= n_word;
+    thread_full[1]     <= n_full;
     thread_checked[1]  <= n_checked;
     for (int t = 2; t <= 3; t++) begin
       thread_slot[t % 3]     <= thread_slot[t - 1];
@@ -1243,6 +1323,7 @@ module rfbe_deflate_engine (
       thread_length[t % 3]   <= thread_length[t - 1];
       thread_distance[t % 3] <= thread_distance[t - 1];
       thread_word[t % 3]     <= thread_word[t - 1];
+      thread_full[t % 3]     <= thread_full[t - 1];
       thread_checked[t % 3]  <= thread_checked[t - 1];
     end
   end
@@ -1259,6 +1340,8 @@ module rfbe_deflate_engine (
       queue_link     <= 3'd0;
       ext_low_valid  <= 1'b0;
       ext_high_valid <= 1'b0;
+      ext_low_full   <= 1'b0;
+      ext_high_full  <= 1'b0;
       ext_owner      <= 16'd0;
     end else begin
       if (retire_fire && entry_inserted[rob_head]) begin
@@ -1279,6 +1362,8 @@ module rfbe_deflate_engine (
       end else if (ext_take) begin
         ext_low_valid  <= ext_high_valid;
         ext_high_valid <= 1'b1;
+        ext_low_full   <= ext_high_full;
+        ext_high_full  <= x_full;
       end else if (ext_claim) begin
         ext_low_valid  <= 1'b0;
         ext_high_valid <= 1'b0;

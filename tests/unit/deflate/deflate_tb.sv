@@ -140,12 +140,25 @@ module deflate_tb;
   // Memory presets
   // ==========================================================================
 
+  // Presets are written with the pipeline held in reset, because the partition
+  // clears its tables as soon as the reset ends
+  task automatic hold_pipe();
+    wait_drained();
+    pipe_rst_n = 1'b0;
+    repeat (2) @(negedge clk);
+  endtask
+
+  task automatic release_pipe();
+    pipe_rst_n = 1'b1;
+    @(negedge clk);
+  endtask
+
   task automatic preset(input integer value);
     for (int i = 0; i < 512; i++) begin
       u_dut.u_head.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[i] = value[15:0];
       u_dut.u_link0.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[i] = {4{value[15:0]}};
       u_dut.u_link1.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[i] = {4{value[15:0]}};
-      u_dut.u_hist.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[i] = 64'd0;
+      u_dut.u_hist.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[i] = {$urandom, $urandom};
     end
   endtask
 
@@ -154,7 +167,7 @@ module deflate_tb;
     for (int i = 0; i < 512; i++) begin
       code = $fscanf(stimulus, "%h", entry);
       u_dut.u_head.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[i] = entry[15:0];
-      u_dut.u_hist.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[i] = 64'd0;
+      u_dut.u_hist.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[i] = {$urandom, $urandom};
     end
     for (int i = 0; i < 4096; i++) begin
       code = $fscanf(stimulus, "%h", entry);
@@ -252,10 +265,14 @@ module deflate_tb;
       if (command == "//") begin
         code = $fgets(comment, stimulus);
       end else if (command == "M") begin
+        hold_pipe();
         preset_tables();
+        release_pipe();
       end else if (command == "I") begin
         code = $fscanf(stimulus, "%h", value);
+        hold_pipe();
         preset(value);
+        release_pipe();
       end else if (command == "Q") begin
         code = $fscanf(stimulus, "%d %d", in_gap_percent, out_stall_percent);
       end else if (command == "P") begin

@@ -17,13 +17,48 @@ from model import rfbe                                  # noqa: E402
 from model import deflate_cycles                        # noqa: E402
 
 GENERATOR = "tests/unit/deflate/deflate_unit.py"
-CASES = ("workload", "corners", "long", "wrap", "bist")
+CASES = ("workload", "corners", "long", "wrap", "bist", "stale", "gaps", "repeats")
 
 
 # ---------------------------------------------------------------- test data
 def workload_zrle(directory):
     kinds, tiles = deflate_cycles.workload_tiles(directory)
     return kinds, [rfbe.zrle_tile(pixels) for pixels in tiles]
+
+
+def early_tables(rng):
+    """Random head and link entries below 4,096, which pass the distance rules early in
+    a stream unless the tables are cleared."""
+    return [rng.randrange(4096) for _ in range(512)], [rng.randrange(4096) for _ in range(4096)]
+
+
+def stale_streams(count):
+    """Two tiles for each of count streams. Stream k inserts, at the position where
+    stream k + 1 leaves two bytes out of its insertions, the bytes that stream k + 1
+    repeats a few bytes later. The first stream does the same against head entries
+    of 0. Kept tables therefore give every stream a match that cleared ones do not."""
+    def key(k):
+        return [0xA0 + 4 * k + i for i in range(4)]
+
+    def filler(k, size, offset=0):
+        return [0x10 + 24 * k + offset + i for i in range(size)]
+
+    def trap(k):
+        return 0 if k == 0 else (6 if k % 2 else 20)
+
+    streams = []
+    for k in range(count):
+        own, later = key(k), key(k + 1)
+        here, there = trap(k), trap(k + 1)
+        if here < there:
+            first = filler(k, here) + own[:2]
+            second = own[2:] + filler(k, there - here - 4, 12) + later
+        else:
+            first = filler(k, there) + later + filler(k, here - there - 4, 8) + own[:2]
+            second = own[2:]
+        second += filler(k, 2, 20) + own + [0x99]
+        streams.append([bytes(first), bytes(second)])
+    return streams
 
 
 def repeat_at(block, gap, filler=0):
@@ -37,14 +72,14 @@ def case_events(name, workload):
     kinds, zrle = workload
     events = []
     if name == "workload":
-        events.append(("preset", 0, 0))
+        events.append(("preset",) + early_tables(rng))
         events.append(("pressure", 0, 0))
         for data in zrle:
             events.append(("tile", data, 3, -1))
         return events
 
     if name == "corners":
-        events.append(("preset", 0xFFFF, 0xFFFF))
+        events.append(("preset",) + early_tables(rng))
         events.append(("pressure", 30, 40))
         for size in (1, 2, 3, 4, 5):
             events.append(("tile", bytes(rng.randrange(256) for _ in range(size)), 0, -1))
@@ -107,6 +142,52 @@ def case_events(name, workload):
         events.append(("tile", zrle[10], 3, -1))
         return events
 
+    if name == "stale":
+        # Head entries of 0, as after BIST, then streams restarted while the partition
+        # is idle and, for the last one, by a restart inside the tile before it
+        events.append(("preset", 0, 0))
+        events.append(("pressure", 5, 5))
+        streams = stale_streams(4)
+        for number, (first, second) in enumerate(streams):
+            events.append(("tile", first, 3, -1))
+            events.append(("tile", second, 3, 1 if number == 2 else -1))
+            if number < 2:
+                events.append(("wait",))
+                events.append(("restart",))
+        return events
+
+    if name == "gaps":
+        # The input stops for most cycles, so the oldest walk often compares right
+        # behind the bytes written into hist, some of them part words
+        events.append(("preset",) + early_tables(rng))
+        events.append(("pressure", 90, 30))
+        for data in zrle[5:12]:
+            events.append(("tile", data, 3, -1))
+        events.append(("pressure", 95, 20))
+        for data in zrle[12:18]:
+            events.append(("tile", data, 3, -1))
+        events.append(("tile", zrle[18][:2000], 7, -1))
+        return events
+
+    if name == "repeats":
+        # Short periods with a few bytes changed give long matches, here with the input
+        # stopped for most cycles and a restart between streams
+        events.append(("preset",) + early_tables(rng))
+        for stream in range(8):
+            events.append(("pressure", (90, 95, 97)[stream % 3], (0, 20, 50)[stream % 3]))
+            for _ in range(rng.randrange(3, 8)):
+                size = rng.choice((1, 2, 3, 5, 40, 300, 1000, 2000))
+                period = rng.randrange(1, 12)
+                alphabet = rng.choice((2, 4, 256))
+                unit = bytes(rng.randrange(alphabet) for _ in range(period))
+                data = bytearray((unit * (size // period + 1))[:size])
+                for _ in range(rng.randrange(6)):
+                    data[rng.randrange(size)] = rng.randrange(256)
+                events.append(("tile", bytes(data), rng.randrange(8), -1))
+            events.append(("wait",))
+            events.append(("restart",))
+        return events
+
     raise ValueError(f"unknown case {name}")
 
 
@@ -141,16 +222,21 @@ def write_stimulus(path, events):
                 handle.write("P\n")
             elif kind == "bist":
                 handle.write("B\n")
+            elif kind == "wait":
+                handle.write("W\n")
         handle.write("E\n")
 
 
-def expected(events):
-    """Payload and new-stream flag of every tile, the input of each, and BIST runs."""
+def expected(events, keep_tables=None):
+    """Payload and new-stream flag of every tile, the input of each, and BIST runs. With
+    keep_tables, the stream of that number starts from the tables as they were left,
+    as it would without the clear."""
     stream = rfbe.DeflateStream()
     tiles = []
     tokens = []
     longest = 0
     bist_runs = 0
+    streams = 0
     for event in events:
         kind = event[0]
         if kind == "preset":
@@ -164,6 +250,11 @@ def expected(events):
         elif kind == "tile":
             data, depth, restart_beat = event[1], event[2], event[3]
             new_stream = stream.new_stream_pending
+            if new_stream and streams == keep_tables:
+                stream.window = bytearray()
+                stream.stream_bytes = 0
+                stream.new_stream_pending = False
+            streams += int(new_stream)
             payload = stream.compress_tile(data, depth + 1)
             tiles.append((payload, new_stream, data))
             tokens.extend(stream.tokens)
@@ -171,6 +262,11 @@ def expected(events):
             if restart_beat > 0:
                 stream.restart()
     return tiles, bist_runs, tokens, longest
+
+
+def clear_matters(events, number):
+    """Stream number would code other tokens if it kept the tables it found."""
+    return expected(events)[2] != expected(events, keep_tables=number)[2]
 
 
 # ---------------------------------------------------------------- checks
@@ -240,6 +336,14 @@ def check_coverage(name, events, tokens, longest):
                  ("no match past 3,834", all(distance <= 3834 for _, distance in matches))],
         "wrap": [("over 65,536 bytes in one stream", longest > 65536)],
         "bist": [("a BIST run", any(event[0] == "bist" for event in events))],
+        "stale": [("tables that change a match unless cleared", clear_matters(events, 0)),
+                  ("streams that change the next one's matches unless cleared",
+                   all(clear_matters(events, number) for number in (1, 2, 3)))],
+        "gaps": [("input gaps", any(event[0] == "pressure" and event[1] >= 90 for event in events)),
+                 ("matches of 64 bytes or more", any(length >= 64 for length, _ in matches))],
+        "repeats": [("input gaps", any(event[0] == "pressure" and event[1] >= 90 for event in events)),
+                    ("matches of 258", any(length == 258 for length, _ in matches)),
+                    ("several streams", sum(event[0] == "restart" for event in events) >= 4)],
     }[name]
     for label, held in wanted:
         if not held:
@@ -383,6 +487,12 @@ def selftest(directory, workload):
     payload, flag, data = tiles[5]
     tiles[5] = (payload[:-6] + bytes([payload[-6] ^ 0x40]) + payload[-5:], flag, data)
     expect_failure("a payload that does not inflate", lambda: check_inflate("corners", tiles))
+
+    stale = case_events("stale", workload)
+    harmless = [("preset", 0xFFFF, 0xFFFF) if event[0] == "preset" else event for event in stale]
+    harmless = [event for event in harmless if event[0] != "restart"]
+    expect_failure("a stale case whose tables change nothing",
+                   lambda: check_coverage("stale", harmless, *expected(harmless)[2:]))
 
     short = [event for event in events["long"] if event[0] != "tile"]
     short.append(("tile", bytes(range(200)) * 3, 3, -1))

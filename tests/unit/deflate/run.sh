@@ -9,7 +9,7 @@ OUT=${OUT:-$ROOT/build/deflate_unit}
 PYTHON=${PYTHON:-python3}
 SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 HERE=$ROOT/tests/unit/deflate
-CASES=${*:-workload corners long wrap bist}
+CASES=${*:-workload corners long wrap bist stale gaps repeats}
 
 mkdir -p "$OUT"
 cd "$ROOT"
