@@ -29,3 +29,6 @@ bench:
 # ---------------------------------------------------------------- continuous integration
 ci:
 	bash scripts/ci.sh
+
+# ---------------------------------------------------------------- scan and reset simulations
+-include tests/scan/scan.mk

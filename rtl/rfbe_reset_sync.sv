@@ -14,8 +14,9 @@ module rfbe_reset_sync (
   logic stage1;
   logic stage2;
 
-  // Soft reset is a register bit, possibly of another domain: it asserts at once and releases through the two stages
-  assign request_n = rst_n & ~soft_rst;
+  // Soft reset is a register bit, possibly of another domain: it asserts at once and releases through the two stages.
+  // The bit is on a scan chain, so test mode blocks it, or shifted data would reset the synchronizer.
+  assign request_n = rst_n & (test_mode | ~soft_rst);
 
   always_ff @(posedge clk or negedge request_n) begin
     if (!request_n) begin
