@@ -12,11 +12,23 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.47, "target_ns": 8.47}
+    {
+      "port": "clk",
+      "period_ns": 8.47,
+      "target_ns": 8.47
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "pipe_rst_n", "active": "low", "sync": false}
+    {
+      "port": "pipe_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "rfbe_tb",
@@ -43,19 +55,44 @@
       "rtl/rfbe_core.sv",
       "rtl/rfbe_chip.sv",
       "tb/rfbe_tb_pkg.sv",
+      "tb/rfbe_tb_sram.sv",
       "tb/rfbe_tb.sv"
     ],
     "inc": [],
     "instance": "dut.u_core.u_deflate",
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=hextile_stress", "+test=bist", "+test=bist_fault", "+test=resets", "+test=backpressure", "+test=errors"]
+    "plusargs": [
+      "+test=workload",
+      "+test=hextile_stress",
+      "+test=bist",
+      "+test=bist_fault",
+      "+test=resets",
+      "+test=backpressure",
+      "+test=errors"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/rfbe/__init__.py",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_512x16_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_512x16_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/rfbe_deflate/func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/rfbe_deflate/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
