@@ -24,6 +24,25 @@ if {[regexp {There (?:are|is) (\d+) unconstrained endpoints?} $setup_text -> cou
   fail "$count unconstrained endpoints"
 }
 
+# ---------------------------------------------------------------- clock tree
+# The kit's fanout limit of 8 holds on every clock net once the tree is built
+if {$::clock_tree_built} {
+  set over 0
+  foreach net [sta::find_all_clk_nets] {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      incr loads [$iterm isInputSignal]
+    }
+    if {$loads > 8} {
+      incr over
+      puts "FLOW: clock net [$net getName] has $loads loads"
+    }
+  }
+  if {$over} {
+    fail "$over clock nets above a fanout of 8"
+  }
+}
+
 # ---------------------------------------------------------------- macros
 set core [$block getCoreArea]
 set grid [flow_dbu 0.005]
@@ -78,7 +97,7 @@ if {$open_supply} {
 # Before legalization the cells sit off their rails, so only the grid itself
 # is held together then.
 set grid_args {}
-if {$stage ne "3_place"} {
+if {[regexp {^(2|3_1)_} $stage]} {
   set grid_args -floorplanning
 }
 foreach net {VDD VSS} {

@@ -32,14 +32,46 @@ proc flow_read_lefs {} {
   }
 }
 
-proc flow_read_liberty {corner} {
+proc flow_liberty_files {corner} {
   global level_kind
-  foreach lib [kit_liberty $corner [expr {$level_kind eq "top"}]] {
+  set files [kit_liberty $corner [expr {$level_kind eq "top"}]]
+  if {$level_kind eq "top"} {
+    lappend files [string map [list %CORNER% $corner] $::env(FLOW_PARTITION_LIB)]
+  }
+  return $files
+}
+
+proc flow_read_liberty {corner} {
+  foreach lib [flow_liberty_files $corner] {
     read_liberty $lib
   }
-  if {$level_kind eq "top"} {
-    read_liberty [string map [list %CORNER% $corner] $::env(FLOW_PARTITION_LIB)]
+}
+
+# Repair sees several corners at once. Reports and views load one corner a
+# session, because a generated clock's latency mixes corners otherwise.
+proc flow_read_corners {corners} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [flow_liberty_files $corner] {
+      read_liberty -corner $corner $lib
+    }
   }
+}
+
+# Hard blocks and the clock latency that their slow view gives the tree
+# builder (max_clock_tree_path), as {instance latency ...}
+proc flow_block_insertions {} {
+  global level_kind partition
+  if {$level_kind ne "top"} {
+    return {}
+  }
+  set handle [open [string map {%CORNER% slow} $::env(FLOW_PARTITION_LIB)]]
+  set text [read $handle]
+  close $handle
+  if {![regexp {timing_type\s*:\s*max_clock_tree_path\s*;\s*cell_rise\s*\(scalar\)\s*\{\s*values\s*\(\s*"([0-9.]+)"} $text -> latency]} {
+    error "FLOW: no max_clock_tree_path in the partition's slow view"
+  }
+  return [list [flow_inst $partition] $latency]
 }
 
 # ---------------------------------------------------------------- timing
@@ -51,14 +83,31 @@ proc flow_timing_setup {} {
   set_timing_derate -late 1.05
 }
 
-proc flow_load {odb {sdc ""}} {
-  flow_read_liberty slow
+# Stages from the clock tree on time propagated clocks, and the SDC then
+# measures port budgets from the registers' mean clock arrival.
+proc flow_tree_built {odb} {
+  return [expr {[regexp {^(\d+)_} [file tail $odb] -> step] && $step >= 4}]
+}
+
+proc flow_load {odb {sdc ""} {corners slow}} {
+  if {[llength $corners] == 1} {
+    flow_read_liberty $corners
+  } else {
+    flow_read_corners $corners
+  }
   read_db $odb
+  flow_timing_setup
   if {$sdc eq ""} {
     set sdc $::env(FLOW_SDC)
   }
+  set ::clock_tree_built [flow_tree_built $odb]
+  if {$::clock_tree_built} {
+    estimate_parasitics -placement
+  }
   flow_read_sdc $sdc
-  flow_timing_setup
+  if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
 }
 
 # SDC warnings about objects that match nothing are counted, so that the
@@ -78,6 +127,12 @@ proc flow_read_sdc {sdc} {
   }
   close $handle
   set ::flow_unmatched_constraints $unmatched
+}
+
+# Repair stages free the scan enable from its case analysis: repair_design
+# leaves a constant net unbuffered, and shift paths then get hold repair.
+proc flow_free_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
 }
 
 proc flow_dont_use {} {

@@ -7,6 +7,7 @@ source [file dirname [info script]]/common.tcl
 flow_load $out/3_1_global_place.odb
 set_routing_layers -signal $route_layers
 flow_dont_use
+flow_free_scan_enable
 
 # ---------------------------------------------------------------- repair
 estimate_parasitics -placement

@@ -19,8 +19,9 @@ remove_buffers
 initialize_floorplan -die_area $die_area -core_area $core_area -site $kit_site
 
 # Tracks on the cells' own grid for Metal1 to Metal5
+lassign $kit_track_pitch track_x track_y
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
-  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+  make_tracks $layer -x_offset 0 -x_pitch $track_x -y_offset 0 -y_pitch $track_y
 }
 make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0

@@ -16,10 +16,16 @@ FLOW_CORNERS  := slow typ fast
 FLOW_RTL_EXTRA_rfbe_deflate ?=
 FLOW_RTL_EXTRA_rfbe_chip    ?=
 
-FLOW_SDC_func_rfbe_deflate ?= constraints/rfbe_deflate/func.sdc
-FLOW_SDC_bist_rfbe_deflate ?= constraints/rfbe_deflate/bist.sdc
-FLOW_SDC_func_rfbe_chip    ?= constraints/rfbe_chip/func.sdc
-FLOW_SDC_bist_rfbe_chip    ?= constraints/rfbe_chip/bist.sdc
+FLOW_MODES := func bist shift
+FLOW_SDC_func_rfbe_deflate  ?= constraints/rfbe_deflate/func.sdc
+FLOW_SDC_bist_rfbe_deflate  ?= constraints/rfbe_deflate/bist.sdc
+FLOW_SDC_shift_rfbe_deflate ?= constraints/rfbe_deflate/shift.sdc
+FLOW_SDC_func_rfbe_chip     ?= constraints/rfbe_chip/func.sdc
+FLOW_SDC_bist_rfbe_chip     ?= constraints/rfbe_chip/bist.sdc
+FLOW_SDC_shift_rfbe_chip    ?= constraints/rfbe_chip/shift.sdc
+# Every file of a level's set, since the mode files source the others
+FLOW_SDC_SET_rfbe_deflate = $(sort $(wildcard constraints/rfbe_deflate/*.sdc))
+FLOW_SDC_SET_rfbe_chip    = $(sort $(wildcard constraints/rfbe_chip/*.sdc))
 
 FLOW_TOP_rfbe_deflate      := rfbe_deflate
 FLOW_TOP_rfbe_chip         := rfbe_chip
@@ -33,9 +39,13 @@ FLOW_VIEWS := build/rfbe_deflate/rfbe_deflate.lef \
 FLOW_EXTRA_FLOORPLAN_rfbe_chip := build/rfbe_chip/bondpad_70x70.lef build/rfbe_deflate/rfbe_deflate.lef
 FLOW_EXTRA_PLACE_rfbe_chip     := $(filter %.lib,$(FLOW_VIEWS)) build/rfbe_deflate/scan_chains.txt
 
+# Timing reports: the slow corner before the clock tree, both after it
+FLOW_REPORT_CORNERS = $(if $(filter 4_%,$(1)),slow fast,slow)
+
 .PHONY: flow flow-check flow-test ci-flow
 .PHONY: $(foreach level,$(FLOW_LEVEL_LIST),flow-$(level) flow-synth-$(level) \
-  flow-floorplan-$(level) flow-global-place-$(level) flow-place-$(level) flow-report-$(level))
+  flow-floorplan-$(level) flow-global-place-$(level) flow-place-$(level) flow-cts-$(level) \
+  flow-report-$(level))
 .PHONY: flow-abstract FORCE
 FORCE:
 
@@ -49,14 +59,16 @@ define flow_stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "FLOW: inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
-# $(call flow_run,level,stage,command): run a tool with its log and time
+# $(call flow_run,level,stage,command): run a tool with its log and time.
+# flow_run_line is the same as one shell line, for runs made in a loop.
+flow_run_line = mkdir -p build/$(1)/logs; echo "FLOW: $(1) $(2)"; \
+  set -o pipefail; start=$$(date +%s); \
+  ( $(3) ) > build/$(1)/logs/$(2).log 2>&1 || { tail -20 build/$(1)/logs/$(2).log; exit 1; }; \
+  echo "$(2) $$(( $$(date +%s) - start )) s" > build/$(1)/logs/$(2).time; \
+  cat build/$(1)/logs/$(2).time
+
 define flow_run
-	@mkdir -p build/$(1)/logs
-	@echo "FLOW: $(1) $(2)"
-	@set -o pipefail; start=$$(date +%s); \
-	  ( $(3) ) > build/$(1)/logs/$(2).log 2>&1 || { tail -20 build/$(1)/logs/$(2).log; exit 1; }; \
-	  echo "$(2) $$(( $$(date +%s) - start )) s" > build/$(1)/logs/$(2).time; \
-	  cat build/$(1)/logs/$(2).time
+	@$(call flow_run_line,$(1),$(2),$(3))
 endef
 
 # ---------------------------------------------------------------- one level
@@ -85,7 +97,7 @@ build/$(1)/1_synth.v: build/$(1)/stamps/synth.sha
 
 # floorplan, scan flops and grid
 build/$(1)/stamps/floorplan.sha: build/$(1)/1_synth.v $$(FLOW_EXTRA_FLOORPLAN_$(1)) FORCE
-	$$(call flow_stamp,build/$(1)/1_synth.v $$(FLOW_SDC_func_$(1)) $(FLOW_COMMON) flow/floorplan.tcl \
+	$$(call flow_stamp,build/$(1)/1_synth.v $$(FLOW_SDC_SET_$(1)) $(FLOW_COMMON) flow/floorplan.tcl \
 	  flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl $$(FLOW_EXTRA_FLOORPLAN_$(1)),)
 
 build/$(1)/2_floorplan.odb: build/$(1)/stamps/floorplan.sha
@@ -93,7 +105,7 @@ build/$(1)/2_floorplan.odb: build/$(1)/stamps/floorplan.sha
 
 # global placement and scan chains
 build/$(1)/stamps/global_place.sha: build/$(1)/2_floorplan.odb $$(FLOW_EXTRA_PLACE_$(1)) FORCE
-	$$(call flow_stamp,build/$(1)/2_floorplan.odb $$(FLOW_SDC_func_$(1)) $(FLOW_COMMON) flow/global_place.tcl \
+	$$(call flow_stamp,build/$(1)/2_floorplan.odb $$(FLOW_SDC_SET_$(1)) $(FLOW_COMMON) flow/global_place.tcl \
 	  flow/scan.tcl flow/$(1)/setup.tcl $$(FLOW_EXTRA_PLACE_$(1)),)
 
 build/$(1)/3_1_global_place.odb: build/$(1)/stamps/global_place.sha
@@ -101,23 +113,40 @@ build/$(1)/3_1_global_place.odb: build/$(1)/stamps/global_place.sha
 
 # repair and detailed placement
 build/$(1)/stamps/detail_place.sha: build/$(1)/3_1_global_place.odb FORCE
-	$$(call flow_stamp,build/$(1)/3_1_global_place.odb $$(FLOW_SDC_func_$(1)) $(FLOW_COMMON) \
+	$$(call flow_stamp,build/$(1)/3_1_global_place.odb $$(FLOW_SDC_SET_$(1)) $(FLOW_COMMON) \
 	  flow/detail_place.tcl flow/$(1)/setup.tcl $$(FLOW_EXTRA_PLACE_$(1)),)
 
 build/$(1)/3_place.odb: build/$(1)/stamps/detail_place.sha
 	$$(call flow_run,$(1),3_place,$$(ENV_$(1)) $(FLOW_OPENROAD) flow/detail_place.tcl)
 
-# reports of a stage: timing per mode, facts for the floorplan check, picture
+# clock trees and timing repair in the functional mode, then hold repair in
+# the shift mode
+build/$(1)/stamps/cts.sha: build/$(1)/3_place.odb FORCE
+	$$(call flow_stamp,build/$(1)/3_place.odb $$(FLOW_SDC_SET_$(1)) $(FLOW_COMMON) \
+	  flow/cts.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl $$(FLOW_EXTRA_PLACE_$(1)),)
+
+build/$(1)/4_1_cts.odb: build/$(1)/stamps/cts.sha
+	$$(call flow_run,$(1),4_1_cts,$$(ENV_$(1)) $(FLOW_OPENROAD) flow/cts.tcl)
+
+build/$(1)/stamps/shift_hold.sha: build/$(1)/4_1_cts.odb FORCE
+	$$(call flow_stamp,build/$(1)/4_1_cts.odb $$(FLOW_SDC_SET_$(1)) $(FLOW_COMMON) \
+	  flow/shift_hold.tcl flow/$(1)/setup.tcl $$(FLOW_EXTRA_PLACE_$(1)),)
+
+build/$(1)/4_cts.odb: build/$(1)/stamps/shift_hold.sha
+	$$(call flow_run,$(1),4_2_shift_hold,$$(ENV_$(1)) FLOW_SDC_SHIFT=$$(FLOW_SDC_shift_$(1)) \
+	  $(FLOW_OPENROAD) flow/shift_hold.tcl)
+
+# reports of a stage: timing per mode and corner, facts for the floorplan
+# check, picture
 .PRECIOUS: build/$(1)/stamps/report_%.sha build/$(1)/reports/%.done
 build/$(1)/stamps/report_%.sha: build/$(1)/%.odb FORCE
-	$$(call flow_stamp,build/$(1)/$$*.odb $$(FLOW_SDC_func_$(1)) $$(FLOW_SDC_bist_$(1)) $(FLOW_COMMON) \
+	$$(call flow_stamp,build/$(1)/$$*.odb $$(FLOW_SDC_SET_$(1)) $(FLOW_COMMON) $$(FLOW_EXTRA_PLACE_$(1)) \
 	  flow/timing.tcl flow/report_floorplan.tcl flow/scan.tcl flow/picture.py flow/summary.py flow/$(1)/setup.tcl,)
 
 build/$(1)/reports/%.done: build/$(1)/stamps/report_%.sha
-	$$(call flow_run,$(1),$$*_timing_func,$$(ENV_$(1)) FLOW_STAGE=$$* FLOW_MODE=func \
-	  FLOW_SDC=$$(FLOW_SDC_func_$(1)) $(FLOW_OPENROAD) flow/timing.tcl)
-	$$(call flow_run,$(1),$$*_timing_bist,$$(ENV_$(1)) FLOW_STAGE=$$* FLOW_MODE=bist \
-	  FLOW_SDC=$$(FLOW_SDC_bist_$(1)) $(FLOW_OPENROAD) flow/timing.tcl)
+	@$$(foreach mode,$(FLOW_MODES),$$(foreach corner,$$(call FLOW_REPORT_CORNERS,$$*),\
+	  $$(call flow_run_line,$(1),$$*_timing_$$(mode)_$$(corner),$$(ENV_$(1)) FLOW_STAGE=$$* FLOW_MODE=$$(mode) \
+	  FLOW_CORNER=$$(corner) FLOW_SDC=$$(FLOW_SDC_$$(mode)_$(1)) $(FLOW_OPENROAD) flow/timing.tcl);)) true
 	$$(call flow_run,$(1),$$*_floorplan_report,$$(ENV_$(1)) FLOW_STAGE=$$* $(FLOW_OPENROAD) flow/report_floorplan.tcl)
 	$$(call flow_run,$(1),$$*_picture,$(FLOW_KLAYOUT_PYTHON) flow/picture.py $(1) $$* build/$(1)/placed_$$*.png)
 	$(FLOW_PYTHON) flow/summary.py $(1) $$* > build/$(1)/reports/$$*_summary.txt
@@ -127,25 +156,28 @@ flow-synth-$(1): build/$(1)/1_synth.v
 flow-floorplan-$(1): build/$(1)/2_floorplan.odb
 flow-global-place-$(1): build/$(1)/3_1_global_place.odb
 flow-place-$(1): build/$(1)/3_place.odb
-flow-report-$(1): build/$(1)/reports/3_place.done
+flow-cts-$(1): build/$(1)/4_cts.odb
+flow-report-$(1): build/$(1)/reports/3_place.done build/$(1)/reports/4_cts.done
 	cp build/$(1)/placed_3_place.png build/$(1)/placed.png
-	cp build/$(1)/reports/3_place_summary.txt build/$(1)/report.txt
+	cp build/$(1)/placed_4_cts.png build/$(1)/cts.png
+	$(FLOW_PYTHON) flow/summary.py $(1) 3_place 4_cts > build/$(1)/report.txt
 flow-$(1): flow-report-$(1)
 endef
 
 $(foreach level,$(FLOW_LEVEL_LIST),$(eval $(call flow_level,$(level))))
 
 # ---------------------------------------------------------------- partition views
-# The top starts from the placed partition's LEF and its timing views
+# The top starts from the partition's LEF and timing views after its clock
+# tree, so that the top's tree allows for the partition's own latency
 
-build/rfbe_deflate/stamps/abstract.sha: build/rfbe_deflate/3_place.odb FORCE
-	$(call flow_stamp,build/rfbe_deflate/3_place.odb $(FLOW_SDC_func_rfbe_deflate) $(FLOW_COMMON) \
+build/rfbe_deflate/stamps/abstract.sha: build/rfbe_deflate/4_cts.odb FORCE
+	$(call flow_stamp,build/rfbe_deflate/4_cts.odb $(FLOW_SDC_SET_rfbe_deflate) $(FLOW_COMMON) \
 	  flow/abstract.tcl flow/rfbe_deflate/setup.tcl,)
 
+# One session a corner, from the partition with its clock tree
 build/rfbe_deflate/rfbe_deflate.lef: build/rfbe_deflate/stamps/abstract.sha
-	$(call flow_run,rfbe_deflate,abstract_slow,$(ENV_rfbe_deflate) FLOW_CORNER=slow $(FLOW_OPENROAD) flow/abstract.tcl)
-	$(call flow_run,rfbe_deflate,abstract_typ,$(ENV_rfbe_deflate) FLOW_CORNER=typ $(FLOW_OPENROAD) flow/abstract.tcl)
-	$(call flow_run,rfbe_deflate,abstract_fast,$(ENV_rfbe_deflate) FLOW_CORNER=fast $(FLOW_OPENROAD) flow/abstract.tcl)
+	@$(foreach corner,$(FLOW_CORNERS),$(call flow_run_line,rfbe_deflate,abstract_$(corner),$(ENV_rfbe_deflate) \
+	  FLOW_STAGE=4_cts FLOW_CORNER=$(corner) $(FLOW_OPENROAD) flow/abstract.tcl);) true
 
 $(filter %.lib,$(FLOW_VIEWS)): build/rfbe_deflate/rfbe_deflate.lef
 
@@ -161,11 +193,13 @@ build/rfbe_deflate/scan_chains.txt: build/rfbe_deflate/3_1_global_place.odb
 flow: flow-rfbe_deflate flow-rfbe_chip
 
 flow-check: flow
-	$(FLOW_PYTHON) scripts/check_floorplan.py --level rfbe_deflate --stage 3_place
-	$(FLOW_PYTHON) scripts/check_floorplan.py --level rfbe_chip --stage 3_place
+	$(call flow_run,rfbe_chip,ci_checks_4_cts,$(ENV_rfbe_chip) FLOW_STAGE=4_cts $(FLOW_OPENROAD) flow/ci_checks.tcl)
+	$(call flow_run,rfbe_deflate,ci_checks_4_cts,$(ENV_rfbe_deflate) FLOW_STAGE=4_cts $(FLOW_OPENROAD) flow/ci_checks.tcl)
+	$(FLOW_PYTHON) scripts/check_floorplan.py --level rfbe_deflate --stage 4_cts
+	$(FLOW_PYTHON) scripts/check_floorplan.py --level rfbe_chip --stage 4_cts
 
 flow-test:
-	bash tests/flow/run.sh
+	bash tests/flow/run.sh 3_1_global_place --chip 4_cts
 
 # CI takes the partition through global placement and holds it to its
 # constraints, macro legality, supplies and floorplan targets.

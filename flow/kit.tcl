@@ -33,6 +33,18 @@ proc kit_liberty {corner {with_io 1}} {
   return $files
 }
 
+# Outlines from the macros' LEF, for floorplans derived in the settings
+set kit_sram_size(RM_IHPSG13_1P_512x64_c2_bm_bist) {784.48 191.34}
+set kit_sram_size(RM_IHPSG13_1P_512x16_c2_bm_bist) {236.8 191.34}
+
+# A value rounded down, up or to the nearest multiple of a pitch, printed
+# without binary noise
+proc kit_snap {value pitch {mode round}} {
+  set steps [expr {$mode eq "down" ? floor($value / $pitch + 1e-9) :
+                   $mode eq "up" ? ceil($value / $pitch - 1e-9) : round($value / $pitch)}]
+  return [expr {round($steps * $pitch * 1000.0) / 1000.0}]
+}
+
 proc kit_sram_lefs {} {
   global kit_root kit_sram_list
   set files {}
@@ -57,8 +69,12 @@ set kit_dont_use {
 set kit_tie_high     {sg13g2_tiehi L_HI}
 set kit_tie_low      {sg13g2_tielo L_LO}
 set kit_clock_gate   sg13g2_slgcp_1
+set kit_clock_gates  {sg13g2_slgcp_1 sg13g2_lgcp_1}
 set kit_lockup_latch sg13g2_dllrq_1
 set kit_site         CoreSite
+set kit_site_width   0.48
 set kit_row_height   3.78
+set kit_track_pitch  {0.48 0.42}
+set kit_grid         0.005
 set kit_fill_cells   {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 set kit_io_fillers   {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}

@@ -5,7 +5,9 @@
 """Run with $PYTHON_EXE (klayout module). Reads the outlines that
 report_floorplan.tcl writes and renders them with KLayout. Synthesis names
 registers after their hierarchy and leaves other cells unnamed, so registers
-show their unit's colour and the rest is grey."""
+show their unit's colour and the rest is grey. From the clock tree on, the
+picture shows the tree instead: its cells in red and each clock net as lines
+from its driver to its loads, over the other cells in grey."""
 
 import sys
 
@@ -36,6 +38,10 @@ def main():
                 dbu = int(fields[1])
                 continue
             rows.append((fields[0], fields[1], fields[2], *map(int, fields[3:7])))
+    tree = stage.startswith("4_")
+    if not tree:
+        rows = [row for row in rows if row[0] != "wire"]
+        rows = [("cell", *row[1:]) if row[0] == "clock" else row for row in rows]
 
     layout = kdb.Layout()
     layout.dbu = 1.0 / dbu
@@ -52,11 +58,16 @@ def main():
     for kind, group, *_ in rows:
         if kind == "cell":
             sizes[group or "unnamed"] = sizes.get(group or "unnamed", 0) + 1
-    groups = sorted(sizes, key=lambda name: -sizes[name])
+    groups = [] if tree else sorted(sizes, key=lambda name: -sizes[name])
 
     for kind, group, name, x0, y0, x1, y1 in rows:
         box = kdb.Box(x0, y0, x1, y1)
-        if kind == "cell":
+        if kind == "wire":
+            width = 2 * dbu if group == "trunk" else 0
+            top.shapes(layer("wire " + group)).insert(kdb.Path([kdb.Point(x0, y0), kdb.Point(x1, y1)], width))
+        elif kind == "cell" and tree:
+            top.shapes(layer("cell")).insert(box)
+        elif kind == "cell":
             top.shapes(layer("cell " + (group or "unnamed"))).insert(box)
         else:
             top.shapes(layer(kind)).insert(box)
@@ -85,6 +96,10 @@ def main():
             style(key, {"die": 0xffffff, "core": 0xf4f4f4, "pad": 0x999999,
                         "blockage": 0xffdddd, "macro": 0x4a4a8a}[key],
                   {"die": 1, "core": 0, "pad": 0, "blockage": 2, "macro": 0}[key], 0x000000)
+    if tree:
+        for key, color in (("cell", 0xd8d8d8), ("wire leaf", 0x9ecae1), ("clock", 0xd62728), ("wire trunk", 0x08306b)):
+            if key in layers:
+                style(key, color, 0)
     for position, group in enumerate(groups):
         style("cell " + group, colour(groups, group), 0)
     if "label" in layers:
@@ -97,9 +112,18 @@ def main():
     height = int(width * (die[6] - die[4]) / (die[5] - die[3])) + 20
     view.save_image(output, width, height)
     with open(output + ".legend.txt", "w") as handle:
-        handle.write(f"# Written by flow/picture.py: colour of each unit in {output}\n")
-        for position, group in enumerate(groups):
-            handle.write(f"#{colour(groups, group):06x}  {group:40s} {sizes[group]} cells\n")
+        handle.write(f"# Written by flow/picture.py: colours in {output}\n")
+        if tree:
+            clock_cells = sum(1 for row in rows if row[0] == "clock")
+            trunk = sum(1 for row in rows if row[0] == "wire" and row[1] == "trunk")
+            leaf = sum(1 for row in rows if row[0] == "wire" and row[1] == "leaf")
+            handle.write(f"#d62728  clock buffers and gates, {clock_cells} cells\n")
+            handle.write(f"#08306b  clock nets to tree cells and macros, {trunk} lines\n")
+            handle.write(f"#9ecae1  clock nets to registers, {leaf} lines\n")
+            handle.write("#d8d8d8  other cells\n")
+        else:
+            for position, group in enumerate(groups):
+                handle.write(f"#{colour(groups, group):06x}  {group:40s} {sizes[group]} cells\n")
 
 
 if __name__ == "__main__":

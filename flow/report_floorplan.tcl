@@ -22,6 +22,19 @@ proc plain {name} {
 }
 
 # ---------------------------------------------------------------- instances
+# Clock buffers, delay buffers and clock gates drive the nets that the tree
+# builder marks as clock nets
+proc clock_driver {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set clock_area 0.0
+set clock_count 0
 set cell_area 0.0
 set cell_count 0
 set macro_items {}
@@ -42,6 +55,10 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [flow_um [$master getWidth]] * [flow_um [$master getHeight]]}]
     incr cell_count
     lappend cells $inst
+    if {[clock_driver $inst]} {
+      set clock_area [expr {$clock_area + [flow_um [$master getWidth]] * [flow_um [$master getHeight]]}]
+      incr clock_count
+    }
   }
 }
 
@@ -93,7 +110,8 @@ foreach inst [$block getInsts] {
 # ---------------------------------------------------------------- scan chains
 # Each chain is traced from its input through scan data pins, lockup
 # latches and the partition's scan ports, independently of the stitcher.
-# Buffers from repair are followed, since they only split a net.
+# Buffers from repair and delay cells from hold repair are followed, since
+# they only split or delay a net.
 proc scan_fanout {net} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -101,7 +119,8 @@ proc scan_fanout {net} {
       continue
     }
     set inst [$iterm getInst]
-    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
       set output [[$inst findITerm X] getNet]
       if {$output ne "NULL"} {
         lappend loads {*}[scan_fanout $output]
@@ -219,6 +238,8 @@ puts $handle "  \"die\": [json_box [$block getDieArea]],"
 puts $handle "  \"core\": [json_box [$block getCoreArea]],"
 puts $handle [format {  "cell_area_um2": %.1f,} $cell_area]
 puts $handle "  \"cell_count\": $cell_count,"
+puts $handle [format {  "clock_cell_area_um2": %.1f,} $clock_area]
+puts $handle "  \"clock_cell_count\": $clock_count,"
 puts $handle "  \"open_supply_pins\": $open_supply,"
 puts $handle "  \"scan_cells\": $scan_cells,"
 puts $handle "  \"scan_cells_chained\": $chained,"
@@ -249,6 +270,8 @@ foreach inst [$block getInsts] {
     set kind pad
   } elseif {[string match sg13g2_fill* [$master getName]]} {
     continue
+  } elseif {[clock_driver $inst]} {
+    set kind clock
   } else {
     set kind cell
   }
@@ -260,6 +283,36 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   puts $handle [format "%s\t%s\t%s\t%d\t%d\t%d\t%d" $kind $group $name \
     [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+# Clock nets as lines from the driver to each load: the trunk ends on tree
+# cells and macros, a leaf on a register
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver {}
+  set loads {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    set point [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {[$iterm isOutputSignal]} {
+      set driver $point
+    } elseif {[[[$iterm getInst] getMaster] isBlock] || [clock_driver [$iterm getInst]]} {
+      lappend loads trunk $point
+    } else {
+      lappend loads leaf $point
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    set driver [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  foreach {kind point} $loads {
+    puts $handle [format "wire\t%s\t%s\t%d\t%d\t%d\t%d" $kind [plain [$net getName]] {*}$driver {*}$point]
+  }
 }
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]

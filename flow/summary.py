@@ -1,83 +1,143 @@
 #!/usr/bin/env python3
 # ============================================================================
-# summary.py : short report of one placed stage
+# summary.py : short report of a level's placed stages
 # ============================================================================
+"""Usage: summary.py LEVEL STAGE [STAGE ...]. Reads the reports that
+timing.tcl and report_floorplan.tcl wrote for each stage. A missing report
+or an unreadable figure stops it with an error."""
 
 import glob
 import json
-import os
 import re
 import sys
 
+MODES = ("func", "bist", "shift")
+
 
 def timing(path):
-    figures = {}
+    figures = {"groups": {}, "latency": {}, "paths": []}
     with open(path) as handle:
-        for line in handle:
-            match = re.match(r"^(wns|tns|hold_wns|unmatched_constraints|sdc) (\S+)", line)
-            if match:
-                figures[match.group(1)] = match.group(2)
-            match = re.match(r"^Warning: There (?:are|is) (\d+) unconstrained", line)
-            if match:
-                figures["unconstrained"] = match.group(1)
+        text = handle.read()
+    for line in text.splitlines():
+        match = re.match(r"^(wns|tns|hold_wns|hold_tns|unmatched_constraints|sdc|clock_nets_over_fanout) (\S+)$", line)
+        if match:
+            figures[match.group(1)] = match.group(2)
+        match = re.match(r"^group (\S+) setup (\S+) hold (\S+)$", line)
+        if match:
+            figures["groups"][match.group(1)] = (match.group(2), match.group(3))
+        match = re.match(r"^latency (\S+) (\S+) (\S+)$", line)
+        if match:
+            figures["latency"][match.group(1)] = (match.group(2), match.group(3))
+        match = re.match(r"^Warning: There (?:are|is) (\d+) unconstrained", line)
+        if match:
+            figures["unconstrained"] = match.group(1)
+    for key in ("wns", "tns", "hold_wns", "hold_tns", "unmatched_constraints"):
+        if key not in figures:
+            raise SystemExit(f"summary: no {key} in {path}")
+    # Setup paths: start, end, group and slack of each
+    for block in re.split(r"\n(?=Startpoint: )", text):
+        if "Path Type: max" not in block:
+            continue
+        start = re.search(r"^Startpoint: (\S+)", block, re.M)
+        end = re.search(r"^Endpoint: (\S+)", block, re.M)
+        group = re.search(r"^Path Group: (.+)$", block, re.M)
+        slack = re.search(r"^\s+(-?[0-9.]+)\s+slack \(", block, re.M)
+        if start and end and group and slack:
+            figures["paths"].append((float(slack.group(1)), group.group(1).strip(), start.group(1), end.group(1)))
     return figures
 
 
-def groups(path):
-    """Worst slack of each path group among the reported paths."""
-    worst = {}
-    group = None
-    with open(path) as handle:
-        for line in handle:
-            match = re.match(r"^Path Group: (.+)", line)
-            if match:
-                group = match.group(1).strip()
-            match = re.match(r"^\s+(-?[0-9.]+)\s+slack \(", line)
-            if match and group:
-                worst[group] = min(worst.get(group, 1e9), float(match.group(1)))
-    return worst
+def read_stage(base, stage):
+    with open(f"{base}/reports/{stage}_floorplan.json") as handle:
+        facts = json.load(handle)
+    runs = {}
+    for path in sorted(glob.glob(f"{base}/reports/{stage}_*_*.timing.txt")):
+        match = re.search(rf"/{re.escape(stage)}_([a-z]+)_([a-z]+)\.timing\.txt$", path)
+        if match:
+            runs[(match.group(1), match.group(2))] = timing(path)
+    if not any(mode == "func" and corner == "slow" for mode, corner in runs):
+        raise SystemExit(f"summary: no slow-corner func timing for {stage}")
+    return facts, runs
+
+
+def area(box):
+    return (box[2] - box[0]) * (box[3] - box[1])
 
 
 def main():
-    level, stage = sys.argv[1:3]
+    level, stages = sys.argv[1], sys.argv[2:]
     base = f"build/{level}"
-    with open(f"{base}/reports/{stage}_floorplan.json") as handle:
-        facts = json.load(handle)
-    die, core = facts["die"], facts["core"]
-    core_area = (core[2] - core[0]) * (core[3] - core[1])
-    macro_area = sum((m["box"][2] - m["box"][0]) * (m["box"][3] - m["box"][1]) for m in facts["macros"])
+    data = {stage: read_stage(base, stage) for stage in stages}
+    first = data[stages[0]][0]
+    die, core = first["die"], first["core"]
 
-    print(f"# Written by flow/summary.py from build/{level}/reports/{stage}_*")
-    print(f"{level}, stage {stage}. Timing uses the slow corner with placement parasitics, so")
-    print("its figures are estimates; the top times the partition by its own estimated view.")
+    print(f"# Written by flow/summary.py from {base}/reports ({', '.join(stages)})")
+    print(f"{level}. Timing uses placement parasitics, so its figures are estimates. The top")
+    print("times the partition by its own view, written from the partition's estimated timing.")
     print()
     print("Area")
-    print(f"  die                     {die[2] - die[0]:10.2f} x {die[3] - die[1]:.2f} um")
-    print(f"  core                    {core[2] - core[0]:10.2f} x {core[3] - core[1]:.2f} um, {core_area / 1e6:.3f} mm2")
-    print(f"  standard cells          {facts['cell_count']:10d}, {facts['cell_area_um2'] / 1e6:.3f} mm2")
-    print(f"  macros and partition    {len(facts['macros']):10d}, {macro_area / 1e6:.3f} mm2")
-    print(f"  utilization (level)     {100 * (facts['cell_area_um2'] + macro_area) / core_area:10.1f} %")
+    print(f"  die    {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um")
+    print(f"  core   {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, {area(core) / 1e6:.3f} mm2")
+    print(f"  {'stage':18s} {'cells':>8s} {'cell mm2':>9s} {'macros':>7s} {'macro mm2':>10s} {'level use':>10s}")
+    for stage in stages:
+        facts = data[stage][0]
+        macro_area = sum(area(macro["box"]) for macro in facts["macros"])
+        use = 100 * (facts["cell_area_um2"] + macro_area) / area(facts["core"])
+        print(f"  {stage:18s} {facts['cell_count']:8d} {facts['cell_area_um2'] / 1e6:9.3f} "
+              f"{len(facts['macros']):7d} {macro_area / 1e6:10.3f} {use:9.1f}%")
     print()
-    print("Timing")
-    for path in sorted(glob.glob(f"{base}/reports/{stage}_*.timing.txt")):
-        mode = path.rsplit("_", 1)[1].split(".")[0]
-        figures = timing(path)
-        print(f"  {mode:6s} wns {figures.get('wns', '?'):>8s} ns  tns {figures.get('tns', '?'):>10s} ns  "
-              f"hold wns {figures.get('hold_wns', '?'):>8s} ns  unconstrained {figures.get('unconstrained', '0')}"
-              f"  unmatched {figures.get('unmatched_constraints', '?')}  ({figures.get('sdc', '?')})")
-        for group, slack in sorted(groups(path).items(), key=lambda item: item[1]):
-            print(f"         {group:14s} worst reported setup slack {slack:8.3f} ns")
+    print("Timing (ns)")
+    print(f"  {'stage':18s} {'mode':6s} {'corner':6s} {'wns':>8s} {'tns':>10s} {'hold wns':>9s} {'hold tns':>10s} "
+          f"{'unconstr.':>9s} {'unmatched':>9s}")
+    for stage in stages:
+        runs = data[stage][1]
+        for mode in MODES:
+            for corner in ("slow", "typ", "fast"):
+                figures = runs.get((mode, corner))
+                if figures is None:
+                    continue
+                print(f"  {stage:18s} {mode:6s} {corner:6s} {figures['wns']:>8s} {figures['tns']:>10s} "
+                      f"{figures['hold_wns']:>9s} {figures['hold_tns']:>10s} {figures.get('unconstrained', '0'):>9s} "
+                      f"{figures['unmatched_constraints']:>9s}")
     print()
+    last = stages[-1]
+    runs = data[last][1]
+    print(f"Path groups at {last}, worst setup and hold slack (ns)")
+    for (mode, corner), figures in sorted(runs.items()):
+        for group, (setup, hold) in figures["groups"].items():
+            print(f"  {mode:6s} {corner:6s} {group:16s} setup {setup:>8s}  hold {hold:>8s}")
+    latencies = [(mode, corner, figures) for (mode, corner), figures in sorted(runs.items()) if figures["latency"]]
+    if latencies:
+        print()
+        print(f"Clock latency at {last}, earliest and latest register (ns)")
+        for mode, corner, figures in latencies:
+            for clock, (early, late) in figures["latency"].items():
+                print(f"  {mode:6s} {corner:6s} {clock:12s} {early:>7s} {late:>7s}")
+            print(f"  {mode:6s} {corner:6s} clock nets over a fanout of 8: {figures.get('clock_nets_over_fanout', '?')}")
+    print()
+    print(f"Worst setup paths at {last}, func, slow corner")
+    for slack, group, start, end in sorted(runs[("func", "slow")]["paths"])[:5]:
+        print(f"  {slack:7.3f}  {group:14s} {start} -> {end}")
+    print()
+    facts = data[last][0]
     print("Scan")
     print(f"  scan cells {facts['scan_cells']}, on chains {facts['scan_cells_chained']}")
     for chain in facts["chains"]:
         print(f"  chain {chain['index']}  {chain['input']} -> {chain['output']}  length {chain['length']}"
               f"  lockups {chain['lockups']}  {chain['error'] or 'traced'}")
     print()
-    print("Stage times")
+    print("Stage times (s)")
+    reports = {}
     for path in sorted(glob.glob(f"{base}/logs/*.time")):
         with open(path) as handle:
-            print("  " + handle.read().strip())
+            name, seconds = handle.read().split()[:2]
+        match = re.match(r"^(.+?)_(timing_.*|floorplan_report|picture)$", name)
+        if match:
+            reports[match.group(1)] = reports.get(match.group(1), 0) + int(seconds)
+        else:
+            print(f"  {name:28s} {int(seconds):5d}")
+    for stage, seconds in sorted(reports.items()):
+        print(f"  {stage + ' reports':28s} {seconds:5d}")
 
 
 if __name__ == "__main__":

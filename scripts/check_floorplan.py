@@ -33,13 +33,14 @@ NORTH_EDGE = ["u_core/u_tile_writer/u_tb0/u_macro", "u_core/u_tile_writer/u_tb2/
 SOUTH_BAND = ["u_core/u_tile_writer/u_tb1/u_macro", "u_core/u_tile_writer/u_tb3/u_macro"]
 PARTITION = "u_core/u_deflate"
 
-DIE = {"rfbe_deflate": (1650.0, 690.0), "rfbe_chip": (4230.0, 1690.0)}
-CORE_CHIP = (3550.0, 1010.0)
+DIE = {"rfbe_deflate": (1900.0, 780.0), "rfbe_chip": (4910.0, 1890.0)}
+CORE_CHIP = (4230.0, 1210.0)
 OUTLINE_TOLERANCE = 0.01          # of each side
+SOUTH_PAD_PITCH = (112.0, 124.0)  # um, about 118
 SOUTH_BAND_HEIGHT = (180.0, 220.0)
 FLUSH = 1.0                       # um from a core edge
 MIN_CHANNEL = 40.0                # um between macros that do not abut
-FLAT_UTILIZATION = (48.0, 58.0)   # percent, about 53
+FLAT_UTILIZATION = (48.0, 58.0)   # percent, about 53 after the clock tree
 CHAIN_SPREAD = 1.05
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SCAN_CHAINS = 4
@@ -71,10 +72,12 @@ class Checker:
             print(f"FAIL {name}: {detail}")
 
 
-def read_settings(path):
+def read_settings(path, kit="flow/kit.tcl"):
+    # The settings derive the outline from the kit's grid and macro sizes
     interpreter = tkinter.Tcl()
-    with open(path) as handle:
-        interpreter.eval(handle.read())
+    for name in (kit, path):
+        with open(name) as handle:
+            interpreter.eval(handle.read())
 
     def value(name):
         return interpreter.eval(f"set {name}")
@@ -247,6 +250,11 @@ def check_level(checker, level, settings, facts, partition_facts):
             row.sort(key=lambda pad: pad["box"][0])
             checker.check(f"pad order placed {edge}", [pad["name"] for pad in row] == plan,
                           " ".join(pad["name"] for pad in row))
+            if edge == "south" and len(row) > 1:
+                steps = [b["box"][0] - a["box"][0] for a, b in zip(row, row[1:])]
+                print(f"INFO south pad pitch {min(steps):.1f} to {max(steps):.1f} um")
+                checker.check("south pad pitch", SOUTH_PAD_PITCH[0] <= min(steps) and max(steps) <= SOUTH_PAD_PITCH[1],
+                              f"{min(steps):.1f} to {max(steps):.1f} um, plan about 118")
         for pad in io_cells:
             if pad["master"] not in SUPPLY_PADS:
                 continue
@@ -306,7 +314,7 @@ def main():
     parser.add_argument("--stage", default="3_place")
     parser.add_argument("--settings", help="default flow/LEVEL/setup.tcl")
     parser.add_argument("--report", help="default build/LEVEL/reports/STAGE_floorplan.json")
-    parser.add_argument("--partition-report", default="build/rfbe_deflate/reports/3_place_floorplan.json")
+    parser.add_argument("--partition-report", help="default build/rfbe_deflate/reports/STAGE_floorplan.json")
     args = parser.parse_args()
 
     checker = Checker()
@@ -316,7 +324,7 @@ def main():
             facts = json.load(handle)
         partition_facts = None
         if args.level == "rfbe_chip":
-            with open(args.partition_report) as handle:
+            with open(args.partition_report or f"build/rfbe_deflate/reports/{args.stage}_floorplan.json") as handle:
                 partition_facts = json.load(handle)
         checker.check("settings level", settings["level"] == args.level == facts["level"],
                       f"{settings['level']} settings, {facts['level']} report")

@@ -26,7 +26,10 @@ set_output_delay -clock core_clk -max 10.000 [all_outputs]
 set_output_delay -clock core_clk -min  0.000 [all_outputs]
 
 # ---------------------------------------------------------------- reset
+# The partition's reset pins count as unconstrained when no clocked path reaches them, so
+# rst_n names clk, which the tester stops while it moves rst_n
+set_input_delay -clock core_clk 0.000 [get_ports rst_n]
 # rst_n reaches every register directly in test mode. Half the shift cycle bounds that tree.
 set_max_delay 20.000 -ignore_clock_latency -from [get_ports rst_n]
-# No hold check: rst_n has no clock
+# No hold check: rst_n moves only while clk is stopped
 set_false_path -hold -from [get_ports rst_n]

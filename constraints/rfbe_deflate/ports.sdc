@@ -3,7 +3,12 @@
 # ============================================================================
 
 # ---------------------------------------------------------------- environment
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
+# The partition's timing views are written with partition_views set and the clock pin left
+# undriven, because write_timing_model would count the driver into every arc of the view
+if {!([info exists ::partition_views] && $::partition_views)} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports clk]
+}
 # Each output drives the top's short wire to the framer or regs and one register input
 set_load 0.050 [all_outputs]
 

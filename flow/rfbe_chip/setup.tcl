@@ -10,10 +10,17 @@ set scan_enable_net     p2c_scan_en
 set clock_period_ps     8470
 
 # ---------------------------------------------------------------- floorplan
-# Die and core from the 53% flat utilization at 3.5 to 1. The core corners
-# sit on the site and row grid, so the core is 3,550.08 by 1,009.26 um.
-set die_area       {0 0 4230 1690}
-set core_area      {340.32 340.2 3890.4 1349.46}
+# Core from the 53% flat utilization at 3.5 to 1, inside a 340 um pad ring.
+# Its corners sit on the site and row grid.
+set core_size      {4230 1210}
+set pad_ring       340
+set core_x0        [kit_snap $pad_ring $kit_site_width up]
+set core_y0        [kit_snap $pad_ring $kit_row_height up]
+set core_x1        [kit_snap [expr {$core_x0 + [lindex $core_size 0]}] $kit_site_width down]
+set core_y1        [kit_snap [expr {$core_y0 + [lindex $core_size 1]}] $kit_row_height down]
+set core_area      [list $core_x0 $core_y0 $core_x1 $core_y1]
+set die_area       [list 0 0 [expr {[lindex $core_size 0] + 2 * $pad_ring}] \
+                             [expr {[lindex $core_size 1] + 2 * $pad_ring}]]
 
 # Seal ring and bond pad outside the 180 um I/O cells
 set io_offset           140
@@ -38,17 +45,29 @@ set pads_south {
 set pads_east  {pad_iovdd2 pad_iovss2}
 set pads_west  {pad_iovdd3 pad_iovss3}
 
-# Tile buffers in two columns with a 100 um gap, tb1 and tb3 on the 200 um
-# south band. The partition sits flush in the north-east corner on the
-# Metal2 and Metal3 track grid.
-# instance                              master                            x        y        orientation
-set macros {
-  u_core/u_tile_writer/u_tb0/u_macro    RM_IHPSG13_1P_512x64_c2_bm_bist   340.32  1158.12   R0
-  u_core/u_tile_writer/u_tb2/u_macro    RM_IHPSG13_1P_512x64_c2_bm_bist  1224.96  1158.12   R0
-  u_core/u_tile_writer/u_tb1/u_macro    RM_IHPSG13_1P_512x64_c2_bm_bist   340.32   540.20   MX
-  u_core/u_tile_writer/u_tb3/u_macro    RM_IHPSG13_1P_512x64_c2_bm_bist  1224.96   540.20   MX
-  u_core/u_deflate                      rfbe_deflate                     2240.16   659.40   R0
-}
+# Tile buffers in two columns with a 100 um gap, tb0 and tb2 flush with the
+# north edge, tb1 and tb3 on the 200 um south band. The partition sits flush
+# in the north-east corner on the Metal2 and Metal3 track grid.
+set tile_master    RM_IHPSG13_1P_512x64_c2_bm_bist
+lassign $kit_sram_size($tile_master) sram_width sram_height
+set column_gap     100
+set south_band     200
+set partition_size {1900 780}
+set second_x       [kit_snap [expr {$core_x0 + $sram_width + $column_gap}] $kit_site_width up]
+set north_y        [kit_snap [expr {$core_y1 - $sram_height}] $kit_grid]
+set band_y         [kit_snap [expr {$core_y0 + $south_band}] $kit_grid]
+lassign $kit_track_pitch track_x track_y
+set partition_x    [kit_snap [expr {$core_x1 - [lindex $partition_size 0]}] $track_x down]
+set partition_y    [kit_snap [expr {$core_y1 - [lindex $partition_size 1]}] $track_y down]
+
+# instance                              master          x               y               orientation
+set macros [list \
+  u_core/u_tile_writer/u_tb0/u_macro    $tile_master    $core_x0        $north_y        R0 \
+  u_core/u_tile_writer/u_tb2/u_macro    $tile_master    $second_x       $north_y        R0 \
+  u_core/u_tile_writer/u_tb1/u_macro    $tile_master    $core_x0        $band_y         MX \
+  u_core/u_tile_writer/u_tb3/u_macro    $tile_master    $second_x       $band_y         MX \
+  u_core/u_deflate                      rfbe_deflate    $partition_x    $partition_y    R0 \
+]
 set macro_halo          20
 set partition           u_core/u_deflate
 
@@ -77,3 +96,20 @@ set scan_out_pins {
   u_core/u_scan_out_mux0/u_mux/A1 u_core/u_scan_out_mux1/u_mux/A1
   u_core/u_scan_out_mux2/u_mux/A1 u_core/u_scan_out_mux3/u_mux/A1
 }
+
+# ---------------------------------------------------------------- clock tree
+# Liberty's fanout limit of 8 binds the tree's leaves and the clusters of
+# clock gates alike
+set cts_buffers           {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cts_root_buffer       sg13g2_buf_16
+set cts_cluster_size      8
+set cts_cluster_diameter  60
+set cts_gate_diameter     100
+set cts_buffer_distance   200
+# Gated branches are balanced to within this of their clock's median
+# register latency, with delay cells of about this delay at the slow corner
+set cts_balance_tolerance 0.15
+set cts_delay_cell        sg13g2_dlygate4sd1_1
+set cts_delay_step        0.28
+set setup_margin          0.0
+set hold_margin           0.05

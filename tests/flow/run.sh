@@ -1,13 +1,22 @@
 #!/usr/bin/env bash
 # ============================================================================
-# run.sh : check_floorplan.py must fail on wrong settings and reports
+# run.sh : floorplan and CI checks must fail on wrong settings and reports
 # ============================================================================
-# Needs the partition's floorplan report from 'make ci-flow' or a full run.
+# Usage: run.sh [STAGE] [--chip CHIP_STAGE]. The partition's cases need its
+# report and database of STAGE, from 'make ci-flow' or a full run; with
+# --chip, the chip's cases need the reports of both levels at CHIP_STAGE.
 
 set -u
 cd "$(dirname "$0")/../.."
 
-stage=${1:-3_1_global_place}
+stage=3_1_global_place
+chip_stage=""
+while [ $# -gt 0 ]; do
+  case $1 in
+    --chip) chip_stage=$2; shift 2 ;;
+    *) stage=$1; shift ;;
+  esac
+done
 report=build/rfbe_deflate/reports/${stage}_floorplan.json
 work=$(mktemp -d /tmp/flow_test.XXXXXX)
 trap 'rm -rf "$work"' EXIT
@@ -22,12 +31,13 @@ result() {
   fi
 }
 
-# A case: settings and report, the exit code expected, and the line that
-# must name the fault
+# A case: level, stage, settings and report, the exit code expected, and the
+# line that must name the fault
 case_run() {
-  local name=$1 settings=$2 facts=$3 expect=$4 line=$5
-  python3 scripts/check_floorplan.py --level rfbe_deflate --stage "$stage" \
-    --settings "$settings" --report "$facts" > "$work/$name.log" 2>&1
+  local name=$1 level=$2 at=$3 settings=$4 facts=$5 expect=$6 line=$7
+  shift 7
+  python3 scripts/check_floorplan.py --level "$level" --stage "$at" \
+    --settings "$settings" --report "$facts" "$@" > "$work/$name.log" 2>&1
   local code=$?
   if [ "$code" -ne "$expect" ]; then
     result fail "$name: exit $code, expected $expect"; tail -5 "$work/$name.log"; return
@@ -38,53 +48,73 @@ case_run() {
   result ok "$name"
 }
 
+# A settings file changed by sed, which must change it
+edited() {
+  local name=$1 source=$2 expression=$3
+  sed -E "$expression" "$source" > "$work/$name.tcl"
+  if cmp -s "$source" "$work/$name.tcl"; then
+    result fail "$name: the setting was not changed"
+    return 1
+  fi
+}
+
+# A report changed by a Python statement on 'facts'
+edited_report() {
+  local name=$1 source=$2 statement=$3
+  python3 - "$source" "$work/$name.json" "$statement" <<'PYTHON'
+import json, sys
+facts = json.load(open(sys.argv[1]))
+exec(sys.argv[3])
+json.dump(facts, open(sys.argv[2], "w"))
+PYTHON
+}
+
 if [ ! -f "$report" ]; then
   result fail "report $report missing: run make ci-flow first"
   echo "$passed passed, $failed failed"
   exit 1
 fi
 
-# ---------------------------------------------------------------- as built
-case_run as_built flow/rfbe_deflate/setup.tcl "$report" 0 ""
+# ---------------------------------------------------------------- partition as built
+part=flow/rfbe_deflate/setup.tcl
+case_run as_built rfbe_deflate "$stage" "$part" "$report" 0 ""
 
 # ---------------------------------------------------------------- flipped macro
-sed -E 's#^(  u_link1/u_macro .*)MX$#\1R0#' flow/rfbe_deflate/setup.tcl > "$work/flipped.tcl"
-if cmp -s flow/rfbe_deflate/setup.tcl "$work/flipped.tcl"; then
-  result fail "flipped_link1: the setting was not changed"
-else
-  case_run flipped_link1 "$work/flipped.tcl" "$report" 1 "FAIL setting orientation u_link1/u_macro"
+if edited flipped "$part" 's#^(  u_link1/u_macro .*)MX( \\)$#\1R0\2#'; then
+  case_run flipped_link1 rfbe_deflate "$stage" "$work/flipped.tcl" "$report" 1 "FAIL setting orientation u_link1/u_macro"
 fi
 
 # ---------------------------------------------------------------- no keep-out
-sed -E 's#^set macro_halo( +)[0-9.]+#set macro_halo\10#' flow/rfbe_deflate/setup.tcl > "$work/halo.tcl"
-if cmp -s flow/rfbe_deflate/setup.tcl "$work/halo.tcl"; then
-  result fail "no_keep_out: the setting was not changed"
-else
-  case_run no_keep_out "$work/halo.tcl" "$report" 1 "FAIL macro keep-out set"
+if edited halo "$part" 's#^set macro_halo( +)[0-9.]+#set macro_halo\10#'; then
+  case_run no_keep_out rfbe_deflate "$stage" "$work/halo.tcl" "$report" 1 "FAIL macro keep-out set"
 fi
 
+# ---------------------------------------------------------------- second column moved
+# The settings derive the column from the channel; the database keeps the
+# macros where the run put them.
+if edited channel "$part" 's#^set column_channel( +)[0-9.]+#set column_channel\1120#'; then
+  case_run moved_column rfbe_deflate "$stage" "$work/channel.tcl" "$report" 1 "FAIL macro where set u_hist/u_macro"
+fi
+
+# ---------------------------------------------------------------- former outline
+edited_report outline "$report" 'facts["die"] = [0.0, 0.0, 1650.0, 690.0]'
+case_run former_outline rfbe_deflate "$stage" "$part" "$work/outline.json" 1 "FAIL die outline"
+
 # ---------------------------------------------------------------- uneven chains
-python3 - "$report" "$work/uneven.json" <<'PYTHON'
-import json, sys
-facts = json.load(open(sys.argv[1]))
-facts["chains"][0]["length"] = int(facts["chains"][0]["length"] * 1.2) + 1
-json.dump(facts, open(sys.argv[2], "w"))
-PYTHON
-case_run uneven_chains flow/rfbe_deflate/setup.tcl "$work/uneven.json" 1 "FAIL scan chain lengths"
+edited_report uneven "$report" 'facts["chains"][0]["length"] = int(facts["chains"][0]["length"] * 1.2) + 1'
+case_run uneven_chains rfbe_deflate "$stage" "$part" "$work/uneven.json" 1 "FAIL scan chain lengths"
 
 # ---------------------------------------------------------------- signal pin on TopMetal2
-python3 - "$report" "$work/layer.json" <<'PYTHON'
-import json, sys
-facts = json.load(open(sys.argv[1]))
-pin = next(pin for pin in facts["pins"] if pin["use"] == "SIGNAL")
-pin["layer"] = "TopMetal2"
-json.dump(facts, open(sys.argv[2], "w"))
-PYTHON
-case_run pin_layer flow/rfbe_deflate/setup.tcl "$work/layer.json" 1 "FAIL pin layer"
+edited_report layer "$report" 'next(pin for pin in facts["pins"] if pin["use"] == "SIGNAL")["layer"] = "TopMetal2"'
+case_run pin_layer rfbe_deflate "$stage" "$part" "$work/layer.json" 1 "FAIL pin layer"
+
+# ---------------------------------------------------------------- report without a section
+edited_report truncated "$report" 'del facts["chains"]'
+case_run no_chains rfbe_deflate "$stage" "$part" "$work/truncated.json" 1 "FAIL inputs readable"
 
 # ---------------------------------------------------------------- CI checks
-# The database checks must fail on a flipped macro and on a constraint that
-# names a missing port.
+# The database checks must fail on a flipped macro, on a constraint that
+# names a missing port and on inputs left without a clocked input delay.
 database=build/rfbe_deflate/${stage}.odb
 checks() {
   local name=$1 line=$2
@@ -107,6 +137,68 @@ else
     FLOW_SDC=constraints/rfbe_deflate/func.sdc FLOW_SETUP="$work/flipped.tcl"
   { cat constraints/rfbe_deflate/func.sdc; echo "set_false_path -to [get_ports no_such_port]"; } > "$work/unmatched.sdc"
   checks ci_unmatched_sdc "FLOW CHECK FAIL: .*match nothing" FLOW_SDC="$work/unmatched.sdc"
+  grep -v '^set_input_delay .*\$data_inputs' constraints/rfbe_deflate/ports.sdc > "$work/ports.sdc"
+  sed "s#constraints/rfbe_deflate/ports.sdc#$work/ports.sdc#" constraints/rfbe_deflate/func.sdc > "$work/unclocked.sdc"
+  if cmp -s constraints/rfbe_deflate/ports.sdc "$work/ports.sdc"; then
+    result fail "ci_unclocked_inputs: the constraints were not changed"
+  else
+    checks ci_unclocked_inputs "FLOW CHECK FAIL: [0-9]* unconstrained endpoints" FLOW_SDC="$work/unclocked.sdc"
+  fi
+fi
+
+# ---------------------------------------------------------------- chip
+if [ -n "$chip_stage" ]; then
+  chip=flow/rfbe_chip/setup.tcl
+  chip_report=build/rfbe_chip/reports/${chip_stage}_floorplan.json
+  part_report=build/rfbe_deflate/reports/${chip_stage}_floorplan.json
+  if [ ! -f "$chip_report" ] || [ ! -f "$part_report" ]; then
+    result fail "chip reports of $chip_stage missing: run make flow first"
+  else
+    case_run chip_as_built rfbe_chip "$chip_stage" "$chip" "$chip_report" 0 "" --partition-report "$part_report"
+    edited_report crowded "$chip_report" 'facts["cell_area_um2"] *= 1.5'
+    case_run chip_utilization rfbe_chip "$chip_stage" "$chip" "$work/crowded.json" 1 "FAIL flat utilization" \
+      --partition-report "$part_report"
+    edited_report pitch "$chip_report" '
+south = sorted((pad for pad in facts["pads"] if pad["box"][1] < facts["core"][1] and pad["master"].startswith("sg13g2_IOPad")), key=lambda pad: pad["box"][0])
+for pad in south[len(south) // 2:]:
+    pad["box"][0] -= 30.0
+    pad["box"][2] -= 30.0'
+    case_run chip_pad_pitch rfbe_chip "$chip_stage" "$chip" "$work/pitch.json" 1 "FAIL south pad pitch" \
+      --partition-report "$part_report"
+    if edited band "$chip" 's#^set south_band( +)[0-9.]+#set south_band\1260#'; then
+      case_run chip_south_band rfbe_chip "$chip_stage" "$work/band.tcl" "$chip_report" 1 "FAIL macro where set u_core/u_tile_writer/u_tb1/u_macro" \
+        --partition-report "$part_report"
+    fi
+  fi
+
+  # A leaf net of the partition's tree given the loads of another must
+  # break the fanout limit
+  tree=build/rfbe_deflate/${chip_stage}.odb
+  mkdir -p "$work/tree"
+  cat > "$work/merge.tcl" <<TCL
+read_db $tree
+set leaves {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[string match clknet_*leaf* [\$net getName]]} {
+    lappend leaves [list [llength [\$net getITerms]] \$net]
+  }
+}
+set leaves [lsort -integer -decreasing -index 0 \$leaves]
+set into [lindex \$leaves 0 1]
+foreach iterm [[lindex \$leaves 1 1] getITerms] {
+  if {[\$iterm isInputSignal]} {
+    \$iterm disconnect
+    \$iterm connect \$into
+  }
+}
+write_db $work/tree/${chip_stage}.odb
+TCL
+  if openroad -no_init -no_splash -exit "$work/merge.tcl" > "$work/merge.log" 2>&1; then
+    checks ci_clock_fanout "FLOW CHECK FAIL: 1 clock nets above a fanout of 8" \
+      FLOW_OUT="$work/tree" FLOW_STAGE="$chip_stage" FLOW_SDC=constraints/rfbe_deflate/func.sdc
+  else
+    result fail "ci_clock_fanout: no merged tree"; tail -5 "$work/merge.log"
+  fi
 fi
 
 echo "$passed passed, $failed failed"

@@ -1,0 +1,327 @@
+# ============================================================================
+# cts.tcl : clock trees, timing repair and legal placement
+# ============================================================================
+
+source [file dirname [info script]]/common.tcl
+
+flow_load $out/3_place.odb $::env(FLOW_SDC) {slow fast}
+set_routing_layers -signal $route_layers
+flow_dont_use
+flow_free_scan_enable
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------- SRAM clocks off
+# The tree builder gives macros a tree of their own, clocked well before the
+# registers. The SRAMs' clock pins leave the net for the build and are hung on
+# the register tree afterwards.
+set sram_clocks {}
+foreach inst [[flow_block] getInsts] {
+  if {[[$inst getMaster] getName] ni $kit_sram_list} {
+    continue
+  }
+  set pins {}
+  foreach name {A_CLK A_BIST_CLK} {
+    set iterm [$inst findITerm $name]
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+      lappend pins $iterm
+    }
+  }
+  lappend sram_clocks $inst $pins
+}
+
+# ---------------------------------------------------------------- trees
+repair_clock_inverters
+# Clock gates count as macros to the tree builder: they get a tree of their
+# own, which its latency balancing then aligns with the registers' tree.
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
+  -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter \
+  -macro_clustering_size $cts_cluster_size -macro_clustering_max_diameter $cts_gate_diameter \
+  -distance_between_buffers $cts_buffer_distance -repair_clock_nets
+
+# ---------------------------------------------------------------- SRAM clocks on
+# Each SRAM joins the nearest leaf net that keeps within the fanout limit
+set leaves {}
+foreach net [[flow_block] getNets] {
+  if {![string match clknet_* [$net getName]]} {
+    continue
+  }
+  set loads 0
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+      if {[[$iterm getMTerm] getName] eq "CLK"} {
+        incr registers
+      }
+    } elseif {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$registers > 0} {
+    lassign [$driver getLocation] x y
+    lappend leaves [list $net $loads $x $y]
+  }
+}
+foreach {inst pins} $sram_clocks {
+  set box [[lindex $pins 0] getBBox]
+  set px [expr {([$box xMin] + [$box xMax]) / 2}]
+  set py [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  foreach leaf $leaves {
+    lassign $leaf net loads x y
+    if {$loads + [llength $pins] > $cts_cluster_size} {
+      continue
+    }
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "FLOW: no leaf net for the clock of [$inst getName]"
+  }
+  foreach iterm $pins {
+    $iterm connect $best
+  }
+  puts [format "FLOW: %s clocked from %s, %.0f um away" [$inst getName] [$best getName] [flow_um $best_distance]]
+}
+
+# ---------------------------------------------------------------- propagated clocks
+set ::clock_tree_built 1
+estimate_parasitics -placement
+flow_read_sdc $::env(FLOW_SDC)
+flow_free_scan_enable
+set_propagated_clock [all_clocks]
+
+# ---------------------------------------------------------------- gated branches
+# The builder aligns the clock gates' tree with the register tree, but not
+# the gated trees with each other, whose depth follows their size (2 ns of
+# spread at the top). Every branch behind a clock gate, the register tree
+# below its root buffer (clkbuf_regs_*) and the partition with the latency
+# of its view are brought to the median register latency of their clock at
+# the slow corner: a late branch moves up to a tree net that much earlier,
+# an early one gets delay cells in front of it.
+proc plain {name} {
+  return [string map {\\ {}} $name]
+}
+
+proc sta_pin {iterm} {
+  set name "[plain [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+  return [get_pins [string map {[ \\[ ] \\]} $name]]
+}
+
+proc late_arrival {iterm} {
+  return [get_property [sta_pin $iterm] arrival_max_rise]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Root net of a clock net's tree, and the gate it lies behind (or "")
+proc clock_branch {net} {
+  global branch_of kit_clock_gates
+  set start $net
+  set gate ""
+  while {![info exists branch_of($net)]} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      set branch_of($net) [list $net ""]
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match clkbuf_regs_* [$inst getName]] && $gate eq ""} {
+      set gate $inst
+      set net [[$inst findITerm A] getNet]
+    } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {$master in $kit_clock_gates && $gate eq ""} {
+      set gate $inst
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      set branch_of($net) [list $net ""]
+      break
+    }
+  }
+  lassign $branch_of($net) root inner
+  if {$gate eq ""} {
+    set gate $inner
+  }
+  set branch_of($start) [list $root $gate]
+  return $branch_of($start)
+}
+
+# Register latencies by root and by gate
+array unset latencies
+array unset gate_latencies
+foreach pin [all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    continue
+  }
+  lassign [clock_branch [$iterm getNet]] root gate
+  set time [get_property $pin arrival_max_rise]
+  lappend latencies($root) $time
+  if {$gate ne ""} {
+    lappend gate_latencies($gate) $time
+  }
+}
+proc median {values} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Branches: gates on the ungated tree, and blocks whose view carries a latency
+set branches {}
+foreach gate [array names gate_latencies] {
+  set pin [$gate findITerm [expr {[[$gate getMaster] getName] in $kit_clock_gates ? "CLK" : "A"}]]
+  lassign [clock_branch [$pin getNet]] root inner
+  lappend branches [list $pin $root $inner [mean $gate_latencies($gate)]]
+}
+foreach {inst insertion} [flow_block_insertions] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK" && [$iterm isInputSignal]} {
+      lassign [clock_branch [$iterm getNet]] root inner
+      lappend branches [list $iterm $root $inner [expr {[late_arrival $iterm] + $insertion}]]
+    }
+  }
+}
+
+# Taps: ungated tree nets with room for one more load
+set taps {}
+foreach net [sta::find_all_clk_nets] {
+  set driver [net_driver $net]
+  if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  lassign [clock_branch $net] root inner
+  set loads 0
+  foreach iterm [$net getITerms] {
+    incr loads [$iterm isInputSignal]
+  }
+  if {$inner ne "" || $loads >= $cts_cluster_size} {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] x y
+  lappend taps [list $net $root [late_arrival $driver] $x $y]
+}
+
+# Moves first, since the database edits must be estimated again before the
+# resizer inserts cells
+set moved 0
+set delays {}
+foreach branch $branches {
+  lassign $branch pin root inner latency
+  set off [expr {$latency - [median $latencies($root)]}]
+  if {abs($off) <= $cts_balance_tolerance} {
+    continue
+  }
+  if {$off < 0} {
+    lappend delays $pin [expr {round(-$off / $cts_delay_step)}]
+    continue
+  }
+  if {$inner ne ""} {
+    continue
+  }
+  set want [expr {[late_arrival $pin] - $off}]
+  lassign [[$pin getInst] getLocation] px py
+  set best ""
+  foreach tap $taps {
+    lassign $tap net tap_root time x y
+    if {$tap_root ne $root || $net eq [$pin getNet]} {
+      continue
+    }
+    set cost [expr {abs($time - $want) + [flow_um [expr {abs($x - $px) + abs($y - $py)}]] / 2000.0}]
+    if {$best eq "" || $cost < $best_cost} {
+      set best $net
+      set best_cost $cost
+    }
+  }
+  if {$best ne ""} {
+    puts [format "FLOW: %s/%s %.3f ns late, moved to %s" [plain [[$pin getInst] getName]] \
+      [[$pin getMTerm] getName] $off [plain [$best getName]]]
+    $pin disconnect
+    $pin connect $best
+    incr moved
+  }
+}
+estimate_parasitics -placement
+
+set delayed 0
+foreach {pin count} $delays {
+  lassign [[$pin getInst] getLocation] px py
+  for {set k 0} {$k < $count} {incr k} {
+    incr delayed
+    insert_buffer -buffer_cell $cts_delay_cell -load_pins [sta_pin $pin] \
+      -location [list [flow_um $px] [flow_um $py]] -buffer_name clkdelay_$delayed -net_name clkdelay_net_$delayed
+  }
+}
+estimate_parasitics -placement
+puts "FLOW: [llength $branches] clock branches, $moved moved up the tree, $delayed delay cells added"
+
+# ---------------------------------------------------------------- fanout limit
+# On a small tree the builder can hang up to 16 branches on the root net.
+# Such a net is split by position into halves behind one buffer each, which
+# keeps every load a buffer deeper and so in step.
+set splits 0
+set nets [sta::find_all_clk_nets]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list $x $y $iterm]
+    }
+  }
+  if {[llength $loads] <= $cts_cluster_size} {
+    continue
+  }
+  set loads [lsort -integer -index 0 $loads]
+  set half [expr {[llength $loads] / 2}]
+  foreach part [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]] {
+    set xs [lmap load $part {lindex $load 0}]
+    set ys [lmap load $part {lindex $load 1}]
+    set location [list [flow_um [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]] \
+                       [flow_um [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]]
+    set pins [lmap load $part {sta_pin [lindex $load 2]}]
+    incr splits
+    insert_buffer -buffer_cell [lindex $cts_buffers end] -net [plain [$net getName]] -load_pins $pins \
+      -location $location -buffer_name clksplit_$splits -net_name clksplit_net_$splits
+    lappend nets [[lindex [lindex $part 0] 2] getNet]
+  }
+}
+puts "FLOW: $splits buffers split clock nets above a fanout of $cts_cluster_size"
+
+# ---------------------------------------------------------------- level
+source $flow_dir/$level/clock.tcl
+
+# ---------------------------------------------------------------- repair
+# Setup first, then hold with a margin at the fast corner
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+repair_timing -setup -setup_margin $setup_margin -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+
+# ---------------------------------------------------------------- legalize
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+flow_save 4_1_cts
