@@ -7,36 +7,68 @@ to a network SoC on a byte-wide stream port, with the core at 118 MHz
 (8.47 ns). It holds eight single-port SRAM macros, a pad ring of 41 signal
 pads, a hardened deflate partition, memory BIST and four scan chains.
 
-![Placed chip](runs/img/r01_rfbe_chip_placed.png)
+![Chip after the clock tree](runs/img/r02_rfbe_chip_cts.png)
 
 The chip is specified in `doc/plan.rst` (Design Specification: units,
 encodings, clocks, memories, scan, floorplan, power, capacity) and
 `doc/interface.rst` (Interface Specification: pins, frames, registers, resets,
-BIST). `doc/design_review.rst` keeps the findings of the plan's review.
+BIST). `doc/design_review.rst` keeps the findings of the plan's review, and
+`runs/` the record of each implementation run.
+
+The design is not signed off. It has been placed and given clock trees at
+both levels; routing, GDS and the full sign-off run have not been made.
 
 ## Targets and results
 
-The figures below come from the runs named beside them. Figures before
-routing rest on placement parasitics and are estimates.
+Figures before routing rest on placement parasitics and are estimates.
+Bench figures come from `bash tb/run_bench.sh` and the sign-off command's
+bench check on commit 1e26544 or later (the RTL has not changed since).
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, placed WNS (`func`, `bist`) | no worse than -0.42 ns | partition +0.191 ns; top `core_clk` +0.105 ns, stream outputs -4.478 ns (ideal forwarded clock) | r01, d9adba5 |
-| Hextile capacity, worst tile | 4,096 cycles | 2,445 (bench `hextile_stress`) | bench, working tree after 704268d |
-| ZRLE capacity at depth 4, desktop workload | 6,144 cycles per tile | not yet measured at the chip (bench run fails, see below); deflate unit bench 4,016 | unit bench, d9adba5 |
-| Flat utilization | about 53% | 73.6% on the first outline; outline re-derived | r01, d9adba5 |
-| Cells, both levels | about 31,000 (estimate) | 56,725 logic cells at 16 palette entries | r01, d9adba5 |
+| Hextile capacity, every tile | 4,096 cycles | worst tile 2,445; mean 1,356 on the workload, 2,027 on the stress tiles | bench, 1e26544 |
+| ZRLE capacity at depth 4, desktop workload | 6,144 cycles per tile | 5,062 | bench, 1e26544 |
+| Port interval, Hextile and ZRLE (10 ns video and stream clocks) | stated, not limited | 5,709 and 7,296 core cycles per tile | bench, 1e26544 |
+| BIST, all eight macros | passes, names a stuck bit's macro | passes; 16 of 16 injected faults named | bench, 1e26544 |
+| Core clock, slow corner, placed WNS, partition | no worse than -0.42 ns | +0.385 ns (`func`, `bist`) | r02, 94f6733 |
+| Core clock, slow corner, placed WNS, top | no worse than -0.42 ns | `core_clk` +1.115 ns, `vi_clk` +0.373 ns; stream outputs -4.395 ns with ideal clocks only | r02, 94f6733 |
+| After the clock tree, slow corner WNS | 0 at sign-off | partition +0.210 ns; top -0.629 ns (`vi_ready` only) | r02, 94f6733 |
+| Hold after the clock tree, fast corner | 0 at sign-off | partition +0.051 ns, top +0.050 ns | r02, 94f6733 |
+| Stream outputs within 1.5 ns of `so_clk_out` | +-1.5 ns | +0.315 / +0.201 ns slack (slow) | r02, 94f6733 |
+| Flat utilization | about 53% | 50.9% placed, 54.8% after the clock tree | r02, 94f6733 |
+| Cells (logic, no buffers or ties) | about 31,000 estimated; 48,000 top and 22,000 partition planned | top 31,625, partition 21,076 | synthesis, 94f6733 |
 
 ## What is closed and what is open
 
-Closed: specification, reference model (74 tests), RTL of every unit, unit
-benches (plumbing 21, encoder 33, deflate 5 runs), the chip bench's runs
-`hextile_stress`, `bist_fault`, `resets`, `errors`, constraints by mode and
-level, placement of both levels.
+Closed:
 
-Open (each listed in `signoff/pending` where the sign-off command checks it):
-the bench runs `workload`, `bist` and `backpressure` fail on ZRLE output;
-clock tree, routing, GDS and the full sign-off run have not been made.
+- Specification, review table and reference model (74 tests; every stream
+  decoded by Python's zlib).
+- RTL of every unit; unit benches (plumbing 21 runs, encoder 33, deflate 8).
+- Chip bench: all seven runs pass (`workload`, `hextile_stress`, `bist`,
+  `bist_fault`, `resets`, `backpressure`, `errors`), about 11 s together. The
+  sign-off command's `lock`, `design`, `bench` and `mutants` checks pass at
+  the top.
+- Constraints for modes `func`, `shift` and `bist` at both levels; the early
+  sign-off run passes both levels.
+- Floorplan, pad ring, power grid, scan chains, placement and clock trees at
+  both levels; `make flow-check` holds them to the floorplan and scan
+  targets.
+- Four-state reset simulation: no unknown control output after reset at
+  either level.
+
+Open:
+
+- The partition's mutant check catches 25 of 30 drawn mutants, one short of
+  its bar (listed in `signoff/pending`).
+- Top timing after the clock tree: `vi_ready` misses its output budget by
+  0.63 ns, and mode `shift` failed on the project's own tester budgets.
+- Scan shift simulation: the partition's four chains pass; the top's chains
+  failed on the netlist before the reset synchronizers were made to ignore
+  their soft reset in test mode, and the chain order around the SPI's
+  falling-edge flops.
+- Routing, GDS with seal ring and fill, the full sign-off run in every mode,
+  flat timing, IR drop, coverage and RTL freeze.
 
 ## Building and testing
 
@@ -46,9 +78,10 @@ Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The CI test command: model and unit tests, sign-off `lock,design,bench` at both levels, the flow through global placement of the partition with its checks, and `signoff run --early` at both levels |
+| `bash .ci/run` | The CI test command (about 20 minutes): model and unit tests, the sign-off command's `lock`, `design`, `bench` and `mutants` checks at both levels, the flow through global placement of the partition with its checks, and `signoff run --early` at both levels |
 | `make cases` | Regenerates the workload and bench vectors from the model |
 | `make model-test` | The model's unit tests |
 | `make bench` | The chip testbench, every run |
-| `make flow` | Synthesis, floorplan and placement of both levels |
+| `make flow` | Synthesis, floorplan, placement and clock trees of both levels |
 | `make flow-check` | Holds the placed levels to the floorplan and scan targets |
+| `make scan-shift`, `make xprop` | The scan shift simulation and the four-state reset simulation on the placed netlists |
