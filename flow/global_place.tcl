@@ -20,7 +20,7 @@ if {$scan_enable eq "NULL"} {
 lassign [scan_stitch [scan_plan] $scan_enable] chains lockups
 
 set handle [open $out/scan_chains.txt w]
-puts $handle "# Written by flow/global_place.tcl: chain, scan cells, first and last element"
+puts $handle "# Written by flow/global_place.tcl: chain, shift cycles, first and last element"
 foreach chain $chains {
   lassign $chain index length first last elements
   puts $handle [format "chain %d length %d first %s last %s elements %d" $index $length \

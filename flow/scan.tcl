@@ -36,6 +36,35 @@ proc scan_clock_root {net} {
   return $net
 }
 
+# A flop behind an odd number of clock inverters shifts on the falling edge
+proc scan_falling {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  set inverters 0
+  for {set seen 0} {$seen < 64} {incr seen} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match sg13g2_inv_* $master]} {
+      incr inverters
+      set net [[[$driver getInst] findITerm A] getNet]
+    } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+      set net [[[$driver getInst] findITerm A] getNet]
+    } elseif {[string match sg13g2_*lgcp_* $master]} {
+      set net [[[$driver getInst] findITerm CLK] getNet]
+    } else {
+      break
+    }
+  }
+  return [expr {$inverters % 2}]
+}
+
 # Serpentine over 50 um bands keeps neighbours in a chain close together
 proc scan_order {insts} {
   set keyed {}
@@ -116,19 +145,31 @@ proc scan_stitch {chains scan_enable} {
     set previous_net $input_net
     set previous_clock ""
     set previous_inst ""
+    set previous_falling 0
     set length 0
     set names {}
     foreach element $elements {
       set kind [lindex $element 0]
       set inst [lindex $element 1]
+      set falling 0
       if {$kind eq "flop"} {
         set clock [scan_clock_root [[$inst findITerm CLK] getNet]]
         set input [$inst findITerm SCD]
+        set falling [scan_falling $inst]
       } else {
         set clock [lindex $element 5]
         set input [lindex $element 2]
       }
-      if {$previous_clock ne "" && $clock ne $previous_clock} {
+
+      # A falling-edge flop takes the bit that a rising-edge element launched
+      # half a cycle before, so the chain shifts one cycle less than it has flops
+      if {$falling && $previous_clock ne "" && !$previous_falling} {
+        incr length -1
+      }
+
+      # Half-cycle paths on either side of a falling-edge flop cover the skew
+      # between trees, and a lockup latch there would race the falling edge
+      if {$previous_clock ne "" && $clock ne $previous_clock && !$previous_falling && !$falling} {
         set latch [scan_lockup $input [[$previous_inst findITerm CLK] getNet] [incr lockups]]
         scan_connect [$latch findITerm D] $previous_net
         set previous_net [scan_output_net [$latch findITerm Q]]
@@ -146,6 +187,7 @@ proc scan_stitch {chains scan_enable} {
         incr length [lindex $element 4]
       }
       set previous_clock $clock
+      set previous_falling $falling
       lappend names [$inst getName]
     }
     if {[string match *dbBTerm* $output_term]} {
@@ -278,6 +320,23 @@ proc scan_plan {} {
     set keep [lindex $segment $last]
     set segment [lreplace $segment $last $last]
     lappend segment $keep
+
+    # Falling-edge flops follow the head in one run, which costs one shift
+    # cycle per chain. Fed straight from the scan input, they would capture on
+    # the edge at which the shift testbench changes that input.
+    set falling {}
+    set rising {}
+    foreach inst $segment {
+      if {[scan_falling $inst]} {
+        lappend falling $inst
+      } else {
+        lappend rising $inst
+      }
+    }
+    if {[llength $falling] && ![llength $rising]} {
+      error "FLOW: chain $k holds only falling-edge flops"
+    }
+    set segment [concat [lrange $rising 0 0] $falling [lrange $rising 1 end]]
 
     set elements {}
     foreach inst $segment {

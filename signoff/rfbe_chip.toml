@@ -80,16 +80,22 @@ name      = "irq"
 modes     = ["func", "bist"]
 output_ns = [0.0, 0.0]
 
-# The tester drives inputs 5 to 20 ns after the clk edge and strobes outputs 10 ns before the next
+# The tester drives inputs 5 ns after the clk edge, holds them to the next, and strobes outputs
+# 5 ns before the next edge
 [[timing.port]]
-name      = ["vi_data*", "vi_valid", "vi_first", "so_ready", "spi_cs_n", "spi_mosi", "scan_en"]
+name      = ["vi_data*", "vi_valid", "vi_first", "so_ready", "spi_cs_n", "spi_mosi", "scan_en", "rst_n"]
 modes     = ["shift"]
-input_ns  = [5.0, 20.0]
+input_ns  = [5.0, 5.0]
 
 [[timing.port]]
 name      = ["vi_ready", "so_clk_out", "so_data*", "so_valid", "spi_miso", "irq"]
 modes     = ["shift"]
-output_ns = [0.0, 10.0]
+output_ns = [0.0, 5.0]
+
+# ---------------------------------------------------------------- registers clocked apart
+[[timing.offset]]
+name   = ["u_core/u_vin/vi_ready_reg"]
+reason = "vi_ready must be valid 7.0 ns after vi_clk at the pin (Interface Specification, section 1.2), and the 16 mA pad into 10 pF takes about 4.6 ns at the slow corner, so its launch register is clocked from the root of the vi_clk tree, about 0.9 ns ahead of its leaf at the slow corner (placement estimate)"
 
 # ---------------------------------------------------------------- board loads
 [[timing.macro_pin]]
