@@ -24,4 +24,5 @@ are given once global and detailed routing have run.
    r02   94f6733      ``rfbe_deflate`` clock     +0.210     0          +0.051   --    0.492              --
    r02   94f6733      ``rfbe_chip``    placement -4.395     -35.7      -0.571   --    1.068              --
    r02   94f6733      ``rfbe_chip``    clock     -0.629     -0.629     +0.018   --    1.218              --
+   r03   9e51743      ``rfbe_chip``    clock     +0.086     0          +0.050   --    1.212              --
    ===== ============ ================ ========== ========== ========== ======== ===== ================== ==========

@@ -7,7 +7,7 @@ to a network SoC on a byte-wide stream port, with the core at 118 MHz
 (8.47 ns). It holds eight single-port SRAM macros, a pad ring of 41 signal
 pads, a hardened deflate partition, memory BIST and four scan chains.
 
-![Chip after the clock tree](runs/img/r02_rfbe_chip_cts.png)
+![Chip after the clock tree](runs/img/r03_rfbe_chip_cts.png)
 
 The chip is specified in `doc/plan.rst` (Design Specification: units,
 encodings, clocks, memories, scan, floorplan, power, capacity) and
@@ -32,10 +32,12 @@ bench check on commit 1e26544 or later (the RTL has not changed since).
 | BIST, all eight macros | passes, names a stuck bit's macro | passes; 16 of 16 injected faults named | bench, 1e26544 |
 | Core clock, slow corner, placed WNS, partition | no worse than -0.42 ns | +0.385 ns (`func`, `bist`) | r02, 94f6733 |
 | Core clock, slow corner, placed WNS, top | no worse than -0.42 ns | `core_clk` +1.115 ns, `vi_clk` +0.373 ns; stream outputs -4.395 ns with ideal clocks only | r02, 94f6733 |
-| After the clock tree, slow corner WNS | 0 at sign-off | partition +0.210 ns; top -0.629 ns (`vi_ready` only) | r02, 94f6733 |
-| Hold after the clock tree, fast corner | 0 at sign-off | partition +0.051 ns, top +0.050 ns | r02, 94f6733 |
-| Stream outputs within 1.5 ns of `so_clk_out` | +-1.5 ns | +0.315 / +0.201 ns slack (slow) | r02, 94f6733 |
+| After the clock tree, slow corner WNS, `func` and `bist` | 0 at sign-off | partition +0.210 ns (r02, 94f6733); top +0.086 ns | r03, 9e51743 |
+| After the clock tree, slow corner WNS, `shift` | 0 at sign-off | partition +10.236 ns (r02); top +2.625 ns | r03, 9e51743 |
+| Hold after the clock tree, fast corner | 0 at sign-off | partition +0.051 ns (r02), top +0.050 ns | r03, 9e51743 |
+| Stream outputs within 1.5 ns of `so_clk_out` | +-1.5 ns | +0.315 / +0.201 ns slack (slow) | r03, 9e51743 |
 | Flat utilization | about 53% | 50.9% placed, 54.8% after the clock tree | r02, 94f6733 |
+| Scan chains: four, within 5%, shift simulation | every bit through | 8 of 8 chains pass (3,820 to 3,822 top, 941 to 942 partition) | `make scan-shift SCAN_STAGE=4_cts`, 9e51743 |
 | Cells (logic, no buffers or ties) | about 31,000 estimated; 48,000 top and 22,000 partition planned | top 31,625, partition 21,076 | synthesis, 94f6733 |
 
 ## What is closed and what is open
@@ -55,20 +57,23 @@ Closed:
   both levels; `make flow-check` holds them to the floorplan and scan
   targets.
 - Four-state reset simulation: no unknown control output after reset at
-  either level.
+  either level. Scan shift simulation: all eight chains pass after the clock
+  tree.
+- Timing after the clock trees meets at the slow and fast corners in every
+  mode at both levels (estimates from placement parasitics, run r03).
 
 Open:
 
-- The partition's mutant check catches 25 of 30 drawn mutants, one short of
-  its bar (listed in `signoff/pending`).
-- Top timing after the clock tree: `vi_ready` misses its output budget by
-  0.63 ns, and mode `shift` failed on the project's own tester budgets.
-- Scan shift simulation: the partition's four chains pass; the top's chains
-  failed on the netlist before the reset synchronizers were made to ignore
-  their soft reset in test mode, and the chain order around the SPI's
-  falling-edge flops.
-- Routing, GDS with seal ring and fill, the full sign-off run in every mode,
-  flat timing, IR drop, coverage and RTL freeze.
+- The partition's mutant check caught 25 of 30 drawn mutants, one short of
+  its bar, in the last full draw (listed in `signoff/pending` if still so).
+- Routing, extraction, GDS with seal ring and fill, the full sign-off run in
+  every mode at both corners, flat timing across the hierarchy, IR drop and
+  the current-density check, coverage and RTL freeze. All timing figures
+  above rest on placement parasitics.
+- The port-level ZRLE interval (7,296 core cycles per tile) exceeds the
+  4,833 cycles at which the video port delivers tiles, because the stream
+  port carries 0.85 bytes per core cycle; this is the port limit stated in
+  the Design Specification, section 9, not an encoder limit.
 
 ## Building and testing
 
