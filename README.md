@@ -70,10 +70,9 @@ Open:
   every mode at both corners, flat timing across the hierarchy, IR drop and
   the current-density check, coverage and RTL freeze. All timing figures
   above rest on placement parasitics.
-- The port-level ZRLE interval (7,296 core cycles per tile) exceeds the
-  4,833 cycles at which the video port delivers tiles, because the stream
-  port carries 0.85 bytes per core cycle; this is the port limit stated in
-  the Design Specification, section 9, not an encoder limit.
+- The port-level ZRLE interval (7,296 core cycles per tile with both ports
+  at 100 MHz) is well above the encoder's capacity (5,062) and the video
+  port's 4,833; the cause has not been analysed yet.
 
 ## Building and testing
 
