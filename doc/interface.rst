@@ -249,7 +249,7 @@ The fields of ``CMD``, ``STATUS`` and ``IRQ_STATUS`` are listed below.
    ============== ====== ================== =================================================
    Register       Bits   Name               Function
    ============== ====== ================== =================================================
-   ``CMD``        0      ``RESTART``        The next ZRLE tile begins a new zlib stream
+   ``CMD``        0      ``RESTART``        A new zlib stream begins (section 7)
    ``CMD``        1      ``BIST_START``     Starts BIST on all eight macros (section 6)
    ``STATUS``     0      ``BUSY``           A tile is in the encoder
    ``STATUS``     1      ``BIST_RUN``       BIST is running
@@ -349,7 +349,9 @@ below.
    cycle of a new event
    ``CTRL.ENC`` or ``CTRL.DEPTH`` written during  A tile keeps the values sampled when its
    a tile                                         encoding began
-   ``RESTART`` written during a ZRLE tile         The next ZRLE tile begins the new stream
+   ``RESTART`` written while a ZRLE tile is in    That tile or the next ZRLE tile begins the
+   the encoder                                    new stream (the order is free); ``FLAGS``
+                                                  bit 0 marks the frame that begins it
    ``vi_first`` inside a tile                     Section 3.3
    ``so_ready`` low                               At most four more bytes, then the stream waits
    ``SO_RST`` in mid-frame                        Section 5

@@ -82,39 +82,39 @@ the table says otherwise.
 
 .. table:: Unit boundaries
 
-   ======================== ============================== ===========================================================
-   Boundary                 Signals                        Protocol
-   ======================== ============================== ===========================================================
-   ``rfbe_vin`` to          ``pixel_valid``,               Pixels in ``core_clk`` with the tile-start flag, taken when
-   ``rfbe_tile_writer``     ``pixel_data[15:0]``,          ``pixel_ready`` is high. ``tile_abort`` pulses when the tile
-                            ``pixel_first``,               being received must be discarded (video reset, overflow)
+   ======================== ================================ ===========================================================
+   Boundary                 Signals                          Protocol
+   ======================== ================================ ===========================================================
+   ``rfbe_vin`` to          ``pixel_valid``,                 Pixels in ``core_clk`` with the tile-start flag, taken when
+   ``rfbe_tile_writer``     ``pixel_data[15:0]``,            ``pixel_ready`` is high. ``tile_abort`` pulses when the tile
+                            ``pixel_first``,                 being received must be discarded (video reset, overflow)
                             ``pixel_ready``, ``tile_abort``
-   ``rfbe_tile_writer`` to  ``tile_valid``, ``tile_slot``,  ``tile_valid`` high while a whole tile waits in
-   ``rfbe_encoder``         ``tile_release``                ``tile_slot``. One ``tile_release`` pulse hands the slot
-                                                            back after its last read
-   Slot read port           ``read_enable``,               ``read_address[8:0]`` is ``(row / 2) * 16 + column / 4`` of
-                            ``read_address[8:0]``,         the slot held by the encoder. ``read_data[127:0]`` holds
-                            ``read_data[127:0]``           the odd row's word in bits 127:64 and the even row's in
-                                                           63:0, two cycles after the address
-   ``rfbe_encoder`` to      Stream (section 2.2)           Hextile payload of each tile
-   ``rfbe_framer``
-   ``rfbe_encoder`` to      Stream (section 2.2)           ZRLE bytes of each tile
-   ``rfbe_deflate``
-   ``rfbe_deflate`` to      Stream (section 2.2) and       zlib bytes of each tile. ``new_stream`` is valid with the
-   ``rfbe_framer``          ``new_stream``                 first beat of a tile
-   ``rfbe_framer`` to       ``frame_done``                 Pulses when the framer has taken the last beat of a tile
-   ``rfbe_encoder``
-   ``rfbe_framer`` to       ``fifo_write``,                One word of 1 to 4 bytes (``fifo_count`` 0 for 1 byte, up
-   ``rfbe_sout``            ``fifo_data[31:0]``,           to 3 for 4), first byte in bits 7:0, written when
-                            ``fifo_count[1:0]``,           ``fifo_full`` is low
-                            ``fifo_full``
-   ``rfbe_regs`` to         ``restart``, ``depth[2:0]``,   ``restart`` pulses for ``CMD.RESTART`` and for a stream-out
-   ``rfbe_deflate``         ``bist_start``                 reset. ``depth`` is ``CTRL.DEPTH``. ``bist_start`` pulses
-                                                           for an accepted BIST start
-   ``rfbe_deflate`` to      ``bist_running``,              ``bist_running`` is high from the start until the guard
-   ``rfbe_regs``            ``bist_fail[3:0]``             cycles after the run have passed. ``bist_fail`` (hist, head,
-                                                           link0, link1) is valid once it falls
-   ======================== ============================== ===========================================================
+   ``rfbe_tile_writer`` to  ``tile_valid``, ``tile_slot``,   ``tile_valid`` high while a whole tile waits in
+   ``rfbe_encoder``         ``tile_release``                 ``tile_slot``. One ``tile_release`` pulse hands the slot
+                                                             back after its last read
+   Slot read port           ``read_enable``,                 ``read_address[8:0]`` is ``(row / 2) * 16 + column / 4`` of
+                            ``read_address[8:0]``,           the slot held by the encoder. ``read_data[127:0]`` holds
+                            ``read_data[127:0]``             the odd row's word in bits 127:64 and the even row's in
+                                                             63:0, two cycles after the address
+   ``rfbe_encoder`` to      Stream (section 2.2)             Hextile payload of each tile
+   ``rfbe_framer``                                          
+   ``rfbe_encoder`` to      Stream (section 2.2)             ZRLE bytes of each tile
+   ``rfbe_deflate``                                         
+   ``rfbe_deflate`` to      Stream (section 2.2) and         zlib bytes of each tile. ``new_stream`` is valid with the
+   ``rfbe_framer``          ``new_stream``                   first beat of a tile
+   ``rfbe_framer`` to       ``frame_done``                   Pulses when the framer has taken the last beat of a tile
+   ``rfbe_encoder``                                         
+   ``rfbe_framer`` to       ``fifo_write``,                  One word of 1 to 4 bytes (``fifo_count`` 0 for 1 byte, up
+   ``rfbe_sout``            ``fifo_data[31:0]``,             to 3 for 4), first byte in bits 7:0, written when
+                            ``fifo_count[1:0]``,             ``fifo_full`` is low
+                            ``fifo_full``                   
+   ``rfbe_regs`` to         ``restart``, ``depth[2:0]``,     ``restart`` pulses for ``CMD.RESTART`` and for a stream-out
+   ``rfbe_deflate``         ``bist_start``                   reset. ``depth`` is ``CTRL.DEPTH``. ``bist_start`` pulses
+                                                             for an accepted BIST start
+   ``rfbe_deflate`` to      ``bist_running``,                ``bist_running`` is high from the start until the guard
+   ``rfbe_regs``            ``bist_fail[3:0]``               cycles after the run have passed. ``bist_fail`` (hist, head,
+                                                             link0, link1) is valid once it falls
+   ======================== ================================ ===========================================================
 
 ``rfbe_deflate`` has the ports ``clk``, ``rst_n`` (the chip reset of its
 BIST engine), ``pipe_rst_n`` (the encoder pipeline reset, which also holds

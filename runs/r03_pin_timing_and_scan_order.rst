@@ -2,9 +2,9 @@
 .. r03_pin_timing_and_scan_order.rst : vi_ready launch, tester timing, chains
 .. ============================================================================
 
-=================================================
+==================================================
 Run r03: vi_ready Launch, Tester Timing and Chains
-=================================================
+==================================================
 
 Run r02 left three faults at the top: ``vi_ready`` missed its output budget by
 0.629 ns, mode ``shift`` failed by 3.241 ns, and the own scan-shift simulation

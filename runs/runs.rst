@@ -12,17 +12,13 @@ of the slow and fast corners (placement: slow only); before routing it
 rests on placement parasitics and is an estimate. Overflow and DRC counts
 are given once global and detailed routing have run.
 
-.. table:: Runs
+.. csv-table:: Runs
+   :header: "Run", "Commit", "Level", "Stage", "WNS (ns)", "TNS (ns)", "Hold (ns)", "Overflow", "Std cells (mm2)", "DRC"
 
-   ===== ============ ================ ========== ========== ========== ======== ===== ================== ==========
-   Run   Commit       Level            Stage      WNS (ns)   TNS (ns)   Hold     Over- Area (std cells,   DRC
-                                                                        (ns)     flow  mm2)
-   ===== ============ ================ ========== ========== ========== ======== ===== ================== ==========
-   r01   d9adba5      ``rfbe_deflate`` placement +0.191     0          -0.714   --    0.434              --
-   r01   d9adba5      ``rfbe_chip``    placement -4.478     -36.085    -0.598   --    1.106              --
-   r02   94f6733      ``rfbe_deflate`` placement +0.385     0          -0.709   --    0.442              --
-   r02   94f6733      ``rfbe_deflate`` clock     +0.210     0          +0.051   --    0.492              --
-   r02   94f6733      ``rfbe_chip``    placement -4.395     -35.7      -0.571   --    1.068              --
-   r02   94f6733      ``rfbe_chip``    clock     -0.629     -0.629     +0.018   --    1.218              --
-   r03   9e51743      ``rfbe_chip``    clock     +0.086     0          +0.050   --    1.212              --
-   ===== ============ ================ ========== ========== ========== ======== ===== ================== ==========
+   r01, d9adba5, ``rfbe_deflate``, placement, +0.191, 0, -0.714, --, 0.434, --
+   r01, d9adba5, ``rfbe_chip``, placement, -4.478, -36.085, -0.598, --, 1.106, --
+   r02, 94f6733, ``rfbe_deflate``, placement, +0.385, 0, -0.709, --, 0.442, --
+   r02, 94f6733, ``rfbe_deflate``, clock, +0.210, 0, +0.051, --, 0.492, --
+   r02, 94f6733, ``rfbe_chip``, placement, -4.395, -35.7, -0.571, --, 1.068, --
+   r02, 94f6733, ``rfbe_chip``, clock, -0.629, -0.629, +0.018, --, 1.218, --
+   r03, 9e51743, ``rfbe_chip``, clock, +0.086, 0, +0.050, --, 1.212, --

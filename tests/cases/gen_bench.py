@@ -108,6 +108,61 @@ def many_colour_tile(rng):
     return [palette[rng.randrange(len(palette))] for _ in range(SIZE * SIZE)]
 
 
+def late_raw_tile():
+    """Raw subtiles, one solid subtile, then a three-colour last subtile cut to raw."""
+    def colour(x, y):
+        subtile = (y // 16) * 4 + x // 16
+        if subtile < 14:
+            return rgb(16 * (x % 16) + subtile, 16 * (y % 16), (37 * x + 11 * y) % 256)
+        if subtile == 14:
+            return SIXTEEN[2]
+        return diagonal3(x, y)
+
+    return from_function(colour)
+
+
+def plain_runs_tile(count):
+    """Runs of distinct colours over the whole tile, sent as plain RLE."""
+    colours = [rgb((37 * i) % 256, (91 * i + 40) % 256, (173 * i + 7) % 256) for i in range(count)]
+    pixels = []
+    for i in range(count):
+        pixels += [colours[i]] * (SIZE * SIZE // count + (1 if i < SIZE * SIZE % count else 0))
+    return pixels
+
+
+def head_tail_tile(head_runs, tail_runs):
+    """Distinct runs, then two colours alternating in runs of three."""
+    head = SIZE * SIZE - 3 * tail_runs
+    pixels = []
+    for i in range(head_runs):
+        colour = rgb((37 * i + 5) % 256, (91 * i + 40) % 256, (173 * i + 7) % 256)
+        pixels += [colour] * (head // head_runs + (1 if i < head % head_runs else 0))
+    for j in range(tail_runs):
+        pixels += [SIXTEEN[3] if j % 2 == 0 else SIXTEEN[11]] * 3
+    return pixels
+
+
+def raw_zrle_pixels(data):
+    """Pixels whose raw ZRLE tile is exactly data (subencoding byte 0, then pixels low byte first)."""
+    pixels = [data[1 + 2 * i] | data[2 + 2 * i] << 8 for i in range(SIZE * SIZE)]
+    if rfbe.zrle_tile(pixels, PALETTE_ENTRIES) != bytes(data):
+        raise SystemExit("a raw ZRLE tile does not encode to its intended bytes")
+    return pixels
+
+
+def match_pair(rng, position=64, length=27):
+    """Two raw tiles alike but for one byte: at position the first matches 8 bytes back for
+    length bytes, the second for 24."""
+    data = bytearray([0] + [rng.randrange(1, 256) for _ in range(2 * SIZE * SIZE)])
+    period = data[position - 8:position]
+    for i in range(length):
+        data[position + i] = period[i % 8]
+    data[position + length] ^= 0xFF
+    first = raw_zrle_pixels(data)
+    data[position + 24] ^= 0x5A
+    return first, raw_zrle_pixels(data)
+
+
 def workload_tiles():
     pixels = read_hex(WORKLOAD, 4)
     return [pixels[start:start + SIZE * SIZE] for start in range(0, len(pixels), SIZE * SIZE)]
@@ -117,6 +172,7 @@ def workload_tiles():
 def build_library():
     rng = random.Random(SEED)
     desktop = workload_tiles()
+    match_first, match_second = match_pair(random.Random(SEED + 1))
     return [
         ("solid",         from_function(lambda x, y: SIXTEEN[7])),
         ("diagonal16",    from_function(diagonal16)),
@@ -134,15 +190,24 @@ def build_library():
         ("many_colours",  many_colour_tile(rng)),
         ("menu",          desktop[11]),
         ("photo",         desktop[20]),
+        ("late_raw",      late_raw_tile()),
+        ("plain_runs",    plain_runs_tile(32)),
+        ("head_tail",     head_tail_tile(40, 90)),
+        ("match_first",   match_first),
+        ("match_second",  match_second),
     ]
 
 
-# ZRLE sequences: (name, tiles, depth of each tile, every stream start or only 0)
+# ZRLE sequences: (name, tiles, depth of each tile, every stream start or only 0). The restart
+# group is sent in pairs with the stream port held. plain_runs (32 runs) and head_tail (40 and 90
+# runs) are sized so that the first stream stalls in the chip's output buffering with the second
+# stream's first bytes already queued. The match pair differs in one byte after a 24-byte match.
 GROUPS = [
     ("bist_after",     [7, 11, 6],                 [1, 1, 1],                 False),
     ("encoder_before", [8, 5, 12, 10],             [2, 2, 2, 2],              False),
     ("encoder_after",  [11, 7, 9],                 [6, 6, 6],                 False),
     ("backpressure",   [7, 11, 5, 8, 12, 5, 14, 6], [8, 8, 8, 3, 3, 3, 3, 3], True),
+    ("restart",        [17, 6, 18, 6, 19, 20],     [1, 1, 1, 1, 1, 1],        True),
 ]
 
 
