@@ -82,7 +82,7 @@ Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The CI test command (about 20 minutes): model and unit tests, the sign-off command's `lock`, `design`, `bench` and `mutants` checks at both levels, the flow through global placement of the partition with its checks, and `signoff run --early` at both levels |
+| `bash .ci/run` | The CI test command (about 13 minutes on this machine): model and unit tests, the sign-off command's `lock`, `design`, `bench` and `mutants` checks at both levels, the flow through global placement of the partition with its checks, and `signoff run --early` at both levels |
 | `make cases` | Regenerates the workload and bench vectors from the model |
 | `make model-test` | The model's unit tests |
 | `make bench` | The chip testbench, every run |
