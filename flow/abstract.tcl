@@ -10,7 +10,7 @@ set stage  $::env(FLOW_STAGE)
 set ::partition_views 1
 flow_load $out/$stage.odb $::env(FLOW_SDC) $corner
 set_routing_layers -signal $route_layers
-estimate_parasitics -placement
+flow_parasitics $out/$stage.odb
 
 write_timing_model -library_name ${level}_$corner -cell_name $level $out/${level}_$corner.lib
 

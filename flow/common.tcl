@@ -13,6 +13,7 @@ if {[info exists ::env(FLOW_SETUP)]} {
 } else {
   source $flow_dir/$level_name/setup.tcl
 }
+source $flow_dir/$level_name/route.tcl
 
 # Four threads, so that runs repeat exactly
 set_thread_count 4
@@ -75,10 +76,23 @@ proc flow_block_insertions {} {
 }
 
 # ---------------------------------------------------------------- timing
-# Placement-stage parasitics from the tech LEF's Metal3 and Metal4 values
-proc flow_timing_setup {} {
-  set_wire_rc -signal -layers {Metal2 Metal3}
-  set_wire_rc -clock -layers {Metal4 Metal5}
+# Wire parasitics fitted to extraction, for placement and global route, at
+# each loaded corner's RC
+proc flow_timing_setup {{corners slow}} {
+  global kit_layer_rc kit_wire_rc kit_rc_scale
+  foreach corner $corners {
+    set scale $kit_rc_scale($corner)
+    set which [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach {layer resistance capacitance} $kit_layer_rc {
+      set_layer_rc {*}$which -layer $layer -resistance [expr {$scale * $resistance}] \
+        -capacitance [expr {$scale * $capacitance}]
+    }
+    lassign $kit_wire_rc resistance capacitance
+    foreach kind {-signal -clock} {
+      set_wire_rc {*}$which $kind -resistance [expr {$scale * $resistance}] \
+        -capacitance [expr {$scale * $capacitance}]
+    }
+  }
   set_timing_derate -early 0.95
   set_timing_derate -late 1.05
 }
@@ -86,7 +100,26 @@ proc flow_timing_setup {} {
 # Stages from the clock tree on time propagated clocks, and the SDC then
 # measures port budgets from the registers' mean clock arrival.
 proc flow_tree_built {odb} {
-  return [expr {[regexp {^(\d+)_} [file tail $odb] -> step] && $step >= 4}]
+  set name [file tail $odb]
+  return [expr {$name eq "final.odb" || ([regexp {^(\d+)_} $name -> step] && $step >= 4)}]
+}
+
+# Parasitics of a stage: extracted for the routed database, estimated from
+# placement before it
+proc flow_parasitics {odb} {
+  global out
+  if {[info exists ::flow_parasitics_of] && $::flow_parasitics_of eq $odb} {
+    return $::flow_parasitics
+  }
+  if {[file tail $odb] eq "final.odb"} {
+    read_spef $out/final.spef
+    set ::flow_parasitics "extracted parasitics"
+  } else {
+    estimate_parasitics -placement
+    set ::flow_parasitics "placement parasitics (estimate)"
+  }
+  set ::flow_parasitics_of $odb
+  return $::flow_parasitics
 }
 
 proc flow_load {odb {sdc ""} {corners slow}} {
@@ -96,13 +129,13 @@ proc flow_load {odb {sdc ""} {corners slow}} {
     flow_read_corners $corners
   }
   read_db $odb
-  flow_timing_setup
+  flow_timing_setup $corners
   if {$sdc eq ""} {
     set sdc $::env(FLOW_SDC)
   }
   set ::clock_tree_built [flow_tree_built $odb]
   if {$::clock_tree_built} {
-    estimate_parasitics -placement
+    flow_parasitics $odb
   }
   flow_read_sdc $sdc
   if {$::clock_tree_built} {

@@ -40,11 +40,12 @@ FLOW_EXTRA_FLOORPLAN_rfbe_chip := build/rfbe_chip/bondpad_70x70.lef build/rfbe_d
 FLOW_EXTRA_PLACE_rfbe_chip     := $(filter %.lib,$(FLOW_VIEWS)) build/rfbe_deflate/scan_chains.txt
 
 # Timing reports: the slow corner before the clock tree, both after it
-FLOW_REPORT_CORNERS = $(if $(filter 4_%,$(1)),slow fast,slow)
+FLOW_REPORT_CORNERS = $(if $(filter 4_% 5_% final,$(1)),slow fast,slow)
 
 .PHONY: flow flow-check flow-test ci-flow
 .PHONY: $(foreach level,$(FLOW_LEVEL_LIST),flow-$(level) flow-synth-$(level) \
   flow-floorplan-$(level) flow-global-place-$(level) flow-place-$(level) flow-cts-$(level) \
+  flow-global-route-$(level) flow-route-$(level) flow-final-$(level) flow-final-report-$(level) \
   flow-report-$(level))
 .PHONY: flow-abstract FORCE
 FORCE:
@@ -136,6 +137,30 @@ build/$(1)/4_cts.odb: build/$(1)/stamps/shift_hold.sha
 	$$(call flow_run,$(1),4_2_shift_hold,$$(ENV_$(1)) FLOW_SDC_SHIFT=$$(FLOW_SDC_shift_$(1)) \
 	  $(FLOW_OPENROAD) flow/shift_hold.tcl)
 
+# global route with repair, antenna diodes and fill cells
+build/$(1)/stamps/global_route.sha: build/$(1)/4_cts.odb FORCE
+	$$(call flow_stamp,build/$(1)/4_cts.odb $$(FLOW_SDC_SET_$(1)) $(FLOW_COMMON) \
+	  flow/global_route.tcl flow/$(1)/setup.tcl flow/$(1)/route.tcl $$(FLOW_EXTRA_PLACE_$(1)),)
+
+build/$(1)/5_1_grt.odb: build/$(1)/stamps/global_route.sha
+	$$(call flow_run,$(1),5_1_grt,$$(ENV_$(1)) $(FLOW_OPENROAD) flow/global_route.tcl)
+
+# detailed route and antenna rounds
+build/$(1)/stamps/detail_route.sha: build/$(1)/5_1_grt.odb FORCE
+	$$(call flow_stamp,build/$(1)/5_1_grt.odb $(FLOW_COMMON) flow/detail_route.tcl flow/$(1)/setup.tcl flow/$(1)/route.tcl,)
+
+build/$(1)/5_route.odb: build/$(1)/stamps/detail_route.sha
+	$$(call flow_run,$(1),5_2_route,$$(ENV_$(1)) $(FLOW_OPENROAD) flow/detail_route.tcl)
+
+# final database, netlist, DEF and parasitics
+build/$(1)/stamps/final.sha: build/$(1)/5_route.odb FORCE
+	$$(call flow_stamp,build/$(1)/5_route.odb $(FLOW_COMMON) flow/final.tcl flow/$(1)/setup.tcl flow/$(1)/route.tcl,)
+
+build/$(1)/final.odb: build/$(1)/stamps/final.sha
+	$$(call flow_run,$(1),6_final,$$(ENV_$(1)) $(FLOW_OPENROAD) flow/final.tcl)
+
+build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef: build/$(1)/final.odb
+
 # reports of a stage: timing per mode and corner, facts for the floorplan
 # check, picture
 .PRECIOUS: build/$(1)/stamps/report_%.sha build/$(1)/reports/%.done
@@ -157,6 +182,11 @@ flow-floorplan-$(1): build/$(1)/2_floorplan.odb
 flow-global-place-$(1): build/$(1)/3_1_global_place.odb
 flow-place-$(1): build/$(1)/3_place.odb
 flow-cts-$(1): build/$(1)/4_cts.odb
+flow-global-route-$(1): build/$(1)/5_1_grt.odb
+flow-route-$(1): build/$(1)/5_route.odb
+flow-final-$(1): build/$(1)/final.odb
+flow-final-report-$(1): build/$(1)/reports/final.done
+	cp build/$(1)/placed_final.png build/$(1)/routed.png
 flow-report-$(1): build/$(1)/reports/3_place.done build/$(1)/reports/4_cts.done
 	cp build/$(1)/placed_3_place.png build/$(1)/placed.png
 	cp build/$(1)/placed_4_cts.png build/$(1)/cts.png
@@ -170,14 +200,15 @@ $(foreach level,$(FLOW_LEVEL_LIST),$(eval $(call flow_level,$(level))))
 # The top starts from the partition's LEF and timing views after its clock
 # tree, so that the top's tree allows for the partition's own latency
 
-build/rfbe_deflate/stamps/abstract.sha: build/rfbe_deflate/4_cts.odb FORCE
-	$(call flow_stamp,build/rfbe_deflate/4_cts.odb $(FLOW_SDC_SET_rfbe_deflate) $(FLOW_COMMON) \
-	  flow/abstract.tcl flow/rfbe_deflate/setup.tcl,)
+FLOW_ABSTRACT_STAGE ?= final
+build/rfbe_deflate/stamps/abstract.sha: build/rfbe_deflate/$(FLOW_ABSTRACT_STAGE).odb FORCE
+	$(call flow_stamp,build/rfbe_deflate/$(FLOW_ABSTRACT_STAGE).odb $(FLOW_SDC_SET_rfbe_deflate) $(FLOW_COMMON) \
+	  flow/abstract.tcl flow/rfbe_deflate/setup.tcl,$(FLOW_ABSTRACT_STAGE))
 
 # One session a corner, from the partition with its clock tree
 build/rfbe_deflate/rfbe_deflate.lef: build/rfbe_deflate/stamps/abstract.sha
 	@$(foreach corner,$(FLOW_CORNERS),$(call flow_run_line,rfbe_deflate,abstract_$(corner),$(ENV_rfbe_deflate) \
-	  FLOW_STAGE=4_cts FLOW_CORNER=$(corner) $(FLOW_OPENROAD) flow/abstract.tcl);) true
+	  FLOW_STAGE=$(FLOW_ABSTRACT_STAGE) FLOW_CORNER=$(corner) $(FLOW_OPENROAD) flow/abstract.tcl);) true
 
 $(filter %.lib,$(FLOW_VIEWS)): build/rfbe_deflate/rfbe_deflate.lef
 

@@ -78,3 +78,24 @@ set kit_track_pitch  {0.48 0.42}
 set kit_grid         0.005
 set kit_fill_cells   {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 set kit_io_fillers   {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
+set kit_antenna_cell {sg13g2_antennanp A}
+set kit_rcx_rules    $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+# ---------------------------------------------------------------- wire parasitics
+# Per micron, in kilohm and picofarad, fitted by flow/rc_fit.py to the
+# partition's extraction in run r04 (13,686 nets, median error 10.5%). The
+# technology LEF's values gave about 60% of the extracted capacitance, so
+# repair at global route passed nets that missed by 2.7 ns once routed.
+set kit_layer_rc {
+  Metal2 4.3746e-04 1.4888e-04
+  Metal3 4.4087e-04 1.5829e-04
+  Metal4 4.3403e-04 1.4080e-04
+  Metal5 4.3969e-04 1.7410e-04
+}
+# Length-weighted means over the four layers, for estimates before routing
+set kit_wire_rc {4.385e-04 1.578e-04}
+
+# Sign-off times the slow corner at maximum and the fast one at minimum RC,
+# 12% off nominal (303.3, 270.8 and 238.3 pF of wire in run r04)
+array set kit_rc_scale {slow 1.12 typ 1.00 fast 0.88}
+

@@ -18,6 +18,10 @@ def timing(path):
     figures = {"groups": {}, "latency": {}, "paths": []}
     with open(path) as handle:
         text = handle.read()
+    header = re.match(r"^# Written by flow/timing\.tcl: .*, ([a-z ()]+parasitics[a-z ()]*)\n", text)
+    if not header:
+        raise SystemExit(f"summary: no parasitics named in the first line of {path}")
+    figures["parasitics"] = header.group(1)
     for line in text.splitlines():
         match = re.match(r"^(wns|tns|hold_wns|hold_tns|unmatched_constraints|sdc|clock_nets_over_fanout) (\S+)$", line)
         if match:
@@ -72,8 +76,11 @@ def main():
     die, core = first["die"], first["core"]
 
     print(f"# Written by flow/summary.py from {base}/reports ({', '.join(stages)})")
-    print(f"{level}. Timing uses placement parasitics, so its figures are estimates. The top")
-    print("times the partition by its own view, written from the partition's estimated timing.")
+    for stage in stages:
+        kinds = sorted({figures["parasitics"] for figures in data[stage][1].values()})
+        print(f"{level}, {stage}: timing with {' and '.join(kinds)}")
+    if level != "rfbe_deflate":
+        print("The partition is timed by its own views, written from its final database.")
     print()
     print("Area")
     print(f"  die    {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um")

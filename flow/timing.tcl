@@ -9,7 +9,7 @@ set mode   $::env(FLOW_MODE)
 set corner $::env(FLOW_CORNER)
 flow_load $out/$stage.odb $::env(FLOW_SDC) $corner
 set_routing_layers -signal $route_layers
-estimate_parasitics -placement
+set parasitics [flow_parasitics $out/$stage.odb]
 
 proc figure {command} {
   tee -quiet -variable text $command
@@ -20,7 +20,7 @@ file mkdir $out/reports
 set report $out/reports/${stage}_${mode}_${corner}.timing.txt
 set handle [open $report w]
 set clocks [expr {$::clock_tree_built ? "propagated clocks" : "ideal clocks"}]
-puts $handle "# Written by flow/timing.tcl: $level, $stage, mode $mode, $corner corner, $clocks, placement parasitics (estimate)"
+puts $handle "# Written by flow/timing.tcl: $level, $stage, mode $mode, $corner corner, $clocks, $parasitics"
 puts $handle "sdc $::env(FLOW_SDC)"
 puts $handle "wns [figure {report_worst_slack -max -digits 3}]"
 puts $handle "tns [figure {report_tns -max -digits 3}]"

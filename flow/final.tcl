@@ -1,0 +1,24 @@
+# ============================================================================
+# final.tcl : final database, netlist, DEF and extraction
+# ============================================================================
+
+source [file dirname [info script]]/common.tcl
+
+flow_read_liberty slow
+read_db $out/5_route.odb
+
+# ---------------------------------------------------------------- checks
+check_placement -verbose
+check_antennas -report_file $out/reports/6_antenna.rpt
+
+# ---------------------------------------------------------------- views
+# The database and DEF are written ahead of extraction, which drops the
+# router's patches.
+write_db $out/final.odb
+write_def $out/final.def
+write_verilog -remove_cells $kit_fill_cells $out/final.v
+
+# ---------------------------------------------------------------- extraction
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit_rcx_rules
+write_spef $out/final.spef

@@ -1,0 +1,113 @@
+# ============================================================================
+# global_route.tcl : global routing, repair, antennas and fill
+# ============================================================================
+
+source [file dirname [info script]]/common.tcl
+
+flow_load $out/4_cts.odb $::env(FLOW_SDC) {slow fast}
+set_routing_layers -signal $route_layers -clock $route_layers
+flow_dont_use
+flow_free_scan_enable
+
+# ---------------------------------------------------------------- partition edge
+# The partition's abstract carries no antenna values, so a diode stands
+# beside each of its inputs and beside each gate that it drives.
+proc place_diode {net x y name} {
+  global kit_antenna_cell
+  set block [flow_block]
+  set master [[ord::get_db] findMaster [lindex $kit_antenna_cell 0]]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm [lindex $kit_antenna_cell 1]] connect $net
+}
+
+if {$level_kind eq "top"} {
+  set block_inst [flow_inst $partition]
+  set diodes 0
+  foreach iterm [$block_inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      set box [$iterm getBBox]
+      place_diode $net [$box xMin] [$box yMin] partition_diode_[incr diodes]
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {$load eq $iterm || ![$load isInputSignal]} {
+          continue
+        }
+        lassign [[$load getInst] getLocation] x y
+        place_diode $net $x $y partition_diode_[incr diodes]
+      }
+    }
+  }
+  puts "FLOW: $diodes antenna diodes at the partition's edge"
+  global_connect
+  detailed_placement
+  check_placement -verbose
+  estimate_parasitics -placement
+}
+
+# ---------------------------------------------------------------- repair scope
+# With both corners loaded a forwarded clock's latency mixes them, so these
+# outputs, balanced with the clock tree, stay out of this session's repair.
+if {[llength $repair_skip_outputs]} {
+  set_false_path -to [get_ports $repair_skip_outputs]
+}
+
+# ---------------------------------------------------------------- global route
+# Metal2 carries most cell pins, so its capacity is cut hardest. The stock
+# flat adjustment left detailed routing twice as long.
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+file mkdir $out/reports
+global_route -congestion_iterations 50 -allow_congestion -verbose \
+  -congestion_report_file $out/reports/5_1_congestion.rpt
+
+estimate_parasitics -global_routing
+puts "FLOW: global route, before repair"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_checks -path_delay max -format full_clock_expanded -digits 3
+report_checks -path_delay min -format full_clock_expanded -digits 3
+
+# ---------------------------------------------------------------- repair
+# Each repair moves cells, so the moved nets are routed again before the
+# next one reads the parasitics.
+repair_design -slew_margin 20 -cap_margin 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/reports/5_1_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer" \
+  -max_passes 200 -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/reports/5_1_congestion_timing.rpt
+
+estimate_parasitics -global_routing
+puts "FLOW: global route, after repair"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_checks -path_delay max -format full_clock_expanded -digits 3
+report_checks -path_delay min -format full_clock_expanded -digits 3
+
+# ---------------------------------------------------------------- antennas
+repair_antennas [lindex $kit_antenna_cell 0] -iterations 5 -ratio_margin 30
+check_antennas -report_file $out/reports/5_1_antenna.rpt
+
+# ---------------------------------------------------------------- fill
+# Fill cells go in ahead of detailed routing, which then keeps clear of
+# them. The kit's decap cells stay out.
+filler_placement $kit_fill_cells
+check_placement -verbose
+global_connect
+
+flow_save 5_1_grt

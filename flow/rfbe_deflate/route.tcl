@@ -1,0 +1,14 @@
+# ============================================================================
+# route.tcl : rfbe_deflate routing settings
+# ============================================================================
+
+# ---------------------------------------------------------------- global route
+# Capacity kept back per layer. Metal2 carries most cell pins, and a flat
+# 0.2 left detailed routing about twice as long.
+set route_adjustments     {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# Outputs timed against a forwarded clock, left out of two-corner repair
+set repair_skip_outputs   {}
+
+# ---------------------------------------------------------------- detailed route
+set route_threads         8
