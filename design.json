@@ -78,7 +78,8 @@
       "+test=bist_fault",
       "+test=resets",
       "+test=backpressure",
-      "+test=errors"
+      "+test=errors",
+      "+test=restart_history"
     ]
   },
   "spec": "doc/interface.rst",

@@ -71,7 +71,8 @@
       "+test=bist_fault",
       "+test=resets",
       "+test=backpressure",
-      "+test=errors"
+      "+test=errors",
+      "+test=restart_history"
     ]
   },
   "spec": "doc/plan.rst",

@@ -47,9 +47,9 @@ step unit_deflate    bash tests/unit/deflate/run.sh
 
 # ---------------------------------------------------------------- sign-off on the sources
 step signoff_deflate_function signoff_step "$LOGS/signoff_deflate_function.out" \
-  signoff/rfbe_deflate.toml --only lock,design,bench,mutants --out build/ci/signoff_deflate
+  signoff/rfbe_deflate.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_deflate
 step signoff_chip_function signoff_step "$LOGS/signoff_chip_function.out" \
-  signoff/rfbe_chip.toml --only lock,design,bench,mutants --out build/ci/signoff_chip
+  signoff/rfbe_chip.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_chip
 
 # ---------------------------------------------------------------- flow and early sign-off
 step flow_deflate_place  make --no-print-directory ci-flow

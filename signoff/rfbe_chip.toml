@@ -97,6 +97,10 @@ output_ns = [0.0, 5.0]
 name   = ["u_core/u_vin/vi_ready_reg"]
 reason = "vi_ready must be valid 7.0 ns after vi_clk at the pin (Interface Specification, section 1.2), and the 16 mA pad into 10 pF takes about 4.6 ns at the slow corner, so its launch register is clocked from the root of the vi_clk tree, about 0.9 ns ahead of its leaf at the slow corner (placement estimate)"
 
+[[timing.offset]]
+name   = ["u_core/u_regs/irq_reg"]
+reason = "irq must reach its pin within one core period with no board time, since the SoC synchronizes the level interrupt, and the 16 mA pad into 10 pF takes about 4.6 ns at the slow corner, so its launch register is clocked from the first buffer of the core_clk tree, ahead of the leaves that the partition's latency sets"
+
 # ---------------------------------------------------------------- board loads
 [[timing.macro_pin]]
 name   = ["pad_vi_ready/pad", "pad_so_clk_out/pad", "pad_so_data*/pad", "pad_so_valid/pad", "pad_spi_miso/pad", "pad_irq/pad"]
@@ -172,3 +176,32 @@ reason = "SPI select clears the bit counter and shift registers directly, moves 
 hold   = { scan_en = 0, test_mode = 0 }
 stage  = "layout"
 reason = "scan chains are stitched after placement, from vi_data[3:0] to the scan-out muxes of so_data[3:0]"
+
+# ---------------------------------------------------------------- coverage
+# An exclusion takes every point of its line, so a covered arm beside an unreachable one is left
+# out too. The unused state codes of rfbe_zrle and rfbe_hextile_emit stay counted, because their
+# default text also stands on reachable case items.
+[[coverage.exclude]]
+module = "rfbe_bist"
+text   = ["bist_data <= next_reads ? next_read_value : next_write_value"]
+reason = "every March C- element after the first begins with a read, so the next element's first access is never a write"
+
+[[coverage.exclude]]
+module = "rfbe_bist"
+text   = ["default: begin"]
+reason = "phase codes 6 and 7 are never assigned"
+
+[[coverage.exclude]]
+module = "rfbe_deflate_engine"
+text   = ["end else if (x_free) begin"]
+reason = "a walk that proceeds and neither continues its candidate nor moves to the next has finished, so x_free is high there"
+
+[[coverage.exclude]]
+module = "rfbe_deflate_input"
+text   = ["assign count = (beat_count > 3'd4) ? 3'd4 : beat_count;"]
+reason = "the ZRLE unit sends at most four bytes a beat, so the clamp never acts"
+
+[[coverage.exclude]]
+module = "rfbe_color"
+text   = ["end else if (op_first) begin"]
+reason = "the encoder marks a tile's first operation only on a pixel group, never on an end token, so op_first never comes without op_group"

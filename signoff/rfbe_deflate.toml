@@ -64,3 +64,26 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after placement from scan_in[3:0] to scan_out[3:0], which the RTL ties low"
+
+# ---------------------------------------------------------------- coverage
+# An exclusion takes every point of its line, so a covered arm beside an unreachable one
+# is left out too.
+[[coverage.exclude]]
+module = "rfbe_bist"
+text   = ["bist_data <= next_reads ? next_read_value : next_write_value"]
+reason = "every March C- element after the first begins with a read, so the next element's first access is never a write"
+
+[[coverage.exclude]]
+module = "rfbe_bist"
+text   = ["default: begin"]
+reason = "phase codes 6 and 7 are never assigned"
+
+[[coverage.exclude]]
+module = "rfbe_deflate_engine"
+text   = ["end else if (x_free) begin"]
+reason = "a walk that proceeds and neither continues its candidate nor moves to the next has finished, so x_free is high there"
+
+[[coverage.exclude]]
+module = "rfbe_deflate_input"
+text   = ["assign count = (beat_count > 3'd4) ? 3'd4 : beat_count;"]
+reason = "the ZRLE unit sends at most four bytes a beat, so the clamp never acts"

@@ -142,9 +142,13 @@ def head_tail_tile(head_runs, tail_runs):
     return pixels
 
 
+def raw_pixels(data):
+    return [data[1 + 2 * i] | data[2 + 2 * i] << 8 for i in range(SIZE * SIZE)]
+
+
 def raw_zrle_pixels(data):
     """Pixels whose raw ZRLE tile is exactly data (subencoding byte 0, then pixels low byte first)."""
-    pixels = [data[1 + 2 * i] | data[2 + 2 * i] << 8 for i in range(SIZE * SIZE)]
+    pixels = raw_pixels(data)
     if rfbe.zrle_tile(pixels, PALETTE_ENTRIES) != bytes(data):
         raise SystemExit("a raw ZRLE tile does not encode to its intended bytes")
     return pixels
@@ -163,6 +167,106 @@ def match_pair(rng, position=64, length=27):
     return first, raw_zrle_pixels(data)
 
 
+def run_bytes(runs):
+    """Plain RLE data of runs of at most 255 pixels."""
+    data = bytearray()
+    for colour, length in runs:
+        data += bytes([colour & 0xFF, colour >> 8, length - 1])
+    return data
+
+
+def matches(tokens, start):
+    """Stream position of every match token, with its length and distance."""
+    found = {}
+    position = start
+    for token in tokens:
+        if isinstance(token, int):
+            position += 1
+        else:
+            found[position] = token
+            position += token[0]
+    return found
+
+
+def history_attempt(rng, depth):
+    """One draw of the history tiles, or None where the model shows another parse."""
+    colours = [rng.randrange(1, 0x10000) for _ in range(22)]
+    colours[5] &= 0xFF00
+    if colours[5] == 0 or any(colours[i] == colours[i + 1] for i in range(21)):
+        return None
+    shared = [(colour, rng.randrange(1, 41)) for colour in colours]
+    text = run_bytes(shared)
+
+    # Runs tile: fillers, the 22 shared runs at c2, fillers, the first five shared runs at c1
+    before = rng.randrange(4, 12)
+    fillers = [[rng.randrange(0x10000), 0] for _ in range(20)]
+    left = SIZE * SIZE - sum(length for _, length in shared) - sum(length for _, length in shared[:5])
+    for i, filler in enumerate(fillers):
+        filler[1] = left // len(fillers) + (1 if i < left % len(fillers) else 0)
+    runs = [tuple(f) for f in fillers[:before]] + shared + [tuple(f) for f in fillers[before:]] + shared[:5]
+    runs_data = bytes([128]) + run_bytes(runs)
+    end = len(runs_data)
+    early = 1 + 3 * before
+    late = end - 15
+    runs_pixels = [colour for colour, length in runs for _ in range(length)]
+
+    # Raw tile of the same stream: it opens with bytes 15 to 28 of the shared text, so late
+    # matches 29 bytes of the text at position, and early 64
+    raw = bytearray(rng.randrange(256) for _ in range(2 * SIZE * SIZE + 1))
+    raw[0:14] = text[15:29]
+    offset = 48 + (7 - (end + 48) % 8) % 8
+    position = end + offset
+    raw[offset:offset + 64] = text[0:64]
+    if raw[14] == text[29] or raw[offset + 64] == text[64] or (position - early) % 8 == 0:
+        return None
+
+    # Raw tile of the earlier stream: a match at distance 160 ending in word (position / 8) + 3
+    old = bytearray(rng.randrange(256) for _ in range(2 * SIZE * SIZE + 1))
+    old[0] = 0
+    old_position = position - 8
+    old[old_position:old_position + 29] = old[old_position - 160:old_position - 131]
+    word = (position >> 3) + 3
+    stale = range(8 * word, 8 * word + 8)
+    if old[old_position + 29] == old[old_position - 131] or any(old[i] == raw[i - end] for i in stale):
+        return None
+
+    for pixels, data in ((runs_pixels, runs_data), (raw_pixels(raw), raw), (raw_pixels(old), old)):
+        if rfbe.zrle_tile(pixels, PALETTE_ENTRIES) != bytes(data):
+            return None
+
+    stream = rfbe.DeflateStream()
+    stream.compress_tile(bytes(old), depth)
+    if {at: token for at, token in matches(stream.tokens, 0).items() if token[0] > 17} != \
+            {old_position: (29, 160)}:
+        return None
+    for candidates, expected in ((1, (29, position - late)), (depth, (64, position - early))):
+        stream = rfbe.DeflateStream()
+        stream.compress_tile(runs_data, candidates)
+        found = matches(stream.tokens, 0)
+        stream.compress_tile(bytes(raw), candidates)
+        found.update(matches(stream.tokens, end))
+        if found.get(late) != (15, late - early) or found.get(position) != expected:
+            return None
+        if any(token[0] > 17 for at, token in found.items() if at < position):
+            return None
+    return raw_pixels(old), runs_pixels, raw_pixels(raw)
+
+
+def history_tiles(rng, depth=2):
+    """A raw tile, then a new stream of a plain-RLE tile and a raw tile. At position p of the
+    second stream the first candidate c1 matches 29 bytes at a distance of a multiple of 8, and
+    the second c2 matches 64 bytes at another distance. The compare of c1 reads one word past the
+    window, word (p / 8) + 4, and that of c2 then needs word (p / 8) + 3 as well, the word in
+    which the earlier stream's last compare past its window ended, with other bytes. No other
+    match of either stream is longer than 17 bytes, so nothing else reads past the window. c1
+    lies at the end of the plain-RLE tile, so its own match with c2 is cut to 15 bytes."""
+    for _ in range(1000):
+        tiles = history_attempt(rng, depth)
+        if tiles:
+            return tiles
+    raise SystemExit("no draw of the history tiles has the intended parse")
+
+
 def workload_tiles():
     pixels = read_hex(WORKLOAD, 4)
     return [pixels[start:start + SIZE * SIZE] for start in range(0, len(pixels), SIZE * SIZE)]
@@ -173,6 +277,7 @@ def build_library():
     rng = random.Random(SEED)
     desktop = workload_tiles()
     match_first, match_second = match_pair(random.Random(SEED + 1))
+    history_old, history_runs, history_raw = history_tiles(random.Random(SEED + 2))
     return [
         ("solid",         from_function(lambda x, y: SIXTEEN[7])),
         ("diagonal16",    from_function(diagonal16)),
@@ -195,6 +300,9 @@ def build_library():
         ("head_tail",     head_tail_tile(40, 90)),
         ("match_first",   match_first),
         ("match_second",  match_second),
+        ("history_old",   history_old),
+        ("history_runs",  history_runs),
+        ("history_raw",   history_raw),
     ]
 
 
@@ -202,12 +310,14 @@ def build_library():
 # group is sent in pairs with the stream port held. plain_runs (32 runs) and head_tail (40 and 90
 # runs) are sized so that the first stream stalls in the chip's output buffering with the second
 # stream's first bytes already queued. The match pair differs in one byte after a 24-byte match.
+# The history group restarts the stream after its first tile (see history_tiles).
 GROUPS = [
     ("bist_after",     [7, 11, 6],                 [1, 1, 1],                 False),
     ("encoder_before", [8, 5, 12, 10],             [2, 2, 2, 2],              False),
     ("encoder_after",  [11, 7, 9],                 [6, 6, 6],                 False),
     ("backpressure",   [7, 11, 5, 8, 12, 5, 14, 6], [8, 8, 8, 3, 3, 3, 3, 3], True),
     ("restart",        [17, 6, 18, 6, 19, 20],     [1, 1, 1, 1, 1, 1],        True),
+    ("history",        [21, 22, 23],               [2, 2, 2],                 True),
 ]
 
 
