@@ -9,6 +9,13 @@ set_routing_layers -signal $route_layers
 flow_dont_use
 flow_free_scan_enable
 
+# ---------------------------------------------------------------- port buffers
+# A partition's ports each get a buffer, so that the top sees one known
+# driver and load at every pin. The top's ports end on pads.
+if {$level_kind ne "top"} {
+  buffer_ports -inputs -outputs -buffer_cell $kit_port_buffer
+}
+
 # ---------------------------------------------------------------- repair
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20

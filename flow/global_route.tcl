@@ -76,19 +76,49 @@ report_checks -path_delay max -format full_clock_expanded -digits 3
 report_checks -path_delay min -format full_clock_expanded -digits 3
 
 # ---------------------------------------------------------------- repair
+# A buffer on a long pad net can land in the pad ring, hundreds of microns
+# from the nearest row.
+set place_reach {2000 400}
+
 # Each repair moves cells, so the moved nets are routed again before the
 # next one reads the parasitics.
-repair_design -slew_margin 20 -cap_margin 20
+# Nets at the SRAM pins came out of extraction up to 37% above their
+# estimate here (r05), so the margins are wider than at placement.
+repair_design -slew_margin 40 -cap_margin 40
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement $place_reach
 global_route -end_incremental -congestion_report_file $out/reports/5_1_congestion_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer" \
   -max_passes 200 -verbose
+
+# repair_timing can string rebuffer cells along one path and then fail on
+# it. Where the level asks for it, every chain of them is taken out and the
+# repair runs again without new buffers.
+if {$remove_rebuffer_chains} {
+  set chained {}
+  foreach inst [[flow_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]]} {
+      continue
+    }
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} {
+        lappend chained [$inst getName] [[$iterm getInst] getName]
+      }
+    }
+  }
+  set chained [lsort -unique $chained]
+  puts "FLOW: [llength $chained] chained rebuffer cells removed"
+  if {[llength $chained]} {
+    remove_buffers {*}$chained
+    repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap" \
+      -max_passes 200 -verbose
+  }
+}
 repair_timing -hold -hold_margin $hold_margin -verbose
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement $place_reach
 global_route -end_incremental -congestion_report_file $out/reports/5_1_congestion_timing.rpt
 
 estimate_parasitics -global_routing

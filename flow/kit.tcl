@@ -68,6 +68,7 @@ set kit_dont_use {
 
 set kit_tie_high     {sg13g2_tiehi L_HI}
 set kit_tie_low      {sg13g2_tielo L_LO}
+set kit_port_buffer  sg13g2_buf_2
 set kit_clock_gate   sg13g2_slgcp_1
 set kit_clock_gates  {sg13g2_slgcp_1 sg13g2_lgcp_1}
 set kit_lockup_latch sg13g2_dllrq_1

@@ -10,5 +10,8 @@ set route_adjustments     {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 # Outputs timed against a forwarded clock, left out of two-corner repair
 set repair_skip_outputs   {}
 
+# Chains of rebuffer cells stay: the partition meets timing with them
+set remove_rebuffer_chains 0
+
 # ---------------------------------------------------------------- detailed route
 set route_threads         8
