@@ -10,5 +10,8 @@ set route_adjustments     {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 # Outputs timed against a forwarded clock, left out of two-corner repair
 set repair_skip_outputs   {so_data* so_valid}
 
+# Chains of rebuffer cells cost the top 0.45 ns at global route (r05)
+set remove_rebuffer_chains 1
+
 # ---------------------------------------------------------------- detailed route
 set route_threads         8
