@@ -25,10 +25,17 @@ bench:
 
 # ---------------------------------------------------------------- implementation
 -include flow/flow.mk
+-include flow/gds.mk
+-include flow/own.mk
 
 # ---------------------------------------------------------------- continuous integration
 ci:
 	bash scripts/ci.sh
+
+# ---------------------------------------------------------------- sign-off of both levels
+# Hours long: every level to GDS, the sign-off command and the own checks
+signoff:
+	bash scripts/signoff.sh
 
 # ---------------------------------------------------------------- scan and reset simulations
 -include tests/scan/scan.mk

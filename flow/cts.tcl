@@ -23,8 +23,8 @@ foreach inst [[flow_block] getInsts] {
   foreach name {A_CLK A_BIST_CLK} {
     set iterm [$inst findITerm $name]
     if {[$iterm getNet] ne "NULL"} {
+      lappend pins $iterm [[$iterm getNet] getName]
       $iterm disconnect
-      lappend pins $iterm
     }
   }
   lappend sram_clocks $inst $pins
@@ -41,7 +41,23 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -distance_between_buffers $cts_buffer_distance -repair_clock_nets
 
 # ---------------------------------------------------------------- SRAM clocks on
-# Each SRAM joins the nearest leaf net that keeps within the fanout limit
+# Each SRAM clock pin joins the nearest leaf net of its own clock's tree (the
+# same gate, or none) that keeps within the fanout limit.
+proc tree_root {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^sg13g2_(buf|dlygate)} [[$driver getMaster] getName]]} {
+      return [$net getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
 set leaves {}
 foreach net [[flow_block] getNets] {
   if {![string match clknet_* [$net getName]]} {
@@ -49,6 +65,7 @@ foreach net [[flow_block] getNets] {
   }
   set loads 0
   set registers 0
+  set driver ""
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
       incr loads
@@ -61,32 +78,35 @@ foreach net [[flow_block] getNets] {
   }
   if {$registers > 0} {
     lassign [$driver getLocation] x y
-    lappend leaves [list $net $loads $x $y]
+    lappend leaves [list $net $loads $x $y [tree_root $net]]
   }
 }
 foreach {inst pins} $sram_clocks {
-  set box [[lindex $pins 0] getBBox]
-  set px [expr {([$box xMin] + [$box xMax]) / 2}]
-  set py [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best ""
-  foreach leaf $leaves {
-    lassign $leaf net loads x y
-    if {$loads + [llength $pins] > $cts_cluster_size} {
-      continue
+  foreach {iterm root} $pins {
+    set box [$iterm getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    foreach leaf $leaves {
+      lassign $leaf net loads x y leaf_root
+      if {$leaf_root ne $root || $loads + 1 > $cts_cluster_size} {
+        continue
+      }
+      set distance [expr {abs($x - $px) + abs($y - $py)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
     }
-    set distance [expr {abs($x - $px) + abs($y - $py)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
+    if {$best eq ""} {
+      error "FLOW: no leaf net of $root for [$inst getName]/[[$iterm getMTerm] getName]"
     }
-  }
-  if {$best eq ""} {
-    error "FLOW: no leaf net for the clock of [$inst getName]"
-  }
-  foreach iterm $pins {
     $iterm connect $best
+    set index [lsearch -index 0 $leaves $best]
+    lset leaves $index 1 [expr {[lindex $leaves $index 1] + 1}]
+    puts [format "FLOW: %s/%s on %s from %s, %.0f um away" [$inst getName] [[$iterm getMTerm] getName] \
+      [$best getName] $root [flow_um $best_distance]]
   }
-  puts [format "FLOW: %s clocked from %s, %.0f um away" [$inst getName] [$best getName] [flow_um $best_distance]]
 }
 
 # ---------------------------------------------------------------- propagated clocks

@@ -79,7 +79,7 @@ foreach entry $gates {
 }
 puts "FLOW: $moved synthesis clock gates moved to $scan_net"
 
-splitnets -ports
+splitnets
 insbuf -buf sg13g2_buf_1 A X
 opt_clean -purge
 

@@ -95,11 +95,11 @@ output_ns = [0.0, 5.0]
 # ---------------------------------------------------------------- registers clocked apart
 [[timing.offset]]
 name   = ["u_core/u_vin/vi_ready_reg"]
-reason = "vi_ready must be valid 7.0 ns after vi_clk at the pin (Interface Specification, section 1.2), and the 16 mA pad into 10 pF takes about 4.6 ns at the slow corner, so its launch register is clocked from the root of the vi_clk tree, about 0.9 ns ahead of its leaf at the slow corner (placement estimate)"
+reason = "vi_ready must be valid 7.0 ns after vi_clk at the pin (Interface Specification, section 1.2), and the 16 mA pad into 10 pF takes about 4.6 ns at the slow corner, so its launch register is clocked from the vi_clk mux's output, ahead of the vi_clk tree"
 
 [[timing.offset]]
 name   = ["u_core/u_regs/irq_reg"]
-reason = "irq must reach its pin within one core period with no board time, since the SoC synchronizes the level interrupt, and the 16 mA pad into 10 pF takes about 4.6 ns at the slow corner, so its launch register is clocked from the first buffer of the core_clk tree, ahead of the leaves that the partition's latency sets"
+reason = "irq must reach its pin within one core period with no board time, since the SoC synchronizes the level interrupt, and the 16 mA pad into 10 pF takes about 4.6 ns at the slow corner, so its launch register is clocked from the clock pad's output, ahead of the core_clk tree, whose leaves the partition's latency sets"
 
 # ---------------------------------------------------------------- board loads
 [[timing.macro_pin]]

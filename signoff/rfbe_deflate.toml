@@ -65,6 +65,11 @@ ports  = ["scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after placement from scan_in[3:0] to scan_out[3:0], which the RTL ties low"
 
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the partition's resets arrive already bypassed from the top in test mode, so test_mode stands with the scan ports and nothing inside reads it"
+
 # ---------------------------------------------------------------- coverage
 # An exclusion takes every point of its line, so a covered arm beside an unreachable one
 # is left out too.

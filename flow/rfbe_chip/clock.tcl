@@ -58,36 +58,39 @@ foreach {cell stop} [list $cts_delay_cell 1.0 [lindex $cts_buffers 0] 0.5] {
 puts [format "FLOW: so_clk_out at the pin %.3f ns for %.3f, moved from %.3f by %d cells; data %.3f to %.3f ns" \
   [get_property $clock_out arrival_max_rise] $target $start $count $earliest $latest]
 
-# ---------------------------------------------------------------- vi_ready launch
-# vi_ready has 7.0 ns from vi_clk to the pin, and its pad takes about 4.6 ns
-# of that at the slow corner. Its launch register is moved from its leaf to
-# the output of the tree's root buffer, ahead of the other vi_clk registers,
-# and is listed as a register clocked apart in the sign-off configuration.
-# The repair that follows covers setup and hold on its inputs.
-set ready_cells [get_cells -hierarchical -filter {ref_name =~ sg13g2_sdf*} *vi_ready_reg]
-if {[llength $ready_cells] != 1} {
-  error "FLOW: [llength $ready_cells] vi_ready launch registers, not 1"
-}
-set ready_clock [[sta::sta_to_db_inst $ready_cells] findITerm CLK]
-set ready_root [$ready_clock getNet]
-set ready_before [get_property [sta_pin $ready_clock] arrival_max_rise]
-while {1} {
-  set driver [net_driver $ready_root]
-  if {$driver eq "" || ![regexp {^sg13g2_(buf|dlygate)} [[[$driver getInst] getMaster] getName]]} {
-    error "FLOW: no buffered tree above [plain [$ready_clock getNet]]"
+# ---------------------------------------------------------------- early launch
+# vi_ready has 7.0 ns from vi_clk to the pin and irq its core period, and the
+# 16 mA pad into 10 pF takes about 4.6 ns of that at the slow corner. Each
+# launch register is moved from its leaf to the net above its tree's first
+# buffer (the clock pad or clock mux output), ahead of the other registers
+# of its clock, and is listed as a register clocked apart in the sign-off
+# configuration. The repair that follows covers setup and hold on their
+# inputs.
+foreach pattern {*vi_ready_reg *u_regs/irq_reg} {
+  set launch_cells [get_cells -hierarchical -filter {ref_name =~ sg13g2_sdf*} $pattern]
+  if {[llength $launch_cells] != 1} {
+    error "FLOW: [llength $launch_cells] launch registers match $pattern, not 1"
   }
-  set above [[[$driver getInst] findITerm A] getNet]
-  set above_driver [net_driver $above]
-  if {$above_driver eq "" || ![regexp {^sg13g2_(buf|dlygate)} [[[$above_driver getInst] getMaster] getName]]} {
-    break
+  set launch_clock [[sta::sta_to_db_inst $launch_cells] findITerm CLK]
+  set launch_root [$launch_clock getNet]
+  set launch_before [get_property [sta_pin $launch_clock] arrival_max_rise]
+  while {1} {
+    set driver [net_driver $launch_root]
+    if {$driver eq "" || ![regexp {^sg13g2_(buf|dlygate)} [[[$driver getInst] getMaster] getName]]} {
+      error "FLOW: no buffered tree above [plain [$launch_clock getNet]]"
+    }
+    set launch_root [[[$driver getInst] findITerm A] getNet]
+    set above_driver [net_driver $launch_root]
+    if {$above_driver eq "" || ![regexp {^sg13g2_(buf|dlygate)} [[[$above_driver getInst] getMaster] getName]]} {
+      break
+    }
   }
-  set ready_root $above
+  $launch_clock disconnect
+  $launch_clock connect $launch_root
+  estimate_parasitics -placement
+  puts [format "FLOW: %s clocked from %s, clock pin %.3f ns, was %.3f" [get_full_name $launch_cells] \
+    [plain [$launch_root getName]] [get_property [sta_pin $launch_clock] arrival_max_rise] $launch_before]
 }
-$ready_clock disconnect
-$ready_clock connect $ready_root
-estimate_parasitics -placement
-puts [format "FLOW: %s clocked from %s, clock pin %.3f ns, was %.3f" [get_full_name $ready_cells] \
-  [plain [$ready_root getName]] [get_property [sta_pin $ready_clock] arrival_max_rise] $ready_before]
 
 # ---------------------------------------------------------------- repair scope
 # With both corners loaded the forwarded clock's latency mixes them, so repair
