@@ -85,13 +85,13 @@ ENV_$(1)  = FLOW_LEVEL=$(1) FLOW_OUT=build/$(1) FLOW_SDC=$$(FLOW_SDC_func_$(1)) 
 # synthesis
 build/$(1)/stamps/synth.sha: FORCE
 	@test -n "$$(RTL_$(1))" || { echo "FLOW: no RTL for $(1)"; exit 1; }
-	$$(call flow_stamp,$$(RTL_$(1)) flow/synth.tcl flow/abc.script flow/cell_count.py flow/bit_ports.py flow/kit.tcl flow/$(1)/setup.tcl,$$(RTL_$(1)))
+	$$(call flow_stamp,$$(RTL_$(1)) flow/synth.tcl flow/abc.script flow/cell_count.py flow/blackbox_params.py flow/kit.tcl flow/$(1)/setup.tcl,$$(RTL_$(1)))
 
 build/$(1)/1_synth.v: build/$(1)/stamps/synth.sha
 	$$(call flow_run,$(1),1_synth,FLOW_TOP=$(FLOW_TOP_$(1)) FLOW_OUT=build/$(1) FLOW_PERIOD_PS=$$$$(sed -n 's/^set clock_period_ps *//p' flow/$(1)/setup.tcl) \
 	  FLOW_SCAN_ENABLE=$$$$(sed -n 's/^set scan_enable_net *//p' flow/$(1)/setup.tcl) \
 	  FLOW_BLACKBOX="$(FLOW_BLACKBOX_$(1))" FLOW_RTL="$$(RTL_$(1))" $(FLOW_YOSYS) -c flow/synth.tcl)
-	$(foreach box,$(FLOW_BLACKBOX_$(1)),$(FLOW_PYTHON) flow/bit_ports.py build/$(1)/1_synth.v $(box))
+	$(foreach box,$(FLOW_BLACKBOX_$(1)),$(FLOW_PYTHON) flow/blackbox_params.py build/$(1)/1_synth.v $(box))
 	$(FLOW_PYTHON) flow/cell_count.py build/$(1)/synth_stat.json $(FLOW_TOP_$(1)) build/$(1)/cell_count.txt \
 	  $(foreach box,$(FLOW_BLACKBOX_$(1)),--blackbox $(box))
 	cp build/$(1)/1_synth.v build/$(1)/synth.v

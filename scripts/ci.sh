@@ -44,6 +44,7 @@ step model_tests     python3 -m unittest discover -s tests/model -t .
 step unit_plumbing   bash tests/unit/plumbing/run.sh
 step unit_encoder    bash tests/unit/encoder/run.sh
 step unit_deflate    bash tests/unit/deflate/run.sh
+step own_scripts     make --no-print-directory own-test
 
 # ---------------------------------------------------------------- sign-off on the sources
 step signoff_deflate_function signoff_step "$LOGS/signoff_deflate_function.out" \

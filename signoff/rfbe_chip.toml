@@ -106,7 +106,21 @@ reason = "irq must reach its pin within one core period with no board time, sinc
 name   = ["pad_vi_ready/pad", "pad_so_clk_out/pad", "pad_so_data*/pad", "pad_so_valid/pad", "pad_spi_miso/pad", "pad_irq/pad"]
 reason = "each output pad drives the board's 10 pF, above the Liberty limit of 2.1 pF but inside its delay tables up to 15 pF"
 
+# ---------------------------------------------------------------- scan lockups
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches (sg13g2_dllrq_1) stand where a scan chain changes clock tree, and hold each bit for the half period that the next tree's skew needs"
+
 # ---------------------------------------------------------------- crossings
+# A chain that enters the partition does so from a lockup latch of the previous tree
+[[crossing]]
+scheme = "other"
+from   = ["scan_lockup_*"]
+to     = ["u_core/u_deflate/scan_in"]
+modes  = ["func", "bist"]
+reason = "the partition reads scan_in only through its scan muxes, which select it in shift mode alone, where every domain runs on clk"
+
 # Test mode runs every domain from clk and takes every reset from rst_n
 [[crossing]]
 scheme = "other"
