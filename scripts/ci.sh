@@ -45,6 +45,7 @@ step unit_plumbing   bash tests/unit/plumbing/run.sh
 step unit_encoder    bash tests/unit/encoder/run.sh
 step unit_deflate    bash tests/unit/deflate/run.sh
 step own_scripts     make --no-print-directory own-test
+step gds_scripts     make --no-print-directory gds-test
 
 # ---------------------------------------------------------------- sign-off on the sources
 step signoff_deflate_function signoff_step "$LOGS/signoff_deflate_function.out" \

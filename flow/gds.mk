@@ -1,0 +1,64 @@
+# ============================================================================
+# gds.mk : GDS of both levels and the strict antenna check
+# ============================================================================
+
+GDS_KIT     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+GDS_THREADS ?= 4
+
+GDS_LEFS_rfbe_deflate := \
+  $(GDS_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef \
+  $(GDS_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $(GDS_KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+  $(GDS_KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x16_c2_bm_bist.lef
+GDS_LEFS_rfbe_chip := $(GDS_LEFS_rfbe_deflate) \
+  $(GDS_KIT)/sg13g2_io/lef/sg13g2_io.lef \
+  build/rfbe_chip/bondpad_70x70.lef \
+  build/rfbe_deflate/rfbe_deflate.lef
+
+GDS_LIBRARIES_rfbe_deflate := \
+  $(GDS_KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(GDS_KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
+  $(GDS_KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_512x16_c2_bm_bist.gds
+GDS_LIBRARIES_rfbe_chip := $(GDS_LIBRARIES_rfbe_deflate) \
+  $(GDS_KIT)/sg13g2_io/gds/sg13g2_io.gds
+
+# The partition gets neither seal ring nor fill. A chip carries exactly one
+# seal ring (Seal.m), and the top fills around and over the partition with
+# the partition's metal in view, so density is met on the chip as a whole.
+GDS_OPTIONS_rfbe_deflate :=
+GDS_OPTIONS_rfbe_chip    := --block rfbe_deflate=build/rfbe_deflate/final.gds \
+  --bondpad bondpad_70x70 --seal-ring --fill --threads $(GDS_THREADS)
+GDS_INPUTS_rfbe_deflate  :=
+GDS_INPUTS_rfbe_chip     := build/rfbe_deflate/final.gds flow/fill.py
+
+GDS_COMMAND = $(FLOW_KLAYOUT_PYTHON) flow/gds.py --def build/$(1)/final.def --out build/$(1)/final.gds \
+  $(foreach lef,$(GDS_LEFS_$(1)),--lef $(lef)) $(foreach gds,$(GDS_LIBRARIES_$(1)),--gds $(gds)) $(GDS_OPTIONS_$(1))
+
+.PHONY: gds gds-rfbe_deflate gds-rfbe_chip gds-test strict-antenna
+
+# ---------------------------------------------------------------- one level
+define gds_level
+build/$(1)/stamps/gds.sha: build/$(1)/final.def $(GDS_INPUTS_$(1)) $(filter build/%,$(GDS_LEFS_$(1))) FORCE
+	$$(call flow_stamp,build/$(1)/final.def flow/gds.py $(GDS_INPUTS_$(1)) $(GDS_LEFS_$(1)) $(GDS_LIBRARIES_$(1)),$(GDS_OPTIONS_$(1)))
+
+build/$(1)/final.gds: build/$(1)/stamps/gds.sha
+	$$(call flow_run,$(1),7_gds,$$(call GDS_COMMAND,$(1)))
+
+gds-$(1): build/$(1)/final.gds
+endef
+
+$(foreach level,$(FLOW_LEVEL_LIST),$(eval $(call gds_level,$(level))))
+
+gds: gds-rfbe_deflate gds-rfbe_chip
+
+# ---------------------------------------------------------------- strict antenna
+# Nets across the partition's edge are seen only in the chip's GDS, since the
+# partition's abstract has no antenna figures. Over half an hour on the chip.
+GDS_ANTENNA_REPORT ?= build/rfbe_chip/reports/strict_antenna
+
+strict-antenna: build/rfbe_chip/final.gds
+	$(call flow_run,rfbe_chip,7_strict_antenna,ANTENNA_THREADS=$(GDS_THREADS) \
+	  bash scripts/strict_antenna.sh build/rfbe_chip/final.gds rfbe_chip $(GDS_ANTENNA_REPORT))
+
+gds-test:
+	bash tests/gds/run.sh
