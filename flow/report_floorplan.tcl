@@ -244,6 +244,26 @@ puts $handle "  \"open_supply_pins\": $open_supply,"
 puts $handle "  \"scan_cells\": $scan_cells,"
 puts $handle "  \"scan_cells_chained\": $chained,"
 puts $handle "  \"route_layers\": [json_string $route_layers],"
+
+# Routed length of signal and clock wires by layer, from the wire encoding
+set wire_layers {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT} {
+      dict incr wire_layers [[$decoder getLayer] getName]
+    }
+  }
+}
+set wire_items {}
+dict for {layer count} $wire_layers {
+  lappend wire_items "[json_string $layer]: $count"
+}
+puts $handle "  \"wire_paths_by_layer\": \{[join $wire_items {, }]\},"
 puts $handle "  \"macros\": \[\n    [join $macro_items ",\n    "]\n  \],"
 puts $handle "  \"halo_cells\": \{[join $halo_cells {, }]\},"
 puts $handle "  \"halo_closest_um\": \{[join $halo_gaps {, }]\},"

@@ -229,6 +229,10 @@ def check_level(checker, level, settings, facts, partition_facts):
     checker.check("routing layers", set(layers_between(settings["route_layers"])) <= set(SIGNAL_LAYERS)
                   and facts["route_layers"] == settings["route_layers"],
                   f"{settings['route_layers']} set, {facts['route_layers']} in the run")
+    if "wire_paths_by_layer" not in facts:
+        raise SystemExit(f"check_floorplan: no wire_paths_by_layer in the {level} report")
+    above = {layer: count for layer, count in facts["wire_paths_by_layer"].items() if layer not in SIGNAL_LAYERS}
+    checker.check("signal wires on Metal1 to Metal5", not above, f"wire paths on {above}")
 
     # ------------------------------------------------------------ pad ring
     if level == "rfbe_chip":

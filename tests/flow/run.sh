@@ -108,6 +108,10 @@ case_run uneven_chains rfbe_deflate "$stage" "$part" "$work/uneven.json" 1 "FAIL
 edited_report layer "$report" 'next(pin for pin in facts["pins"] if pin["use"] == "SIGNAL")["layer"] = "TopMetal2"'
 case_run pin_layer rfbe_deflate "$stage" "$part" "$work/layer.json" 1 "FAIL pin layer"
 
+# ---------------------------------------------------------------- signal wire on TopMetal2
+edited_report wire_layer "$report" 'facts["wire_paths_by_layer"] = {"Metal2": 10, "TopMetal2": 1}'
+case_run wire_layer rfbe_deflate "$stage" "$part" "$work/wire_layer.json" 1 "FAIL signal wires on Metal1 to Metal5"
+
 # ---------------------------------------------------------------- report without a section
 edited_report truncated "$report" 'del facts["chains"]'
 case_run no_chains rfbe_deflate "$stage" "$part" "$work/truncated.json" 1 "FAIL inputs readable"
