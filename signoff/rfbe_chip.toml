@@ -2,8 +2,12 @@
 # rfbe_chip.toml : sign-off configuration of the chip top
 # ============================================================================
 
-include = "signoff/rfbe_chip.limits.toml"
-design  = "design.json"
+include  = "signoff/rfbe_chip.limits.toml"
+design   = "design.json"
+
+# The final netlist simulates at 2 to 5 us a second, and the workload run is
+# 5 ms long, so every tool's time-out is tripled
+patience = 3
 
 [files]
 synth = "build/rfbe_chip/synth.v"

@@ -92,6 +92,15 @@ foreach pattern {*vi_ready_reg *u_regs/irq_reg} {
     [plain [$launch_root getName]] [get_property [sta_pin $launch_clock] arrival_max_rise] $launch_before]
 }
 
+# ---------------------------------------------------------------- test mode net
+# test_mode stands under case analysis in every mode, and repair leaves a
+# constant net alone, so its pad drove all 21 bypass and clock muxes at 2.4
+# ns of slew at sign-off (r06). Its case is lifted for one electrical repair.
+unset_case_analysis [get_ports test_mode]
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports test_mode]
+
 # ---------------------------------------------------------------- repair scope
 # With both corners loaded the forwarded clock's latency mixes them, so repair
 # would chase stream-port misses that a session of one corner does not show.
