@@ -410,6 +410,24 @@ of macros. At 65% utilization of its own outline it needs 1.49 mm2, and it
 is set at 1,900 by 780 um. The outline is fixed at RTL freeze from the first
 full pass.
 
+The outline is fixed at RTL freeze with the figures of the first full pass
+(run r07), which are listed below. Utilization counts the standard cells of
+both levels and the eight macros over the chip's core, without fill cells,
+and comes from the project's own script (``make own-utilization``).
+
+.. table:: Outline at RTL freeze
+
+   ============================ ================================================
+   Item                         Value
+   ============================ ================================================
+   Die                          4,910 by 1,890 um (``die_area_um2`` 9,279,900)
+   Core                         4,229.76 by 1,209.60 um, 5.116 mm2, 3.50 to 1
+   Partition                    1,900 by 780 um, 68.5% of its core used
+   Standard cells, both levels  1.760 mm2 (86,717 cells, fill left out)
+   Macros                       1.096 mm2 (eight SRAMs)
+   Flat utilization             55.8%
+   ============================ ================================================
+
 7.2 Placement
 -------------
 
@@ -467,3 +485,14 @@ every 4,096 video cycles, which is 4,833 core cycles. The stream port carries
 bytes (8,470 bytes framed) needs about 10,000 core cycles at the port. Larger
 frames are therefore limited by the port, and the output FIFO absorbs
 bursts.
+
+10. RTL Freeze
+==============
+
+The RTL is frozen at commit 6d55aa1, the last commit that changed ``rtl/``.
+The first full pass (runs r04 to r07) routed and extracted both levels from
+it and ran the sign-off command on them. None of its results asked for an
+RTL change. Every later
+change to ``rtl/`` must cite the report, review finding or failing test that
+calls for it, and takes the design through the sign-off run again.
+

@@ -9,8 +9,11 @@ Paxton-RFBE Run Table
 Each run that decided something has a record beside this table. Timing is
 the worst setup slack of mode ``func`` at the slow corner and hold the worst
 of the slow and fast corners (placement: slow only); before routing it
-rests on placement parasitics and is an estimate. Overflow and DRC counts
-are given once global and detailed routing have run.
+rests on placement parasitics and is an estimate. Routed rows of the flow
+rest on its own extraction at nominal RC; sign-off rows are the sign-off
+command's, at maximum RC for setup and minimum RC for hold. Overflow and
+DRC counts are given once global and detailed routing have run (DRC: the
+router's count after detailed routing).
 
 .. csv-table:: Runs
    :header: "Run", "Commit", "Level", "Stage", "WNS (ns)", "TNS (ns)", "Hold (ns)", "Overflow", "Std cells (mm2)", "DRC"
@@ -22,3 +25,10 @@ are given once global and detailed routing have run.
    r02, 94f6733, ``rfbe_chip``, placement, -4.395, -35.7, -0.571, --, 1.068, --
    r02, 94f6733, ``rfbe_chip``, clock, -0.629, -0.629, +0.018, --, 1.218, --
    r03, 9e51743, ``rfbe_chip``, clock, +0.086, 0, +0.050, --, 1.212, --
+   r04, 54a31ef, ``rfbe_deflate``, routed (flow), -2.709, -589.113, +0.025, 0, 0.493, 0
+   r04, 54a31ef, ``rfbe_deflate``, routed (sign-off), -3.170, -812.5, +0.066, 0, 0.493, 0
+   r05, 04bacde, ``rfbe_deflate``, routed (flow), +0.421, 0, +0.030, 0, 0.503, 0
+   r06, a209719, ``rfbe_deflate``, sign-off, +0.169, 0, +0.046, 0, 0.503, 0
+   r06, 913b94b, ``rfbe_chip``, routed (flow), +0.414, 0, -0.012, 0, 1.263, 0
+   r07, fbe3e04, ``rfbe_chip``, routed (flow), +0.409, 0, -0.011, 0, 1.257, 0
+   r07, fbe3e04, ``rfbe_chip``, sign-off, +0.150, 0, +0.022, 0, 1.257, 0

@@ -7,38 +7,43 @@ to a network SoC on a byte-wide stream port, with the core at 118 MHz
 (8.47 ns). It holds eight single-port SRAM macros, a pad ring of 41 signal
 pads, a hardened deflate partition, memory BIST and four scan chains.
 
-![Chip after the clock tree](runs/img/r03_rfbe_chip_cts.png)
+![Routed chip](runs/img/r07_rfbe_chip_routed.png)
 
 The chip is specified in `doc/plan.rst` (Design Specification: units,
-encodings, clocks, memories, scan, floorplan, power, capacity) and
-`doc/interface.rst` (Interface Specification: pins, frames, registers, resets,
-BIST). `doc/design_review.rst` keeps the findings of the plan's review, and
-`runs/` the record of each implementation run.
+encodings, clocks, memories, scan, floorplan, power, capacity, RTL freeze)
+and `doc/interface.rst` (Interface Specification: pins, frames, registers,
+resets, BIST). `doc/design_review.rst` keeps the findings of the plan's
+review, and `runs/` the record of each implementation run.
 
-The design is not signed off. It has been placed and given clock trees at
-both levels; routing, GDS and the full sign-off run have not been made.
+**The design is not signed off.** Both levels are routed, extracted, streamed
+to GDS and put through a full run of the sign-off command. The partition
+passes 27 of its 28 checks and the top passed 19 of the 22 checks that run r07 had finished when this was written (gate-level simulation, power, IR drop, DRC, LVS, mutants, `rtl` and `levels` were still running); every miss is listed in
+`signoff/pending` with its figure. The RTL is frozen at commit 6d55aa1.
 
 ## Targets and results
 
-Figures before routing rest on placement parasitics and are estimates.
-Bench figures come from `bash tb/run_bench.sh` and the sign-off command's
-bench check on commit 1e26544 or later (the RTL has not changed since).
+Layout figures come from the sign-off command's full runs (run r06 for the
+partition, r07 for the top; the layouts are built by `make signoff` from
+commit fbe3e04). Timing is at the slow corner with maximum RC and the fast
+corner with minimum RC, 5% OCV. Bench figures come from the sign-off
+command's bench check on the same commit.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Hextile capacity, every tile | 4,096 cycles | worst tile 2,445; mean 1,356 on the workload, 2,027 on the stress tiles | bench, 1e26544 |
-| ZRLE capacity at depth 4, desktop workload | 6,144 cycles per tile | 5,062 | bench, 1e26544 |
-| Port interval, Hextile and ZRLE (10 ns video and stream clocks) | stated, not limited | 5,709 and 7,296 core cycles per tile | bench, 1e26544 |
-| BIST, all eight macros | passes, names a stuck bit's macro | passes; 16 of 16 injected faults named | bench, 1e26544 |
-| Core clock, slow corner, placed WNS, partition | no worse than -0.42 ns | +0.385 ns (`func`, `bist`) | r02, 94f6733 |
-| Core clock, slow corner, placed WNS, top | no worse than -0.42 ns | `core_clk` +1.115 ns, `vi_clk` +0.373 ns; stream outputs -4.395 ns with ideal clocks only | r02, 94f6733 |
-| After the clock tree, slow corner WNS, `func` and `bist` | 0 at sign-off | partition +0.210 ns (r02, 94f6733); top +0.086 ns | r03, 9e51743 |
-| After the clock tree, slow corner WNS, `shift` | 0 at sign-off | partition +10.236 ns (r02); top +2.625 ns | r03, 9e51743 |
-| Hold after the clock tree, fast corner | 0 at sign-off | partition +0.051 ns (r02), top +0.050 ns | r03, 9e51743 |
-| Stream outputs within 1.5 ns of `so_clk_out` | +-1.5 ns | +0.315 / +0.201 ns slack (slow) | r03, 9e51743 |
-| Flat utilization | about 53% | 50.9% placed, 54.8% after the clock tree | r02, 94f6733 |
-| Scan chains: four, within 5%, shift simulation | every bit through | 8 of 8 chains pass (3,820 to 3,822 top, 941 to 942 partition) | `make scan-shift SCAN_STAGE=4_cts`, 9e51743 |
-| Cells (logic, no buffers or ties) | about 31,000 estimated; 48,000 top and 22,000 partition planned | top 31,625, partition 21,076 | synthesis, 94f6733 |
+| Core clock, every mode, both corners, partition | 0 slack | setup +0.169 ns, hold +0.046 ns | `signoff run`, r06 |
+| Core clock and port clocks, every mode, both corners, top | 0 slack | setup +0.150 ns (clock gate enable), hold +0.022 ns; `vi_ready` output +0.367 ns | `signoff run`, r07 |
+| Flat timing across the hierarchy | 0 slack | setup +0.214 ns; hold -0.043 ns at the fast corner (fails, pending) | `make own-flat-timing`, r07 |
+| Hextile capacity, every tile | 4,096 cycles | worst tile 2,445; mean 1,356 | bench |
+| ZRLE capacity at depth 4, desktop workload | 6,144 cycles per tile | 5,062 | bench |
+| Port interval, Hextile and ZRLE (10 ns video and stream clocks) | stated, not limited | 5,709 and 7,296 core cycles per tile | bench |
+| BIST, all eight macros | passes, names a stuck bit's macro | passes; 16 of 16 injected faults named, RTL and both netlists of the partition | bench, gatesim |
+| Static IR drop, partition | 1.0% | 0.044% (0.52 mV) at 25.3 mW | `signoff run`, r06 |
+| Static IR drop, top, fed at the supply pads | 2.0% | not yet measured (run r07 still running) | `signoff run`, r07 |
+| Flat utilization | about 53% | 55.8% (2.856 of 5.116 mm2) | `make own-utilization`, r07 |
+| Coverage, lines and branches | 90% | partition 100% and 100%, top 99.85% and 99.53% | `signoff run` coverage |
+| Mutants | 85% of 30, 70% of 20 in control | partition 26 of 30 and 19 of 20, top 29 of 30 and 16 of 20 | `signoff run` mutants |
+| Scan chains: four, within 5%, shift simulation | every bit through | 8 of 8 chains pass on the routed netlists (3,820 to 3,822 top, 941 to 942 partition) | `make scan-shift SCAN_STAGE=final` |
+| Cells, partition and top | 22,000 and 48,000 planned | 21,068 and 31,625 logic cells | `signoff run` size (partition), `flow/cell_count.py` (top) |
 
 ## What is closed and what is open
 
@@ -46,33 +51,51 @@ Closed:
 
 - Specification, review table and reference model (74 tests; every stream
   decoded by Python's zlib).
-- RTL of every unit; unit benches (plumbing 21 runs, encoder 33, deflate 8).
-- Chip bench: all seven runs pass (`workload`, `hextile_stress`, `bist`,
-  `bist_fault`, `resets`, `backpressure`, `errors`), about 11 s together. The
-  sign-off command's `lock`, `design`, `bench` and `mutants` checks pass at
-  the top.
-- Constraints for modes `func`, `shift` and `bist` at both levels; the early
-  sign-off run passes both levels.
-- Floorplan, pad ring, power grid, scan chains, placement and clock trees at
-  both levels; `make flow-check` holds them to the floorplan and scan
-  targets.
-- Four-state reset simulation: no unknown control output after reset at
-  either level. Scan shift simulation: all eight chains pass after the clock
-  tree.
-- Timing after the clock trees meets at the slow and fast corners in every
-  mode at both levels (estimates from placement parasitics, run r03).
+- RTL of every unit, frozen at 6d55aa1; unit benches (plumbing 21 runs,
+  encoder 33, deflate 8).
+- Chip bench: eight runs pass (`workload`, `hextile_stress`, `bist`,
+  `bist_fault`, `resets`, `backpressure`, `errors`, `restart_history`).
+  Coverage and mutant checks pass at both levels.
+- Both levels routed on Metal1 to Metal5 with antenna repair (101 diodes at
+  the partition's edge) and fill cells without decaps, extracted, and
+  streamed to GDS. The chip's GDS holds the kit's seal ring, metal fill and
+  the partition's GDS.
+- Partition: every check of the sign-off command passes except `rtl`,
+  including slack in every mode and corner, electrical, power, IR drop, DRC
+  and LVS.
+- Top: slack in every mode at the slow, typical and fast corners, electrical,
+  placement, grid, structure, crossings, constraints, clocks' skew at the
+  ports, and antenna pass in run r07, and LVS in run r06. The own checks pass: scan shift
+  through all eight chains and the four-state reset simulation on the routed
+  netlists of both levels, flat utilization, the floorplan check of both
+  routed levels (no signal wire above Metal5) and the partition's current
+  densities (worst 14.7% of the Metal1 limit).
 
-Open:
+Open (each in `signoff/pending`):
 
-- The partition's mutant check caught 25 of 30 drawn mutants, one short of
-  its bar, in the last full draw (listed in `signoff/pending` if still so).
-- Routing, extraction, GDS with seal ring and fill, the full sign-off run in
-  every mode at both corners, flat timing across the hierarchy, IR drop and
-  the current-density check, coverage and RTL freeze. All timing figures
-  above rest on placement parasitics.
+- `rtl` at both levels: many register next states are not shown equal to
+  the RTL, while the final netlists equal the synthesized ones and the
+  benches pass on both netlists; the cause is not yet explained.
+- Top `equiv`: the partition's `scan_in` pins, rewired by scan stitching,
+  differ from the synthesized netlist.
+- Top `clocks`: 21 clock pins over the 150 ps slew limit at the typical
+  corner, worst 377.93 ps at a scan lockup latch.
+- Top `routing`: the check counts the 41 signal pads' bond-pad terminals on
+  TopMetal2 as nets above Metal5. This is listed as a fault of the command
+  (`tool:`); the floorplan check stands in and finds no signal wire above
+  Metal5.
+- Top `drc`: Metal2 to Metal5 density of the filled chip (Metal2 19.8%
+  against 35%).
+- Flat timing: hold -0.043 ns at the fast corner on the partition's reset
+  input, 32 ps worse than the partition's timing view gives the top.
+- Strict antenna deck: three nets inside the partition at ratios of about
+  230, 256 and 200.06 against 200.
+- Supply pads: the kit states no current limit, so their currents are not
+  judged.
 - The port-level ZRLE interval (7,296 core cycles per tile with both ports
   at 100 MHz) is well above the encoder's capacity (5,062) and the video
   port's 4,833; the cause has not been analysed yet.
+- Run r07 of the top had not finished its gate-level simulation, power, IR drop, DRC, LVS, mutants, `rtl` and `levels` checks, and the top's current-density check needs its IR drop.
 
 ## Building and testing
 
@@ -82,10 +105,12 @@ Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The CI test command (about 13 minutes on this machine): model and unit tests, the sign-off command's `lock`, `design`, `bench` and `mutants` checks at both levels, the flow through global placement of the partition with its checks, and `signoff run --early` at both levels |
+| `bash .ci/run` | The CI test command (about 15 minutes on this machine): model and unit tests, the own scripts' and GDS writer's tests, the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants` checks at both levels, the flow through global placement of the partition with its checks, and `signoff run --early` at both levels |
+| `make signoff` | Both levels from a clean checkout to GDS, the sign-off command in full at each, and the own checks (scan shift, four-state reset, flat timing, current density, utilization, floorplan, strict antenna); takes about two hours |
+| `make flow-final-LEVEL`, `make gds-LEVEL` | One level to its routed database, netlist, DEF and SPEF, or to GDS |
+| `make flow-abstract` | The partition's LEF and one Liberty view per corner, each from a session with that corner alone |
+| `make own-flat-timing`, `make own-current-density`, `make own-utilization` | The own checks on the built levels |
 | `make cases` | Regenerates the workload and bench vectors from the model |
 | `make model-test` | The model's unit tests |
 | `make bench` | The chip testbench, every run |
-| `make flow` | Synthesis, floorplan, placement and clock trees of both levels |
-| `make flow-check` | Holds the placed levels to the floorplan and scan targets |
-| `make scan-shift`, `make xprop` | The scan shift simulation and the four-state reset simulation on the placed netlists |
+| `make scan-shift`, `make xprop` | The scan shift simulation and the four-state reset simulation (`SCAN_STAGE=final` for the routed netlists) |
