@@ -57,4 +57,24 @@ link1_enable_reg`` and ``link1_write_reg`` from the top's
 path 32 ps better than the flat netlist does. The fix is more hold margin at
 the partition's reset input, which needs another route of both levels.
 
-Not finished when this record was written: gate-level simulation, power, IR drop, DRC, LVS, mutants, ``rtl`` and ``levels``.
+Gate-level simulation passes every run on both netlists from four starts
+(16 of 16, ``bist_fault`` included) with the tripled time-out, and the
+mutants check passes. Power and IR drop did not run: the workload drives the
+video and stream clocks at 5 and 1.5 ns in its capacity half, faster than
+the 10 ns that mode ``func`` signs off.
+
+::
+
+   fail period/vi_clk: the workload test=workload runs vi_clk at 5 ns, and the mode
+        func signs it off at 10 ns; pass the bench that period in power.workload
+
+The bench prints the start and end of its half at port rate
+(``workload_port_from_ns``, ``workload_port_to_ns``), and the configuration
+now takes power over that window. A run of the power and IR-drop checks alone with that window was under way when this record was written.
+
+LVS passed on the layout of run r06. In this run DRC, LVS and ``levels``
+had not ended when this record was written. The DRC parts that had ended
+(front, back, wells, density and four of the six extra parts) found the
+density markers of the filled chip (M2.j once, M2Fil.h 47, M3Fil.h 13,
+M4Fil.h 9, M5Fil.h 8) and 58 minimum-area markers of the extra rules on
+shapes inside the partition's outline (M2.d 2, M3.d 18, M4.d 34, M5.d 4).

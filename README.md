@@ -17,8 +17,9 @@ review, and `runs/` the record of each implementation run.
 
 **The design is not signed off.** Both levels are routed, extracted, streamed
 to GDS and put through a full run of the sign-off command. The partition
-passes 27 of its 28 checks and the top passed 19 of the 22 checks that run r07 had finished when this was written (gate-level simulation, power, IR drop, DRC, LVS, mutants, `rtl` and `levels` were still running); every miss is listed in
-`signoff/pending` with its figure. The RTL is frozen at commit 6d55aa1.
+passes 27 of its 28 checks. The top's run r07 passed 20 checks and failed 6
+by the time of this commit, with DRC, LVS and `levels` still running; every
+miss is listed in `signoff/pending` with its figure. The RTL is frozen at commit 6d55aa1.
 
 ## Targets and results
 
@@ -36,7 +37,7 @@ command's bench check on the same commit.
 | Hextile capacity, every tile | 4,096 cycles | worst tile 2,445; mean 1,356 | bench |
 | ZRLE capacity at depth 4, desktop workload | 6,144 cycles per tile | 5,062 | bench |
 | Port interval, Hextile and ZRLE (10 ns video and stream clocks) | stated, not limited | 5,709 and 7,296 core cycles per tile | bench |
-| BIST, all eight macros | passes, names a stuck bit's macro | passes; 16 of 16 injected faults named, RTL and both netlists of the partition | bench, gatesim |
+| BIST, all eight macros | passes, names a stuck bit's macro | passes; 16 of 16 injected faults named, on the RTL and on both netlists of each level | bench, gatesim (r06, r07) |
 | Static IR drop, partition | 1.0% | 0.044% (0.52 mV) at 25.3 mW | `signoff run`, r06 |
 | Static IR drop, top, fed at the supply pads | 2.0% | not yet measured (run r07 still running) | `signoff run`, r07 |
 | Flat utilization | about 53% | 55.8% (2.856 of 5.116 mm2) | `make own-utilization`, r07 |
@@ -64,8 +65,9 @@ Closed:
   including slack in every mode and corner, electrical, power, IR drop, DRC
   and LVS.
 - Top: slack in every mode at the slow, typical and fast corners, electrical,
-  placement, grid, structure, crossings, constraints, clocks' skew at the
-  ports, and antenna pass in run r07, and LVS in run r06. The own checks pass: scan shift
+  placement, grid, structure, crossings, constraints, antenna, gate-level
+  simulation of every bench run on both netlists (`bist_fault` included),
+  coverage and mutants pass in run r07, and LVS in run r06. The own checks pass: scan shift
   through all eight chains and the four-state reset simulation on the routed
   netlists of both levels, flat utilization, the floorplan check of both
   routed levels (no signal wire above Metal5) and the partition's current
@@ -95,7 +97,12 @@ Open (each in `signoff/pending`):
 - The port-level ZRLE interval (7,296 core cycles per tile with both ports
   at 100 MHz) is well above the encoder's capacity (5,062) and the video
   port's 4,833; the cause has not been analysed yet.
-- Run r07 of the top had not finished its gate-level simulation, power, IR drop, DRC, LVS, mutants, `rtl` and `levels` checks, and the top's current-density check needs its IR drop.
+- Top `power` and `ir` in run r07: the workload drove the video and stream
+  clocks faster than mode `func` signs off; the configuration now takes
+  power over the workload's half at port rate. A run of the power and IR-drop checks with that window was under way at this commit.
+- Run r07's DRC, LVS and `levels` checks had not ended at this commit; the
+  DRC parts that had ended show the density and minimum-area markers listed
+  under `drc` in `signoff/pending`.
 
 ## Building and testing
 
