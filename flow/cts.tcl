@@ -10,17 +10,22 @@ flow_dont_use
 flow_free_scan_enable
 estimate_parasitics -placement
 
-# ---------------------------------------------------------------- SRAM clocks off
+# ---------------------------------------------------------------- SRAM and lockup clocks off
 # The tree builder gives macros a tree of their own, clocked well before the
-# registers. The SRAMs' clock pins leave the net for the build and are hung on
-# the register tree afterwards.
+# registers, and hung the scan lockup latches on upper tree nets, where their
+# clock pins saw 378 ps of slew (r07). Both kinds of clock pin leave the net
+# for the build and are hung on the register tree afterwards.
 set sram_clocks {}
 foreach inst [[flow_block] getInsts] {
-  if {[[$inst getMaster] getName] ni $kit_sram_list} {
+  if {[[$inst getMaster] getName] in $kit_sram_list} {
+    set clock_pins {A_CLK A_BIST_CLK}
+  } elseif {[[$inst getMaster] getName] eq $kit_lockup_latch} {
+    set clock_pins {GATE_N}
+  } else {
     continue
   }
   set pins {}
-  foreach name {A_CLK A_BIST_CLK} {
+  foreach name $clock_pins {
     set iterm [$inst findITerm $name]
     if {[$iterm getNet] ne "NULL"} {
       lappend pins $iterm [[$iterm getNet] getName]
@@ -40,8 +45,8 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -macro_clustering_size $cts_cluster_size -macro_clustering_max_diameter $cts_gate_diameter \
   -distance_between_buffers $cts_buffer_distance -repair_clock_nets
 
-# ---------------------------------------------------------------- SRAM clocks on
-# Each SRAM clock pin joins the nearest leaf net of its own clock's tree (the
+# ---------------------------------------------------------------- SRAM and lockup clocks on
+# Each such clock pin joins the nearest leaf net of its own clock's tree (the
 # same gate, or none) that keeps within the fanout limit.
 proc tree_root {net} {
   while {1} {

@@ -2,11 +2,11 @@
 # ============================================================================
 # fill.py : Activ, GatPoly and metal fill of the chip in tiles
 # ============================================================================
-# Fill is placed on a fixed grid, one tile at a time. Unlike the kit's fill
-# macros it keeps off macros, bond pads and I/O cells, and Activ and GatPoly
-# fill also keeps off every cell's outline.
+# Unlike the kit's fill macros this fill keeps off macros, bond pads and I/O
+# cells, and Activ and GatPoly fill also keeps off every cell's outline.
 import argparse
 import multiprocessing
+import random
 import sys
 import time
 
@@ -17,7 +17,8 @@ ACTIV, GATPOLY, CONT, NSD_BLOCK, PSD = (1, 0), (5, 0), (6, 0), (7, 21), (14, 0)
 TRANS, SALBLOCK, NWELL, NBULAY, PWELL_BLOCK = (26, 0), (28, 0), (31, 0), (32, 0), (46, 21)
 EDGESEAL, DFPAD = (39, 0), (41, 0)
 METALS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67, "TopMetal1": 126, "TopMetal2": 134}
-FILLER, NOFILL, PIN = 22, 23, 2
+FILLER, NOFILL, PIN, SLIT = 22, 23, 2, 24
+NO_METAL_FILLER = (160, 0)
 
 # ---------------------------------------------------------------- fill patterns
 # name          pitch   shapes (layer, box in um within one pitch)      keep-outs (layer, um)
@@ -36,9 +37,21 @@ for metal, number in METALS.items():
     if metal.startswith("Top"):
         PATTERNS[metal] = (13.0, [((number, FILLER), (1.5, 1.5, 11.5, 11.5))],
                            [((number, 0), 3.0), ((number, PIN), 3.0), (TRANS, 4.9), ((number, NOFILL), 0)])
-    else:
-        PATTERNS[metal] = (6.0, [((number, FILLER), (0.5, 0.5, 5.5, 5.5))],
-                           [((number, 0), 0.6), ((number, PIN), 0.6), (TRANS, 1.0), ((number, NOFILL), 0)])
+
+# ---------------------------------------------------------------- cut metal fill
+# Metal1 to Metal5 fill is the free area itself, cut into pieces by a grid of
+# slots, so that it reaches between routed wires where no fixed square fits.
+# A slot is the filler space wide, and the slots are one largest piece apart.
+CUT_METALS     = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+CUT_SPACE_UM   = 0.42      # MFil.b, MFil.c
+CUT_WIDTH_UM   = 1.0       # MFil.a1
+CUT_PIECE_UM   = 5.0       # MFil.a2
+CUT_TRANS_UM   = 1.0       # MFil.d
+CUT_TILE_STEPS = 44
+
+# Pieces are thinned where a tile would pass this share of metal, drawn and
+# filled, so that the 60% global and 75% window maxima keep their margin.
+CUT_TARGET = {"Metal1": 0.45, "Metal2": 0.55, "Metal3": 0.45, "Metal4": 0.45, "Metal5": 0.45}
 
 TILE_UM     = 240.0
 SEAL_GAP_UM = 5.0
@@ -177,6 +190,94 @@ def tiles(die, pitch):
             yield kdb.Box(x, y, x + size, y + size)
 
 
+def opened(region, width):
+    """Parts of region in which a square of the given width fits."""
+    half = width // 2
+    return region.sized(-half).sized(half)
+
+
+def slots(box, step, half, offset=0):
+    """Slots of 2 * half on lines every step, from box's corner plus offset."""
+    region = kdb.Region()
+    for x in range(box.left + offset, box.right + 1, step):
+        region.insert(kdb.Box(x - half, box.bottom - half, x + half, box.top + half))
+    for y in range(box.bottom + offset, box.top + 1, step):
+        region.insert(kdb.Box(box.left - half, y - half, box.right + half, y + half))
+    return region
+
+
+def cut_work(job):
+    """Fill pieces of one metal in one tile, as polygons."""
+    name, box = job
+    die = DIE
+    number = METALS[name]
+    space, width = die.um(CUT_SPACE_UM), die.um(CUT_WIDTH_UM)
+    step = die.um(CUT_PIECE_UM + CUT_SPACE_UM)
+    half = space // 2
+    reach = die.um(PAD_GAP_UM + CUT_TRANS_UM)
+    around = box.enlarged(reach, reach)
+
+    # Free area
+    _, macros = die.placed(around)
+    free = (die.area & kdb.Region(box)) - macros.sized(die.um(MACRO_GAP_UM))
+    if free.is_empty():
+        return name, [], 0
+    blocked = die.shapes(DFPAD, around).sized(die.um(PAD_GAP_UM))
+    keepouts = [((number, 0), space), ((number, PIN), space), ((number, SLIT), 0), ((number, NOFILL), 0),
+                (NO_METAL_FILLER, 0), (TRANS, die.um(CUT_TRANS_UM))]
+    for spec, distance in keepouts:
+        shapes = die.shapes(spec, around, inside_macros=False)
+        if not shapes.is_empty():
+            blocked += shapes.sized(distance) if distance else shapes
+    free = opened(free - blocked, width)
+
+    # Pieces between the slots, then the rest between slots moved half a step
+    pieces = opened(free - slots(box, step, half), width)
+    rest = (free - pieces.sized(space)) & kdb.Region(box.enlarged(-half, -half))
+    pieces += opened(rest - slots(box, step, half, step // 2), width)
+
+    # Pieces are held to the filler rules, which measure corner to corner.
+    # Where two keep-outs meet at a corner, the free area can narrow below
+    # the width or the space on the diagonal only, and such pieces are dropped.
+    # A marker between two corners has no area, so it is widened by 1 dbu.
+    failing = kdb.Region()
+    failing += pieces.width_check(width).polygons(1)
+    failing += pieces.space_check(space).polygons(1)
+    pieces = pieces.merged()
+    dropped = (pieces.interacting(failing) + pieces.with_bbox_max(die.um(CUT_PIECE_UM) + 1, None)).merged()
+    pieces -= dropped
+    if pieces.is_empty():
+        return name, [], dropped.count()
+
+    # Thinning down to the tile's target
+    frame = kdb.Region(box) & kdb.Region(die.die)
+    drawn = (die.shapes((number, 0), box) & frame).area()
+    limit = CUT_TARGET[name] * frame.area() - drawn
+    kept = list(pieces.each())
+    if pieces.area() > limit:
+        generator = random.Random(box.left * 7919 + box.bottom)
+        generator.shuffle(kept)
+        total, chosen = 0, []
+        for polygon in kept:
+            if total + polygon.area() <= limit:
+                chosen.append(polygon)
+                total += polygon.area()
+        kept = chosen
+    return name, kept, dropped.count()
+
+
+def cut_tiles(die):
+    """Tiles whose edges lie on slot centres, so neighbours stay a slot apart."""
+    step = die.um(CUT_PIECE_UM + CUT_SPACE_UM)
+    size = CUT_TILE_STEPS * step
+    area = die.area.bbox()
+    for x in range(die.die.left, area.right, size):
+        for y in range(die.die.bottom, area.top, size):
+            box = kdb.Box(x, y, x + size, y + size)
+            if box.overlaps(area):
+                yield box
+
+
 def area_work(box):
     """Area of each density layer inside box, drawn and filled."""
     result = {}
@@ -216,6 +317,12 @@ def fill(layout, top, die, blocks=(), threads=1):
         found = {name: [] for name in PATTERNS}
         for name, origins in pool.imap_unordered(tile_work, jobs, chunksize=4):
             found[name] += origins
+        jobs = [(name, box) for name in CUT_METALS for box in cut_tiles(DIE)]
+        pieces = {name: [] for name in CUT_METALS}
+        dropped = {name: 0 for name in CUT_METALS}
+        for name, polygons, count in pool.imap_unordered(cut_work, jobs):
+            pieces[name] += polygons
+            dropped[name] += count
 
     for name, (pitch, pattern, _) in PATTERNS.items():
         cell = layout.create_cell(f"fill_{name}")
@@ -224,6 +331,15 @@ def fill(layout, top, die, blocks=(), threads=1):
         for x, y in sorted(found[name]):
             top.insert(kdb.CellInstArray(cell.cell_index(), kdb.Trans(x, y)))
         print(f"fill: {name:10s} {len(found[name]):8d} patterns")
+
+    # Cut pieces go into one cell a metal, placed once
+    for name in CUT_METALS:
+        cell = layout.create_cell(f"fill_{name}")
+        shapes = cell.shapes(layout.layer(METALS[name], FILLER))
+        for polygon in sorted(pieces[name], key=lambda polygon: (polygon.bbox().left, polygon.bbox().bottom)):
+            shapes.insert(polygon)
+        top.insert(kdb.CellInstArray(cell.cell_index(), kdb.Trans()))
+        print(f"fill: {name:10s} {len(pieces[name]):8d} pieces, {dropped[name]} dropped on the filler rules")
 
     with context.Pool(threads) as pool:
         after = densities(DIE, pool)

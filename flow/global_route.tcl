@@ -50,6 +50,38 @@ if {$level_kind eq "top"} {
   estimate_parasitics -placement
 }
 
+# ---------------------------------------------------------------- SRAM inputs
+# An SRAM's address and control inputs bring 38 to 69 times their gate area
+# in the macro's own metal (ANTENNAPARTIALMETALAREA), and the stricter
+# antenna deck read an address net of the partition at a cumulative ratio of
+# 256 (r07), since its driver joins it only on Metal4. Each of these pins
+# gets a diode beside it, on the side of the macro's pin edge.
+set diodes 0
+foreach inst [[flow_block] getInsts] {
+  if {[[$inst getMaster] getName] ni $kit_sram_list} {
+    continue
+  }
+  set outline [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL" ||
+        ![regexp {^A_(BIST_)?(ADDR|REN|WEN|MEN|EN)\M} [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set y [expr {[$box yMin] - [$outline yMin] < [$outline yMax] - [$box yMax] ?
+                 [$outline yMin] - [flow_dbu 4] : [$outline yMax] + [flow_dbu 1]}]
+    place_diode $net [$box xMin] $y sram_diode_[incr diodes]
+  }
+}
+puts "FLOW: $diodes antenna diodes at SRAM address and control inputs"
+if {$diodes} {
+  global_connect
+  detailed_placement
+  check_placement -verbose
+  estimate_parasitics -placement
+}
+
 # ---------------------------------------------------------------- repair scope
 # With both corners loaded a forwarded clock's latency mixes them, so these
 # outputs, balanced with the clock tree, stay out of this session's repair.

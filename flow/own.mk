@@ -7,9 +7,9 @@ OWN_OUT             ?= build/own
 OWN_SIGNOFF_CHIP    ?= build/signoff/rfbe_chip
 OWN_SIGNOFF_DEFLATE ?= build/signoff/rfbe_deflate
 
-.PHONY: own own-flat-timing own-current-density own-utilization own-test
+.PHONY: own own-flat-timing own-current-density own-utilization own-block-in-chip own-test
 
-own: own-flat-timing own-current-density own-utilization
+own: own-flat-timing own-current-density own-utilization own-block-in-chip
 
 # ---------------------------------------------------------------- timing
 own-flat-timing:
@@ -30,6 +30,15 @@ own-current-density:
 own-utilization:
 	$(OWN_PYTHON) scripts/utilization.py --chip build/rfbe_chip/final.odb --partition build/rfbe_deflate/final.odb \
 	  --out $(OWN_OUT)/utilization
+
+# ---------------------------------------------------------------- partition in the chip
+# The chip's DRC in sign-off reads the partition's wiring only in part, so the
+# partition's cell in the chip GDS is held equal to the partition's own GDS,
+# which passes the kit's decks at its level.
+own-block-in-chip:
+	mkdir -p $(OWN_OUT)/block_in_chip
+	$(FLOW_KLAYOUT_PYTHON) scripts/block_in_chip.py build/rfbe_chip/final.gds build/rfbe_deflate/final.gds \
+	  rfbe_deflate $(OWN_OUT)/block_in_chip/report.txt
 
 # ---------------------------------------------------------------- tests
 own-test:

@@ -114,9 +114,12 @@ proc scan_output_net {iterm} {
 }
 
 # Lockup latch, transparent while the launching clock is low. It is placed
-# beside the element it feeds, since that half-cycle path is the short one.
-# Its reset is held off by a tie cell of its own.
-proc scan_lockup {to_term clock_net index} {
+# beside the flop that launches into it, so that its clock pin joins a leaf
+# of that flop's tree after the tree is built. Hung beside the element it
+# feeds, lockups were up to 2.9 mm from the nearest leaf of their clock. The
+# wire then lies on the half-cycle path to the next element, which has 20 ns
+# in shift mode. Its reset is held off by a tie cell of its own.
+proc scan_lockup {beside_term clock_net index} {
   global kit_lockup_latch kit_tie_high
   set block [flow_block]
   set db [ord::get_db]
@@ -126,7 +129,7 @@ proc scan_lockup {to_term clock_net index} {
   [$tie findITerm [lindex $kit_tie_high 1]] connect $reset
   [$latch findITerm RESET_B] connect $reset
   [$latch findITerm GATE_N] connect $clock_net
-  lassign [scan_term_location $to_term] x y
+  lassign [scan_term_location $beside_term] x y
   foreach inst [list $latch $tie] {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
@@ -170,7 +173,7 @@ proc scan_stitch {chains scan_enable} {
       # Half-cycle paths on either side of a falling-edge flop cover the skew
       # between trees, and a lockup latch there would race the falling edge
       if {$previous_clock ne "" && $clock ne $previous_clock && !$previous_falling && !$falling} {
-        set latch [scan_lockup $input [[$previous_inst findITerm CLK] getNet] [incr lockups]]
+        set latch [scan_lockup [$previous_inst findITerm Q] [[$previous_inst findITerm CLK] getNet] [incr lockups]]
         scan_connect [$latch findITerm D] $previous_net
         set previous_net [scan_output_net [$latch findITerm Q]]
         lappend names [$latch getName]

@@ -29,8 +29,20 @@ read_slang {*}$slang_args {*}$::env(FLOW_RTL)
 setattr -unset init
 hierarchy -check -top $top
 
+# ---------------------------------------------------------------- registers
+# Arrays are mapped to one flop a bit before any optimization, and equal
+# flops stay apart until mapping, so that every RTL register keeps a flop of
+# its own name for the sign-off comparison with the RTL. Merged and
+# late-mapped, 1,028 partition registers were not shown equal (r06).
+yosys proc -norom
+memory_collect
+memory_map
+opt_clean
+setattr -set keep 1 {t:$*dff*} {t:$*dlatch*}
+
 # ---------------------------------------------------------------- generic
-synth -top $top -run :check
+# State registers keep the RTL's encoding
+synth -top $top -nofsm -run :check
 opt_clean -purge
 
 # ---------------------------------------------------------------- clock gates
@@ -38,6 +50,7 @@ opt_clean -purge
 clockgate -pos $kit_clock_gate GATE:CLK:GCLK -tie_lo SCE -min_net_size 4
 
 # ---------------------------------------------------------------- mapping
+setattr -unset keep {t:$_*DFF*_} {t:$_DLATCH*_}
 dfflibmap -liberty $cell_lib {*}$dont_use
 opt
 

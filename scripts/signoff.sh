@@ -72,6 +72,7 @@ step reset_xprop        make --no-print-directory xprop SCAN_STAGE=final
 step flat_timing        make --no-print-directory own-flat-timing
 step current_density    make --no-print-directory own-current-density
 step utilization        make --no-print-directory own-utilization
+step block_in_chip      make --no-print-directory own-block-in-chip
 step floorplan_deflate  python3 scripts/check_floorplan.py --level rfbe_deflate --stage final
 step floorplan_chip     python3 scripts/check_floorplan.py --level rfbe_chip --stage final
 step strict_antenna     make --no-print-directory strict-antenna

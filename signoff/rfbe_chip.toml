@@ -199,9 +199,14 @@ reason = "SPI select clears the bit counter and shift registers directly, moves 
 
 # ---------------------------------------------------------------- scan
 [[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
+hold   = { scan_en = 0, test_mode = 0, "u_core/u_deflate/scan_in[0]" = 0, "u_core/u_deflate/scan_in[1]" = 0, "u_core/u_deflate/scan_in[2]" = 0, "u_core/u_deflate/scan_in[3]" = 0 }
 stage  = "layout"
-reason = "scan chains are stitched after placement, from vi_data[3:0] to the scan-out muxes of so_data[3:0]"
+reason = "scan chains are stitched after placement, from vi_data[3:0] to the scan-out muxes of so_data[3:0]; the partition's scan_in pins, tied low in the RTL, are rewired to the chains"
+
+# ---------------------------------------------------------------- registers folded by synthesis
+[[retimed]]
+registers = ["u_core.u_encoder.u_zrle.packed_size[0]"]
+reason    = "bit 0 of packed_size is 1 after every load and has no reset, so synthesis keeps a constant in its place. The size comparisons that read it rest on the random runs"
 
 # ---------------------------------------------------------------- coverage
 # An exclusion takes every point of its line, so a covered arm beside an unreachable one is left

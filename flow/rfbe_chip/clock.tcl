@@ -101,6 +101,21 @@ estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports test_mode]
 
+# ---------------------------------------------------------------- partition resets
+# Flat timing of both netlists read removal at the partition's pipe_rst_n
+# 0.16 ns worse at the fast corner than the partition's view did (-0.043 ns
+# against +0.118 at the top, r07). Each reset pin of the partition gets a
+# delay cell in front of it, left of the pin. Both reset inputs keep over
+# 3 ns of setup slack at the slow corner.
+foreach pin_name {rst_n pipe_rst_n} {
+  set reset_pin [[flow_inst $partition] findITerm $pin_name]
+  set box [$reset_pin getBBox]
+  set location [list [expr {[flow_um [$box xMin]] - 6.0}] [flow_um [$box yMin]]]
+  insert_buffer -buffer_cell $reset_delay_cell -load_pins [sta_pin $reset_pin] -location $location \
+    -buffer_name ${pin_name}_partition_delay -net_name ${pin_name}_partition_net
+}
+estimate_parasitics -placement
+
 # ---------------------------------------------------------------- repair scope
 # With both corners loaded the forwarded clock's latency mixes them, so repair
 # would chase stream-port misses that a session of one corner does not show.

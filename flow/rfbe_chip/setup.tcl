@@ -113,3 +113,5 @@ set cts_delay_cell        sg13g2_dlygate4sd1_1
 set cts_delay_step        0.28
 set setup_margin          0.0
 set hold_margin           0.05
+# About 0.13 ns at the fast corner and 0.3 ns at the slow one
+set reset_delay_cell      sg13g2_dlygate4sd2_1

@@ -1,6 +1,6 @@
 #!/bin/bash
 # ============================================================================
-# run.sh : bond pad exit side and strict antenna checks
+# run.sh : bond pad, strict antenna and metal fill checks
 # ============================================================================
 set -uo pipefail
 cd "$(dirname "$0")/../.."
@@ -46,4 +46,38 @@ for case in "long 300 1" "short 20 0"; do
     status=1
   fi
 done
+
+# Fill of a routed block meets the filler rules, drops the pieces that a
+# diagonal jog narrows, and lifts every metal past 35%; a broken fill fails
+$python tests/cases/fill/fill_case.py "$folder/fill_routed.gds" routed || exit 1
+$python flow/fill.py "$folder/fill_routed.gds" "$folder/fill_filled.gds" > "$folder/fill.log" 2>&1
+result=$?
+low=$(awk '$1 == "fill:" && $2 ~ /^Metal[1-5]$/ && NF == 4 && $4 < 35 {print $2}' "$folder/fill.log")
+rows=$(awk '$1 == "fill:" && $2 ~ /^Metal[1-5]$/ && NF == 4' "$folder/fill.log" | wc -l)
+if [[ $result != 0 || $rows != 5 || -n $low ]]; then
+  echo "FAIL  fill of the routed block: exit $result, ${low:-no layer} under 35%, see $folder/fill.log"
+  status=1
+elif ! grep -Eq "Metal2 +[0-9]+ pieces, [1-9][0-9]* dropped" "$folder/fill.log"; then
+  echo "FAIL  fill of the routed block dropped no jogged Metal2 piece, see $folder/fill.log"
+  status=1
+elif $python tests/gds/fill_rules.py "$folder/fill_filled.gds" fill_case "$folder/fill_filled" > "$folder/fill_filled.log" 2>&1; then
+  echo "PASS  fill of the routed block meets the filler rules"
+else
+  echo "FAIL  fill of the routed block, see $folder/fill_filled.log"
+  status=1
+fi
+
+$python tests/cases/fill/fill_case.py "$folder/fill_bad.gds" bad || exit 1
+$python tests/gds/fill_rules.py "$folder/fill_bad.gds" fill_case "$folder/fill_bad" > "$folder/fill_bad.log" 2>&1
+result=$?
+missing=""
+for rule in a1 a2 b c d; do
+  grep -Eq "M2Fil\.$rule +1$" "$folder/fill_bad.log" || missing+=" M2Fil.$rule"
+done
+if [[ $result == 1 && -z $missing ]]; then
+  echo "PASS  broken fill fails M2Fil.a1, a2, b, c and d"
+else
+  echo "FAIL  broken fill: exit $result, not found:${missing:- none}, see $folder/fill_bad.log"
+  status=1
+fi
 exit $status

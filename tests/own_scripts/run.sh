@@ -68,5 +68,15 @@ case_run utilization_good      0 "flat utilization %    84.97" utilization $fact
 case_run utilization_unparsed  1 "unparsed.facts:4: unparsed line" utilization $facts/unparsed.facts $facts/rfbe_deflate.facts
 case_run utilization_missing   1 "FAIL missing file $facts/missing.facts" utilization $facts/rfbe_chip.facts $facts/missing.facts
 
+# ---------------------------------------------------------------- block in chip
+python=${PYTHON_EXE:-python3}
+$python $cases/block_in_chip/gen_layouts.py "$work"
+case_run block_in_chip_good    0 "block_in_chip: PASS" \
+  $python scripts/block_in_chip.py "$work/chip_good.gds" "$work/block.gds" blk "$work/block_good.txt"
+case_run block_in_chip_moved   1 "block_in_chip: FAIL layers 10/0 differ" \
+  $python scripts/block_in_chip.py "$work/chip_moved.gds" "$work/block.gds" blk "$work/block_moved.txt"
+case_run block_in_chip_missing 1 "block_in_chip: FAIL no cell rfbe_deflate" \
+  $python scripts/block_in_chip.py "$work/chip_good.gds" "$work/block.gds" rfbe_deflate "$work/block_missing.txt"
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
