@@ -5,7 +5,7 @@
 source [file dirname [info script]]/common.tcl
 
 flow_read_liberty slow
-read_db $out/5_route.odb
+read_db $out/$::env(FLOW_ROUTED).odb
 
 # ---------------------------------------------------------------- checks
 check_placement -verbose

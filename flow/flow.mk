@@ -39,6 +39,11 @@ FLOW_VIEWS := build/rfbe_deflate/rfbe_deflate.lef \
 FLOW_EXTRA_FLOORPLAN_rfbe_chip := build/rfbe_chip/bondpad_70x70.lef build/rfbe_deflate/rfbe_deflate.lef
 FLOW_EXTRA_PLACE_rfbe_chip     := $(filter %.lib,$(FLOW_VIEWS)) build/rfbe_deflate/scan_chains.txt
 
+# The routed database that the final stage reads. The top's passes a hold
+# repair on its extracted wires first.
+FLOW_ROUTED_rfbe_deflate := 5_route
+FLOW_ROUTED_rfbe_chip    := 5_eco
+
 # Timing reports: the slow corner before the clock tree, both after it
 FLOW_REPORT_CORNERS = $(if $(filter 4_% 5_% final,$(1)),slow fast,slow)
 
@@ -152,12 +157,21 @@ build/$(1)/stamps/detail_route.sha: build/$(1)/5_1_grt.odb FORCE
 build/$(1)/5_route.odb: build/$(1)/stamps/detail_route.sha
 	$$(call flow_run,$(1),5_2_route,$$(ENV_$(1)) $(FLOW_OPENROAD) flow/detail_route.tcl)
 
+# hold repair on the routed database
+build/$(1)/stamps/eco.sha: build/$(1)/5_route.odb FORCE
+	$$(call flow_stamp,build/$(1)/5_route.odb $$(FLOW_SDC_SET_$(1)) $(FLOW_COMMON) flow/extract.tcl flow/eco.tcl \
+	  flow/$(1)/setup.tcl flow/$(1)/route.tcl $$(FLOW_EXTRA_PLACE_$(1)),)
+
+build/$(1)/5_eco.odb: build/$(1)/stamps/eco.sha
+	$$(call flow_run,$(1),5_3_extract,$$(ENV_$(1)) FLOW_STAGE=5_route $(FLOW_OPENROAD) flow/extract.tcl)
+	$$(call flow_run,$(1),5_3_eco,$$(ENV_$(1)) $(FLOW_OPENROAD) flow/eco.tcl)
+
 # final database, netlist, DEF and parasitics
-build/$(1)/stamps/final.sha: build/$(1)/5_route.odb FORCE
-	$$(call flow_stamp,build/$(1)/5_route.odb $(FLOW_COMMON) flow/final.tcl flow/$(1)/setup.tcl flow/$(1)/route.tcl,)
+build/$(1)/stamps/final.sha: build/$(1)/$(FLOW_ROUTED_$(1)).odb FORCE
+	$$(call flow_stamp,build/$(1)/$(FLOW_ROUTED_$(1)).odb $(FLOW_COMMON) flow/final.tcl flow/$(1)/setup.tcl flow/$(1)/route.tcl,)
 
 build/$(1)/final.odb: build/$(1)/stamps/final.sha
-	$$(call flow_run,$(1),6_final,$$(ENV_$(1)) $(FLOW_OPENROAD) flow/final.tcl)
+	$$(call flow_run,$(1),6_final,$$(ENV_$(1)) FLOW_ROUTED=$(FLOW_ROUTED_$(1)) $(FLOW_OPENROAD) flow/final.tcl)
 
 build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef: build/$(1)/final.odb
 

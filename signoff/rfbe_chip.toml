@@ -160,11 +160,9 @@ from   = ["u_core/u_video_reset_sync/stage2", "u_core/u_out_reset_sync/stage2"]
 modes  = ["func", "bist"]
 reason = "the core side's reset of each FIFO asserts the far side's at once and is released through the far side's reset synchronizer"
 
-# A Gray pointer's top bit equals the binary pointer's, so synthesis keeps one register for both
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_core/u_vin/u_fifo/write_gray*", "u_core/u_vin/u_fifo/read_gray*", "u_core/u_sout/u_fifo/write_gray*", "u_core/u_sout/u_fifo/read_gray*",
-          "u_core/u_vin/u_fifo/write_binary*", "u_core/u_vin/u_fifo/read_binary*", "u_core/u_sout/u_fifo/write_binary*", "u_core/u_sout/u_fifo/read_binary*"]
+from   = ["u_core/u_vin/u_fifo/write_gray*", "u_core/u_vin/u_fifo/read_gray*", "u_core/u_sout/u_fifo/write_gray*", "u_core/u_sout/u_fifo/read_gray*"]
 reason = "Gray-coded FIFO pointers, registered, moving by one on each write or read"
 
 [[crossing]]

@@ -1,0 +1,121 @@
+# ============================================================================
+# eco.tcl : hold repair on the routed database
+# ============================================================================
+
+source [file dirname [info script]]/common.tcl
+
+set_thread_count $route_threads
+flow_read_corners {slow fast}
+read_db $out/5_route.odb
+flow_timing_setup {slow fast}
+set ::clock_tree_built 1
+flow_read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $route_layers -clock $route_layers
+flow_dont_use
+flow_free_scan_enable
+
+# ---------------------------------------------------------------- repair scope
+# With both corners loaded a forwarded clock's latency mixes them, so these
+# outputs, balanced with the clock tree, stay out of this session's repair.
+if {[llength $repair_skip_outputs]} {
+  set_false_path -to [get_ports $repair_skip_outputs]
+}
+
+# ---------------------------------------------------------------- parasitics
+# Nominal extraction of the routed wires, from a session of its own, for both
+# corners. Sign-off scales its capacitance by 1.12 and 0.88.
+foreach corner {slow fast} {
+  read_spef -corner $corner $out/reports/5_route.spef
+}
+puts "FLOW: routed database, before the ECO"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_checks -path_delay min -format full_clock_expanded -digits 3
+
+# ---------------------------------------------------------------- repair
+# The margin is at nominal RC. Only new cells move: every placed cell is
+# locked around the legalization.
+set eco_hold_margin 0.03
+set eco_macro_delay_cell sg13g2_dlygate4sd2_1
+set before {}
+foreach inst [[flow_block] getInsts] {
+  dict set before [$inst getName] [$inst getPlacementStatus]
+}
+remove_fillers
+global_route -start_incremental
+
+# A macro input short of hold gets a delay cell in front of its pin, sized
+# from the extracted timing. The resizer would buffer the driver's other
+# loads instead, which clears the driver net's extracted parasitics: in r10
+# its estimate showed the SRAM data pin met while extraction again read
+# -0.143 ns, since the macro's hold time follows the pin's slew.
+set delayed {}
+foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
+                -slack_max $eco_hold_margin] {
+  set pin [get_property $path endpoint]
+  if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "NULL" ||
+      [[[$iterm getInst] getMaster] getName] ni $kit_sram_list || [get_full_name $pin] in $delayed} {
+    continue
+  }
+  lappend delayed [get_full_name $pin]
+  set box [$iterm getBBox]
+  set outline [[$iterm getInst] getBBox]
+  set y [expr {[$box yMin] - [$outline yMin] < [$outline yMax] - [$box yMax] ?
+               [$outline yMin] - [flow_dbu 4] : [$outline yMax] + [flow_dbu 1]}]
+  insert_buffer -buffer_cell $eco_macro_delay_cell -load_pins $pin -location [list [flow_um [$box xMin]] [flow_um $y]] \
+    -buffer_name eco_delay_[llength $delayed] -net_name eco_delay_net_[llength $delayed]
+  puts [format "FLOW: %s at %.3f ns gets a delay cell" [get_full_name $pin] [get_property $path slack]]
+}
+
+puts "FLOW: [llength $delayed] macro inputs delayed"
+report_worst_slack -max -digits 3
+
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 1 -verbose
+
+set added {}
+foreach inst [[flow_block] getInsts] {
+  if {[dict exists $before [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  } else {
+    lappend added $inst
+  }
+}
+detailed_placement
+foreach inst [[flow_block] getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq "PLACED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# The router keeps a net's old wires, so every net at a new cell is cleared
+set cleared 0
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+}
+puts "FLOW: [llength $added] cells added by the ECO, $cleared nets cleared for routing"
+global_route -end_incremental
+
+# ---------------------------------------------------------------- route
+if {[llength $added]} {
+  detailed_route -output_drc $out/reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
+filler_placement $kit_fill_cells
+global_connect
+check_placement -verbose
+check_antennas -report_file $out/reports/5_3_eco_antenna.rpt
+
+flow_save 5_eco
