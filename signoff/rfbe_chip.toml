@@ -43,10 +43,10 @@ gds  = "build/rfbe_deflate/final.gds"
 lib  = { slow = "build/rfbe_deflate/rfbe_deflate_slow.lib", typical = "build/rfbe_deflate/rfbe_deflate_typ.lib", fast = "build/rfbe_deflate/rfbe_deflate_fast.lib" }
 
 # ---------------------------------------------------------------- power
-# The workload's first half feeds the ports faster than 100 MHz to measure
-# the encoder's capacity; power and IR drop take the half at port rate.
+# The workload's capacity half feeds the ports faster than 100 MHz, so power
+# and IR drop take a run without it (+port_rate), over its half at port rate.
 [power]
-workload = "test=workload"
+workload = "test=workload +port_rate"
 from_ns  = "workload_port_from_ns"
 to_ns    = "workload_port_to_ns"
 
