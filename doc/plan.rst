@@ -411,21 +411,23 @@ is set at 1,900 by 780 um. The outline is fixed at RTL freeze from the first
 full pass.
 
 The outline is fixed at RTL freeze with the figures of the first full pass
-(run r07), which are listed below. Utilization counts the standard cells of
-both levels and the eight macros over the chip's core, without fill cells,
-and comes from the project's own script (``make own-utilization``).
+(run r07). The figures below are those of run r10, whose synthesis keeps
+every RTL register apart, on the same outline. Utilization counts the
+standard cells of both levels and the eight macros over the chip's core,
+without fill cells, and comes from the project's own script
+(``make own-utilization``).
 
-.. table:: Outline at RTL freeze
+.. table:: Outline and utilization (run r10)
 
    ============================ ================================================
    Item                         Value
    ============================ ================================================
    Die                          4,910 by 1,890 um (``die_area_um2`` 9,279,900)
    Core                         4,229.76 by 1,209.60 um, 5.116 mm2, 3.50 to 1
-   Partition                    1,900 by 780 um, 68.5% of its core used
-   Standard cells, both levels  1.760 mm2 (86,717 cells, fill left out)
+   Partition                    1,900 by 780 um, 69.8% of its core used
+   Standard cells, both levels  1.775 mm2 (89,319 cells, fill left out)
    Macros                       1.096 mm2 (eight SRAMs)
-   Flat utilization             55.8%
+   Flat utilization             56.1% (55.8% in run r07)
    ============================ ================================================
 
 7.2 Placement

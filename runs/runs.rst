@@ -32,3 +32,8 @@ router's count after detailed routing).
    r06, 913b94b, ``rfbe_chip``, routed (flow), +0.414, 0, -0.012, 0, 1.263, 0
    r07, fbe3e04, ``rfbe_chip``, routed (flow), +0.409, 0, -0.011, 0, 1.257, 0
    r07, fbe3e04, ``rfbe_chip``, sign-off, +0.150, 0, +0.022, 0, 1.257, 0
+   r08, 39a4f3c (synthesis of 956bb1b), ``rfbe_deflate``, routed (flow), +0.222, 0, +0.042, 0, 0.503, 0
+   r09, 39a4f3c, ``rfbe_deflate``, routed (flow), +0.061, 0, +0.012, 0, 0.522, 0
+   r09, 39a4f3c, ``rfbe_deflate``, sign-off, +0.054, 0, +0.017, 0, 0.522, 0
+   r09, 39a4f3c, ``rfbe_chip``, routed (flow), +0.397, 0, -0.152, 0, 1.253, 0
+   r10, 0cb0dce, ``rfbe_chip``, routed (flow), +0.395, 0, +0.029, 0, 1.253, 0
