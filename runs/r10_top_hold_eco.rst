@@ -60,7 +60,10 @@ The sign-off command then ran in full on the top (``patience = 3``):
    OPEN  power        fail period/vi_clk: the workload test=workload runs vi_clk at 5 ns
 
 Twenty-two checks passed, among them every check of layout, timing and
-function except those listed. The ``rtl`` check stops on the two ZRLE mode
+function except those listed. When this record was written the DRC part
+``extra0`` (well, isolation and buried-layer rules, 0 markers in run r07)
+had run for over 100 minutes and not ended, and ``levels`` waits behind it.
+A run of ``levels`` alone is open, because the partition's run says OPEN. The ``rtl`` check stops on the two ZRLE mode
 registers. Each reads ``packed_size[0]``, which synthesis keeps as the
 constant that every load writes, while the comparison starts the RTL's bit
 free. The ``[[retimed]]`` entry hands them to the random runs, and 20,000

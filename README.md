@@ -20,8 +20,11 @@ to GDS and put through full runs of the sign-off command: run r09 for the
 partition and run r10 for the top. The partition passes 27 of its checks and
 is open on `clocks` alone. The top passes 22 checks, and power and IR drop
 pass in a run of those two checks; `clocks`, `rtl`, `routing` and `drc` are
-open, the last two as faults of the command (`tool:`). Every miss is listed
-in `signoff/pending` with its figure. The RTL is frozen at commit 6d55aa1.
+open, the last two as faults of the command (`tool:`). The part `extra0` of
+the DRC deck (well and buried-layer rules, 0 markers in run r07) had not
+ended in run r10 at this commit, nor the `levels` check that follows it; a
+run of `levels` alone is open. Every miss is listed in `signoff/pending`
+with its figure. The RTL is frozen at commit 6d55aa1.
 
 ## Targets and results
 
