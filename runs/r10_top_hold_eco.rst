@@ -60,10 +60,18 @@ The sign-off command then ran in full on the top (``patience = 3``):
    OPEN  power        fail period/vi_clk: the workload test=workload runs vi_clk at 5 ns
 
 Twenty-two checks passed, among them every check of layout, timing and
-function except those listed. When this record was written the DRC part
-``extra0`` (well, isolation and buried-layer rules, 0 markers in run r07)
-had run for over 100 minutes and not ended, and ``levels`` waits behind it.
-A run of ``levels`` alone is open, because the partition's run says OPEN. The ``rtl`` check stops on the two ZRLE mode
+function except those listed. DRC passes in full (its part ``extra0`` took
+over 100 minutes). ``antenna`` fails on one net, ``net26460`` on Metal2 at
+``eco_delay_429085/A`` (ratio 311.52 against 200): the ECO routed the delay
+cell's input without an antenna round. ``levels`` fails because the
+partition's run r09 said FAIL; its repeat says OPEN.
+
+::
+
+   SIGNOFF FAIL rfbe_chip (not signed off): 22 passed; failed: antenna, drc, levels;
+   open: rtl, routing, power, ir, clocks
+
+The ``drc`` failure is only its pending row, now removed. The ``rtl`` check stops on the two ZRLE mode
 registers. Each reads ``packed_size[0]``, which synthesis keeps as the
 constant that every load writes, while the comparison starts the RTL's bit
 free. The ``[[retimed]]`` entry hands them to the random runs, and 20,000

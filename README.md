@@ -20,11 +20,10 @@ to GDS and put through full runs of the sign-off command: run r09 for the
 partition and run r10 for the top. The partition passes 27 of its checks and
 is open on `clocks` alone. The top passes 22 checks, and power and IR drop
 pass in a run of those two checks; `clocks`, `rtl`, `routing` and `drc` are
-open, the last two as faults of the command (`tool:`). The part `extra0` of
-the DRC deck (well and buried-layer rules, 0 markers in run r07) had not
-ended in run r10 at this commit, nor the `levels` check that follows it; a
-run of `levels` alone is open. Every miss is listed in `signoff/pending`
-with its figure. The RTL is frozen at commit 6d55aa1.
+open, `routing` as a fault of the command (`tool:`). DRC passes. The top
+fails `antenna` on one net that the hold ECO routed without antenna repair
+(ratio 311.52 against 200), and `levels`, since the partition's run is not
+PASS. Every miss is listed in `signoff/pending` with its figure. The RTL is frozen at commit 6d55aa1.
 
 ## Targets and results
 
@@ -100,11 +99,8 @@ Open (each in `signoff/pending`):
   TopMetal2 as nets above Metal5. This is listed as a fault of the command
   (`tool:`); the floorplan check stands in and finds no signal wire above
   Metal5.
-- Top `drc`: the extra rules' minimum-area check marks 105 via pads inside
-  the partition's outline, where the copy of the layout that the command
-  checks lacks the partition's wires. This is listed as a fault of the
-  command (`tool:`); the partition passes the same rules at its level, and
-  `make own-block-in-chip` finds its cell unchanged in the chip's GDS.
+- Top `antenna`: one net routed by the hold ECO breaks the Metal2 rule
+  (ratio 311.52 against 200); the ECO stage needs an antenna round.
 - Strict antenna deck: one top-level net at a ratio of 314.5 and 16 SRAM
   pins of the partition at 201.7 to 207.6, against 200.
 - Supply pads: the kit states no current limit, so their currents are not
