@@ -160,6 +160,7 @@ module rfbe_zrle #(
   logic        palette_allowed;
   logic [2:0]  packed_bits;
   logic [13:0] packed_size;
+  logic [13:1] packed_half;
   logic [13:0] palette_size;
   logic [13:0] plain_size;
   logic [2:0]  mode;
@@ -175,20 +176,24 @@ module rfbe_zrle #(
       packed_allowed  <= !palette_overflow && palette_count <= 6'd16;
       palette_allowed <= !palette_overflow;
       solid_colour    <= palette[15:0];
+      // Packed size 1 + 2 * colours + 256 * bits is odd, so only its upper
+      // bits are registered
       if (palette_count == 6'd2) begin
         packed_bits <= 3'd1;
-        packed_size <= 14'd1 + {7'd0, palette_count, 1'b0} + 14'd512;
+        packed_half <= {7'd0, palette_count} + 13'd256;
       end else if (palette_count <= 6'd4) begin
         packed_bits <= 3'd2;
-        packed_size <= 14'd1 + {7'd0, palette_count, 1'b0} + 14'd1024;
+        packed_half <= {7'd0, palette_count} + 13'd512;
       end else begin
         packed_bits <= 3'd4;
-        packed_size <= 14'd1 + {7'd0, palette_count, 1'b0} + 14'd2048;
+        packed_half <= {7'd0, palette_count} + 13'd1024;
       end
       palette_size <= 14'd1 + {7'd0, palette_count, 1'b0} + {runs, 1'b0} + {9'd0, wraps} - {1'b0, singles};
       plain_size   <= 14'd1 + {1'b0, runs} + {runs, 1'b0} + {9'd0, wraps};
     end
   end
+
+  assign packed_size = {packed_half, 1'b1};
 
   // Packed palette, then palette RLE, then plain RLE, then raw among equal sizes
   logic packed_wins;

@@ -107,11 +107,11 @@ output_ns = [0.0, 5.0]
 # ---------------------------------------------------------------- registers clocked apart
 [[timing.offset]]
 name   = ["u_core/u_vin/vi_ready_reg"]
-reason = "vi_ready must be valid 7.0 ns after vi_clk at the pin (Interface Specification, section 1.2), and the 16 mA pad into 10 pF takes about 4.6 ns at the slow corner, so its launch register is clocked from the vi_clk mux's output, ahead of the vi_clk tree"
+reason = "vi_ready must be valid 7.0 ns after vi_clk at the pin (Interface Specification, section 1.2), and the 16 mA pad into 10 pF takes about 4.6 ns at the slow corner, so its launch register is clocked from the vi_clk mux's output through a clock buffer of its own, ahead of the vi_clk tree"
 
 [[timing.offset]]
 name   = ["u_core/u_regs/irq_reg"]
-reason = "irq must reach its pin within one core period with no board time, since the SoC synchronizes the level interrupt, and the 16 mA pad into 10 pF takes about 4.6 ns at the slow corner, so its launch register is clocked from the clock pad's output, ahead of the core_clk tree, whose leaves the partition's latency sets"
+reason = "irq must reach its pin within one core period with no board time, since the SoC synchronizes the level interrupt, and the 16 mA pad into 10 pF takes about 4.6 ns at the slow corner, so its launch register is clocked from the clock pad's output through a clock buffer of its own, ahead of the core_clk tree, whose leaves the partition's latency sets"
 
 # ---------------------------------------------------------------- board loads
 [[timing.macro_pin]]
@@ -200,11 +200,6 @@ reason = "SPI select clears the bit counter and shift registers directly, moves 
 hold   = { scan_en = 0, test_mode = 0, "u_core/u_deflate/scan_in[0]" = 0, "u_core/u_deflate/scan_in[1]" = 0, "u_core/u_deflate/scan_in[2]" = 0, "u_core/u_deflate/scan_in[3]" = 0 }
 stage  = "layout"
 reason = "scan chains are stitched after placement, from vi_data[3:0] to the scan-out muxes of so_data[3:0]; the partition's scan_in pins, tied low in the RTL, are rewired to the chains"
-
-# ---------------------------------------------------------------- registers folded by synthesis
-[[retimed]]
-registers = ["u_core.u_encoder.u_zrle.packed_size[0]"]
-reason    = "bit 0 of packed_size is 1 after every load and has no reset, so synthesis keeps a constant in its place. The size comparisons that read it rest on the random runs"
 
 # ---------------------------------------------------------------- coverage
 # An exclusion takes every point of its line, so a covered arm beside an unreachable one is left
