@@ -121,14 +121,7 @@ flow_read_sdc $::env(FLOW_SDC)
 flow_free_scan_enable
 set_propagated_clock [all_clocks]
 
-# ---------------------------------------------------------------- gated branches
-# The builder aligns the clock gates' tree with the register tree, but not
-# the gated trees with each other, whose depth follows their size (2 ns of
-# spread at the top). Every branch behind a clock gate, the register tree
-# below its root buffer (clkbuf_regs_*) and the partition with the latency
-# of its view are brought to the median register latency of their clock at
-# the slow corner: a late branch moves up to a tree net that much earlier,
-# an early one gets delay cells in front of it.
+# ---------------------------------------------------------------- helpers
 proc plain {name} {
   return [string map {\\ {}} $name]
 }
@@ -150,6 +143,84 @@ proc net_driver {net} {
   }
   return ""
 }
+
+# ---------------------------------------------------------------- far sinks
+# The builder can leave a register hundreds of microns from its leaf buffer:
+# on a small gated branch whose registers lie apart, or on a leaf whose
+# cluster it stretched. Sign-off read 159 ps of clock-pin slew at the
+# typical corner against 150 at a register 730 um from its buffer (r09), and
+# up to 251 ps at 960 um (r10); the worst pins all lay over 650 um away.
+# Every register, latch and clock gate more than cts_far_sink from its
+# net's driver gets a buffer of its own beside it, shared by such pins of
+# the same net within cts_far_group of each other. This runs ahead of the
+# branch balancing, which then counts the new buffers' delay.
+set cts_far_sink  300.0
+set cts_far_group 100.0
+set cts_far_cell  [lindex $cts_buffers 1]
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set far_buffers 0
+foreach net [sta::find_all_clk_nets] {
+  set driver [net_driver $net]
+  if {$driver eq ""} {
+    continue
+  }
+  lassign [pin_centre $driver] dx dy
+  set far {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$iterm isInputSignal] || [$master isBlock] || [$master getName] in $kit_sram_list ||
+        [[$iterm getMTerm] getName] ni {CLK GATE GATE_N}} {
+      continue
+    }
+    lassign [pin_centre $iterm] x y
+    set distance [flow_um [expr {abs($x - $dx) + abs($y - $dy)}]]
+    if {$distance > $cts_far_sink} {
+      lappend far [list $distance $x $y $iterm]
+    }
+  }
+  set far [lsort -real -decreasing -index 0 $far]
+  while {[llength $far]} {
+    lassign [lindex $far 0] distance sx sy
+    set group {}
+    set rest {}
+    foreach sink $far {
+      lassign $sink - x y
+      if {[llength $group] < $cts_cluster_size &&
+          [flow_um [expr {abs($x - $sx) + abs($y - $sy)}]] <= $cts_far_group} {
+        lappend group $sink
+      } else {
+        lappend rest $sink
+      }
+    }
+    set far $rest
+    set xs [lmap sink $group {lindex $sink 1}]
+    set ys [lmap sink $group {lindex $sink 2}]
+    set location [list [flow_um [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]] \
+                       [flow_um [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]]
+    set pins [lmap sink $group {sta_pin [lindex $sink 3]}]
+    incr far_buffers
+    insert_buffer -buffer_cell $cts_far_cell -net [plain [$net getName]] -load_pins $pins \
+      -location $location -buffer_name clkfar_$far_buffers -net_name clkfar_net_$far_buffers
+    puts [format "FLOW: clkfar_%d beside %d clock pins of %s, %.0f um from its driver" \
+      $far_buffers [llength $group] [plain [$net getName]] $distance]
+  }
+}
+estimate_parasitics -placement
+puts "FLOW: $far_buffers buffers beside clock pins over $cts_far_sink um from their driver"
+
+# ---------------------------------------------------------------- gated branches
+# The builder aligns the clock gates' tree with the register tree, but not
+# the gated trees with each other, whose depth follows their size (2 ns of
+# spread at the top). Every branch behind a clock gate, the register tree
+# below its root buffer (clkbuf_regs_*) and the partition with the latency
+# of its view are brought to the median register latency of their clock at
+# the slow corner: a late branch moves up to a tree net that much earlier,
+# an early one gets delay cells in front of it.
 
 # Root net of a clock net's tree, and the gate it lies behind (or "")
 proc clock_branch {net} {
@@ -224,11 +295,13 @@ foreach {inst insertion} [flow_block_insertions] {
   }
 }
 
-# Taps: ungated tree nets with room for one more load
+# Taps: ungated tree nets with room for one more load, the far sinks'
+# own buffers aside
 set taps {}
 foreach net [sta::find_all_clk_nets] {
   set driver [net_driver $net]
-  if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+  if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] ||
+      [string match clkfar_* [[$driver getInst] getName]]} {
     continue
   }
   lassign [clock_branch $net] root inner

@@ -113,9 +113,22 @@ global_route -end_incremental
 if {[llength $added]} {
   detailed_route -output_drc $out/reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
 }
+
+# ---------------------------------------------------------------- antennas
+# The new nets are routed without antenna repair, and in r10 one delay
+# cell's input net broke the Metal2 rule (ratio 311.52). Repair and route
+# again while any net is over, three rounds at most; the count left is
+# printed, and the final stage and sign-off check the antennas again.
+set rounds 0
+while {[set violations [check_antennas -report_file $out/reports/5_3_eco_antenna.rpt]] > 0 && $rounds < 3} {
+  incr rounds
+  repair_antennas [lindex $kit_antenna_cell 0] -iterations 5 -ratio_margin 30
+  global_connect
+  detailed_route -output_drc $out/reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
+puts "FLOW: antenna rounds after the ECO: $rounds, nets over: $violations"
 filler_placement $kit_fill_cells
 global_connect
 check_placement -verbose
-check_antennas -report_file $out/reports/5_3_eco_antenna.rpt
 
 flow_save 5_eco

@@ -64,8 +64,11 @@ puts [format "FLOW: so_clk_out at the pin %.3f ns for %.3f, moved from %.3f by %
 # launch register is moved from its leaf to the net above its tree's first
 # buffer (the clock pad or clock mux output), ahead of the other registers
 # of its clock, and is listed as a register clocked apart in the sign-off
-# configuration. The repair that follows covers setup and hold on their
-# inputs.
+# configuration. Hung straight on that net, irq_reg saw 288 ps of clock-pin
+# slew at the typical corner from the clock pad 1,080 um away, and
+# vi_ready_reg 165 ps from the clock mux (r10): each now gets a clock buffer
+# of its own beside it. The repair that follows covers setup and hold on
+# their inputs.
 foreach pattern {*vi_ready_reg *u_regs/irq_reg} {
   set launch_cells [get_cells -hierarchical -filter {ref_name =~ sg13g2_sdf*} $pattern]
   if {[llength $launch_cells] != 1} {
@@ -87,6 +90,11 @@ foreach pattern {*vi_ready_reg *u_regs/irq_reg} {
   }
   $launch_clock disconnect
   $launch_clock connect $launch_root
+  lassign [[$launch_clock getInst] getLocation] x y
+  set launch_name [lindex [split [plain [[$launch_clock getInst] getName]] /] end]
+  insert_buffer -buffer_cell [lindex $cts_buffers 1] -net [plain [$launch_root getName]] \
+    -load_pins [sta_pin $launch_clock] -location [list [flow_um $x] [flow_um $y]] \
+    -buffer_name ${launch_name}_clock -net_name ${launch_name}_clock_net
   estimate_parasitics -placement
   puts [format "FLOW: %s clocked from %s, clock pin %.3f ns, was %.3f" [get_full_name $launch_cells] \
     [plain [$launch_root getName]] [get_property [sta_pin $launch_clock] arrival_max_rise] $launch_before]
