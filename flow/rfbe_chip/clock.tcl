@@ -90,11 +90,12 @@ foreach pattern {*vi_ready_reg *u_regs/irq_reg} {
   }
   $launch_clock disconnect
   $launch_clock connect $launch_root
+  estimate_parasitics -placement
   lassign [[$launch_clock getInst] getLocation] x y
   set launch_name [lindex [split [plain [[$launch_clock getInst] getName]] /] end]
-  insert_buffer -buffer_cell [lindex $cts_buffers 1] -net [plain [$launch_root getName]] \
-    -load_pins [sta_pin $launch_clock] -location [list [flow_um $x] [flow_um $y]] \
-    -buffer_name ${launch_name}_clock -net_name ${launch_name}_clock_net
+  insert_buffer -buffer_cell [lindex $cts_buffers 1] -load_pins [sta_pin $launch_clock] \
+    -location [list [flow_um $x] [flow_um $y]] -buffer_name ${launch_name}_clock \
+    -net_name ${launch_name}_clock_net
   estimate_parasitics -placement
   puts [format "FLOW: %s clocked from %s, clock pin %.3f ns, was %.3f" [get_full_name $launch_cells] \
     [plain [$launch_root getName]] [get_property [sta_pin $launch_clock] arrival_max_rise] $launch_before]
