@@ -498,3 +498,11 @@ RTL change. Every later
 change to ``rtl/`` must cite the report, review finding or failing test that
 calls for it, and takes the design through the sign-off run again.
 
+Changes after the freeze:
+
+- f96b05a, ``rfbe_zrle``: bit 0 of the packed size, 1 after every load, is
+  written as a constant and only bits 13:1 are registered. Reason: the top's
+  ``rtl`` check of run r10 left the two mode registers that read that bit
+  unproved, since synthesis folds it to a constant. Run r11 passes ``rtl``
+  at the top.
+

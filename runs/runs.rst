@@ -37,3 +37,7 @@ router's count after detailed routing).
    r09, 39a4f3c, ``rfbe_deflate``, sign-off, +0.054, 0, +0.017, 0, 0.522, 0
    r09, 39a4f3c, ``rfbe_chip``, routed (flow), +0.397, 0, -0.152, 0, 1.253, 0
    r10, 0cb0dce, ``rfbe_chip``, routed (flow), +0.395, 0, +0.029, 0, 1.253, 0
+   r11, 120e333, ``rfbe_deflate``, routed (flow), +0.066, 0, +0.012, 0, 0.523, 0
+   r11, 120e333, ``rfbe_deflate``, sign-off, +0.059, 0, +0.018, 0, 0.523, 0
+   r11, 120e333, ``rfbe_chip``, routed (flow), +0.439, 0, +0.028, 0, 1.239, 0
+   r11, 120e333, ``rfbe_chip``, sign-off, +0.210, 0, +0.051, 0, 1.239, 0
