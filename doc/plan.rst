@@ -387,48 +387,53 @@ The three timing modes are listed below.
 
 The core outline follows from 53% flat utilization at about 3.5 to 1, with
 the long side south to hold the south pad row. Utilization here is the
-standard cells of both levels and the eight macros over the chip's core, and
-a script of the project's own computes it.
-
-The first placement of the full RTL (``PALETTE_ENTRIES`` = 16, before the
-clock tree) held 1.54 mm2 of standard cells after scan and repair: 1.106 mm2
-at the top and 0.434 mm2 in the partition. Setting ``PALETTE_ENTRIES`` to 8
-removes about 0.05 mm2, and the clock tree and hold repair are taken to add
-8%, so the estimate is 1.61 mm2. The macros take 1.096 mm2 (seven 512x64
-macros of 784.48 by 191.34 um and one 512x16 macro of 236.8 by 191.34 um).
-The core therefore needs 2.71 / 0.53 = 5.11 mm2, which at 3.5 to 1 is 4,229
-by 1,208 um. The core is set at 4,230 by 1,210 um.
-
-The pad ring takes 340 um on each side: a 70 um seal ring, a 70 um bond pad,
-the 180 um I/O cell and 20 um for the core ring. The die is therefore 4,910
-by 1,890 um. The south edge holds 36 pads (32 signals and two supply pairs)
-in the 4,270 um between its corner cells, a pitch of about 118 um for 80 um
-cells.
-
-The partition holds 0.47 mm2 of standard cells (same estimate) and 0.496 mm2
-of macros. At 65% utilization of its own outline it needs 1.49 mm2, and it
-is set at 1,900 by 780 um. The outline is fixed at RTL freeze from the first
-full pass.
-
-The outline is fixed at RTL freeze with the figures of the first full pass
-(run r07). The figures below are those of run r10, whose synthesis keeps
-every RTL register apart, on the same outline. Utilization counts the
 standard cells of both levels and the eight macros over the chip's core,
-without fill cells, and comes from the project's own script
+without fill cells, and a script of the project's own computes it
 (``make own-utilization``).
 
-.. table:: Outline and utilization (run r10)
+The outline is derived from the areas that run r11 measured on the frozen
+RTL, with the clock trees, scan and every repair in place. The standard cells
+of both levels take 1.763 mm2 (88,608 cells) and the macros 1.096 mm2 (seven
+512x64 macros of 784.48 by 191.34 um and one 512x16 macro of 236.8 by
+191.34 um), 2.859 mm2 together. The core therefore needs 2.859 / 0.53 =
+5.394 mm2, which at 3.5 to 1 is 4,345 by 1,242 um. On the site and row grid
+the core is 4,344.96 by 1,239.84 um (5.387 mm2), so utilization is expected
+at 53.1%.
+
+The pad ring takes 340 um on each side: a 70 um seal ring, a 70 um bond pad,
+the 180 um I/O cell and 20 um for the core ring. The die is therefore 5,025
+by 1,922 um (9.658 mm2). The south edge holds 36 pads (32 signals and two
+supply pairs) in the 4,385 um between its corner cells, a pitch of about
+122 um for 80 um cells. The north edge holds 17 pads (nine signals and the
+four core supply pairs) at a pitch of about 258 um, and each of the east and
+west edges one I/O supply pair. The pads keep the order of the Interface
+Specification, section 1.1.
+
+The partition holds 0.523 mm2 of standard cells and 0.496 mm2 of macros in
+its own outline of 1,900 by 780 um (1.482 mm2), 68.8% of it used in run r11.
+Its outline and layout are unchanged, and it stays flush with the core's
+north-east corner.
+
+.. table:: Outline and utilization
 
    ============================ ================================================
    Item                         Value
    ============================ ================================================
-   Die                          4,910 by 1,890 um (``die_area_um2`` 9,279,900)
-   Core                         4,229.76 by 1,209.60 um, 5.116 mm2, 3.50 to 1
-   Partition                    1,900 by 780 um, 69.8% of its core used
-   Standard cells, both levels  1.775 mm2 (89,319 cells, fill left out)
+   Die                          5,025 by 1,922 um (``die_area_um2`` 9,658,050)
+   Core                         4,344.96 by 1,239.84 um, 5.387 mm2, 3.50 to 1
+   Partition                    1,900 by 780 um, 68.8% of its core used (r11)
+   Standard cells, both levels  1.763 mm2 (88,608 cells in r11, fill left out)
    Macros                       1.096 mm2 (eight SRAMs)
-   Flat utilization             56.1% (55.8% in run r07)
+   Flat utilization             53.1% expected (55.9% in r11 on the earlier
+                                die of 4,910 by 1,890 um)
    ============================ ================================================
+
+The macro placement of section 7.2 moves with the core's edges. The north
+tile buffers sit at y = 1,388.70 um and the south-band ones 200 um above the
+core's south edge, which leaves a channel of 657 um between them (627 um on
+the earlier die). The partition's west edge lies 776 um east of tb2 (661 um
+before). The core grid keeps its pitch of 75.6 um on TopMetal1 and
+TopMetal2, and the ring's place relative to the core.
 
 7.2 Placement
 -------------
@@ -463,6 +468,15 @@ cover the core, Metal1 rails carry the cells, and Metal5 straps cross each
 macro's Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins. The partition's grid
 ends on TopMetal1, where its supply pins are, and the top joins it from
 TopMetal2. Signals use Metal1 to Metal5 only.
+
+The ring is joined to the north pads directly. Each VDD pad is tied to the
+outer (VDD) ring by a TopMetal2 strap as wide as its 65 um vdd pin. The vss
+bus is the innermost TopMetal1 bus of the north pad row, so every TopMetal1
+VSS strap that ends on the north ring is carried on into it. Straps are
+added where needed, with vias onto the inner (VSS) ring, so that each VSS pad
+has two or three straps under its own pin (all three of its own over the
+partition, where no strap of the top reaches the ring). Across the east
+and west rows the ring is joined to the pad buses by TopMetal2 straps.
 
 The static IR-drop limit of 3% per rail (36 mV of 1.2 V) is shared between
 the levels, because their drops add: 2.0% (24 mV) for the top level, from the

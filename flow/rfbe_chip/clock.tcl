@@ -101,6 +101,42 @@ foreach pattern {*vi_ready_reg *u_regs/irq_reg} {
     [plain [$launch_root getName]] [get_property [sta_pin $launch_clock] arrival_max_rise] $launch_before]
 }
 
+# ---------------------------------------------------------------- near sinks
+# Sign-off read 146 ps of clock-pin slew at the typical corner against 150 at
+# u_vin/pixel_data[0]_reg, 280 um from the buf_8 leaf that drives it and three
+# other registers (r11), under the 300 um at which the shared step gives a
+# sink a buffer of its own. At the top every register, latch and clock gate
+# more than 200 um from its net's driver gets one, after the balancing. The
+# hold repair below covers the few tens of picoseconds this moves them.
+set near_buffers 0
+foreach net [sta::find_all_clk_nets] {
+  set driver [net_driver $net]
+  if {$driver eq ""} {
+    continue
+  }
+  lassign [pin_centre $driver] dx dy
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$iterm isInputSignal] || [$master isBlock] || [$master getName] in $kit_sram_list ||
+        [[$iterm getMTerm] getName] ni {CLK GATE GATE_N}} {
+      continue
+    }
+    lassign [pin_centre $iterm] x y
+    set distance [flow_um [expr {abs($x - $dx) + abs($y - $dy)}]]
+    if {$distance <= 200.0} {
+      continue
+    }
+    incr near_buffers
+    insert_buffer -buffer_cell [lindex $cts_buffers 1] -load_pins [sta_pin $iterm] \
+      -location [list [flow_um $x] [flow_um $y]] -buffer_name clknear_$near_buffers \
+      -net_name clknear_net_$near_buffers
+    puts [format "FLOW: clknear_%d beside %s, %.0f um from its driver" $near_buffers \
+      [plain [[$iterm getInst] getName]] $distance]
+  }
+}
+estimate_parasitics -placement
+puts "FLOW: $near_buffers buffers beside clock pins over 200 um from their driver"
+
 # ---------------------------------------------------------------- test mode net
 # test_mode stands under case analysis in every mode, and repair leaves a
 # constant net alone, so its pad drove all 21 bypass and clock muxes at 2.4

@@ -36,3 +36,178 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 # Its grid ends on TopMetal1: the top's TopMetal2 straps drop onto it.
 define_pdn_grid -name partition -macro -cells rfbe_deflate -grid_over_boundary
 add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
+
+# ---------------------------------------------------------------- supply pads
+# The ring reaches the pad buses only across the west and east rows, so the
+# north supply pads fed the core through the I/O ring's bus and its corners
+# (run r11: about 20 mA on the outer two pads of each rail, 0.1 mA on the
+# inner two). Each VDD pad is joined to the outer ring on TopMetal2 over its
+# own vdd pin. The vss bus is the innermost TopMetal1 bus of every north pad,
+# so each VSS strap that ends on the north ring is carried on up into it.
+# The shared floorplan script runs pdngen after this file, so the straps are
+# drawn once it returns.
+proc connect_supply_pads {} {
+  set block [ord::get_db_block]
+  set tech  [ord::get_db_tech]
+  set core  [$block getCoreArea]
+  set spacing [flow_dbu 1.64]
+
+  # north ring segment of each net
+  foreach name {VDD VSS} layer {TopMetal2 TopMetal2} {
+    set best ""
+    foreach wire [[$block findNet $name] getSWires] {
+      foreach box [$wire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} continue
+        if {[$box getDX] < [$core dx] / 2 || [$box yMin] < [$core yMax]} continue
+        if {$best eq "" || [$box yMin] > [$best yMin]} {
+          set best $box
+        }
+      }
+    }
+    if {$best eq ""} {
+      error "FLOW: no north ring segment of $name"
+    }
+    set ring($name) [list [$best yMin] [$best yMax]]
+  }
+  if {[lindex $ring(VSS) 1] >= [lindex $ring(VDD) 0]} {
+    error "FLOW: the VDD ring must lie outside the VSS ring on the north edge"
+  }
+
+  # pins of the north supply pads in die coordinates
+  set pads {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ni {sg13g2_IOPadVdd sg13g2_IOPadVss}} continue
+    set box [$inst getBBox]
+    if {[$box yMin] < [$core yMax]} continue
+    if {[$inst getOrient] ne "MX"} {
+      error "FLOW: [$inst getName] is [$inst getOrient], not MX"
+    }
+    set pin [expr {$master eq "sg13g2_IOPadVdd" ? "vdd" : "vss"}]
+    set layer [expr {$pin eq "vdd" ? "TopMetal2" : "TopMetal1"}]
+    set found ""
+    foreach mpin [[[$inst getMaster] findMTerm $pin] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[[$shape getTechLayer] getName] ne $layer} continue
+        # the port facing the core, not the bond-pad port at the outer edge
+        set y0 [expr {[$box yMax] - [$shape yMax]}]
+        set y1 [expr {[$box yMax] - [$shape yMin]}]
+        if {$found eq "" || $y0 < [lindex $found 1]} {
+          set found [list [expr {[$box xMin] + [$shape xMin]}] $y0 [expr {[$box xMin] + [$shape xMax]}] $y1]
+        }
+      }
+    }
+    if {$found eq ""} {
+      error "FLOW: no $layer $pin pin on [$inst getName]"
+    }
+    lappend pads [list [$inst getName] $pin $found]
+  }
+  if {[llength $pads] != 8} {
+    error "FLOW: [llength $pads] north supply pads, not 8"
+  }
+
+  # VDD: TopMetal2 from the outer ring to each pad's pin
+  set vdd_wire [odb::dbSWire_create [$block findNet VDD] ROUTED]
+  foreach pad $pads {
+    lassign $pad name pin box
+    if {$pin ne "vdd"} continue
+    lassign $box x0 y0 x1 y1
+    odb::dbSBox_create $vdd_wire [$tech findLayer TopMetal2] $x0 [lindex $ring(VDD) 0] $x1 $y1 STRIPE
+    puts "FLOW: $name joined to the VDD ring by TopMetal2, [flow_um [expr {$x1 - $x0}]] um wide"
+  }
+
+  # VSS: TopMetal1 straps carried up into the vss bus
+  set bus ""
+  foreach pad $pads {
+    lassign $pad name pin box
+    if {$pin eq "vss"} {
+      set bus $box
+    }
+  }
+  lassign $bus - bus_y0 - bus_y1
+  set others {}
+  foreach wire [[$block findNet VDD] getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal1" && [$box yMax] > [lindex $ring(VSS) 0]} {
+        lappend others [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  set straps {}
+  foreach wire [[$block findNet VSS] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal1"} continue
+      if {[$box getDX] > [flow_dbu 10] || [$box yMax] < [lindex $ring(VSS) 0] || [$box yMax] > [lindex $ring(VDD) 1]} continue
+      set clear 1
+      foreach other $others {
+        if {[$box xMin] < [lindex $other 1] + $spacing && [lindex $other 0] < [$box xMax] + $spacing} {
+          set clear 0
+        }
+      }
+      if {$clear} {
+        lappend straps [list [$box xMin] [$box yMax] [$box xMax]]
+      }
+    }
+  }
+  set vss_wire [odb::dbSWire_create [$block findNet VSS] ROUTED]
+  foreach strap $straps {
+    lassign $strap x0 y0 x1
+    odb::dbSBox_create $vss_wire [$tech findLayer TopMetal1] $x0 [lindex $ring(VSS) 0] $x1 $bus_y1 STRIPE
+  }
+  puts "FLOW: [llength $straps] VSS straps carried into the north vss bus"
+
+  # Over the partition no strap of the top ends on the ring, so each VSS pad
+  # gets straps of its own with vias onto the ring like those of the grid
+  set ring_via ""
+  foreach wire [[$block findNet VSS] getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] || [$box getBlockVia] eq "NULL" || [$box getBlockVia] eq ""} continue
+      set via [$box getBlockVia]
+      if {[[$via getBottomLayer] getName] ne "TopMetal1" || [$box yMin] != [lindex $ring(VSS) 0]} continue
+      if {[$box yMax] == [lindex $ring(VSS) 1] && [$box getDX] == [flow_dbu 4.0]} {
+        set ring_via $via
+      }
+    }
+  }
+  if {$ring_via eq ""} {
+    error "FLOW: no TopMetal1 to TopMetal2 via on the VSS ring to copy"
+  }
+  set half [flow_dbu 2.0]
+  foreach pad $pads {
+    lassign $pad name pin box
+    if {$pin ne "vss"} continue
+    set centre [expr {([lindex $box 0] + [lindex $box 2]) / 2}]
+    set added 0
+    foreach offset {-25 0 25} {
+      set x [expr {$centre + [flow_dbu $offset]}]
+      set clear 1
+      foreach other $others {
+        if {$x - $half < [lindex $other 1] + $spacing && [lindex $other 0] < $x + $half + $spacing} {
+          set clear 0
+        }
+      }
+      foreach strap $straps {
+        if {abs(([lindex $strap 0] + [lindex $strap 2]) / 2 - $x) < [flow_dbu 10]} {
+          set clear 0
+        }
+      }
+      if {!$clear} continue
+      odb::dbSBox_create $vss_wire [$tech findLayer TopMetal1] [expr {$x - $half}] [lindex $ring(VSS) 0] \
+        [expr {$x + $half}] $bus_y1 STRIPE
+      odb::dbSBox_create $vss_wire $ring_via $x [expr {([lindex $ring(VSS) 0] + [lindex $ring(VSS) 1]) / 2}] STRIPE
+      lappend straps [list [expr {$x - $half}] 0 [expr {$x + $half}]]
+      incr added
+    }
+    set under 0
+    foreach strap $straps {
+      if {[lindex $strap 0] >= [lindex $box 0] && [lindex $strap 2] <= [lindex $box 2]} {
+        incr under
+      }
+    }
+    if {$under == 0} {
+      error "FLOW: no VSS strap under $name"
+    }
+    puts "FLOW: $name has $under VSS straps under its pin, $added of them added"
+  }
+}
+trace add execution pdngen leave {apply {args {connect_supply_pads}}}

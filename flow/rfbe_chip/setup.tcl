@@ -10,9 +10,9 @@ set scan_enable_net     p2c_scan_en
 set clock_period_ps     8470
 
 # ---------------------------------------------------------------- floorplan
-# Core from the 53% flat utilization at 3.5 to 1, inside a 340 um pad ring.
-# Its corners sit on the site and row grid.
-set core_size      {4230 1210}
+# Core from 53% flat utilization at 3.5 to 1 on the areas of run r11, inside
+# a 340 um pad ring. Its corners sit on the site and row grid.
+set core_size      {4345 1242}
 set pad_ring       340
 set core_x0        [kit_snap $pad_ring $kit_site_width up]
 set core_y0        [kit_snap $pad_ring $kit_row_height up]
