@@ -27,6 +27,7 @@ bench:
 -include flow/flow.mk
 -include flow/gds.mk
 -include flow/own.mk
+-include flow/pads.mk
 
 # ---------------------------------------------------------------- continuous integration
 ci:

@@ -160,7 +160,7 @@ or the encoder pipeline is in reset, and during BIST.
 The chip holds two tile slots. ``vi_ready`` stays high while the slot being
 filled has room, and falls when both slots are full and the video FIFO
 reaches its limit. At 100 MHz a tile takes 4,096 video cycles, which is
-4,833 core cycles.
+4,836 core cycles.
 
 3.3 Framing errors
 ------------------
@@ -277,7 +277,7 @@ of any value to ``TILE_COUNT`` clears all three.
 The encoder's capacity in cycles per tile is ``BUSY_CYCLES`` divided by
 ``TILE_COUNT`` over a run in which ``STALL_CYCLES`` stays 0, that is, with the
 stream port drained fast enough. At the ports themselves, the video port
-limits the chip to one tile per 4,833 core cycles, and the stream port carries 100 MB/s, which is 0.85 bytes per core cycle.
+limits the chip to one tile per 4,836 core cycles, and the stream port carries 100 MB/s, which is 0.85 bytes per core cycle.
 
 5. Resets
 =========

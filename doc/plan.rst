@@ -496,11 +496,60 @@ cycles on every tile, and ZRLE at chain depth 4 must meet 6,144 cycles on the
 mean of the desktop workload.
 
 The ports set their own limits. At 100 MHz the video port delivers one tile
-every 4,096 video cycles, which is 4,833 core cycles. The stream port carries
-100 MB/s, 0.85 bytes per core cycle, so a raw Hextile tile of 8,208 payload
-bytes (8,470 bytes framed) needs about 10,000 core cycles at the port. Larger
-frames are therefore limited by the port, and the output FIFO absorbs
-bursts.
+every 4,096 video cycles, which is 4,836 core cycles (40.96 us over 8.47 ns).
+The stream port carries 100 MB/s, 0.85 bytes per core cycle, so a raw
+Hextile tile of 8,208 payload bytes (8,470 bytes framed) needs about 10,000
+core cycles at the port. Larger frames are therefore limited by the port,
+and the output FIFO absorbs bursts.
+
+9.1 Tile interval at the ports
+------------------------------
+
+The board sees the mean interval between frame starts at the pins, which is
+not the capacity. Each tile takes about 4,836 cycles at the video port
+however short its hold, because the port cannot deliver faster. With two slots, a hold
+is hidden only up to the transfer time of the tile behind it. A shorter hold
+leaves the encoder idle and gains nothing, while every cycle of a longer hold
+keeps the video port waiting for a slot. The interval therefore follows the
+long tiles of a workload and their order, not the mean hold.
+
+The figures below were taken on the desktop workload of 24 tiles with both
+port clocks at 100 MHz (bench run ``test=workload`` with ``+port_rate`` and
+the per-tile trace, commit d2c5d09). Capacity comes from the same build
+without ``+port_rate``. All figures are core cycles per tile, and the last
+three columns add up to the interval.
+
+.. table:: Tile interval at 100 MHz ports (commit d2c5d09)
+
+   ========= ======== ========== ========== ============ ============= ===============
+   Encoding  Capacity Mean hold  Interval   Video        Video port    First and last
+                      at ports   at pins    transfer     held          tile latency
+   ========= ======== ========== ========== ============ ============= ===============
+   Hextile   1,356    2,797      5,709      4,833        895           -20
+   ZRLE      5,062    5,062      7,296      4,834        2,429         33
+   ========= ======== ========== ========== ============ ============= ===============
+
+In Hextile the waits come from the four raw tiles (two gradients and two
+photos). Each takes 10,000 cycles at the stream port, and its slot is held
+throughout, because the raw subtiles are read from the slot as the port
+drains them. This is the port limit stated above.
+
+In ZRLE the stream port is not the limit. The two photo tiles are sent raw
+(8,193 bytes) into the deflate, which takes them at 3.6 to 3.8 cycles a byte,
+so they hold their slots for 30,587 and 31,885 cycles. Their frames of 6,550
+and 7,401 bytes would need only 7,733 and 8,738 cycles at the port. With the
+horizontal gradient (7,864 cycles) they keep the video port waiting 55,866
+cycles, which is 2,429 cycles per interval.
+
+No wait outside the two-slot rule was seen. Every slot was refilled in the
+cycle after its release, and every tile was taken in the cycle after it was
+written or after the tile before it was released. ZRLE slots are released 6
+to 10 cycles after the last read. Six Hextile releases came 43 to 445 cycles
+after the last read, because the release waits for the merger's decision on
+the last subtile, but none of them fell while the video port was waiting. A
+model of the slots fed with the measured holds gives 5,709 and 7,297 cycles
+with two slots, and 5,549 and 7,107 with any number of slots, because the
+photo tiles come near the end of this workload (estimate).
 
 10. RTL Freeze
 ==============

@@ -46,6 +46,7 @@ step unit_encoder    bash tests/unit/encoder/run.sh
 step unit_deflate    bash tests/unit/deflate/run.sh
 step own_scripts     make --no-print-directory own-test
 step gds_scripts     make --no-print-directory gds-test
+step pad_list        make --no-print-directory pad-list-test
 
 # ---------------------------------------------------------------- sign-off on the sources
 step signoff_deflate_function signoff_step "$LOGS/signoff_deflate_function.out" \

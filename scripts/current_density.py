@@ -6,8 +6,11 @@
 analysis wrote them to NET.current.csv, to DCCURRENTDENSITY of the kit's
 technology LEF. A wire may carry the figure (mA/um) times its drawn width,
 and a via the figure times its cuts. Widths and cuts come from the routed
-database of the same level. The current into each supply pad is listed as
-well. Exits 1 on any excess, missing file or line that cannot be read."""
+database of the same level. Each supply pad's current is held to the metal
+that carries it into the core ring: the pad's own pin where the joint lands,
+and the joint's wires across the pad's inner edge, each at its width times
+its layer's figure. Exits 1 on any excess, missing file or line that cannot
+be read."""
 
 import argparse
 import csv
@@ -93,6 +96,16 @@ foreach name $::env(DENSITY_NETS) {
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "PAD_POWER"} {
     puts $out "pad [$inst getName] [[$inst getMaster] getName] [box [$inst getBBox]]"
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getName] ni $::env(DENSITY_NETS)} {
+        continue
+      }
+      foreach pair [$iterm getGeometries] {
+        lassign $pair layer rect
+        puts $out "padpin [$inst getName] [$net getName] [$layer getName] [box $rect]"
+      }
+    }
   }
 }
 puts $out "end"
@@ -101,7 +114,7 @@ close $out
 
 BOX = r"(-?\d+) (-?\d+) (-?\d+) (-?\d+)"
 SHAPE = re.compile(rf"^(?:(dbu) (\d+)|(missing) (\S+)|(wire|port|pin) (\S+) (\S+) {BOX}"
-                   rf"|(via) (\S+) (\S+) (\d+) {BOX}|(pad) (\S+) (\S+) {BOX}|(end))$")
+                   rf"|(via) (\S+) (\S+) (\d+) {BOX}|(pad) (\S+) (\S+) {BOX}|(padpin) (\S+) (\S+) (\S+) {BOX}|(end))$")
 
 
 def write_shapes(odb, nets, path, failures):
@@ -157,7 +170,7 @@ def read_shapes(path, failures):
         failures.append(f"missing file {path}")
         return None
     metal, vias = defaultdict(Index), defaultdict(Index)
-    ports, pads = defaultdict(list), []
+    ports, pads, pad_pins, wires = defaultdict(list), [], defaultdict(list), defaultdict(list)
     scale, count, ended = None, 0, False
     for number, line in enumerate(path.read_text().splitlines(), 1):
         match = SHAPE.match(line)
@@ -175,6 +188,8 @@ def read_shapes(path, failures):
             metal[net, layer].add(box, None)
             if kind == "port":
                 ports[net].append(box)
+            elif kind == "wire":
+                wires[net].append((layer, box))
         elif kind == "via":
             net, layer, cuts = match.group(13), match.group(14), int(match.group(15))
             box = [int(value) * scale for value in match.group(16, 17, 18, 19)]
@@ -182,12 +197,15 @@ def read_shapes(path, failures):
             vias[net, layer].add(box, (count, cuts, box))
         elif kind == "pad":
             pads.append((match.group(21), match.group(22), [int(value) * scale for value in match.group(23, 24, 25, 26)]))
+        elif kind == "padpin":
+            pad_pins[match.group(28), match.group(29)].append(
+                (match.group(30), [int(value) * scale for value in match.group(31, 32, 33, 34)]))
         else:
             ended = True
     if not ended:
         failures.append(f"{path}: no 'end' line")
         return None
-    return {"metal": metal, "vias": vias, "ports": ports, "pads": pads}
+    return {"metal": metal, "vias": vias, "ports": ports, "pads": pads, "pad_pins": pad_pins, "wires": wires}
 
 
 # ---------------------------------------------------------------- limits
@@ -310,8 +328,49 @@ def read_currents(path, net, shapes, layers, failures):
 
 
 # ---------------------------------------------------------------- pads
-def pad_currents(net, shapes, rows):
-    """Current crossing the outline of each supply pad and the block pin on it, in mA."""
+def overlap(low0, high0, low1, high1):
+    return max(0.0, min(high0, high1) - max(low0, low1))
+
+
+def pad_joint(net, instance, box, joined, shapes, limits):
+    """Limits (mA) of the pad's own pin and of the wires that cross its inner
+    edge, the side facing away from the bond pad, with what they are made of."""
+    bond = joined[0]
+    # inner edge: x = value (along = 1) or y = value (along = 0)
+    if bond[1] >= box[3] - EPSILON:
+        along, edge = 0, box[1]
+    elif bond[3] <= box[1] + EPSILON:
+        along, edge = 0, box[3]
+    elif bond[0] >= box[2] - EPSILON:
+        along, edge = 1, box[0]
+    else:
+        along, edge = 1, box[2]
+    low, high = box[along], box[along + 2]
+    crossing = [(layer, wire) for layer, wire in shapes["wires"][net]
+                if wire[1 - along] < edge - EPSILON and edge + EPSILON < wire[3 - along]
+                and overlap(wire[along], wire[along + 2], low, high) > EPSILON]
+    joint, parts = 0.0, []
+    for layer, wire in crossing:
+        width = overlap(wire[along], wire[along + 2], low, high)
+        joint += width * (limits.get(layer) or 0.0)
+        parts.append(f"{layer} {width:g}")
+    pin, pin_parts = 0.0, []
+    layers = {layer for layer, _ in crossing}
+    for layer in sorted(layers):
+        touched = [shape for shape_layer, shape in shapes["pad_pins"][instance, net] if shape_layer == layer
+                   and any(wire_layer == layer and overlap(wire[0], wire[2], shape[0], shape[2]) > EPSILON
+                           and overlap(wire[1], wire[3], shape[1], shape[3]) > -EPSILON
+                           for wire_layer, wire in crossing)]
+        if touched:
+            width = max(overlap(shape[along], shape[along + 2], low, high) for shape in touched)
+            pin += width * (limits.get(layer) or 0.0)
+            pin_parts.append(f"{layer} {width:g}")
+    return pin, joint, " + ".join(pin_parts) or "none", " + ".join(parts) or "none"
+
+
+def pad_currents(net, shapes, rows, limits):
+    """Current crossing the outline of each supply pad and the block pin on it,
+    in mA, with the limits of its pin and of its joint to the ring."""
     found = []
     for instance, master, box in shapes["pads"]:
         # The block pin lies on the bond pad, which abuts the pad cell
@@ -322,7 +381,8 @@ def pad_currents(net, shapes, rows):
         region = [min([box[0]] + [port[0] for port in joined]), min([box[1]] + [port[1] for port in joined]),
                   max([box[2]] + [port[2] for port in joined]), max([box[3]] + [port[3] for port in joined])]
         crossing = [row[6] for row in rows if inside(region, row[1], row[2]) != inside(region, row[4], row[5])]
-        found.append((instance, master, net, sum(crossing), len(crossing)))
+        pin, joint, pin_parts, joint_parts = pad_joint(net, instance, box, joined, shapes, limits)
+        found.append((instance, master, net, sum(crossing), len(crossing), pin, joint, pin_parts, joint_parts))
     return found
 
 
@@ -360,7 +420,7 @@ def main():
         for path, net in zip(files, nets):
             found, rows = read_currents(path, net, shapes, layers, failures)
             items += [(net,) + item for item in found]
-            pads += pad_currents(net, shapes, rows)
+            pads += pad_currents(net, shapes, rows, {name: limit for name, _, limit in layers})
     excess = sorted((item for item in items if item[2] > item[3]), key=lambda item: item[3] - item[2])
 
     # ---------------------------------------------------------------- report
@@ -375,15 +435,31 @@ def main():
             share = f"{100 * current / limit:.1f}%" if limit else "-"
             lines.append(f"{name:10}{len(own):>9}{current:>11.4f}{limit:>11.4f}{share:>10}  {size:>10}  {net}  {place}")
     if pads:
-        lines += ["", "Supply pads: current crossing the outline of the pad cell and its bond pad",
-                  f"{'pad':14}{'cell':18}{'net':6}{'mA':>10}{'segments':>10}  limit"]
-        for instance, master, net, current, count in pads:
-            lines.append(f"{instance:14}{master:18}{net:6}{current:>10.3f}{count:>10}  no limit stated")
+        lines += ["", "Supply pads: current crossing the outline of the pad cell and its bond pad, against",
+                  "the pad's pin and the joint's wires across its inner edge (width um times the layer's figure)",
+                  f"{'pad':14}{'cell':18}{'net':6}{'mA':>9}{'segments':>10}{'pin mA':>10}{'joint mA':>10}"
+                  f"{'of limit':>10}  pin, joint"]
+        for instance, master, net, current, count, pin, joint, pin_parts, joint_parts in pads:
+            limit = min(pin, joint)
+            share = f"{100 * current / limit:.1f}%" if limit > 0 else "-"
+            lines.append(f"{instance:14}{master:18}{net:6}{current:>9.3f}{count:>10}{pin:>10.1f}{joint:>10.1f}"
+                         f"{share:>10}  {pin_parts}, {joint_parts}")
             if count == 0:
                 failures.append(f"{instance}: no segment of {net} crosses its outline")
-        lines += ["no limit stated: the kit gives no current limit for a supply pad. The sg13g2_io Liberty,",
-                  "LEF and datasheets state none, and the SG13G2 Process Specification (section 2.15) covers",
-                  "lines, contacts and vias only. The pad currents above are listed and not judged."]
+            if joint <= 0:
+                failures.append(f"{instance}: no wire of {net} crosses its inner edge to the ring")
+            elif pin <= 0:
+                failures.append(f"{instance}: the joint to the ring meets no {net} pin of the pad")
+            elif current > limit:
+                failures.append(f"{instance}: {current:.3f} mA over its limit of {limit:.3f} mA")
+        total = sum(pad[3] for pad in pads)
+        for net in sorted({pad[2] for pad in pads}):
+            own = [pad for pad in pads if pad[2] == net]
+            shares = ", ".join(f"{pad[0]} {100 * pad[3] / max(sum(item[3] for item in own), EPSILON):.1f}%"
+                               for pad in own)
+            lines.append(f"shares of {net}: {shares}")
+        if total <= 0:
+            failures.append("the supply pads carry no current")
     for net, layer, current, limit, size, place in excess[:LISTED]:
         failures.append(f"{layer} of {net} at {place}: {current:.4f} mA over {limit:.4f} mA ({size})")
     if len(excess) > LISTED:
@@ -392,7 +468,7 @@ def main():
     lines += [f"FAIL {item}" for item in failures[:200]]
     if len(failures) > 200:
         lines.append(f"FAIL and {len(failures) - 200} more")
-    verdict = "FAIL" if failures else "OPEN, supply pads have no limit stated" if pads else "PASS"
+    verdict = "FAIL" if failures else "PASS"
     lines.append(f"current density: {verdict}")
     print("\n".join(lines))
     (args.out / "report.txt").write_text("\n".join(lines) + "\n")

@@ -52,7 +52,12 @@ case_run flat_missing_netlist  1 "FAIL missing file $timing/rfbe_chip/final.v" \
 density() {
   python3 scripts/current_density.py --shapes $cases/current_density/grid.shapes --out "$work/density" "$@"
 }
-case_run density_good          0 "no limit stated" density $cases/current_density/good
+case_run density_good          0 "pad_vdd0      sg13g2_IOPadVdd   VDD       0.250         1       4.0       0.8     31.2%" \
+  density $cases/current_density/good
+case_run density_pad_over      1 "FAIL pad_vdd0: 1.000 mA over its limit of 0.800 mA" density $cases/current_density/pad_over
+case_run density_pad_unjoined  1 "FAIL pad_vdd0: no wire of VDD crosses its inner edge to the ring" \
+  python3 scripts/current_density.py --shapes $cases/current_density/unjoined.shapes --out "$work/density_unjoined" \
+  $cases/current_density/unjoined
 case_run density_over          1 "FAIL Metal1 of VDD at (10, 0)-(18, 0): 0.4600 mA over 0.4400 mA" \
   density $cases/current_density/over
 case_run density_unparsed      1 "VDD.current.csv:5: unparsed line" density $cases/current_density/unparsed
@@ -77,6 +82,22 @@ case_run block_in_chip_moved   1 "block_in_chip: FAIL layers 10/0 differ" \
   $python scripts/block_in_chip.py "$work/chip_moved.gds" "$work/block.gds" blk "$work/block_moved.txt"
 case_run block_in_chip_missing 1 "block_in_chip: FAIL no cell rfbe_deflate" \
   $python scripts/block_in_chip.py "$work/chip_good.gds" "$work/block.gds" rfbe_deflate "$work/block_missing.txt"
+
+# ---------------------------------------------------------------- tile trace
+trace=tests/cases/tile_trace
+case_run trace_good            0 "tile_trace: PASS" python3 scripts/tile_trace.py $trace/good.trace
+case_run trace_unparsed        1 "unparsed.trace:8: unparsed line 'tile 2 slot 0" \
+  python3 scripts/tile_trace.py $trace/unparsed.trace
+case_run trace_truncated       1 "truncated.trace: no end line" python3 scripts/tile_trace.py $trace/truncated.trace
+case_run trace_missing_event   1 "FAIL pass 1 tile 1: no release" python3 scripts/tile_trace.py $trace/missing_event.trace
+case_run trace_busy_mismatch   1 "FAIL pass 1: slots held 4136 cycles, BUSY_CYCLES 4137" \
+  python3 scripts/tile_trace.py $trace/busy_mismatch.trace
+case_run trace_late_take       1 "FAIL pass 1 tile 2: taken 2 cycles after its slot and the encoder were free" \
+  python3 scripts/tile_trace.py $trace/late_take.trace
+case_run trace_late_fill       1 "FAIL pass 1 tile 3: first pixel 3800 cycles after its slot was free" \
+  python3 scripts/tile_trace.py $trace/late_fill.trace
+case_run trace_missing_file    1 "FAIL missing file $trace/missing.trace" \
+  python3 scripts/tile_trace.py $trace/missing.trace
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,0 +1,274 @@
+.. ============================================================================
+.. integration.rst : board and tester integration notes
+.. ============================================================================
+
+=============================
+Paxton-RFBE Integration Notes
+=============================
+
+Paxton-RFBE sits on the board between the video capture device and the
+network SoC. The capture device drives the video port and its clock, the SoC
+supplies the stream clock, drains the stream port and sets the chip up over
+SPI, and a board oscillator drives the core clock. The pins and their order
+are given in the Interface Specification, section 1, and the position of every
+pad in the Pad and Ball List.
+
+1. Supplies and Power-up
+========================
+
+1.1 Supplies
+------------
+
+The chip has two supplies. Their nominal values and the voltages of the
+kit's slow and fast corners, at which the layout is timed, are listed below.
+
+.. table:: Supplies
+
+   ========= ========= =========================== ======================================
+   Supply    Nominal   Slow and fast corners       Pads
+   ========= ========= =========================== ======================================
+   ``VDD``   1.2 V     1.08 V and 1.32 V           Four ``VDD`` and ``VSS`` pairs, north
+   ``IOVDD`` 3.3 V     3.0 V and 3.6 V             Four ``IOVDD`` and ``IOVSS`` pairs,
+                                                   two south, one east, one west
+   ========= ========= =========================== ======================================
+
+The slow corner is taken at 125 C and the fast corner at -40 C, with the
+typical corner at 1.2 V, 3.3 V and 25 C. Timing is closed at these three
+corners only, and operation outside them has not been analysed.
+
+The core ring is fed from the four north pairs only. The static IR drop of
+the core grid fed at those pads is 1.42% (17.1 mV) against a limit of 2.0%
+(run r11), with the pads' own current left out. The ``IOVDD`` and ``IOVSS``
+ring was not analysed, because it feeds no logic cell or macro.
+
+1.2 Power-up order
+------------------
+
+No order between ``VDD`` and ``IOVDD`` is specified by the design, and none
+has been analysed. The README of the kit's I/O cell library states none
+either. The reset needs only that ``rst_n`` is held low until both supplies
+are within their range and ``clk`` runs.
+
+No pull-up or pull-down is specified at any pad, so every input must be
+driven or tied on the board. In use, ``test_mode`` and ``scan_en`` are tied
+low.
+
+1.3 Power
+---------
+
+The power of the chip in the bench's workload run at port rate (``clk`` at
+8.47 ns, both port clocks at 10 ns, ``spi_sclk`` at 40 ns) is listed below.
+It comes from the sign-off power check of run r11 at the typical corner, with
+activity from a simulation without cell delays, so glitch power is left out.
+The figures are therefore estimates.
+
+.. table:: Power, workload at port rate (run r11, estimate)
+
+   ================================ ==========
+   Part                             Power
+   ================================ ==========
+   Whole chip                       64.4 mW
+   Of which the deflate partition   26.2 mW
+   Of which the pads                18.3 mW
+   ================================ ==========
+
+The four pads of each supply do not share the current evenly. In run r11
+about 20 mA flows through two of them and about 0.1 mA through the others.
+This has not been analysed yet (section 6).
+
+2. Clocks and Reset
+===================
+
+Every clock is asynchronous to every other, so no phase relation between
+them is needed on the board. The clocks are listed below.
+
+.. table:: Clocks
+
+   ============== ================= ============================== ==========================
+   Pin            Frequency         Source                         Use
+   ============== ================= ============================== ==========================
+   ``clk``        118 MHz (8.47 ns) Board oscillator               Core, SRAMs, BIST, scan
+   ``vi_clk``     100 MHz           Video capture device           Video capture
+   ``so_clk``     100 MHz           Network SoC                    Stream launch, returned on
+                                                                   ``so_clk_out``
+   ``spi_sclk``   25 MHz at most    SoC, SPI master, mode 0        SPI shift register
+   ============== ================= ============================== ==========================
+
+``rst_n`` is asserted asynchronously. Its release passes a two-stage
+synchronizer in each of the core, video and stream domains, so each domain
+leaves reset at the second rising edge of its own clock after ``rst_n``
+rises. The video and stream paths therefore stay in reset until ``vi_clk``
+and ``so_clk`` run, with ``vi_ready`` and ``so_valid`` low. The SPI target
+has no free-running clock and is reset by ``rst_n`` alone, but every register
+access is completed in the core domain, so ``clk`` must run for SPI accesses
+to take effect.
+
+3. Bring-up over SPI
+====================
+
+3.1 Access
+----------
+
+An access is one low period of ``spi_cs_n``. The first byte is the command,
+with bit 7 set for a read and bits 6:0 holding the register address. A write
+sends 32 data bits after it, most significant bit first, and takes effect
+only when all 40 bits arrive. A read sends eight dummy bits and then returns
+32 data bits on ``spi_miso``, 48 clocks in all. Registers and fields are
+given in the Interface Specification, section 4.2. The accesses used below
+are listed in the following table, as bytes on ``spi_mosi``.
+
+.. table:: Bring-up accesses
+
+   ====================================== ===================== ================================
+   Access                                 Bytes on ``spi_mosi`` Result
+   ====================================== ===================== ================================
+   Read ``ID``                            ``80 xx xx xx xx xx`` ``52 46 42 45`` after the dummy
+                                                                byte
+   Write ``CTRL`` = 0x26 (hold encoder    ``01 00 00 00 26``    Encoder pipeline in reset,
+   in reset, Hextile, four candidates)                          BIST may start
+   Write ``CMD`` = 0x02 (``BIST_START``)  ``02 00 00 00 02``    BIST runs for about 44 us
+   Read ``STATUS``                        ``83 xx xx xx xx xx`` ``BIST_DONE`` (bit 2), fail bits
+                                                                15:8
+   Write ``CTRL`` = 0x07 (ZRLE, four      ``01 00 00 00 07``    Releases the pipeline, ZRLE at
+   candidates)                                                  chain depth 4
+   Write ``IRQ_ENABLE`` = 0x03            ``05 00 00 00 03``    ``irq`` on BIST end and framing
+                                                                errors
+   Write ``CMD`` = 0x01 (``RESTART``)     ``02 00 00 00 01``    A new zlib stream begins
+   ====================================== ===================== ================================
+
+3.2 Sequence
+------------
+
+A board brings the chip up in the following order.
+
+1. Hold ``rst_n`` low while the supplies come up and ``clk`` starts, then
+   release it. ``CTRL`` resets to 0x06, which is Hextile with four chain
+   candidates.
+2. Read ``ID`` and compare it with 0x52464245.
+3. If memory BIST is wanted, write ``CTRL`` with ``ENC_RST`` set, write
+   ``BIST_START``, and read ``STATUS`` until ``BIST_DONE`` is set (or, with
+   ``IRQ_ENABLE`` bit 0 set, wait for ``irq``). ``BIST_FAIL`` and
+   ``BIST_MACRO`` name any failing macro. A start while ``ENC_RST`` is clear
+   is refused (``BIST_REFUSED``).
+4. Write ``CTRL`` with the encoding (``ENC``: 0 Hextile, 1 ZRLE), the chain
+   depth (``DEPTH``: candidates less one, 1 to 8 candidates) and every
+   soft-reset bit clear. A tile keeps the values sampled when its encoding
+   began, so a change applies from the next tile on.
+5. Write ``IRQ_ENABLE`` for the events the SoC wants on ``irq``, and clear
+   ``IRQ_STATUS`` by writing ones to it.
+6. Let the SoC raise ``so_ready`` and the video source send tiles.
+
+The ZRLE capacity target (6,144 core cycles per tile on the mean of the
+desktop workload) is met at chain depth 4, with 5,062 cycles measured by the
+sign-off command's bench check on the commit of run r11. No capacity figure
+has been measured at other depths.
+
+3.3 Reading frames
+------------------
+
+Each tile arrives as one frame (Interface Specification, section 2.2). The
+SoC reads the four header bytes, then length bytes of 1 to 32 each followed
+by that many payload bytes, and stops at the length byte 0. ``ENC`` tells
+the SoC whether the payload is Hextile (5) or ZRLE (16). Every tile taken
+from a slot takes a sequence number, so a gap in the numbers shows that
+frames were dropped (Interface Specification, section 5).
+
+The SoC writes the RFB rectangle header itself, with the tile's position
+following from the order of the tiles. For Hextile the payload follows the
+header as it is. For ZRLE the rectangle carries a four-byte length word ahead
+of the zlib data, and the chip cannot know it while it sends. The SoC must
+therefore hold the payload until the frame's end, or reserve the word, and
+write the sum of the frame's chunk lengths into it.
+
+Every ZRLE payload ends on a byte boundary with the sync flush ``00 00 FF
+FF``. ``FLAGS`` bit 0 marks the frame whose payload opens a new zlib stream
+with the header ``48 0D``. A ZRLE client keeps one zlib stream for its whole
+connection, so a flagged frame can only go to a client whose connection
+starts with it. A new stream begins after reset, after ``RESTART``, after
+``ENC_RST`` or ``SO_RST``, and after BIST. The SoC writes ``RESTART`` when a
+new client connects, and the first flagged frame after it is the first ZRLE
+frame that the new client receives. That frame can be the tile already in the
+encoder or the next ZRLE tile.
+
+4. Board Timing at the Pins
+===========================
+
+The budgets at the pins are those of the Interface Specification, section
+1.2, and every output is timed into 10 pF. The board must meet them as
+follows.
+
+- The video source launches ``vi_data``, ``vi_valid`` and ``vi_first`` from
+  its own ``vi_clk`` edge, and the chip samples them on the rising edge. The
+  source samples ``vi_ready`` on the rising edge and may send up to eight
+  more pixels after it sees ``vi_ready`` low (Interface Specification,
+  section 3.2).
+- ``so_data`` and ``so_valid`` change on the rising edge of ``so_clk_out``,
+  so the SoC samples them on its falling edge. After ``so_ready`` falls at
+  the pin, up to four more bytes arrive.
+- ``spi_miso`` is valid 15 ns after the falling edge of ``spi_sclk``. At
+  25 MHz this leaves 5 ns before the master's next rising edge, so a slower
+  clock is needed if the board's MISO path takes longer. ``spi_cs_n`` may rise
+  half a period after the last rising edge.
+
+Run r11 meets these budgets at the top in every mode and at every corner,
+with a worst setup slack of +0.210 ns and a worst hold slack of +0.051 ns
+over the core and port clocks. The metal fill is not in the extracted
+parasitics, and its effect on these figures has not been estimated.
+
+5. Test Modes on the Tester
+===========================
+
+Memory BIST runs over SPI in the functional mode, as in section 3.2. A run
+takes about 5,200 core cycles and tests all eight SRAM macros with March C-.
+``STATUS`` bits 15:8 name each failing macro (Interface Specification,
+section 6).
+
+Scan uses ``test_mode`` high, which runs every domain from ``clk`` and takes
+every domain reset from ``rst_n`` directly, so ``rst_n`` must stay high while
+patterns shift and capture. ``scan_en`` high selects shift. The four chains
+enter on ``vi_data[3:0]`` and leave on ``so_data[3:0]``, and shift at 25 MHz.
+Each chain takes 3,851 to 3,853 shift cycles in the layout of run r11, the
+partition's part included. The tester sequences and pattern use are given in
+the Test Procedures.
+
+6. Open Items
+=============
+
+The design is not signed off. The items still open are listed below, each
+with its figure.
+
+.. table:: Open items
+
+   ============================== ======================================================= ===========
+   Item                           Figure                                                  Source
+   ============================== ======================================================= ===========
+   Top ``routing`` check          The check counts the 41 signal pads' bond-pad           r07, r10,
+                                  terminals on TopMetal2 as 41 nets above Metal5. It is   r11
+                                  held as a fault of the sign-off command. The floorplan
+                                  check finds no signal wire above Metal5
+   Top verdict                    Run r11 failed only on three pending rows since         r11
+                                  removed. No full run has shown the verdict with the
+                                  updated list
+   Die outline                    4,910 by 1,890 um (9,279,900 um2) in run r11, under     r11
+                                  the specified 9,520,000 to 9,800,000 um2. The next
+                                  layout is built at 5,025 by 1,922 um, which moves every
+                                  pad and bond pad
+   Strict antenna deck            68 markers on 16 gates, all under a ratio of 210        r11
+                                  against 200: one top net at 209.7 on Metal2, one at
+                                  200.04 on Metal4, 12 SRAM pins in the partition at
+                                  200.7 to 207.6. The kit's own deck passes
+   Supply pad currents            The kit states no current limit for a supply pad.       r11
+                                  Of the four pads of each supply, two carry about
+                                  20 mA and the others about 0.1 mA, not yet analysed
+   ZRLE interval at the ports     7,296 core cycles per tile with both ports at 100 MHz,  bench, r11
+                                  above the encoder's 5,062 and the video port's 4,833.
+                                  The cause has not been analysed
+   Metal fill in timing           The fill is not in the extracted parasitics, and its    r11
+                                  effect has not been estimated
+   ============================== ======================================================= ===========
+
+The ZRLE interval matters to the board, because with a tile interval above
+the video port's 4,833 core cycles ``vi_ready`` holds back a source that
+sends tiles back to back. The ball identifiers of the package are not among
+the design's inputs and are missing from the Pad and Ball List, and the
+power-up order of the supplies is not stated (section 1.2).
