@@ -124,6 +124,102 @@ and ``scan_out[3:0]``. Its outputs come from registers and its inputs go
 into registers. In the RTL, ``scan_out`` is tied low, because scan stitching
 adds the chains after synthesis.
 
+2.4 Cell Count
+--------------
+
+The customer estimated about 31,000 cells for the whole chip. No estimate is
+given for a single unit, so the difference is known only for the total. The
+locked limits of 22,000 cells for the partition and 48,000 for the top are
+size limits, not estimates. The standard cells of each unit in run r11, with
+``PALETTE_ENTRIES`` at 8, are listed below.
+
+.. table:: Cells per unit (run r11)
+
+   ============================== ========== ============= ============= =============
+   Unit                           Estimate   Synthesis     Final         Added in
+                                                                         layout
+   ============================== ========== ============= ============= =============
+   ``rfbe_vin``                   --         2,040         2,921         +881
+   ``rfbe_tile_writer``           --         1,304         2,990         +1,686
+   ``rfbe_color``                 --         4,466         4,993         +527
+   ``rfbe_hextile``               --         18,419        29,692        +11,273
+   ``rfbe_zrle``                  --         2,982         3,167         +185
+   ``rfbe_encoder``               --         1,831         2,698         +867
+   ``rfbe_deflate``               --         23,839        29,942        +6,103
+   ``rfbe_framer``                --         2,670         3,568         +898
+   ``rfbe_sout``                  --         1,004         1,582         +578
+   ``rfbe_spi``                   --         283           404           +121
+   ``rfbe_regs``                  --         731           809           +78
+   ``rfbe_bist``                  --         220           326           +106
+   Clock, reset and test wrappers --         52            69            +17
+   Cells of no unit               --         0             72            +72
+   Clock tree                     --         0             5,375         +5,375
+   Total                          31,000     59,841        88,608        +28,767
+   Over the estimate                         +28,841       +57,608
+   ============================== ========== ============= ============= =============
+
+The figures count standard cells only. Macros, pads, bond pads and the
+193,284 fill cells of the two layouts are left out, and the kit has no tap
+cells. The synthesis column is the flat netlist of each level, whose totals
+are the sign-off figures of run r11 (36,043 cells at the top, of which 41
+are signal pads, and 23,839 in the partition). The final column includes
+tie cells, repair and hold buffers, antenna diodes and the clock tree.
+``rfbe_encoder`` counts only the cells outside its three encoders, and
+``rfbe_bist`` only the engine at the top, because the partition's engine is
+part of ``rfbe_deflate``. The cells of no unit are antenna diodes on nets
+driven only by a port, a pad or the partition.
+
+A register keeps its instance path in the flat netlist. Every other
+synthesized cell is placed in its unit by its Yosys name, taken from a
+second write of the same synthesis without renaming, and a cell added by the
+layout takes the unit of most of its loads. The table is printed by
+``scripts/unit_cells.py``.
+
+Most of the synthesized excess is flip-flops. Synthesis maps every RTL array
+to one flip-flop a bit, so both levels hold 15,409 flip-flops (11,517 at the
+top, 3,892 in the partition). The Hextile encoder alone holds 7,809 of them,
+and its 18,419 cells are more than half the estimate. The largest register arrays are listed below.
+Their write decoding and read selection are counted as logic of the same
+unit and were not separated.
+
+.. table:: Largest register arrays (run r11)
+
+   ====================================================== ==================== ============
+   Array                                                  Unit                 Flip-flops
+   ====================================================== ==================== ============
+   Subrectangle list of the merger (``list``, 128 x 16)   ``rfbe_hextile``     2,048
+   Subrectangle list of the emitter (``list``, 128 x 16)  ``rfbe_hextile``     2,036
+   Subtile indices being filled (``fill_index``)          ``rfbe_hextile``     1,024
+   Subtile indices being merged (``map_index``)           ``rfbe_hextile``     1,024
+   ``palette``, ``covered``, ``map_above``,               ``rfbe_hextile``     1,408
+   ``fill_above``, ``row_starts``
+   Video FIFO (``memory``, 32 x 17)                       ``rfbe_vin``         544
+   Chunk words (``chunk_word``, 2 x 8 x 32)               ``rfbe_framer``      512
+   Pixel store (``store_pixels``, ``store_index``)        ``rfbe_encoder``     420
+   Output FIFO (``memory``, 8 x 34)                       ``rfbe_sout``        272
+   Slot, thread, window, queue and input arrays           ``rfbe_deflate``     1,932
+   Total                                                                       11,220
+   ====================================================== ==================== ============
+
+Keeping every RTL register as a flip-flop of its own added 6.3% to the top's
+cells (run r09). Scan adds almost nothing, because each flip-flop is replaced
+one for one by the kit's scan flip-flop. Only the four scan-out multiplexers
+in synthesis and 10 lockup latches with 10 tie cells in the layout are
+added.
+
+The layout adds 28,767 cells:
+
+- 14,801 tie cells. The kit's flip-flops all have an asynchronous reset, so a
+  register without a reset has its ``RESET_B`` tied high, and placement
+  gives every tied pin a tie cell of its own. This accounts for 13,955 of
+  them, and the macros' bit-mask pins for another 736.
+- 5,847 buffers and inverters from port buffering and from slew,
+  capacitance and timing repair.
+- 5,375 cells of the clock tree, 393 of them delay cells.
+- 2,213 hold buffers and delay cells.
+- 511 antenna diodes.
+- 20 lockup latches and their tie cells.
+
 3. Encodings
 ============
 
@@ -361,9 +457,9 @@ tree. No chain ends on a synchronizer's first stage. ``scan_en`` and
 ``test_mode`` go straight to their loads and are never registered.
 
 With ``test_mode`` high the clock muxes run every domain from ``clk``, every
-domain reset is taken from ``rst_n`` after the synchronizer and the soft-reset
-gating, and the ``spi_cs_n`` reset is blocked, so shifted data never resets a
-flip-flop.
+domain reset is taken straight from ``rst_n`` by a bypass mux after its
+synchronizer, the soft-reset bit is blocked, and the ``spi_cs_n`` reset is
+blocked, so shifted data never resets a flip-flop.
 
 The three timing modes are listed below.
 
