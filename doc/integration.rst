@@ -215,6 +215,21 @@ with a worst setup slack of +0.210 ns and a worst hold slack of +0.051 ns
 over the core and port clocks. The metal fill is not in the extracted
 parasitics, and its effect on these figures has not been estimated.
 
+4.1 Tile rate at 100 MHz ports
+------------------------------
+
+With both port clocks at 100 MHz the board sees one frame about every 5,709
+core cycles in Hextile and 7,296 in ZRLE (48.4 and 61.8 us), on the desktop
+workload of 24 tiles (Design Specification, section 9.1). The encoder's
+capacity is higher (1,356 and 5,062 cycles a tile), but the video port takes
+4,836 core cycles for each tile, and with two tile slots a tile that holds
+its slot longer than that keeps the source waiting on ``vi_ready``. In
+Hextile the holds come from raw tiles at the stream port (about 10,000 cycles
+for 8,470 bytes), and in ZRLE from photo tiles in the deflate (about 31,000
+cycles each). A source that sends tiles back to back must therefore follow
+``vi_ready`` and must not count on a fixed tile rate. The interval depends on
+the mix and order of the tiles, and only this one workload has been run.
+
 5. Test Modes on the Tester
 ===========================
 

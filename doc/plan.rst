@@ -127,10 +127,12 @@ adds the chains after synthesis.
 2.4 Cell Count
 --------------
 
-The customer estimated about 31,000 cells for the whole chip. No estimate is
-given for a single unit, so the difference is known only for the total. The
-locked limits of 22,000 cells for the partition and 48,000 for the top are
-size limits, not estimates. The standard cells of each unit in run r11, with
+The customer's estimate for the whole chip is about 31,000 cells. No
+estimate is given for a single unit, so the difference is known only for the
+total. The locked limits of 22,000 cells for the partition and 48,000 for the
+top are size limits, not estimates. They count synthesized cells without
+buffers and ties, of which run r11 has 21,535 in the partition and 33,383 at
+the top. The standard cells of each unit in run r11, with
 ``PALETTE_ENTRIES`` at 8, are listed below.
 
 .. table:: Cells per unit (run r11)
@@ -175,12 +177,13 @@ second write of the same synthesis without renaming, and a cell added by the
 layout takes the unit of most of its loads. The table is printed by
 ``scripts/unit_cells.py``.
 
-Most of the synthesized excess is flip-flops. Synthesis maps every RTL array
-to one flip-flop a bit, so both levels hold 15,409 flip-flops (11,517 at the
-top, 3,892 in the partition). The Hextile encoder alone holds 7,809 of them,
-and its 18,419 cells are more than half the estimate. The largest register arrays are listed below.
-Their write decoding and read selection are counted as logic of the same
-unit and were not separated.
+Register arrays make up much of the synthesized design. Synthesis maps
+every RTL array to one flip-flop a bit, and both levels hold 15,409
+flip-flops (11,517 at the top, 3,892 in the partition). That is a quarter of
+their cells and half the estimate. The Hextile encoder alone holds 7,809 of
+them, and its 18,419 cells are more than half the estimate. The largest
+register arrays are listed below. Their write decoding and read selection
+are counted as logic of the same unit and were not separated.
 
 .. table:: Largest register arrays (run r11)
 
@@ -191,8 +194,7 @@ unit and were not separated.
    Subrectangle list of the emitter (``list``, 128 x 16)  ``rfbe_hextile``     2,036
    Subtile indices being filled (``fill_index``)          ``rfbe_hextile``     1,024
    Subtile indices being merged (``map_index``)           ``rfbe_hextile``     1,024
-   ``palette``, ``covered``, ``map_above``,               ``rfbe_hextile``     1,408
-   ``fill_above``, ``row_starts``
+   Palettes, cover maps, above maps and row starts        ``rfbe_hextile``     1,408
    Video FIFO (``memory``, 32 x 17)                       ``rfbe_vin``         544
    Chunk words (``chunk_word``, 2 x 8 x 32)               ``rfbe_framer``      512
    Pixel store (``store_pixels``, ``store_index``)        ``rfbe_encoder``     420
@@ -218,7 +220,7 @@ The layout adds 28,767 cells:
 - 5,375 cells of the clock tree, 393 of them delay cells.
 - 2,213 hold buffers and delay cells.
 - 511 antenna diodes.
-- 20 lockup latches and their tie cells.
+- 10 lockup latches and their 10 tie cells.
 
 3. Encodings
 ============
