@@ -11,7 +11,9 @@ Paxton-RFBE Design Review
 
 The plan was reviewed against the requirements by working concrete cases
 through it: ordinary operation, limits, errors, mode changes and budgets. A
-second review of the plan added cases P1 to P6. Every finding below showed a
+second review of the plan added cases P1 to P6. A third review covered the
+outline of the Design Specification, section 7.1, with its effect on sections
+7.2 and 8, and added cases O1 to O3. Every finding below showed a
 failing case. The table gives the case, its severity, the fix taken into the
 specification, and the test or run in this repository that covers it. No fix
 eased a requirement.
@@ -80,3 +82,62 @@ The cases of the second review are listed below.
    P6   Capture between former clock domains in scan was timed  medium   ``scan_en`` left free in mode ``shift``, so      Timing mode ``shift`` at sign-off
         in no mode                                                       shift and capture are both timed on ``clk``
    ==== ======================================================= ======== ================================================ ==========================================
+
+The cases of the outline review are listed below.
+
+.. table:: Outline review
+
+   ==== ======================================================= ======== ================================================ ==========================================
+   #    Failing case                                            Severity Fix                                              Covered by
+   ==== ======================================================= ======== ================================================ ==========================================
+   O1   The core's lower-left corner lies on the grid at        low      Section 7.1 states the grid: 9,052 sites by 328  Floorplan check in CI (core outline, pad
+        (340.32, 340.20) um, the first multiples of 0.48 and             rows (4,344.96 by 1,239.84 um) at (340.32,       ring clear of the core)
+        3.78 um at or above 340 um, as the tile-buffer height y          340.20) um. The east edge keeps 339.72 um, and
+        = 1,388.70 um implies. From there 9,052 sites end at x           the 0.28 um comes from the 3 um between the core
+        = 4,685.28 um, only 339.72 um from the east die edge,            ring's 17 um and the I/O cells. The die stays
+        so 9,051 sites fit. The die height of 1,922 um follows           5,025 by 1,922 um
+        from the unsnapped 1,242 um, not from 1,239.84 + 680 =
+        1,919.84 um
+   O2   Section 7.2 still gives a channel of about 400 um       medium   Section 7.2 takes its figures from section 7.1:  Floorplan check in CI (macro positions and
+        between the tile-buffer rows, against 657 um in section          a channel of 657 um, the 100 um column gap and   keep-outs)
+        7.1 (y = 731.54 to 1,388.70 um). The tile writer,                776 um from tb2 to the partition
+        colour analyzer, Hextile encoder and ZRLE encoder
+        placed there hold 40,842 cells in run r11, about 0.81
+        mm2 at the mean of 19.9 um2 a cell (estimate), but a
+        400 um channel across the 1,668.96 um of the two
+        columns gives 0.67 mm2
+   O3   The requirements add the outline to the sign-off        medium   Section 7.1 states the outline goal of the       Sign-off of the top (die area and
+        targets at the RTL freeze and relax no target. Section           sign-off limits (die area 9,520,000 to 9,800,000 utilization limits); floorplan check in CI
+        10 puts the freeze at commit 6d55aa1, and the new die            um2) and the reason: 55.9% flat utilization in
+        of 9,658,050 um2 is 378,150 um2 (4.1%) larger than the           run r11 against the required 53%, so the die
+        earlier 4,910 by 1,890 um (9,279,900 um2). The plan              grows to meet a requirement
+        names no locked die area, so a limit set at the freeze
+        fails the new die, or the new figure eases that limit
+   ==== ======================================================= ======== ================================================ ==========================================
+
+The following cases of the outline review passed. The macro sizes of the kit
+(784.48 by 191.34 um and 236.8 by 191.34 um) give 1.096 mm2, and 2.859 mm2
+over 0.53 gives 5.394 mm2, or 4,345 by 1,242 um at 3.5 to 1. The width of
+4,344.96 um is exactly 9,052 sites and the height of 1,239.84 um exactly 328
+rows, so utilization is 53.07%, and the earlier die gives the stated 55.9%.
+The figure lies 0.07 points above 53% because the height was rounded down,
+and 329 rows would give 52.9% with a die 1,924 um high. The 340 um ring agrees
+with the kit's I/O cells (80 by 180 um, corner cells of 180 by 180 um, a pad
+pin 70 um wide). The south row's 36 cells take 2,880 um of the 4,385 um span at
+a pitch of 121.8 um, the north row's 17 pads lie 257.9 um apart, and the east
+and west spans of 1,282 um hold one supply pair each. The 57 pads match the 41
+signal and 16 supply pads of the requirements, and neither the requirements
+nor the kit's LEF set a die-area bound or a pad pitch below the 80 um cell.
+Every signal pin of both macro types lies on the edge at y = 0, so R0 faces
+south and MX north as section 7.2 states. The partition's west edge lies
+776 um east of tb2 (the core width less 1,900 um and the 1,668.96 um of the two
+columns), its south edge lies 259.84 um above the south band, and its own
+figures (68.8% used, a loop channel of 397 um) are unchanged. In section 8 the
+VDD pad's TopMetal2 pin is 65 um wide, the vss bus (160 to 178 um into the
+cell) is the innermost TopMetal1 bus, the VSS pad has no TopMetal2 pin, and the
+corner cells carry both core buses around the pad ring. The grid pitch of
+75.6 um is 20 rows, an 80 um VSS pad covers one or two regular straps, and
+24 mV and 12 mV add up to the 36 mV of 3% at 1.2 V. The pad order itself and
+the IR-drop and current-density figures were not checked, because the plan
+cites the pad order from the Interface Specification, section 1.1, and
+section 8 gives no supply current and no ring or strap width.

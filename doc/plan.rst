@@ -489,18 +489,25 @@ standard cells of both levels and the eight macros over the chip's core,
 without fill cells, and a script of the project's own computes it
 (``make own-utilization``).
 
-The outline is derived from the areas that run r11 measured on the frozen
-RTL, with the clock trees, scan and every repair in place. The standard cells
+The sign-off limits fix the die area at 9,520,000 to 9,800,000 um2, the dies
+of 54% and 52% flat utilization. The earlier die of 4,910 by 1,890 um
+(9,279,900 um2) reached 55.9% in run r11 against the required 53%, so the die
+grows to meet the requirement. The outline is derived from the areas that
+run r11 measured on the frozen RTL, with the clock trees, scan and every
+repair in place. The standard cells
 of both levels take 1.763 mm2 (88,608 cells) and the macros 1.096 mm2 (seven
 512x64 macros of 784.48 by 191.34 um and one 512x16 macro of 236.8 by
 191.34 um), 2.859 mm2 together. The core therefore needs 2.859 / 0.53 =
-5.394 mm2, which at 3.5 to 1 is 4,345 by 1,242 um. On the site and row grid
-the core is 4,344.96 by 1,239.84 um (5.387 mm2), so utilization is expected
-at 53.1%.
+5.394 mm2, which at 3.5 to 1 is 4,345 by 1,242 um. On the site (0.48 um)
+and row (3.78 um) grid the core starts at (340.32, 340.20) um and holds 9,052
+sites by 328 rows, 4,344.96 by 1,239.84 um (5.387 mm2), so utilization is
+expected at 53.1%.
 
 The pad ring takes 340 um on each side: a 70 um seal ring, a 70 um bond pad,
 the 180 um I/O cell and 20 um for the core ring. The die is therefore 5,025
-by 1,922 um (9.658 mm2). The south edge holds 36 pads (32 signals and two
+by 1,922 um (9.658 mm2), from the core before snapping. The snapped core
+leaves 339.72 um to the east edge and 341.96 um to the north edge, and the
+core ring's 17 um fits either way. The south edge holds 36 pads (32 signals and two
 supply pairs) in the 4,385 um between its corner cells, a pitch of about
 122 um for 80 um cells. The north edge holds 17 pads (nine signals and the
 four core supply pairs) at a pitch of about 258 um, and each of the east and
@@ -544,9 +551,10 @@ south-east pads.
   launch under the stream pads.
 - The tile buffers fill the west in two columns. tb0 and tb2 sit on the north
   edge (R0, pins south), and tb1 and tb3 on the south band (MX, pins north).
-  The channel of about 400 um between them holds the tile writer, colour
+  The channel of 657 um between them holds the tile writer, colour
   analyzer, Hextile merger and ZRLE encoder. A 100 um gap between the columns
-  lets the video path reach the channel.
+  lets the video path reach the channel, and 776 um of core lie between tb2
+  and the partition.
 - The partition takes the north-east, 1,900 by 780 um. Inside it link0
   (R0) and link1 (MX) face each other across the loop channel, so that both
   address pin groups lie within about 300 um of the chain-step logic. hist
