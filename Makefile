@@ -28,6 +28,7 @@ bench:
 -include flow/gds.mk
 -include flow/own.mk
 -include flow/pads.mk
+-include flow/unit_cells.mk
 
 # ---------------------------------------------------------------- continuous integration
 ci:

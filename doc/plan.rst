@@ -175,7 +175,7 @@ A register keeps its instance path in the flat netlist. Every other
 synthesized cell is placed in its unit by its Yosys name, taken from a
 second write of the same synthesis without renaming, and a cell added by the
 layout takes the unit of most of its loads. The table is printed by
-``scripts/unit_cells.py``.
+``make unit-cells``.
 
 Register arrays make up much of the synthesized design. Synthesis maps
 every RTL array to one flip-flop a bit, and both levels hold 15,409
