@@ -29,6 +29,8 @@ bench:
 -include flow/own.mk
 -include flow/pads.mk
 -include flow/unit_cells.mk
+-include flow/handoff.mk
+-include flow/fill_effect.mk
 
 # ---------------------------------------------------------------- continuous integration
 ci:

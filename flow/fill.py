@@ -44,6 +44,11 @@ for metal, number in METALS.items():
 # A slot is the filler space wide, and the slots are one largest piece apart.
 CUT_METALS     = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 CUT_SPACE_UM   = 0.42      # MFil.b, MFil.c
+# Fill pieces keep this far from the drawn metal of their own layer. At the
+# rule's 0.42 um, fill treated as grounded cost 0.37 to 0.44 ns of setup at
+# the slow corner (fill effect, run r11). Metal2, whose pin stubs are
+# everywhere, keeps a smaller gap to stay above its 35% global density.
+CUT_WIRE_GAP_UM = {"Metal1": 1.0, "Metal2": 0.7, "Metal3": 1.5, "Metal4": 1.5, "Metal5": 1.5}
 CUT_WIDTH_UM   = 1.0       # MFil.a1
 CUT_PIECE_UM   = 5.0       # MFil.a2
 CUT_TRANS_UM   = 1.0       # MFil.d
@@ -223,7 +228,8 @@ def cut_work(job):
     if free.is_empty():
         return name, [], 0
     blocked = die.shapes(DFPAD, around).sized(die.um(PAD_GAP_UM))
-    keepouts = [((number, 0), space), ((number, PIN), space), ((number, SLIT), 0), ((number, NOFILL), 0),
+    gap = die.um(CUT_WIRE_GAP_UM[name])
+    keepouts = [((number, 0), gap), ((number, PIN), gap), ((number, SLIT), 0), ((number, NOFILL), 0),
                 (NO_METAL_FILLER, 0), (TRANS, die.um(CUT_TRANS_UM))]
     for spec, distance in keepouts:
         shapes = die.shapes(spec, around, inside_macros=False)

@@ -1,0 +1,228 @@
+.. ============================================================================
+.. reports.rst : timing, IR drop and scan chains of the final layouts
+.. ============================================================================
+.. The tables between the handoff markers are written by scripts/handoff.py
+.. (make handoff-rst) from the package that make handoff builds.
+
+=====================================
+Paxton-RFBE Timing and IR Reports
+=====================================
+
+1. Design
+=========
+
+Paxton-RFBE is built at two levels. The partition ``rfbe_deflate`` is
+hardened on its own and placed as a block in the chip top ``rfbe_chip``,
+which holds the pad ring, the tile-buffer macros and every other unit. This
+document gives the timing of both routed levels in every mode at the kit's
+three corners, the static IR drop of each core rail and the order of the
+scan chains, all taken from the final databases of one run.
+
+.. handoff begin run
+
+The tables were generated from run r11 by ``make handoff
+HANDOFF_FROM=/var/cache/rfbe-build/h_handoff/r11
+HANDOFF_IR_rfbe_chip=build/so_chip_r11_keep/ir`` at commit 1ce310115fde,
+working tree modified (15 paths). The parasitics of ``rfbe_deflate`` are the
+sign-off run's extraction and those of ``rfbe_chip`` the flow's own extraction
+of the final database.
+
+.. handoff end run
+
+Each level is delivered with the views listed below. The partition's
+abstract is the flow's own. The chip's is written from its final database.
+
+.. table:: Views of each level
+
+   ==================== ========================================================================
+   View                 Content
+   ==================== ========================================================================
+   GDS                  Final layout, for the chip with seal ring and metal fill
+   LEF                  Abstract with every occupied layer blocked
+   Liberty              Timing model of each corner, from the functional mode
+   Netlist              Final Verilog netlist without filler cells
+   SPEF                 Extracted parasitics of each corner
+   SDC                  Constraint files of the level, every mode with the files it sources
+   Scan description     Chain order from scan input to scan output
+   ==================== ========================================================================
+
+The Liberty views are written with the clock ports left undriven, since the
+model would otherwise carry the board driver in every arc. The chip's board
+constraints drive every input, so the clock ports (``clk``, ``vi_clk``,
+``so_clk``, ``spi_sclk``) are taken out of ``set_driving_cell`` while its
+views are written. Each view is written with its own corner's parasitics,
+so the partition's slow and fast views differ from the flow's, which carry
+nominal RC at every corner, by about 50 ps in clock-to-output (the typical
+views are equal). Note that the partition's SDC sources the sign-off
+command's ``sdc.tcl`` for its port budgets, so it can be read only where that
+file is installed.
+
+2. Timing
+=========
+
+2.1 Conditions
+--------------
+
+Every mode that the sign-off configuration lists (``func``, ``shift`` and
+``bist``) is timed at each corner in an OpenROAD session of its own, with
+propagated clocks, the level's own SDC and the on-chip variation of 5% that
+it sets. The corners are listed below.
+
+.. table:: Corners
+
+   ====== ================= ========================= ============================ ===================
+   Corner Standard cells    SRAM macros               Pads                         Wire capacitance
+   ====== ================= ========================= ============================ ===================
+   slow   1.08 V, 125 C     1.08 V, 125 C             1.08 V and 3.0 V, 125 C      1.12 x nominal
+   typ    1.20 V, 25 C      1.20 V, 25 C              1.2 V and 3.3 V, 25 C        nominal
+   fast   1.32 V, -40 C     1.32 V, -55 C             1.32 V and 3.6 V, -40 C      0.88 x nominal
+   ====== ================= ========================= ============================ ===================
+
+The kit's extraction rules give nominal RC only. The SPEF of the slow and the
+fast corner is the nominal extraction with its capacitance unit scaled, as the
+sign-off command derives its maximum and minimum RC. Wire resistance is left
+at nominal.
+
+All slacks are estimates, because the extraction leaves out the metal fill
+that the chip's GDS carries. The chip times the partition through the
+partition's Liberty views (the flow's, written at nominal RC), not flat. The
+kit characterises both SRAM macros at every corner, so no slack rests on a
+typical-only SRAM model. The fast SRAM view is characterised at -55 C
+against -40 C for the cells.
+
+The sign-off command times the same databases with port budgets and drivers
+of its own configuration and with another copy of the standard-cell Liberty
+files, so its slacks differ from these. For run r11 it reports a worst setup
+slack of +0.059 ns for the partition and +0.210 ns for the chip in mode
+``func`` at the slow corner.
+
+A failing endpoint has a negative slack. The ten worst setup paths and the
+ten worst hold paths are reported for every mode at every corner, one path
+for each endpoint, over all path groups.
+
+2.2 Partition
+-------------
+
+The partition is timed as follows.
+
+.. handoff begin timing rfbe_deflate
+
+.. table:: Timing of ``rfbe_deflate`` (estimates), run r11
+
+   ===== ====== ============== ============== ======= ============= ============= =======
+   Mode  Corner Setup WNS (ns) Setup TNS (ns) Failing Hold WNS (ns) Hold TNS (ns) Failing
+   ===== ====== ============== ============== ======= ============= ============= =======
+   func  slow   +0.011         0              0       +0.063        0             0
+   func  typ    +2.173         0              0       +0.026        0             0
+   func  fast   +2.516         0              0       +0.003        0             0
+   shift slow   +8.864         0              0       +0.063        0             0
+   shift typ    +11.157        0              0       +0.026        0             0
+   shift fast   +12.522        0              0       +0.003        0             0
+   bist  slow   +0.011         0              0       +0.063        0             0
+   bist  typ    +2.173         0              0       +0.026        0             0
+   bist  fast   +2.516         0              0       +0.003        0             0
+   ===== ====== ============== ============== ======= ============= ============= =======
+
+.. handoff end timing rfbe_deflate
+
+2.3 Chip
+--------
+
+The chip is timed as follows.
+
+.. handoff begin timing rfbe_chip
+
+.. table:: Timing of ``rfbe_chip`` (estimates), run r11
+
+   ===== ====== ============== ============== ======= ============= ============= =======
+   Mode  Corner Setup WNS (ns) Setup TNS (ns) Failing Hold WNS (ns) Hold TNS (ns) Failing
+   ===== ====== ============== ============== ======= ============= ============= =======
+   func  slow   +0.027         0              0       +0.121        0             0
+   func  typ    +0.773         0              0       +0.051        0             0
+   func  fast   +0.938         0              0       +0.006        0             0
+   shift slow   +3.604         0              0       +0.127        0             0
+   shift typ    +7.417         0              0       +0.051        0             0
+   shift fast   +9.415         0              0       +0.006        0             0
+   bist  slow   +0.027         0              0       +0.121        0             0
+   bist  typ    +0.773         0              0       +0.051        0             0
+   bist  fast   +0.938         0              0       +0.006        0             0
+   ===== ====== ============== ============== ======= ============= ============= =======
+
+.. handoff end timing rfbe_chip
+
+3. IR Drop
+==========
+
+The drop is the sign-off command's static analysis of each rail, with its
+supply ideal at the rail's pins and the cell currents of the workload's
+port-rate half at the typical corner. At the chip, the pads' own current is
+left out. The partition may drop 1.0% of the 1.2 V supply and the chip 2.0%,
+as listed below.
+
+.. handoff begin ir
+
+.. table:: Static IR drop, run r11
+
+   ================ ==== ========== ================== ========= =============
+   Level            Rail Worst (mV) Worst (% of 1.2 V) Mean (mV) Worst at (um)
+   ================ ==== ========== ================== ========= =============
+   ``rfbe_deflate`` VDD  0.534      0.045              0.103     (1677, 628)
+   ``rfbe_deflate`` VSS  0.413      0.034              0.102     (1884, 623)
+   ``rfbe_chip``    VDD  17.078     1.423              15.073    (3630, 1159)
+   ``rfbe_chip``    VSS  15.293     1.274              14.084    (2578, 839)
+   ================ ==== ========== ================== ========= =============
+
+.. handoff end ir
+
+A drop map of each rail is delivered as a picture, with the worst drop of
+each square of 1/200 of the level's longer side in ten steps of colour.
+
+4. Scan Chains
+==============
+
+Each level has four scan chains. Every chain of the chip runs from its
+``vi_data`` input through the top's scan cells and a lockup latch wherever
+it changes clock tree, and ends through the partition's chain of the same
+index at the scan-out mux of its ``so_data`` output. The order is traced
+from the final database, through buffers and hold-repair delay cells, and
+compared with the stitching record that placement writes. Shift cycles count
+a falling-edge cell (``u_core/u_spi``) together with the rising-edge cell
+ahead of it, so a chip chain can shift in fewer cycles than it has cells.
+
+The partition's chains are listed below.
+
+.. handoff begin scan rfbe_deflate
+
+.. table:: Scan chains of ``rfbe_deflate``, run r11
+
+   ===== ========== =========== ============ ==========
+   Chain Scan in    Scan out    Shift cycles Scan cells
+   ===== ========== =========== ============ ==========
+   0     scan_in[0] scan_out[0] 973          973
+   1     scan_in[1] scan_out[1] 973          973
+   2     scan_in[2] scan_out[2] 973          973
+   3     scan_in[3] scan_out[3] 973          973
+   ===== ========== =========== ============ ==========
+
+The traced order agrees with the flow's stitching record in every chain.
+
+.. handoff end scan rfbe_deflate
+
+The chip's chains are listed below.
+
+.. handoff begin scan rfbe_chip
+
+.. table:: Scan chains of ``rfbe_chip``, run r11
+
+   ===== ========== ========== ============ ==========
+   Chain Scan in    Scan out   Shift cycles Scan cells
+   ===== ========== ========== ============ ==========
+   0     vi_data[0] so_data[0] 3852         3852
+   1     vi_data[1] so_data[1] 3853         3853
+   2     vi_data[2] so_data[2] 3852         3852
+   3     vi_data[3] so_data[3] 3851         3852
+   ===== ========== ========== ============ ==========
+
+The traced order agrees with the flow's stitching record in every chain.
+
+.. handoff end scan rfbe_chip

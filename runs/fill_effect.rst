@@ -1,0 +1,209 @@
+.. ============================================================================
+.. fill_effect.rst : metal fill in the extracted parasitics of run r11
+.. ============================================================================
+
+=================================================
+Fill Effect: Metal Fill in the Parasitics of r11
+=================================================
+
+The metal fill is drawn into the chip's GDS after routing, so neither the
+flow's extraction nor the sign-off command's sees it. The sign-off command
+extracts with OpenRCX (``extract_parasitics``) and the kit's
+``IHP_rcx_patterns.rules``, from its own export of the level's
+``final.odb`` alone, once at nominal RC. Its slow and fast corners are
+copies of that SPEF whose capacitance unit is 1.12 and 0.88 pF, with
+resistance unchanged. The parasitics script and log of its last runs show
+this, and its nominal SPEF of either level is identical to the one
+extracted here without fill.
+
+Method
+------
+
+``make fill-effect LEVEL=...`` (``flow/fill_effect.mk``) runs
+``scripts/fill_effect.py``, which takes the shapes of the ``fill_Metal1``
+to ``fill_Metal5``, ``fill_TopMetal1`` and ``fill_TopMetal2`` cells from
+the chip's GDS, clips them to the level's outline, moves them into the
+level's coordinates and cuts them into rectangles. ``flow/fill_effect.tcl``
+then extracts the level twice with the sign-off command's rules, without
+and with the fill. OpenRCX ignores ``dbFill`` shapes and obstructions, and
+special nets of signal type, but counts the wires of a supply net in every
+coupling. A test on one 816 um Metal3 net beside a 1 um plate at 0.42 um
+gave 76.8 fF with the plate as ``dbFill``, as an obstruction or as a
+special signal net, and 108.0 fF with it as a wire of a ground net. The
+fill therefore enters as the wires of a special ground net. The extractor
+then also changes some wire resistances beside the fill, by +0.05% in
+total over the partition.
+
+Each SPEF is scaled for the corners as the sign-off command does, and each
+mode and corner is timed in its own OpenROAD session with the kit's
+Liberty, the committed SDC, propagated clocks, on-chip variation and
+recovery, removal and gating checks, the SPEF being read again after the
+SDC. Clock-pin slew is the worst rise or fall slew over the register clock
+pins that a clock reaches, macros aside, which gives the same pin counts
+as the sign-off command's ``clocks`` check (3,892 and 11,527).
+
+The fill is taken to be grounded. Real fill floats, so this is an upper
+bound on the capacitance it adds, and every figure with fill below is an
+estimate. How far floating fill stays below the bound depends on how much
+of each piece's capacitance goes to quiet conductors rather than to the
+wire beside it, and was not measured. To show how the results scale, both
+levels were also run with half of the change that the fill makes to each
+capacitance and resistance (``--fill-share 0.5``). The setup losses at
+half share are 0.40 to 0.51 of those at full share, so setup slack is close
+to linear in the added capacitance. Clock-pin slew is not, since the top's
+worst pin gains 4.93 ps at half share and 15.43 ps at full share.
+
+Fill and capacitance
+--------------------
+
+The chip's r11 GDS holds 993,308 fill rectangles on the seven metal
+layers, of which 229,768 lie over the partition. The following table gives
+the added net capacitance at nominal RC.
+
+.. table:: Net capacitance without and with grounded fill (estimate)
+
+   ================ ====== ============ ========= ========== ===========
+   Level            Nets   Without (pF) With (pF) Median net 90% of nets
+   ================ ====== ============ ========= ========== ===========
+   ``rfbe_deflate`` 31,240 284.4        325.3     +11.1%     +27.3%
+   ``rfbe_chip``    56,737 511.4        606.7     +14.7%     +33.6%
+   ================ ====== ============ ========= ========== ===========
+
+Results
+-------
+
+The next two tables give the worst slack in ns without and with the fill.
+The mode ``bist`` reads the SDC of ``func`` and gives the same figures, so
+it shares their rows. TNS is zero without fill everywhere, and zero with
+fill except where it is given. Hold TNS is zero in every case.
+
+.. table:: ``rfbe_deflate``, slack in ns without and with grounded fill (estimate)
+
+   ============ ====== ======== ======== ======= ========= ======= ======= =======
+   Mode         Corner Setup    Setup    Change  Setup TNS Hold    Hold    Change
+                       without  with             with      without with
+   ============ ====== ======== ======== ======= ========= ======= ======= =======
+   func, bist   slow   +0.0106  -0.3635  -0.3740 -8.231    +0.0632 +0.1366 +0.0734
+   func, bist   typ    +2.1729  +2.0709  -0.1020 0         +0.0264 +0.0710 +0.0445
+   func, bist   fast   +2.5158  +2.4603  -0.0554 0         +0.0027 +0.0276 +0.0249
+   shift        slow   +8.8644  +8.1779  -0.6865 0         +0.0632 +0.1366 +0.0734
+   shift        typ    +11.1570 +10.7723 -0.3847 0         +0.0264 +0.0709 +0.0445
+   shift        fast   +12.5221 +12.3084 -0.2137 0         +0.0027 +0.0276 +0.0249
+   ============ ====== ======== ======== ======= ========= ======= ======= =======
+
+.. table:: ``rfbe_chip`` (partition by its r11 views), slack in ns without and with grounded fill (estimate)
+
+   ============ ====== ======== ======== ======= ========= ======= ======= =======
+   Mode         Corner Setup    Setup    Change  Setup TNS Hold    Hold    Change
+                       without  with             with      without with
+   ============ ====== ======== ======== ======= ========= ======= ======= =======
+   func, bist   slow   +0.0266  -0.4116  -0.4382 -22.701   +0.1205 +0.1114 -0.0091
+   func, bist   typ    +0.7727  +0.7119  -0.0608 0         +0.0513 +0.0589 +0.0076
+   func, bist   fast   +0.9376  +0.9041  -0.0335 0         +0.0056 +0.0206 +0.0150
+   shift        slow   +3.6039  +3.2329  -0.3711 0         +0.1274 +0.1114 -0.0160
+   shift        typ    +7.4168  +7.1963  -0.2205 0         +0.0512 +0.0589 +0.0077
+   shift        fast   +9.4154  +9.2794  -0.1359 0         +0.0056 +0.0206 +0.0150
+   ============ ====== ======== ======== ======= ========= ======= ======= =======
+
+Clock-pin slew at the typical corner, the same in every mode, is given in
+the following table.
+
+.. table:: Worst clock-pin slew at the typical corner (estimate with fill)
+
+   ================ ======== ======== ======= ===========================================
+   Level            Without  With     Change  Pin
+   ================ ======== ======== ======= ===========================================
+   ``rfbe_deflate`` 127.00   137.18   +10.18  ``u_engine/entry_reach[3][1]_reg/CLK``
+   ``rfbe_chip``    146.69   162.11   +15.43  ``u_core/u_vin/pixel_data[0]_reg/CLK``
+   ================ ======== ======== ======= ===========================================
+
+The figures without fill are not the sign-off command's. The command reads
+revision 0.1.3 of the standard-cell Liberty, while the project reads the
+kit's revision 0.1.4, whose input pins carry capacitance ranges. The
+worst endpoints and clock pins are the same, but the slack differs by
+0.05 ns (partition setup) to 0.18 ns (chip setup). The following table
+therefore adds the changes, at full and at half share, to the r11 sign-off
+figures.
+
+.. table:: The r11 sign-off margins with the fill's change added (estimate)
+
+   ====================================== ========= ======== ========== ==========
+   Margin                                 Sign-off  Change   With fill  Half share
+   ====================================== ========= ======== ========== ==========
+   Partition setup, func slow (ns)        +0.059    -0.374   -0.315     -0.119
+   Chip setup, func slow (ns)             +0.210    -0.438   -0.228     -0.011
+   Chip clock-pin slew, typical (ps)      145.96    +15.43   161.39     150.89
+   Partition clock-pin slew, typical (ps) 126.08    +10.18   136.26     131.30
+   Partition hold, fast (ns)              +0.018    +0.025   +0.043     +0.037
+   Chip hold, fast (ns)                   +0.051    +0.015   +0.066     +0.073
+   ====================================== ========= ======== ========== ==========
+
+Three margins turn into misses with grounded fill: setup at the slow corner
+on both levels, and the chip's clock-pin slew. All three still miss at half
+share, the top's narrowly. By the linear scaling of setup, the partition
+meets setup only if the fill adds less than about a sixth of the bound.
+Hold improves at the fast corner on both levels. At the chip's slow corner
+it loses at most 0.016 ns, which leaves +0.111 ns.
+
+The flat chip timing (``scripts/flat_timing.py``, nominal RC at every
+corner) was also run with the nominal SPEFs with fill of both levels in
+place of their ``final.spef``. Its setup at func slow
+goes from +0.073 to +0.007 ns and its hold at fast from +0.012 to +0.007
+ns, so it still passes under its own nominal-RC convention.
+
+Paths that lose most
+--------------------
+
+In the partition the worst endpoints with fill are
+``u_hist/read_data[6]_reg`` to ``u_engine/link1_enable_reg/D`` (+0.026 to
+-0.363 ns) and ``u_engine/queue_head[*]_reg`` to
+``u_engine/entry_old[*][7]_reg/D`` (about -0.37 ns each). The largest loss
+among endpoints below 0.5 ns with fill is
+``u_engine/next_ptr[3]_reg`` to ``u_engine/admit_bucket[*]_reg/D`` (up to
+-0.79 ns). The SRAM read path ``u_hist/u_macro/A_DOUT[8]`` to
+``u_hist/read_data[8]_reg/D``, the worst without fill, loses 0.072 ns
+(to -0.061 ns). Of the 64 endpoints that fail at func slow, 61 are in
+``u_engine`` and 3 in ``u_hist``.
+
+At the top the worst endpoints are ``u_core/u_encoder/op_pixels[*]_reg`` to
+``u_core/u_encoder/u_color/palette[122]_reg/D`` (+0.027 to -0.412 ns) and
+``u_merge/map_index[0][18]_reg`` to ``u_merge/list[1526]_reg/D`` (-0.349
+ns). The largest loss is ``u_hextile/u_emit/state[2]_reg`` to
+``u_emit/hex_data[10]_reg/D``, from +1.124 to +0.011 ns. The worst path
+to ``palette[122]_reg`` has 7.69 ns of data path without fill and 8.10 ns
+with it (from another ``op_pixels`` bit), while its launch and capture
+clocks both arrive about 0.25 ns later and nearly cancel.
+
+Not checked
+-----------
+
+- Fill is treated as grounded. The floating case was not extracted.
+  OpenRCX writes most couplings as ground capacitance, so the coupling to
+  each fill piece cannot be read from its SPEF and reduced.
+- The extractor's pattern tables were not checked against a field solver
+  for neighbours as wide as fill pieces (1 to 10 um).
+- The top is timed with the partition's r11 Liberty views, which carry no
+  fill. The partition's own figures and the flat run cover it.
+- Fill outside the partition's outline and the top's wires over the
+  partition are left out of the partition's extraction. Activ and GatPoly
+  fill are left out at both levels.
+- Both levels take their fill from the r11 chip GDS. The chip will be
+  rebuilt on a new outline, which moves the fill over the partition, so
+  both targets must run again on the new GDS.
+- Crosstalk is not analysed, as in sign-off.
+
+Each run writes its table, the paths and the misses to
+``build/fill_effect/LEVEL/fill_effect.txt``, and it exits with status 1
+when a margin turns into a miss. Runs took about 4 minutes (partition) and
+8 minutes (chip) with two sessions of two threads at a time.
+
+The check was seen to fail on bad input. ``tests/cases/fill_effect/run.sh``
+feeds it an unparsed line, a missing endpoint file, a missing report
+section, a missing input and a slack below zero, and each ends the run with
+exit status 1. A GDS older than the level's database, and fill whose
+outline is not the database's die area, stop the run too. A rerun of the
+chip was started while the chip was being rebuilt. Its database changed
+under the timing sessions, and the run stopped because the number of
+drivers without parasitics differed with and without fill (662 and 2,384).
+The chip's figures above come from the run before it, which read the r11
+database throughout.

@@ -1,0 +1,107 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run.sh : handoff checks on small good and bad inputs
+# ============================================================================
+
+set -u
+cd "$(dirname "$0")/../../.."
+
+cases=tests/cases/handoff
+python=${PYTHON_EXE:-python3}
+work=$(mktemp -d /tmp/handoff_cases.XXXXXX)
+trap 'rm -rf "$work"' EXIT
+passed=0
+failed=0
+
+# A case: its name, the exit code expected, a text that the output must
+# hold, and the command
+case_run() {
+  local name=$1 expect=$2 line=$3
+  shift 3
+  "$@" > "$work/$name.log" 2>&1
+  local code=$?
+  if [ "$code" -ne "$expect" ]; then
+    failed=$((failed + 1)); echo "FAIL $name: exit $code, expected $expect"; tail -5 "$work/$name.log"
+  elif ! grep -qF -- "$line" "$work/$name.log"; then
+    failed=$((failed + 1)); echo "FAIL $name: no line '$line'"; tail -5 "$work/$name.log"
+  else
+    passed=$((passed + 1)); echo "PASS $name"
+  fi
+}
+
+# ---------------------------------------------------------------- scan
+dump() {
+  FLOW_LEVEL=rfbe_deflate FLOW_OUT="$work" FLOW_SETUP=$cases/scan/setup.tcl HANDOFF_VERILOG=$cases/scan/$1.v \
+    HANDOFF_DUMP="$work/$1.dump" openroad -no_init -no_splash -exit flow/handoff_scan.tcl
+}
+for netlist in good broken orphan; do
+  case_run dump_$netlist 0 "" dump $netlist
+done
+case_run scan_good    0 "scan: chain 1 scan_in[1] to scan_out[1], length 2, 3 elements" \
+  python3 scripts/handoff_scan.py "$work/good.dump" "$work/good_scan.txt"
+case_run scan_broken  1 "scan: FAIL chain 1 stops at net b0 after b0_reg/SCD" \
+  python3 scripts/handoff_scan.py "$work/broken.dump" "$work/broken_scan.txt"
+case_run scan_orphan  1 "scan: FAIL 1 scan cells are on no chain, first c0_reg" \
+  python3 scripts/handoff_scan.py "$work/orphan.dump" "$work/orphan_scan.txt"
+head -c 20000 "$work/good.dump" | head -n 30 > "$work/cut.dump"
+case_run scan_cut_dump 1 "scan: FAIL $work/cut.dump: no end line" \
+  python3 scripts/handoff_scan.py "$work/cut.dump" "$work/cut_scan.txt"
+
+# ---------------------------------------------------------------- timing reports
+timing() {
+  python3 scripts/handoff.py parse-timing "$@"
+}
+case_run timing_good      0 "setup_wns 2.516, setup_tns 0.000" timing $cases/timing/good.txt
+case_run timing_truncated 1 "no complete hold paths section" timing $cases/timing/truncated.txt
+case_run timing_disagree  1 "worst setup path 2.516 ns, setup_wns 1.516" timing $cases/timing/disagree.txt
+case_run timing_unparsed  1 "unparsed line 'hold_wns INF'" timing $cases/timing/unparsed.txt
+case_run timing_missing   1 "missing or empty file $work/none.txt" timing "$work/none.txt"
+
+# ---------------------------------------------------------------- IR
+python3 $cases/ir_case.py "$work/ir"
+case_run ir_good     0 "IR VDD: worst drop 1.300 mV (0.108% of 1.2 V) at u_cell_11" \
+  $python scripts/handoff.py ir --level rfbe_deflate --out "$work/out" --ir "$work/ir/good"
+case_run ir_unparsed 1 "VDD.voltage.csv:7: unparsed line" \
+  $python scripts/handoff.py ir --level rfbe_deflate --out "$work/out" --ir "$work/ir/bad"
+
+# ---------------------------------------------------------------- manifest
+mkdir -p "$work/package/rfbe_deflate"
+echo view > "$work/package/rfbe_deflate/rfbe_deflate.lef"
+echo netlist > "$work/package/rfbe_deflate/rfbe_deflate.v"
+manifest() {
+  python3 scripts/handoff.py manifest --out "$work/package" --work "$work/work" --run test
+}
+check() {
+  python3 scripts/handoff.py check --out "$work/package" --work "$work/work" --levels
+}
+case_run manifest_write   0 "manifest of 2 files" manifest
+case_run manifest_good    0 "check PASS: no levels, manifest of 2 files" check
+echo changed > "$work/package/rfbe_deflate/rfbe_deflate.v"
+case_run manifest_changed 1 "rfbe_deflate.v differs from the manifest" check
+rm "$work/package/rfbe_deflate/rfbe_deflate.v"
+case_run manifest_deleted 1 "FAIL missing file $work/package/rfbe_deflate/rfbe_deflate.v" check
+echo extra > "$work/package/extra.txt"
+case_run manifest_unlisted 1 "extra.txt is not in the manifest" check
+case_run expected_missing 1 "FAIL missing file $work/package/rfbe_deflate/rfbe_deflate.gds" \
+  python3 scripts/handoff.py check --out "$work/package" --work "$work/work" --levels rfbe_deflate
+
+# ---------------------------------------------------------------- inputs
+for level in rfbe_deflate rfbe_chip; do
+  mkdir -p "$work/from/$level"
+  for name in final.odb final.v final.gds scan_chains.txt $level.lef ${level}_slow.lib ${level}_typ.lib ${level}_fast.lib; do
+    echo "$level $name" > "$work/from/$level/$name"
+  done
+done
+snapshot() {
+  python3 scripts/handoff.py snapshot --from "$work/from" --work "$work/work"
+}
+touch -d '-1 hour' "$work/from/rfbe_chip/final.gds"
+case_run snapshot_two_runs 1 "final.gds is older than $work/from/rfbe_chip/final.odb" snapshot
+touch "$work/from/rfbe_chip/final.gds"
+case_run snapshot_good     0 "rfbe_chip inputs copied from $work/from/rfbe_chip" snapshot
+echo rewritten > "$work/from/rfbe_chip/final.odb"
+case_run input_changed     1 "FAIL $work/from/rfbe_chip/final.odb changed while the handoff ran" \
+  python3 scripts/handoff.py check --out "$work/package" --work "$work/work" --levels rfbe_chip
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
