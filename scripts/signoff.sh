@@ -8,23 +8,22 @@ cd "$(dirname "$0")/.."
 
 LOGS=build/signoff_all
 JOBS=${SIGNOFF_JOBS:-8}
+rm -rf "$LOGS"
 mkdir -p "$LOGS"
-passed=0
-failed=0
-failures=()
 
+# A step passes on exit 0. Its outcome is kept in a file, so that steps run
+# side by side are counted as well.
 step() {
   local name=$1
   shift
   local start=$SECONDS
-  echo "=== $name"
+  echo "=== $name (started)"
   if "$@" >"$LOGS/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "    pass ($((SECONDS - start)) s)"
+    echo "pass $((SECONDS - start))" > "$LOGS/$name.status"
+    echo "=== $name: pass ($((SECONDS - start)) s)"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "    FAIL ($((SECONDS - start)) s), last lines of $LOGS/$name.log:"
+    echo "FAIL $((SECONDS - start))" > "$LOGS/$name.status"
+    echo "=== $name: FAIL ($((SECONDS - start)) s), last lines of $LOGS/$name.log:"
     tail -n 25 "$LOGS/$name.log" | sed 's/^/    | /'
   fi
 }
@@ -32,7 +31,7 @@ step() {
 # A build step that fails leaves nothing for the later ones to judge
 build() {
   step "$@"
-  if [ "${failures[*]:-}" != "" ] && [ "${failures[-1]}" = "$1" ]; then
+  if grep -q '^FAIL' "$LOGS/$1.status"; then
     report
     exit 1
   fi
@@ -41,41 +40,55 @@ build() {
 # Only SIGNOFF PASS signs a level off. OPEN, with every miss pending, still
 # counts as a failed step here.
 signoff_step() {
-  signoff run -j "$JOBS" --record "$1"
+  signoff run -j "$2" --record "$1"
   local status=$?
   [ $status -eq 0 ] || return $status
-  tail -n 1 "$LOGS/$2.log" | grep -q '^SIGNOFF PASS'
+  tail -n 1 "$LOGS/$3.log" | grep -q '^SIGNOFF PASS'
 }
 
 report() {
+  local passed=0 failed=0
   echo
-  for name in "${failures[@]}"; do
-    echo "failed: $name"
+  for status in "$LOGS"/*.status; do
+    name=$(basename "$status" .status)
+    if grep -q '^pass' "$status"; then
+      passed=$((passed + 1))
+    else
+      failed=$((failed + 1))
+      echo "failed: $name"
+    fi
   done
   echo "$passed passed, $failed failed"
+  [ "$failed" -eq 0 ]
 }
 
-# ---------------------------------------------------------------- partition
+# ---------------------------------------------------------------- layouts
 build flow_deflate      make --no-print-directory flow-final-rfbe_deflate flow-final-report-rfbe_deflate
 build gds_deflate       make --no-print-directory build/rfbe_deflate/final.gds
-step  signoff_deflate   signoff_step signoff/rfbe_deflate.toml signoff_deflate
-
-# ---------------------------------------------------------------- top
 build views_deflate     make --no-print-directory flow-abstract
 build flow_chip         make --no-print-directory flow-final-rfbe_chip flow-final-report-rfbe_chip
 build gds_chip          make --no-print-directory build/rfbe_chip/final.gds
-step  signoff_chip      signoff_step signoff/rfbe_chip.toml signoff_chip
+
+# ---------------------------------------------------------------- sign-off
+# The top's run reads the partition's verdict, so the partition goes first.
+# The top's run takes over an hour and a half, and the own checks that read
+# no sign-off result go beside it.
+step signoff_deflate    signoff_step signoff/rfbe_deflate.toml "$JOBS" signoff_deflate
+step signoff_chip       signoff_step signoff/rfbe_chip.toml "$JOBS" signoff_chip &
+chip=$!
 
 # ---------------------------------------------------------------- own checks
 step scan_shift         make --no-print-directory scan-shift SCAN_STAGE=final
 step reset_xprop        make --no-print-directory xprop SCAN_STAGE=final
 step flat_timing        make --no-print-directory own-flat-timing
-step current_density    make --no-print-directory own-current-density
 step utilization        make --no-print-directory own-utilization
 step block_in_chip      make --no-print-directory own-block-in-chip
 step floorplan_deflate  python3 scripts/check_floorplan.py --level rfbe_deflate --stage final
 step floorplan_chip     python3 scripts/check_floorplan.py --level rfbe_chip --stage final
 step strict_antenna     make --no-print-directory strict-antenna
 
+# The current densities read the IR analysis of both sign-off runs
+wait "$chip"
+step current_density    make --no-print-directory own-current-density
+
 report
-[ "$failed" -eq 0 ]

@@ -101,13 +101,72 @@ foreach pattern {*vi_ready_reg *u_regs/irq_reg} {
     [plain [$launch_root getName]] [get_property [sta_pin $launch_clock] arrival_max_rise] $launch_before]
 }
 
+# ---------------------------------------------------------------- test clock entry
+# In mode shift clk drives every domain, and the video tree hung from a leaf
+# of the core tree at its mux's test input. Its registers then came 0.87 ns
+# after the core registers on average at the slow corner, and 38 of them
+# over the 1.2 ns port skew of mode shift (r12, up to 1.95 ns). The test
+# input is moved up the core tree to the net from which the video registers'
+# mean arrival meets the core registers' mean. A buffer beside that net's
+# driver takes the long wire, so the core tree sees one more input only.
+# Mode func does not use this input.
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+set test_mux [flow_inst u_core/u_vi_clk_mux/u_mux]
+set test_input [$test_mux findITerm A1]
+set mux_out [get_pins u_core/u_vi_clk_mux/u_mux/X]
+set mux_delay [expr {[get_property $mux_out arrival_max_rise] -
+                     [get_property [get_pins u_core/u_vi_clk_mux/u_mux/A0] arrival_max_rise]}]
+set video_depth [expr {[mean_arrival [all_registers -rise_clock vi_clk -clock_pins]] -
+                       [get_property $mux_out arrival_max_rise]}]
+set core_mean [mean_arrival [all_registers -rise_clock core_clk -clock_pins]]
+set entry_target [expr {$core_mean - $mux_delay - $video_depth}]
+set entry_before [get_property [sta_pin $test_input] arrival_max_rise]
+set entry_net ""
+set entry_best ""
+foreach net [sta::find_all_clk_nets] {
+  if {![string match clknet_*_p2c_clk [$net getName]]} {
+    continue
+  }
+  set driver [net_driver $net]
+  if {$driver eq ""} {
+    continue
+  }
+  # allowance for the buffer and the wire to the mux
+  set gap [expr {abs([get_property [sta_pin $driver] arrival_max_rise] + 0.35 - $entry_target)}]
+  if {$entry_best eq "" || $gap < $entry_best} {
+    set entry_best $gap
+    set entry_net $net
+  }
+}
+if {$entry_net eq ""} {
+  error "FLOW: no core tree net for the video mux's test input"
+}
+$test_input disconnect
+$test_input connect $entry_net
+estimate_parasitics -placement
+lassign [[[net_driver $entry_net] getInst] getLocation] x y
+insert_buffer -buffer_cell [lindex $cts_buffers end] -load_pins [sta_pin $test_input] \
+  -location [list [flow_um $x] [flow_um $y]] -buffer_name vi_test_clock -net_name vi_test_clock_net
+estimate_parasitics -placement
+puts [format "FLOW: video mux test input on %s, %.3f ns for %.3f, was %.3f; video depth %.3f, core mean %.3f" \
+  [$entry_net getName] [get_property [sta_pin $test_input] arrival_max_rise] $entry_target $entry_before \
+  $video_depth $core_mean]
+
 # ---------------------------------------------------------------- near sinks
 # Sign-off read 146 ps of clock-pin slew at the typical corner against 150 at
 # u_vin/pixel_data[0]_reg, 280 um from the buf_8 leaf that drives it and three
 # other registers (r11), under the 300 um at which the shared step gives a
-# sink a buffer of its own. At the top every register, latch and clock gate
-# more than 200 um from its net's driver gets one, after the balancing. The
-# hold repair below covers the few tens of picoseconds this moves them.
+# sink a buffer of its own. At the top every register and latch more than
+# 200 um from its net's driver gets one, after the balancing. Clock gates are
+# left out: the check does not count them, and beside a gate in the full band
+# under tb1 such a buffer was legalized 276 um away (r12). The hold repair
+# below covers the few tens of picoseconds this moves the registers.
 set near_buffers 0
 foreach net [sta::find_all_clk_nets] {
   set driver [net_driver $net]
@@ -118,7 +177,7 @@ foreach net [sta::find_all_clk_nets] {
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
     if {![$iterm isInputSignal] || [$master isBlock] || [$master getName] in $kit_sram_list ||
-        [[$iterm getMTerm] getName] ni {CLK GATE GATE_N}} {
+        [string match *lgcp* [$master getName]] || [[$iterm getMTerm] getName] ni {CLK GATE GATE_N}} {
       continue
     }
     lassign [pin_centre $iterm] x y
