@@ -207,3 +207,54 @@ under the timing sessions, and the run stopped because the number of
 drivers without parasitics differed with and without fill (662 and 2,384).
 The chip's figures above come from the run before it, which read the r11
 database throughout.
+
+Fill kept from the wires (runs r12 and r13)
+-------------------------------------------
+
+The fill of r11 filled every free area down to the rule's 0.42 um from the
+wires of its layer. ``flow/fill.py`` now keeps its pieces 1.0 um from
+Metal1, 0.7 um from Metal2 and 1.5 um from Metal3 to Metal5 (commit
+f39d707). Metal2 keeps the smaller gap because its pin stubs are everywhere
+and a gap of 1.5 um left it at 28.9% of the die, under the 35% of the
+density rule. The densities after fill are Metal1 42.8%, Metal2 36.0%,
+Metal3 37.0%, Metal4 43.6% and Metal5 41.6% (44.0, 39.9, 44.1, 44.9 and
+44.0% before). The fill was tried on the r12 layout of the chip in the same
+method, with the fill taken as grounded:
+
+.. table:: ``rfbe_chip`` r12, func slow, without and with grounded fill (estimate)
+
+   ==================================== ========= ========= ========= =========
+   Fill                                 Setup     With fill Hold fast With fill
+   ==================================== ========= ========= ========= =========
+   0.42 um from every metal (r11 fill)  +0.299    -0.143    +0.032    -0.013
+   1.5 um from every metal              +0.299    +0.222    +0.032    +0.009
+   1.0, 0.7, 1.5 um (taken)             +0.299    +0.177    +0.032    +0.002
+   ==================================== ========= ========= ========= =========
+
+Setup is mode ``func`` at the slow corner and hold mode ``shift`` at the
+fast corner.
+
+On the final layouts the figures are:
+
+.. table:: Slack with the taken fill as grounded metal, slow and fast corners (estimate)
+
+   ================ ===== ============ ============ ============ ============
+   Level            Share Setup slow   With fill    Hold fast    With fill
+   ================ ===== ============ ============ ============ ============
+   ``rfbe_deflate`` 1     +0.011       -0.149       +0.003       +0.021
+   ``rfbe_deflate`` 0.5   +0.011       -0.059       +0.003       +0.011
+   ``rfbe_chip``    1     +0.284       -0.029       +0.001       +0.023
+   ================ ===== ============ ============ ============ ============
+
+The clock-pin slew at the typical corner rises from 127.0 to 133.3 ps in
+the partition and from 123.6 to 127.6 ps at the top. These runs time with
+the kit's Liberty, whose figures lie below the sign-off command's (see
+above). Applied to the sign-off figures of run r13, the fill takes the
+partition's setup from +0.059 ns to -0.100 ns (-0.011 ns at half share) on
+``u_hist/read_data[6]_reg`` to ``u_engine/link1_enable_reg`` and the engine's
+queue paths, and the top's from +0.485 ns inside the core to about
++0.12 ns on ``u_merge/state[0]_reg`` to ``map_index[2][0]_reg`` (sign-off
++0.686 ns, loss 0.569 ns, the largest of any path; a high-fanout net). Hold
+gains with fill at both levels. The partition's miss is listed in
+``signoff/pending``: its layout was kept from run r11 and was not rebuilt
+with a setup margin for the fill.

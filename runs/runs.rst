@@ -41,3 +41,7 @@ router's count after detailed routing).
    r11, 120e333, ``rfbe_deflate``, sign-off, +0.059, 0, +0.018, 0, 0.523, 0
    r11, 120e333, ``rfbe_chip``, routed (flow), +0.439, 0, +0.028, 0, 1.239, 0
    r11, 120e333, ``rfbe_chip``, sign-off, +0.210, 0, +0.051, 0, 1.239, 0
+   r12, d2c5d09 (fill of f39d707), ``rfbe_chip``, routed (flow), +0.359, 0, +0.015, 0, 1.253, 0
+   r12, f39d707, ``rfbe_chip``, sign-off (release run stopped after ``clocks``), --, --, --, 0, 1.253, --
+   r13, cf1d195, ``rfbe_chip``, routed (flow), +0.373, 0, +0.012, 0, 1.251, 0
+   r13, 9b6a6e4, ``rfbe_deflate``, sign-off (``make signoff``), +0.059, 0, +0.018, 0, 0.523, 0

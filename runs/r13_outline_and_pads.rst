@@ -1,0 +1,107 @@
+.. ============================================================================
+.. r13_outline_and_pads.rst : the top on its 53% outline, pads joined to ring
+.. ============================================================================
+
+=====================================================
+Runs r12 and r13: the Top on the Outline of 53%
+=====================================================
+
+The top was built again on the outline of the Design Specification, section
+7.1: a die of 5,025 by 1,922 um and a core of 4,344.96 by 1,239.84 um, for
+53% flat utilization. The partition keeps its layout of run r11. Run r12 was
+built at commit d2c5d09 and streamed with the fill of f39d707. Its release
+run of the sign-off command failed the port skew of mode ``shift``, which run
+r13 (commit cf1d195, the top rebuilt from its clock tree) repairs. The
+changes and the miss behind each are listed below.
+
+.. table:: Changes of runs r12 and r13 and the miss behind each
+
+   ================================== ================================================
+   Change                             Miss it answers
+   ================================== ================================================
+   Die 5,025 by 1,922 um, south row   ``goals``: ``die_area_um2`` 9,279,900 um2 and
+   re-pitched to about 122 um         55.9% flat utilization in r11, against 9.52 to
+                                      9.80 mm2 and 53%
+   Each north supply pad joined to    Two pads of each rail at about 20 mA, the other
+   the core ring (TopMetal2 for VDD,  two at 0.1 mA (r11): the ring met the pad buses
+   TopMetal1 straps into the vss bus) only across the east and west rows
+   Buffer beside every register and   146 ps of clock-pin slew at ``pixel_data[0]_reg``,
+   latch over 200 um from its driver  280 um from its leaf (r11)
+   Fill kept 1.0, 0.7 and 1.5 um from Fill as grounded metal cost 0.54 ns of setup at
+   the wires on Metal1, Metal2 and    the slow corner on the r12 layout
+   Metal3 to Metal5
+   Video mux's test input moved up    ``clocks``: port skew of mode ``shift`` 1.946 ns
+   the core tree (r13)                against 1.2 at the FIFO of the video input (r12)
+   ================================== ================================================
+
+Outline
+-------
+
+The core holds 9,052 sites by 328 rows from (340.32, 340.20) um, and the
+south row's 36 pads sit about 122 um apart. The flow's own reports of run
+r13 (``flow/summary.py``):
+
+::
+
+   die    5025.00 x 1922.00 um
+   core   4344.96 x 1239.84 um, 5.387 mm2
+   final  57903 cells  1.251 mm2  5 macros  2.082 mm2
+   flat utilization %    53.29          (make own-utilization)
+
+Global routing had no overflow (Metal2 28.2%, Metal3 28.6% of resources in
+r12), and the router ended with 0 violations.
+
+Clock pins
+----------
+
+The sign-off command counts the clock pins of the 11,517 scan flip-flops
+and 10 lockup latches. In an OpenSTA session of the flow's own on the r13
+layout (typical corner, nominal RC) the slowest of them is
+``u_core/u_vin/capture_data[8]_reg`` at 123.6 ps, so no register or latch
+lies within 10% of the 150 ps limit. The far-sink step of the shared
+script put 39 buffers beside pins over 300 um from their driver, and the
+near-sink step of the top 38 more beside registers over 200 um away (47 in
+r12, when it also buffered clock gates). Slower clock pins remain at five clock gates of the video
+FIFO and one of the encoder (145 to 189 ps) and at the clock pins of tb3
+(208 ps) and the partition (188 ps), none of which the check counts.
+
+The three clock pins that run r09 left unexplained are fast in r13:
+``u_framer/frame_done_reg`` 28.4 ps (it hangs on a far-sink buffer of its
+own, the step added in run r11), ``u_framer/collect_slot_reg`` 30.6 ps
+(44 um from its leaf), and the first stages of the stream FIFO's
+read-pointer synchronizer 36.8 ps (13 to 36 um from their leaf). In r09
+they lay hundreds of microns from their leaf buffers on stretched
+clusters, which the far-sink step of r11 answers; r11 kept no per-pin
+figures, only its worst pin (145.96 ps at ``pixel_data[0]_reg``).
+
+Port skew of mode shift
+-----------------------
+
+The release run on the r12 layout failed ``clocks``:
+
+::
+
+   fail port_skew/shift/slow_1p08V_125C/core_clk: 1.9458 ns (at most 1.2),
+        u_core/u_vin/u_fifo/memory[12][12]_reg/CLK at 5.162, mean 3.216;
+        38 of 11515 port registers over
+
+In mode ``shift`` the video mux's test input hung from a leaf of the core
+tree (2.36 ns at the slow corner), and the video tree below it added 1.2 to
+2.3 ns, so the 614 video registers came at 4.15 ns on average against the
+core's 3.28 ns. Two clock gates of the video FIFO stood above tb1, their
+registers below it, and their subtrees were the latest. The flow now moves
+the test input up the core tree to the net from which the video registers'
+mean meets the core's (``flow/rfbe_chip/clock.tcl``); r13 put it on
+``clknet_1_0_1_p2c_clk``, 1.737 ns at the clock stage for a target of
+1.735 ns. The flow's own session on the r13 layout:
+
+.. table:: Arrival of the register clock pins in mode shift, slow corner (ns)
+
+   ========== ========= ============ ============ ==========
+   Domain     Registers r12 mean/max r13 mean/max Over 1.2
+   ========== ========= ============ ============ ==========
+   core_clk   10,781    3.276/3.523  3.242/3.529  0
+   vi_clk     614       4.148/5.203  3.221/4.143  0 (38)
+   so_clk     67        3.784/3.914  3.790/3.919  0
+   spi_clk    38        3.527/3.557  3.551/3.580  0
+   ========== ========= ============ ============ ==========
