@@ -36,9 +36,10 @@ The slow corner is taken at 125 C and the fast corner at -40 C, with the
 typical corner at 1.2 V, 3.3 V and 25 C. Timing is closed at these three
 corners only, and operation outside them has not been analysed.
 
-The core ring is fed from the four north pairs only. The static IR drop of
-the core grid fed at those pads is 1.42% (17.1 mV) against a limit of 2.0%
-(run r11), with the pads' own current left out. The ``IOVDD`` and ``IOVSS``
+The core ring is fed from the four north pairs only, each pad joined to the
+ring directly. The static IR drop of the core grid fed at those pads is
+0.62% (7.5 mV) on ``VDD`` and 0.35% (4.2 mV) on ``VSS`` against a limit of
+2.0% (run r13), with the pads' own current left out. The ``IOVDD`` and ``IOVSS``
 ring was not analysed, because it feeds no logic cell or macro.
 
 1.2 Power-up order
@@ -72,9 +73,21 @@ The figures are therefore estimates.
    Of which the pads                18.3 mW
    ================================ ==========
 
-The four pads of each supply do not share the current evenly. In run r11
-about 20 mA flows through two of them and about 0.1 mA through the others.
-This has not been analysed yet (section 6).
+The four pads of each supply share the current by their position, as
+listed below (run r13, ``make own-current-density``). The two western pads
+of each rail lie over the tile buffers and the encoder, which draw most of
+the top's current, and the two eastern pads over the partition, which is
+fed through the top's TopMetal2 straps as well. The busiest pad carries
+13.7 mA, at most 11.4% of the DC limit of its pin and its joint to the ring.
+
+.. table:: Share of each supply pad in its rail's current (run r13)
+
+   ======= ===== ===== ===== =====
+   Rail    Pad 0 Pad 1 Pad 2 Pad 3
+   ======= ===== ===== ===== =====
+   ``VDD`` 33.7% 35.7% 14.2% 16.4%
+   ``VSS`` 28.3% 35.9% 14.1% 21.7%
+   ======= ===== ===== ===== =====
 
 2. Clocks and Reset
 ===================
@@ -273,7 +286,7 @@ the command. The items still open are listed below, each with its figure.
                                   top-level net is marked
    Ball identifiers               Not among the design's inputs. The Pad and Ball List    --
                                   gives the board's pin order only
-   Power-up order                 Not stated by the kit's I/O library (section 1.2)      --
+   Power-up order                 Not stated by the kit's I/O library (section 1.2)       --
    ============================== ======================================================= ===========
 
 The tile interval at 100 MHz ports (section 4.1) is not a defect but

@@ -20,12 +20,10 @@ scan chains, all taken from the final databases of one run.
 
 .. handoff begin run
 
-The tables were generated from run r11 by ``make handoff
-HANDOFF_FROM=/var/cache/rfbe-build/h_handoff/r11
-HANDOFF_IR_rfbe_chip=build/so_chip_r11_keep/ir`` at commit 1ce310115fde,
-working tree modified (15 paths). The parasitics of ``rfbe_deflate`` are the
-sign-off run's extraction and those of ``rfbe_chip`` the flow's own extraction
-of the final database.
+The tables were generated from run r13 by ``make handoff`` at commit
+7105fbe19435, working tree modified (4 paths). The parasitics of
+``rfbe_deflate`` are the sign-off run's extraction and those of ``rfbe_chip``
+the flow's own extraction of the final database.
 
 .. handoff end run
 
@@ -92,9 +90,9 @@ against -40 C for the cells.
 
 The sign-off command times the same databases with port budgets and drivers
 of its own configuration and with another copy of the standard-cell Liberty
-files, so its slacks differ from these. For run r11 it reports a worst setup
-slack of +0.059 ns for the partition and +0.210 ns for the chip in mode
-``func`` at the slow corner.
+files, so its slacks differ from these. For run r13 it reports a worst setup
+slack of +0.059 ns for the partition and +0.325 ns for the chip in mode
+``func`` at the slow corner, and hold slacks of +0.018 and +0.032 ns.
 
 A failing endpoint has a negative slack. The ten worst setup paths and the
 ten worst hold paths are reported for every mode at every corner, one path
@@ -107,7 +105,7 @@ The partition is timed as follows.
 
 .. handoff begin timing rfbe_deflate
 
-.. table:: Timing of ``rfbe_deflate`` (estimates), run r11
+.. table:: Timing of ``rfbe_deflate`` (estimates), run r13
 
    ===== ====== ============== ============== ======= ============= ============= =======
    Mode  Corner Setup WNS (ns) Setup TNS (ns) Failing Hold WNS (ns) Hold TNS (ns) Failing
@@ -132,20 +130,20 @@ The chip is timed as follows.
 
 .. handoff begin timing rfbe_chip
 
-.. table:: Timing of ``rfbe_chip`` (estimates), run r11
+.. table:: Timing of ``rfbe_chip`` (estimates), run r13
 
    ===== ====== ============== ============== ======= ============= ============= =======
    Mode  Corner Setup WNS (ns) Setup TNS (ns) Failing Hold WNS (ns) Hold TNS (ns) Failing
    ===== ====== ============== ============== ======= ============= ============= =======
-   func  slow   +0.027         0              0       +0.121        0             0
-   func  typ    +0.773         0              0       +0.051        0             0
-   func  fast   +0.938         0              0       +0.006        0             0
-   shift slow   +3.604         0              0       +0.127        0             0
-   shift typ    +7.417         0              0       +0.051        0             0
-   shift fast   +9.415         0              0       +0.006        0             0
-   bist  slow   +0.027         0              0       +0.121        0             0
-   bist  typ    +0.773         0              0       +0.051        0             0
-   bist  fast   +0.938         0              0       +0.006        0             0
+   func  slow   +0.284         0              0       +0.129        0             0
+   func  typ    +0.742         0              0       +0.083        0             0
+   func  fast   +0.909         0              0       +0.018        0             0
+   shift slow   +3.712         0              0       +0.129        0             0
+   shift typ    +7.634         0              0       +0.059        0             0
+   shift fast   +9.604         0              0       +0.001        0             0
+   bist  slow   +0.284         0              0       +0.129        0             0
+   bist  typ    +0.742         0              0       +0.083        0             0
+   bist  fast   +0.909         0              0       +0.018        0             0
    ===== ====== ============== ============== ======= ============= ============= =======
 
 .. handoff end timing rfbe_chip
@@ -161,15 +159,15 @@ as listed below.
 
 .. handoff begin ir
 
-.. table:: Static IR drop, run r11
+.. table:: Static IR drop, run r13
 
    ================ ==== ========== ================== ========= =============
    Level            Rail Worst (mV) Worst (% of 1.2 V) Mean (mV) Worst at (um)
    ================ ==== ========== ================== ========= =============
    ``rfbe_deflate`` VDD  0.534      0.045              0.103     (1677, 628)
    ``rfbe_deflate`` VSS  0.413      0.034              0.102     (1884, 623)
-   ``rfbe_chip``    VDD  17.078     1.423              15.073    (3630, 1159)
-   ``rfbe_chip``    VSS  15.293     1.274              14.084    (2578, 839)
+   ``rfbe_chip``    VDD  7.491      0.624              4.363     (3745, 1190)
+   ``rfbe_chip``    VSS  4.223      0.352              2.672     (3795, 362)
    ================ ==== ========== ================== ========= =============
 
 .. handoff end ir
@@ -193,7 +191,7 @@ The partition's chains are listed below.
 
 .. handoff begin scan rfbe_deflate
 
-.. table:: Scan chains of ``rfbe_deflate``, run r11
+.. table:: Scan chains of ``rfbe_deflate``, run r13
 
    ===== ========== =========== ============ ==========
    Chain Scan in    Scan out    Shift cycles Scan cells
@@ -212,7 +210,7 @@ The chip's chains are listed below.
 
 .. handoff begin scan rfbe_chip
 
-.. table:: Scan chains of ``rfbe_chip``, run r11
+.. table:: Scan chains of ``rfbe_chip``, run r13
 
    ===== ========== ========== ============ ==========
    Chain Scan in    Scan out   Shift cycles Scan cells

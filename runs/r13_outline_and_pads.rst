@@ -105,3 +105,99 @@ mean meets the core's (``flow/rfbe_chip/clock.tcl``); r13 put it on
    so_clk     67        3.784/3.914  3.790/3.919  0
    spi_clk    38        3.527/3.557  3.551/3.580  0
    ========== ========= ============ ============ ==========
+
+Supply pads
+-----------
+
+In run r11 the IR analysis fed the grid at the bond pads, and the current
+ran through each pad's own ``vdd`` or ``vss`` pin into the I/O ring's core
+buses, along them to the corners, and into the core ring only where
+``pdngen`` had joined ring and buses across the east and west rows. No wire
+crossed the inner edge of a north pad: ``add_pdn_ring -connect_to_pads``
+draws a joint in the layer across the pad row, and on the north row both
+buses lie on TopMetal1, the layer of the joint. So the two outer pads of
+each rail, nearest the corners, carried almost all of it:
+
+::
+
+   pad_vdd0  20.483 mA   pad_vdd1  0.121 mA   pad_vdd2  0.107 mA   pad_vdd3  18.200 mA
+   pad_vss0  16.596 mA   pad_vss1  0.098 mA   pad_vss2  0.130 mA   pad_vss3  22.102 mA
+
+``flow/rfbe_chip/pdn.tcl`` now draws the joints once ``pdngen`` returns:
+each VDD pad's 65 um TopMetal2 pin is tied to the outer (VDD) ring by a
+TopMetal2 strap of the same width, and every TopMetal1 VSS strap that ends
+on the north ring runs on into the innermost TopMetal1 bus, which is the
+vss bus of every north pad. Over the partition, where no strap of the top
+reaches the ring, each VSS pad gets three straps of its own with vias onto
+the inner ring. The current-density script now holds each pad's current to
+its pin and to the wires that cross its inner edge, at width times the
+layer's DC figure, and fails a pad that no wire joins; on the r11 database
+it failed all eight pads. On r13 (``make own-current-density``):
+
+::
+
+   pad           cell              net          mA  segments    pin mA  joint mA  of limit
+   pad_vdd0      sg13g2_IOPadVdd   VDD      12.767        11    1120.0    1040.0      1.2%
+   pad_vdd1      sg13g2_IOPadVdd   VDD      13.514        11    1120.0    1040.0      1.3%
+   pad_vdd2      sg13g2_IOPadVdd   VDD       5.392        10    1120.0    1040.0      0.5%
+   pad_vdd3      sg13g2_IOPadVdd   VDD       6.233        10    1120.0    1040.0      0.6%
+   pad_vss0      sg13g2_IOPadVss   VSS      10.807        10    1200.0     120.0      9.0%
+   pad_vss1      sg13g2_IOPadVss   VSS      13.691        10    1200.0     120.0     11.4%
+   pad_vss2      sg13g2_IOPadVss   VSS       5.386        11    1200.0     180.0      3.0%
+   pad_vss3      sg13g2_IOPadVss   VSS       8.266        11    1200.0     180.0      4.6%
+   shares of VDD: pad_vdd0 33.7%, pad_vdd1 35.7%, pad_vdd2 14.2%, pad_vdd3 16.4%
+   shares of VSS: pad_vss0 28.3%, pad_vss1 35.9%, pad_vss2 14.1%, pad_vss3 21.7%
+
+The two western pads of each rail lie over the tile buffers and the
+encoder, where most of the top's current is drawn; the two eastern pads lie
+over the partition (26 mW of the chip's power), which takes its supply from
+the top's TopMetal2 straps over its whole area. The static drop fell from
+1.42% (17.1 mV) in r11 to 0.62% (7.5 mV) on VDD and 0.35% (4.2 mV) on VSS,
+against 2.0%. The grid's worst item is Metal1 at 24.0% of its limit.
+
+Worst paths
+-----------
+
+The three worst setup and hold paths of each mode at each level, from the
+sign-off command's timing reports of ``make signoff`` (mode ``bist`` reads
+the SDC of ``func`` and has the same paths):
+
+.. table:: Worst paths, partition (run r13 sign-off, the layout of r11)
+
+   ======== ====== ======================================================= ======= ===============================================
+   Mode     Check  Start and end                                           Slack   Limited by
+   ======== ====== ======================================================= ======= ===============================================
+   func     setup  ``u_hist/u_macro`` to ``u_hist/read_data[8,3,7]_reg``   +0.059, The SRAM's read access at the slow corner
+                                                                           +0.065, (the macro's clock-to-output), then a short
+                                                                           +0.098  wire to the capture register
+   func     hold   ``u_engine/link_write_mask[0,14,8]_reg`` to             +0.018, The SRAM's hold requirement on its bit-mask
+                   ``u_link1/u_macro``                                     +0.019, pins at the fast corner, met by delay cells
+                                                                           +0.019
+   shift    setup  ``scan_en`` to ``u_engine/u_window/slot_data[0][*]``    +9.00   The scan-enable input's buffer tree, at the
+                                                                                   25 MHz shift clock
+   shift    hold   as in ``func``                                          +0.018  As in ``func``
+   ======== ====== ======================================================= ======= ===============================================
+
+.. table:: Worst paths, top (run r13 sign-off)
+
+   ======== ====== ======================================================= ======= ===============================================
+   Mode     Check  Start and end                                           Slack   Limited by
+   ======== ====== ======================================================= ======= ===============================================
+   func     setup  ``u_vin/vi_ready_reg`` to ``vi_ready``                  +0.325  The 16 mA output pad into 10 pF (4.7 ns at the
+                                                                                   slow corner) within the port's 7.0 ns budget
+   func     setup  ``u_sout/so_data[0]_reg`` to ``so_data[0]``             +0.474  The output pad and the window against the
+                                                                                   forwarded clock ``so_clk_out``
+   func     setup  ``u_encoder/op_pixels[33]_reg`` to                      +0.485  Logic depth of the colour analyzer's palette
+                   ``u_color/palette[127]_reg``                                    match (60 stages with the clock path)
+   func     hold   ``u_bist/bist_access_reg`` to ``u_tb0/u_macro``         +0.035  The SRAM's input hold at the fast corner
+   func     hold   ``u_tile_writer/write_word[1,21]_reg`` to the tb1 and   +0.053, The SRAM's input hold, met by delay cells
+                   tb3 macros                                              +0.059
+   shift    setup  ``clk`` to ``so_clk_out``                               +3.733  The forwarded clock's output pad at 25 MHz
+   shift    setup  ``u_spi/spi_miso_reg`` to ``spi_miso``                  +3.916  The output pad
+   shift    setup  ``rst_n`` to ``u_core/u_deflate``                       +8.407  The reset input's delay cell before the
+                                                                                   partition
+   shift    hold   ``u_vin/u_fifo/write_gray[3,5]_reg`` to the write       +0.032, The video FIFO's pointer crossing, timed in
+                   pointer synchronizer's first stage                      +0.036  shift with one clock; the video tree now runs
+                                                                                   earlier than before (see above)
+   shift    hold   ``u_bist/bist_access_reg`` to ``u_tb0/u_macro``         +0.035  As in ``func``
+   ======== ====== ======================================================= ======= ===============================================
