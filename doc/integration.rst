@@ -59,18 +59,18 @@ low.
 
 The power of the chip in the bench's workload run at port rate (``clk`` at
 8.47 ns, both port clocks at 10 ns, ``spi_sclk`` at 40 ns) is listed below.
-It comes from the sign-off power check of run r11 at the typical corner, with
+It comes from the sign-off power check of run r13 at the typical corner, with
 activity from a simulation without cell delays, so glitch power is left out.
 The figures are therefore estimates.
 
-.. table:: Power, workload at port rate (run r11, estimate)
+.. table:: Power, workload at port rate (run r13, estimate)
 
    ================================ ==========
    Part                             Power
    ================================ ==========
-   Whole chip                       64.4 mW
+   Whole chip                       63.6 mW
    Of which the deflate partition   26.2 mW
-   Of which the pads                18.3 mW
+   Of which the pads                18.3 mW (r11)
    ================================ ==========
 
 The four pads of each supply share the current by their position, as
@@ -263,15 +263,20 @@ the Test Procedures.
 6. Open Items
 =============
 
-Release 1.0 is signed off at the partition (SIGNOFF PASS). At the top every
-check of the sign-off command passes except one that is held as a fault of
-the command. The items still open are listed below, each with its figure.
+Release 1.0 is signed off at the partition (SIGNOFF PASS). The top is not
+signed off: its DRC fails two rules, and one check is held as a fault of
+the sign-off command. The items still open are listed below, each with its
+figure.
 
 .. table:: Open items
 
    ============================== ======================================================= ===========
    Item                           Figure                                                  Source
    ============================== ======================================================= ===========
+   Top DRC                        Metal3 with fill under 25% in 7 windows of 800 um       r13
+                                  (M3Fil.h), and the four 65 um TopMetal2 joints of the
+                                  VDD pads over the 30 um allowed without a slit
+                                  (Slt.c.TM2). The fix needs a new top layout
    Top ``routing`` check          The check counts the 41 signal pads' bond-pad           r07 to r13
                                   terminals on TopMetal2 as 41 nets above Metal5. It is
                                   held as a fault of the sign-off command. The floorplan

@@ -201,3 +201,50 @@ the SDC of ``func`` and has the same paths):
                                                                                    earlier than before (see above)
    shift    hold   ``u_bist/bist_access_reg`` to ``u_tb0/u_macro``         +0.035  As in ``func``
    ======== ====== ======================================================= ======= ===============================================
+
+Sign-off
+--------
+
+``make signoff`` ran from a clean checkout of commit 9b6a6e4 (log of
+``scripts/signoff.sh``; the partition's run first, then the top's run with
+the own checks beside it):
+
+::
+
+   signoff_deflate   SIGNOFF PASS rfbe_deflate: 28 passed
+   signoff_chip      FAIL  drc          3 of 5 items passed, 7684 s
+                       fail rule/M3Fil.h: 7 of '... Min. Metal3 and Metal3:filler
+                         coverage ratio for any 800.0 x 800.0 um2 chip area [%]: 25.00'
+                         at (1600.00, 1200.00), (2000.00, 800.00), (2000.00, 1200.00) and 4 more
+                       fail rule/Slt.c.TM2: 4 of 'Max. TopMetal2 width without requiring
+                         a slit = 30.00' at (3008.00, 1615.77), (4000.00, 1615.77),
+                         (1768.00, 1615.77) and 1 more
+                     OPEN  routing      5 of 6 items passed (tool: bond-pad terminals)
+                     SIGNOFF FAIL rfbe_chip (not signed off): 27 passed; failed: drc;
+                       open: routing
+   own checks        scan shift 8 of 8, reset 12 of 12, flat timing PASS
+                     (+0.084 / +0.012 ns), utilization 53.29%, partition in chip
+                     PASS, floorplan PASS at both levels, current density PASS,
+                     strict antenna FAIL (48 markers, the listed partition SRAM pins)
+
+Both DRC misses come from this run's own changes. The fill's 1.5 um gap to
+Metal3 wires leaves Metal3 under 25% in seven windows over the encoder and
+the partition's west half, where routing is dense, although Metal3 holds
+37.0% of the die. The VDD pads' joints are as wide as their 65 um pins, over
+the 30 um that TopMetal2 allows without a slit. The fix is to fill Metal3 at
+1.0 um where a window would fall short and to split each joint into straps
+of at most 30 um. It needs a new top layout and sign-off run and is not
+built yet, so both misses are listed in ``signoff/pending``.
+
+Top figures of the run: setup +0.325 ns, hold +0.032 ns, clock-pin slew
+122.89 ps (``capture_data[8]_reg``), port skew of mode ``shift`` 1.031 ns at
+the slow corner (1.946 ns in r12), power 63.63 mW, IR drop 0.624% on VDD and
+0.352% on VSS, coverage 99.85% and 99.53%, mutants 96.7% and 80%. The
+partition's release run (``signoff run --release``, 29 checks) says SIGNOFF
+PASS. The top's release run was started beside ``make signoff`` and stopped
+after 30 minutes by a memory guard (2.4 GB left); every check it had
+finished passed except ``routing``. No completed release run of the top
+exists.
+
+Not checked: the fill's effect with floating fill (only grounded and half
+shares), and the figures of the fix above.

@@ -45,3 +45,4 @@ router's count after detailed routing).
    r12, f39d707, ``rfbe_chip``, sign-off (release run stopped after ``clocks``), --, --, --, 0, 1.253, --
    r13, cf1d195, ``rfbe_chip``, routed (flow), +0.373, 0, +0.012, 0, 1.251, 0
    r13, 9b6a6e4, ``rfbe_deflate``, sign-off (``make signoff``), +0.059, 0, +0.018, 0, 0.523, 0
+   r13, 9b6a6e4, ``rfbe_chip``, sign-off (``make signoff``; drc fails), +0.325, 0, +0.032, 0, 1.251, 0

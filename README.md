@@ -5,115 +5,135 @@ appliances in IHP SG13G2. It takes 64x64 tiles of RGB565 pixels from a video
 capture device on a source-synchronous port and sends RFB rectangle payloads
 to a network SoC on a byte-wide stream port, with the core at 118 MHz
 (8.47 ns). It holds eight single-port SRAM macros, a pad ring of 41 signal
-pads, a hardened deflate partition, memory BIST and four scan chains.
+pads, a hardened deflate partition, memory BIST and four scan chains, on a
+die of 5,025 by 1,922 um.
 
-![Routed chip](runs/img/r11_rfbe_chip_routed.png)
+<img src="runs/img/r13_rfbe_chip_routed.png" width="640" alt="Routed chip, run r13">
+
+*The routed chip of run r13. Dark blue: the four 512x64 tile buffers (west)
+and the deflate partition (north-east, with its own four macros inside).
+Blue: the encoder (colour analyzer, Hextile and ZRLE). Green: tile writer.
+Red: video input. Orange: framer. Purple: stream output. Brown: SPI. Pink:
+registers. Grey: cells without a unit (tie cells, repair and clock buffers).
+Around the core: the pad ring, its bond pads on the outer edge.*
 
 The chip is specified in `doc/plan.rst` (Design Specification: units,
 encodings, clocks, memories, scan, floorplan, power, capacity, RTL freeze)
 and `doc/interface.rst` (Interface Specification: pins, frames, registers,
-resets, BIST). `doc/design_review.rst` keeps the findings of the plan's
-review, and `runs/` the record of each implementation run.
+resets, BIST). `doc/pads.rst` is the pad and ball list, `doc/test.rst` the
+BIST and scan procedures, `doc/integration.rst` the notes for the board,
+and `doc/reports.rst` the timing and IR tables of the hand-off views.
+`doc/design_review.rst` keeps the findings of the plan's reviews, and
+`runs/` the record of each implementation run.
 
-**The design is not signed off.** Both levels are routed, extracted, streamed
-to GDS and put through full runs of the sign-off command (run r11, layouts of
-commit 120e333). The partition says **SIGNOFF PASS** (28 checks). At the top
-every check passes except `routing`, which is open as a fault of the command
-(`tool:`); the run's verdict is FAIL only because three pending rows
-(`antenna`, `clocks`, `levels`) had nothing left under them. Those rows are
-removed, and no run has yet shown the top's verdict with the updated list: a
-second run was stopped before its end for lack of session time. Every open
-item is listed in `signoff/pending` with its figure. The RTL is frozen at
-commit 6d55aa1, with one later change (f96b05a) whose reason is the top's
-`rtl` report of run r10.
+**Release 1.0 is built from commit 9b6a6e4**; the commits after it change only records, documents and this README. Its figures come from `make signoff`
+run from a clean checkout of commit 9b6a6e4 (run r13: the partition's layout
+of run r11, the top built from the commit before). The partition says
+**SIGNOFF PASS**. The top says **SIGNOFF FAIL**: `drc` fails on two rules
+that this run's own changes brought in (Metal3 fill density in 7 windows of
+800 um, and the 65 um TopMetal2 joints of the VDD pads, wider than the 30 um
+allowed without a slit), and `routing` stays open as a fault of the
+sign-off command (`tool:`, the bond pads' TopMetal2 terminals counted as
+signal nets above Metal5). Every other check passes. Both DRC misses are
+listed in `signoff/pending` with their fix, which is not built yet, so the
+top is not signed off. `signoff run --release` says **SIGNOFF PASS** for the partition
+(29 checks). The top's release run was stopped after 30 minutes by a memory
+guard, since it ran beside `make signoff` (every check it had finished
+passed except `routing`); no completed release run of the top exists, and
+it cannot pass while the `tool:` row stands. Every open item is listed in `signoff/pending` with its figure.
 
 ## Targets and results
 
-Layout figures come from the sign-off command's full runs r11 at both levels,
-on layouts that `make signoff` builds from commit 120e333 (the partition's
-clock-tree stage and the top from synthesis). Timing is at the slow corner
-with maximum RC and the fast corner with minimum RC, 5% OCV. Bench figures
-come from the sign-off command's bench check on the same commit. The metal
-fill is not part of the extracted parasitics, and its effect on timing has not
-been estimated.
+Layout figures come from the sign-off command's full runs in `make signoff`
+(run r13, commit 9b6a6e4). Timing is at the slow corner with maximum RC and
+the fast corner with minimum RC, 5% OCV, without the metal fill in the
+parasitics; the fill's effect is estimated separately (`make fill-effect`).
+Bench figures come from the sign-off command's bench check on the same
+commit.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, every mode, every corner, partition | 0 slack | setup +0.059 ns, hold +0.018 ns | `signoff run`, r11 |
-| Core clock and port clocks, every mode, every corner, top | 0 slack | setup +0.210 ns, hold +0.051 ns | `signoff run`, r11 |
-| Clock-pin slew, typical corner | 150 ps | partition 126.08 ps, top 145.96 ps | `signoff run` clocks, r11 |
-| Flat timing across the hierarchy, every mode | 0 slack | setup +0.073 ns, hold +0.012 ns (fast corner) | `make own-flat-timing`, r11 |
+| Core clock, every mode, every corner, partition | 0 slack | setup +0.059 ns, hold +0.018 ns | `signoff run`, r13 |
+| Core clock and port clocks, every mode, every corner, top | 0 slack | setup +0.325 ns (the `vi_ready` pad), +0.485 ns inside the core; hold +0.032 ns | `signoff run`, r13 |
+| Clock-pin slew, typical corner | 150 ps | partition 126.08 ps, top 122.89 ps | `signoff run` clocks, r13 |
+| Port skew of mode `shift`, slow corner | 1.2 ns | top 1.031 ns (1.946 ns in r12) | `signoff run` clocks, r13 |
+| Flat timing across the hierarchy, every mode | 0 slack | setup +0.084 ns, hold +0.012 ns (fast corner) | `make own-flat-timing`, r13 |
+| Timing with the metal fill as grounded metal (estimate, upper bound) | 0 slack | top setup about +0.12 ns; partition setup -0.100 ns (-0.011 ns with half the fill's change) | `make fill-effect`, r13 |
 | Hextile capacity, every tile | 4,096 cycles | worst tile 2,445; mean 1,356 | bench |
 | ZRLE capacity at depth 4, desktop workload | 6,144 cycles per tile | 5,062 | bench |
-| Port interval, Hextile and ZRLE (10 ns video and stream clocks) | stated, not limited | 5,709 and 7,296 core cycles per tile | bench |
-| BIST, all eight macros | passes, names a stuck bit's macro | passes; 16 of 16 injected faults named, on the RTL and on both netlists of each level | bench, gatesim (r11) |
-| Power, workload at port rate | stated | partition 26.2 mW, chip 64.4 mW (26.2 mW of it in the partition, 18.3 mW in the pads) | `signoff run` power, r11 |
-| Static IR drop, partition, at its block pins | 1.0% | 0.0445% (0.53 mV) | `signoff run`, r11 |
-| Static IR drop, top, fed at the supply pads | 2.0% | 1.42% (17.1 mV) | `signoff run`, r11 |
-| Grid current density against the technology LEF | 100% of the limit | partition 18.1%, top 35.2% (Metal1); supply pads: no limit stated | `make own-current-density`, r11 |
-| Flat utilization | about 53% | 55.9% (2.859 of 5.116 mm2) | `make own-utilization`, r11 |
-| Coverage, lines and branches | 90% | partition 100% and 100%, top 99.85% and 99.53% | `signoff run` coverage, r11 |
-| Mutants | 85% of 30, 70% of 20 in control | partition 86.7% and 95%, top 96.7% and 80% | `signoff run` mutants, r11 |
-| Scan chains: four, within 5%, shift simulation | every bit through | 8 of 8 chains pass on the routed netlists (3,851 to 3,853 top, 973 partition) | `make scan-shift SCAN_STAGE=final`, r11 |
-| Metal density of the filled chip | Metal2 35% of the die, 25% in every 800 um window | the kit's density rules report no marker | `signoff run` drc, r11 |
-| Cells, partition and top | 22,000 and 48,000 planned | 21,535 logic cells in the partition; 36,043 synthesized cells at the top | `signoff run` size and figures, r11 |
+| Tile interval at the pins, Hextile and ZRLE (10 ns video and stream clocks) | stated, not limited | 5,709 and 7,296 core cycles per tile; the causes are in the Design Specification, section 9.1 | bench, tile trace |
+| BIST, all eight macros | passes, names a stuck bit's macro | passes in 5,137 cycles; 16 injected faults named, on the RTL and on both netlists of each level | bench, gatesim, r13 |
+| Power, workload at port rate | stated | partition 26.2 mW, chip 63.6 mW | `signoff run` power, r13 |
+| Static IR drop, partition, at its block pins | 1.0% | 0.0445% (0.53 mV) | `signoff run`, r13 |
+| Static IR drop, top, fed at the supply pads | 2.0% | 0.62% (7.5 mV; 1.42% in r11, before the pads were joined to the ring) | `signoff run`, r13 |
+| Grid and supply-pad current density against the technology LEF | 100% of the limit | partition Metal1 18.1%, top Metal1 24.0%; supply pads at most 11.4% of their joint's limit; the pads of each rail carry 14% to 36% of its current | `make own-current-density`, r13 |
+| Die area | 9,520,000 to 9,800,000 um2 | 9,658,050 um2 (5,025 by 1,922 um) | `signoff run` goals, r13 |
+| Flat utilization | 53% (52% to 54%) | 53.29% (2.871 of 5.387 mm2) | `make own-utilization`, r13 |
+| Coverage, lines and branches | 90% | partition 100% and 100%, top 99.85% and 99.53% | `signoff run` coverage, r13 |
+| Mutants | 85% of 30, 70% of 20 in control | partition 86.7% and 95%, top 96.7% and 80% | `signoff run` mutants, r13 |
+| Scan chains: four, within 5%, shift simulation | every bit through | 8 of 8 chains pass on the routed netlists (3,851 to 3,853 top, 973 partition) | `make scan-shift SCAN_STAGE=final`, r13 |
+| Metal density of the filled chip | Metal2 35% of the die, 25% in every 800 um window | Metal2 36.0% of the die after fill; Metal3 under 25% in 7 windows (M3Fil.h, open) | `signoff run` drc, r13 |
+| Cells, partition and top (locked size limits, counted without buffers and ties) | 22,000 and 48,000 (size limits; the customer's estimate is about 31,000 cells for the whole chip) | 21,535 and 33,383 without buffers and ties; 23,839 and 36,043 synthesized cells in all (the top's figure includes 41 signal pads) | `signoff run` size and figures, r13 |
+
+The cells of each unit against the estimate are given in the Design
+Specification, section 2.4: 59,841 synthesized and 88,608 final standard
+cells in run r11, most of the difference in the Hextile encoder's flip-flop
+arrays, tie cells, repair and hold buffers and the clock tree.
 
 ## What is closed and what is open
 
 Closed:
 
-- Specification, review table and reference model (74 tests; every stream
-  decoded by Python's zlib).
-- RTL of every unit, frozen at 6d55aa1; unit benches (plumbing 21 runs,
-  encoder 33, deflate 8).
-- Chip bench: eight runs pass (`workload`, `hextile_stress`, `bist`,
-  `bist_fault`, `resets`, `backpressure`, `errors`, `restart_history`).
-  Coverage and mutant checks pass at both levels.
-- Synthesis keeps every RTL register as a flop of its own name (arrays
-  mapped to flops first, no merging of equal flops, no state recoding), and
-  the partition's `rtl` check passes.
-- Both levels routed on Metal1 to Metal5 with antenna repair (101 diodes at
-  the partition's edge, 100 at the SRAM address and control inputs of each
-  level) and fill cells without decaps, extracted, and streamed to GDS. The
-  top's routed database passes a hold ECO stage (`flow/eco.tcl`). The chip's
-  GDS holds the kit's seal ring, the partition's GDS and metal fill cut from
-  the free area of every metal.
-- Partition (run r11): SIGNOFF PASS; every check of the sign-off command
-  passes, clock-pin slew included, after a buffer was placed beside each
-  clock pin over 300 um from its driver.
-- Top (run r11): every check passes except `routing` (`tool:` row): slack in
-  every mode at the slow, typical and fast corners, clocks, electrical,
-  placement, grid, structure, crossings, constraints, antenna (the ECO stage
-  now repairs antennas), `rtl`, `equiv`, LVS, DRC, power, IR drop, macros,
-  gate-level simulation of every bench run on both netlists (`bist_fault`
-  included), coverage and mutants.
-- Own checks on the routed levels: scan shift through all eight chains,
-  the four-state reset simulation, flat timing in every mode and corner,
-  flat utilization, the floorplan check of both levels (no signal wire
-  above Metal5), the current densities of both grids' layers and the partition cell
-  held shape for shape in the chip's GDS (`make own-block-in-chip`).
+- Specification, three review tables and reference model (74 tests; every
+  stream decoded by Python's zlib).
+- RTL of every unit, frozen at 6d55aa1, with one later change (f96b05a)
+  whose reason is the top's `rtl` report of run r10; unit benches (plumbing
+  21 runs, encoder 33, deflate 8). Chip bench: eight runs pass.
+- The outline of 53%: die 5,025 by 1,922 um, south pads at about 122 um.
+- Every north supply pad joined directly to the core ring; the current
+  shares of the pads follow their positions, and each pad is held to its
+  pin's and joint's DC limit (`make own-current-density`).
+- Partition: SIGNOFF PASS in `make signoff` and in `signoff run --release`.
+- Top: every check of the sign-off command passes except `drc` (two rules,
+  open below) and `routing` (`tool:` row): slack, clocks (port skew of mode `shift` included), goals,
+  electrical, placement, grid, structure, crossings, constraints, antenna,
+  `rtl`, `equiv`, LVS, power, IR drop, macros, gate-level simulation of
+  every bench run on both netlists, coverage and mutants.
+- Own checks on the routed levels: scan shift through all eight chains, the
+  four-state reset simulation, flat timing, flat utilization, the floorplan
+  check of both levels, current densities of both grids and the supply
+  pads, the partition held shape for shape in the chip's GDS, and the pad
+  list against the design (`make pad-list`).
+- Hand-off: `make handoff` builds the views, timing and IR reports, scan
+  description and manifest; the documents above.
 
 Open (each in `signoff/pending` where the sign-off command or an own check
 reports it):
 
+- Top `drc` (run r13): M3Fil.h, Metal3 with fill under 25% in 7 windows of
+  800 by 800 um between (1600, 800) and (2800, 1600) um, since the fill now
+  keeps 1.5 um from Metal3 wires; and Slt.c.TM2 at the four 65 um TopMetal2
+  joints of the VDD pads (at most 30 um without a slit). The fix (a smaller
+  Metal3 gap where a window falls short, joints split into straps of at most
+  30 um) needs a new top layout and sign-off run.
+
 - Top `routing`: the check counts the 41 signal pads' bond-pad terminals on
   TopMetal2 as nets above Metal5. This is listed as a fault of the command
   (`tool:`); the floorplan check stands in and finds no signal wire above
-  Metal5.
-- The top's verdict with the updated pending list has not been shown by a
-  full run (run r11 failed only on the three rows since removed).
-- Strict antenna deck (own check, run r11): 16 gates just over the ratio of
-  200, all under 210: one top net at 209.7 on Metal2, one at 200.04 on
-  Metal4, and 12 SRAM pins in the partition at 200.7 to 207.6.
-- Supply pads: the kit states no current limit, so their currents are not
-  judged; the four pads of each supply carry uneven shares (about 20 mA on
-  two, 0.1 mA on the others, run r11), not yet analysed.
-- The port-level ZRLE interval (7,296 core cycles per tile with both ports
-  at 100 MHz) is well above the encoder's capacity (5,062) and the video
-  port's 4,833; the cause has not been analysed yet.
-- The metal fill is not in the extracted parasitics.
+  Metal5. It was tried again on the r12 and r13 layouts, with the same
+  result.
+- Metal fill in timing: the extraction leaves the fill out. Taken as
+  grounded metal (an upper bound), the fill takes the partition's setup at
+  the slow corner from +0.059 ns to an estimated -0.100 ns (-0.011 ns with
+  half of the change). The partition's layout was kept from run r11 and was
+  not rebuilt with a setup margin for fill.
+- Strict antenna deck (own check): 48 markers on 12 gates, all SRAM pins inside the partition (its layout of run r11) at cumulative ratios of 200.7 to 207.6 against 200. No top-level net is marked; the two of run r11 are gone in the new top layout. The sign-off `antenna` check and the kit's own deck pass every net.
+- Ball identifiers: the board's ball map is not among the design's inputs,
+  so `doc/pads.rst` ties each pad to the board's pin order only.
+- The customer's estimate of about 31,000 cells is exceeded (59,841
+  synthesized standard cells); the locked size limits are met.
 
-## Building and testing
+## Building, sign-off and hand-off
 
 The project needs the machine's `signoff` command (the project's sign-off
 tool), OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout,
@@ -121,12 +141,14 @@ Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The CI test command (about 15 minutes on this machine): model and unit tests, the own scripts' and GDS writer's tests, the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants` checks at both levels, the flow through global placement of the partition with its checks, and `signoff run --early` at both levels |
-| `make signoff` | Both levels from a clean checkout to GDS, the sign-off command in full at each, and the own checks (scan shift, four-state reset, flat timing, current density, utilization, partition in the chip's GDS, floorplan, strict antenna); takes about three hours |
+| `bash .ci/run` | The CI test command (about 15 minutes on this machine): model and unit tests, the own scripts' tests (pad list, hand-off, fill effect and the rest), the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants` checks at both levels, the flow through global placement of the partition with its checks, and `signoff run --early` at both levels |
+| `make signoff` | Both levels to GDS, the sign-off command in full at each, and the own checks (scan shift, four-state reset, flat timing, current density, utilization, partition in the chip's GDS, floorplan, strict antenna); about two and a half hours |
+| `make handoff` | After `make signoff`: into `build/handoff/LEVEL/` the GDS (the chip's with seal ring and fill), LEF, Liberty and SPEF of each corner, netlist, SDC of each mode, timing summaries and the ten worst paths of each mode and corner, IR drop of each rail with its map, the scan description, and `build/handoff/MANIFEST.txt` with checksums and the commit; `make handoff-rst` writes the tables of `doc/reports.rst` |
+| `make pad-list` | `doc/pads.rst` from the final database, checked against the design |
+| `make fill-effect LEVEL=...` | Slack and clock slew of every mode and corner with and without the metal fill in the extraction |
+| `make unit-cells` | The cells of each unit, as in the Design Specification, section 2.4 |
 | `make flow-final-LEVEL`, `make gds-LEVEL` | One level to its routed database (the top's through the hold ECO stage), netlist, DEF and SPEF, or to GDS |
 | `make flow-abstract` | The partition's LEF and one Liberty view per corner, each from a session with that corner alone |
 | `make own-flat-timing`, `make own-current-density`, `make own-utilization`, `make own-block-in-chip` | The own checks on the built levels |
-| `make cases` | Regenerates the workload and bench vectors from the model |
-| `make model-test` | The model's unit tests |
-| `make bench` | The chip testbench, every run |
+| `make cases`, `make model-test`, `make bench` | The workload and bench vectors from the model, the model's tests, the chip testbench |
 | `make scan-shift`, `make xprop` | The scan shift simulation and the four-state reset simulation (`SCAN_STAGE=final` for the routed netlists) |
