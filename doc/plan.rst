@@ -576,7 +576,9 @@ ends on TopMetal1, where its supply pins are, and the top joins it from
 TopMetal2. Signals use Metal1 to Metal5 only.
 
 The ring is joined to the north pads directly. Each VDD pad is tied to the
-outer (VDD) ring by a TopMetal2 strap as wide as its 65 um vdd pin. The vss
+outer (VDD) ring by two TopMetal2 straps of 28 um, one at each edge of its
+65 um vdd pin: TopMetal2 wider than 30 um needs a slit (rule Slt.c.TM2), and
+the 9 um between the straps keeps each under that width. The vss
 bus is the innermost TopMetal1 bus of the north pad row, so every TopMetal1
 VSS strap that ends on the north ring is carried on into it. Straps are
 added where needed, with vias onto the inner (VSS) ring, so that each VSS pad

@@ -49,6 +49,14 @@ CUT_SPACE_UM   = 0.42      # MFil.b, MFil.c
 # the slow corner (fill effect, run r11). Metal2, whose pin stubs are
 # everywhere, keeps a smaller gap to stay above its 35% global density.
 CUT_WIRE_GAP_UM = {"Metal1": 1.0, "Metal2": 0.7, "Metal3": 1.5, "Metal4": 1.5, "Metal5": 1.5}
+# Where those gaps leave Metal(n) with its fill under WINDOW_TARGET in an
+# 800 um window (MFil.h asks 25%; run r13 left seven Metal3 windows over the
+# middle of the die short of it at 1.5 um), the cut tiles under the window
+# are filled again with the next gap of the ladder, down to the rule's space.
+CUT_GAP_LADDER_UM = [1.0, 0.7, 0.42]
+WINDOW_UM      = 800.0
+WINDOW_STEP_UM = 200.0
+WINDOW_TARGET  = 0.28
 CUT_WIDTH_UM   = 1.0       # MFil.a1
 CUT_PIECE_UM   = 5.0       # MFil.a2
 CUT_TRANS_UM   = 1.0       # MFil.d
@@ -212,8 +220,8 @@ def slots(box, step, half, offset=0):
 
 
 def cut_work(job):
-    """Fill pieces of one metal in one tile, as polygons."""
-    name, box = job
+    """Fill pieces of one metal in one tile at one wire gap, as polygons."""
+    name, box, gap_um = job
     die = DIE
     number = METALS[name]
     space, width = die.um(CUT_SPACE_UM), die.um(CUT_WIDTH_UM)
@@ -226,9 +234,9 @@ def cut_work(job):
     _, macros = die.placed(around)
     free = (die.area & kdb.Region(box)) - macros.sized(die.um(MACRO_GAP_UM))
     if free.is_empty():
-        return name, [], 0
+        return name, box, [], 0
     blocked = die.shapes(DFPAD, around).sized(die.um(PAD_GAP_UM))
-    gap = die.um(CUT_WIRE_GAP_UM[name])
+    gap = die.um(gap_um)
     keepouts = [((number, 0), gap), ((number, PIN), gap), ((number, SLIT), 0), ((number, NOFILL), 0),
                 (NO_METAL_FILLER, 0), (TRANS, die.um(CUT_TRANS_UM))]
     for spec, distance in keepouts:
@@ -253,7 +261,7 @@ def cut_work(job):
     dropped = (pieces.interacting(failing) + pieces.with_bbox_max(die.um(CUT_PIECE_UM) + 1, None)).merged()
     pieces -= dropped
     if pieces.is_empty():
-        return name, [], dropped.count()
+        return name, box, [], dropped.count()
 
     # Thinning down to the tile's target
     frame = kdb.Region(box) & kdb.Region(die.die)
@@ -269,7 +277,7 @@ def cut_work(job):
                 chosen.append(polygon)
                 total += polygon.area()
         kept = chosen
-    return name, kept, dropped.count()
+    return name, box, kept, dropped.count()
 
 
 def cut_tiles(die):
@@ -282,6 +290,54 @@ def cut_tiles(die):
             box = kdb.Box(x, y, x + size, y + size)
             if box.overlaps(area):
                 yield box
+
+
+def cells_of(die):
+    """Cells of WINDOW_STEP_UM on the die, from its lower left corner."""
+    step = die.um(WINDOW_STEP_UM)
+    frame = die.die
+    return [kdb.Box(x, y, min(x + step, frame.right), min(y + step, frame.top))
+            for x in range(frame.left, frame.right, step) for y in range(frame.bottom, frame.top, step)]
+
+
+def drawn_work(box):
+    """Drawn metal and filler already in the layout, of each cut metal in box."""
+    result = {}
+    for name in CUT_METALS:
+        region = DIE.shapes((METALS[name], 0), box) + DIE.shapes((METALS[name], FILLER), box)
+        result[name] = (region & kdb.Region(box)).area()
+    return box, result
+
+
+def windows(die, cells, drawn, pieces, name):
+    """Density of name with its fill in every window of WINDOW_UM whose corner
+    lies on the cell grid, and windows flush with the die's upper and right
+    edges: a list of (density, window box)."""
+    step, size = die.um(WINDOW_STEP_UM), die.um(WINDOW_UM)
+    frame = die.die
+    filled = {}
+    for tile_pieces in pieces.values():
+        for polygon in tile_pieces:
+            centre = polygon.bbox().center()
+            key = (frame.left + ((centre.x - frame.left) // step) * step,
+                   frame.bottom + ((centre.y - frame.bottom) // step) * step)
+            filled[key] = filled.get(key, 0) + polygon.area()
+    area = {(cell.left, cell.bottom): drawn[cell.left, cell.bottom][name] + filled.get((cell.left, cell.bottom), 0)
+            for cell in cells}
+    lefts = sorted({x for x, _ in area if x + size <= frame.right} | {max(frame.left, frame.right - size)})
+    bottoms = sorted({y for _, y in area if y + size <= frame.top} | {max(frame.bottom, frame.top - size)})
+    result = []
+    for left in lefts:
+        for bottom in bottoms:
+            window = kdb.Box(left, bottom, min(left + size, frame.right), min(bottom + size, frame.top))
+            # flush windows start off the grid: cells count by their overlap
+            total = 0.0
+            for cell in cells:
+                part = cell & window
+                if not part.empty() and part.area() > 0:
+                    total += area[cell.left, cell.bottom] * part.area() / cell.area()
+            result.append((total / window.area(), window))
+    return result
 
 
 def area_work(box):
@@ -323,12 +379,46 @@ def fill(layout, top, die, blocks=(), threads=1):
         found = {name: [] for name in PATTERNS}
         for name, origins in pool.imap_unordered(tile_work, jobs, chunksize=4):
             found[name] += origins
-        jobs = [(name, box) for name in CUT_METALS for box in cut_tiles(DIE)]
-        pieces = {name: [] for name in CUT_METALS}
-        dropped = {name: 0 for name in CUT_METALS}
-        for name, polygons, count in pool.imap_unordered(cut_work, jobs):
-            pieces[name] += polygons
-            dropped[name] += count
+        gaps = {name: [CUT_WIRE_GAP_UM[name]] + [gap for gap in CUT_GAP_LADDER_UM if gap < CUT_WIRE_GAP_UM[name]]
+                for name in CUT_METALS}
+        level = {(name, box.left, box.bottom): 0 for name in CUT_METALS for box in cut_tiles(DIE)}
+        jobs = [(name, box, gaps[name][0]) for name in CUT_METALS for box in cut_tiles(DIE)]
+        pieces = {name: {} for name in CUT_METALS}
+        dropped = {name: {} for name in CUT_METALS}
+        cells = cells_of(DIE)
+        drawn = {(box.left, box.bottom): result for box, result in pool.imap_unordered(drawn_work, cells)}
+        while jobs:
+            for name, box, polygons, count in pool.imap_unordered(cut_work, jobs):
+                pieces[name][box.left, box.bottom] = polygons
+                dropped[name][box.left, box.bottom] = count
+            # Windows short of the target get their tiles filled again at the
+            # next gap of the ladder, until none is short or the ladder ends
+            jobs = []
+            for name in CUT_METALS:
+                short = [window for density, window in windows(DIE, cells, drawn, pieces[name], name)
+                         if density < WINDOW_TARGET]
+                for box in cut_tiles(DIE):
+                    key = (name, box.left, box.bottom)
+                    if level[key] + 1 < len(gaps[name]) and any(box.overlaps(window) for window in short):
+                        level[key] += 1
+                        jobs.append((name, box, gaps[name][level[key]]))
+            refilled = sorted({(name, gaps[name][level[name, box.left, box.bottom]]) for name, box, _ in jobs})
+            for name, gap in refilled:
+                count = sum(1 for job in jobs if job[0] == name and job[2] == gap)
+                print(f"fill: {name:10s} {count:8d} tiles under windows short of {100 * WINDOW_TARGET:.0f}%"
+                      f" filled again with a gap of {gap:g} um")
+        for name in CUT_METALS:
+            density, window = min(windows(DIE, cells, drawn, pieces[name], name), key=lambda item: item[0])
+            print(f"fill: {name:10s} window minimum {100 * density:5.1f}% in the {WINDOW_UM:g} um window at"
+                  f" ({window.left * DIE.dbu:g}, {window.bottom * DIE.dbu:g}) um")
+            used = {}
+            for key, index in level.items():
+                if key[0] == name:
+                    used[gaps[name][index]] = used.get(gaps[name][index], 0) + 1
+            print(f"fill: {name:10s} tiles by wire gap: "
+                  + ", ".join(f"{gap:g} um {count}" for gap, count in sorted(used.items(), reverse=True)))
+        pieces = {name: [polygon for tile in tiles_of.values() for polygon in tile] for name, tiles_of in pieces.items()}
+        dropped = {name: sum(counts.values()) for name, counts in dropped.items()}
 
     for name, (pitch, pattern, _) in PATTERNS.items():
         cell = layout.create_cell(f"fill_{name}")

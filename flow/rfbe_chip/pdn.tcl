@@ -106,14 +106,30 @@ proc connect_supply_pads {} {
     error "FLOW: [llength $pads] north supply pads, not 8"
   }
 
-  # VDD: TopMetal2 from the outer ring to each pad's pin
+  # VDD: TopMetal2 from the outer ring to each pad's pin, as one strap at
+  # each edge of the pin. TopMetal2 wider than 30 um needs a slit (rule
+  # Slt.c.TM2; run r13 failed it with one 65 um joint a pad), so each strap
+  # is 28 um wide and the gap between them stays open.
+  set strap_max [flow_dbu 28.0]
   set vdd_wire [odb::dbSWire_create [$block findNet VDD] ROUTED]
   foreach pad $pads {
     lassign $pad name pin box
     if {$pin ne "vdd"} continue
     lassign $box x0 y0 x1 y1
-    odb::dbSBox_create $vdd_wire [$tech findLayer TopMetal2] $x0 [lindex $ring(VDD) 0] $x1 $y1 STRIPE
-    puts "FLOW: $name joined to the VDD ring by TopMetal2, [flow_um [expr {$x1 - $x0}]] um wide"
+    if {$x1 - $x0 <= $strap_max} {
+      set pieces [list [list $x0 $x1]]
+    } elseif {$x1 - $x0 >= 2 * $strap_max + [flow_dbu 5.0]} {
+      set pieces [list [list $x0 [expr {$x0 + $strap_max}]] [list [expr {$x1 - $strap_max}] $x1]]
+    } else {
+      error "FLOW: the vdd pin of $name is [flow_um [expr {$x1 - $x0}]] um wide, too narrow for two straps"
+    }
+    set total 0
+    foreach piece $pieces {
+      lassign $piece a b
+      odb::dbSBox_create $vdd_wire [$tech findLayer TopMetal2] $a [lindex $ring(VDD) 0] $b $y1 STRIPE
+      incr total [expr {$b - $a}]
+    }
+    puts "FLOW: $name joined to the VDD ring by [llength $pieces] TopMetal2 straps, [flow_um $total] um wide in all"
   }
 
   # VSS: TopMetal1 straps carried up into the vss bus
