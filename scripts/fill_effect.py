@@ -453,6 +453,88 @@ def finish(out, level):
         raise Failure(f"{len(report['misses'])} margins turn into misses with the fill")
 
 
+# ---------------------------------------------------------------- sign-off slack
+# The flow's sessions time with the kit's Liberty and the flow's parasitics,
+# whose slacks differ from the sign-off command's path by path. Each
+# endpoint's loss with fill (bare minus filled, mode func at the slow corner)
+# is taken off its slack in the sign-off run, for the endpoints that come
+# within ESTIMATE_BELOW_NS with fill in the flow's session.
+ESTIMATE_BELOW_NS = 0.45
+SLACK = re.compile(rf"^(\S+) ({NUMBER})$")
+
+
+def setup_ends(folder):
+    return {end: slack for end, (slack, _) in read_endpoints(folder)["setup"].items()}
+
+
+def estimate_endpoints(folders, listing):
+    chosen = set()
+    for out in folders:
+        filled = setup_ends(out / "filled" / "func" / "slow")
+        chosen |= {end for end, slack in filled.items() if slack < ESTIMATE_BELOW_NS}
+    if not chosen:
+        raise Failure(f"no endpoint under {ESTIMATE_BELOW_NS} ns with fill")
+    listing.write_text("".join(f"{end}\n" for end in sorted(chosen)))
+    print(f"fill_effect: {len(chosen)} endpoints under {ESTIMATE_BELOW_NS} ns with fill, listed in {listing}")
+
+
+def read_slacks(path):
+    if not path.is_file():
+        raise Failure(f"missing file {path}")
+    slacks, count = {}, None
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if line.startswith("end ") and line[4:].isdigit():
+            count = int(line[4:])
+            continue
+        match = SLACK.match(line)
+        if not match or count is not None:
+            raise Failure(f"{path}:{number}: unparsed line '{line}'")
+        slacks[match.group(1)] = float(match.group(2))
+    if count is None or count != len(slacks):
+        raise Failure(f"{path}: the session did not end, or listed {count} endpoints for {len(slacks)} slacks")
+    return slacks
+
+
+def estimate(folders, level, listing, slacks_path, report):
+    wanted = [line for line in listing.read_text().splitlines() if line] if listing.is_file() else []
+    if not wanted:
+        raise Failure(f"missing or empty endpoint list {listing}")
+    slacks = read_slacks(slacks_path)
+    missing = [end for end in wanted if end not in slacks]
+    if missing:
+        raise Failure(f"{slacks_path}: no sign-off slack for {len(missing)} endpoints, first {missing[0]}")
+    lines = [f"fill effect on {level} applied to the sign-off run's setup slack, mode func, slow corner (estimate)",
+             f"endpoints: the {len(wanted)} under {ESTIMATE_BELOW_NS} ns with fill in the flow's session; "
+             "others are not estimated", ""]
+    misses = []
+    for out in folders:
+        share = (out / "fill_share.txt").read_text().strip() if (out / "fill_share.txt").is_file() else "?"
+        bare = setup_ends(out / "bare" / "func" / "slow")
+        filled = setup_ends(out / "filled" / "func" / "slow")
+        rows = []
+        for end in wanted:
+            if end not in bare or end not in filled:
+                raise Failure(f"{out}: endpoint {end} not timed with and without fill")
+            loss = bare[end] - filled[end]
+            rows.append((slacks[end] - loss, end, slacks[end], loss, slacks[end] - bare[end]))
+        rows.sort()
+        below = [row for row in rows if row[0] < 0]
+        lines.append(f"fill share {share} ({out}): worst {rows[0][0]:+.4f} ns, {len(below)} endpoints below zero; "
+                     f"sign-off minus flow without fill, smallest {min(row[4] for row in rows):+.4f} ns")
+        lines.append(f"  {'estimate':>9} {'sign-off':>9} {'loss':>8}  endpoint")
+        for row in rows[:5]:
+            lines.append(f"  {row[0]:+9.4f} {row[2]:+9.4f} {row[3]:8.4f}  {row[1]}")
+        lines.append("")
+        misses += [f"share {share}: {row[1]} {row[0]:+.4f} ns" for row in below]
+    for miss in misses:
+        lines.append(f"MISS {miss}")
+    text = "\n".join(lines) + "\n"
+    report.write_text(text)
+    print(text, end="")
+    if misses:
+        raise Failure(f"{len(misses)} estimated slacks below zero with the fill")
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -470,10 +552,24 @@ def main():
     tabled = commands.add_parser("table")
     tabled.add_argument("--level", required=True)
     tabled.add_argument("--out", required=True)
+    listed = commands.add_parser("endpoints")
+    listed.add_argument("--out", required=True, action="append")
+    listed.add_argument("--list", required=True)
+    estimated = commands.add_parser("signoff")
+    estimated.add_argument("--level", required=True)
+    estimated.add_argument("--out", required=True, action="append")
+    estimated.add_argument("--list", required=True)
+    estimated.add_argument("--slacks", required=True)
+    estimated.add_argument("--report", required=True)
     arguments = parser.parse_args()
     try:
         if arguments.command == "run":
             run(arguments)
+        elif arguments.command == "endpoints":
+            estimate_endpoints([Path(out) for out in arguments.out], Path(arguments.list))
+        elif arguments.command == "signoff":
+            estimate([Path(out) for out in arguments.out], arguments.level, Path(arguments.list),
+                     Path(arguments.slacks), Path(arguments.report))
         else:
             finish(Path(arguments.out), arguments.level)
     except Failure as failure:

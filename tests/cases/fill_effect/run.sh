@@ -69,6 +69,38 @@ build 0.059000 0.031000
 sed -i '/^clock_slew_ps/d' "$work/out/bare/func/typ/figures.txt"
 expect section 1 "no clock_slew_ps" table
 
+# ---------------------------------------------------------------- on sign-off slack
+# Of the case's setup endpoints only read_data[8] comes under 0.45 ns with
+# fill, and it loses 0.028 ns. Sign-off slacks of 0.080 and 0.020 ns leave
+# +0.052 and -0.008 ns.
+estimate() {
+  "$python" scripts/fill_effect.py signoff --level rfbe_deflate --out "$work/out" --list "$work/list.txt" \
+    --slacks "$work/slacks.txt" --report "$work/report.txt"
+}
+slacks() {
+  printf 'u_hist/read_data[8]_reg/D %s\nu_engine/queue_old[0][4]_reg/D 1.5\nend 2\n' "$1" > "$work/slacks.txt"
+}
+build 0.059000 0.031000
+expect list 0 "1 endpoints under" "$python" scripts/fill_effect.py endpoints --out "$work/out" --list "$work/list.txt"
+
+slacks 0.080
+expect signoff_good 0 "worst +0.0520 ns, 0 endpoints below zero" estimate
+
+slacks 0.020
+expect signoff_miss 1 "estimated slacks below zero" estimate
+
+slacks 0.080
+sed -i '1s/ 0.080/ slack/' "$work/slacks.txt"
+expect signoff_unparsed 1 "unparsed line" estimate
+
+slacks 0.080
+sed -i '/^end/d' "$work/slacks.txt"
+expect signoff_unended 1 "did not end" estimate
+
+slacks 0.080
+sed -i '1d; s/^end 2/end 1/' "$work/slacks.txt"
+expect signoff_missing 1 "no sign-off slack for 1 endpoints" estimate
+
 expect input 1 "missing input" "$python" scripts/fill_effect.py run --level rfbe_deflate --out "$work/run" \
   --fill-gds "$work/none.gds" --odb "$work/none.odb"
 
