@@ -258,3 +258,74 @@ queue paths, and the top's from +0.485 ns inside the core to about
 gains with fill at both levels. The partition's miss is listed in
 ``signoff/pending``: its layout was kept from run r11 and was not rebuilt
 with a setup margin for the fill.
+
+Run r14: windows filled again, and the loss on sign-off slack
+--------------------------------------------------------------
+
+The fill of r13 left Metal3 under the 25% of M3Fil.h in seven 800 um
+windows over the encoder. ``flow/fill.py`` now measures each metal with its
+fill in every 800 um window on a 200 um grid, and where a window is under
+28% it fills the tiles under it again with the next gap of 1.0, 0.7 and
+0.42 um. On the r14 chip (commit bdbfad9, log of the GDS step) 106 Metal3
+tiles were filled again at 1.0 um and 55 of them then at 0.7 um, and 20
+Metal5 tiles at 1.0 um. The smallest windows are then Metal2 28.7%, Metal3
+30.6% and Metal5 30.6%; over the die Metal3 holds 40.5% (37.0% in r13).
+
+Both levels were run again on the r14 GDS at full and at half share
+(``make fill-effect``, two sessions of two threads). Net capacitance rises
+from 514.7 to 574.8 pF on the chip (median net +8.6%) and from 284.4 to
+305.7 pF in the partition (+5.5%).
+
+.. table:: Slack without and with grounded fill in the flow's sessions, run r14 (estimate)
+
+   ================ ===== ============ ============ ============ ============
+   Level            Share Setup slow   With fill    Hold fast    With fill
+   ================ ===== ============ ============ ============ ============
+   ``rfbe_deflate`` 1     +0.008       -0.169       +0.003       +0.029
+   ``rfbe_deflate`` 0.5   +0.008       -0.068       +0.003       +0.015
+   ``rfbe_chip``    1     +0.314       -0.129       -0.000       +0.024
+   ``rfbe_chip``    0.5   +0.314       +0.182       -0.000       +0.012
+   ================ ===== ============ ============ ============ ============
+
+Setup is mode ``func`` at the slow corner, hold the worse of modes ``func``
+and ``shift`` at the fast corner (-0.000 is -0.0002 ns at the top in mode
+``shift``, on the video FIFO's pointer crossing, in the flow's session; the
+sign-off run reads +0.030 ns there).
+
+The flow's sessions time with the kit's Liberty and read slacks that lie
+below the sign-off command's by 0.01 to 0.36 ns, path by path (endpoints
+below). Taking the
+worst loss off the worst sign-off slack, as in r13, mixes two paths. From
+r14 on, ``make fill-signoff`` takes each endpoint's own loss off that
+endpoint's slack in the sign-off run: an OpenROAD session
+(``flow/fill_signoff.tcl``) reads the database, Liberty, parasitics and
+constraints named at the head of the sign-off run's session for mode
+``func`` at the slow corner, and times each endpoint that comes within
+0.45 ns with fill in the flow's session (209 in the partition, 341 at the
+top). Endpoints further off are not estimated. The step fails on a missing
+endpoint, an unparsed line or a session that did not end
+(``tests/cases/fill_effect/run.sh``, in CI).
+
+.. table:: Setup at the slow corner with the fill's loss taken off each endpoint's sign-off slack, run r14 (estimate)
+
+   ================ ===== ========== ====================================================== ========= =====
+   Level            Share Estimate   Endpoint                                               Sign-off  Loss
+   ================ ===== ========== ====================================================== ========= =====
+   ``rfbe_deflate`` 1     -0.004     ``u_engine/link1_enable_reg/D``                        +0.195    0.198
+   ``rfbe_deflate`` 1     +0.002     ``u_hist/read_data[8]_reg/D``                          +0.056    0.055
+   ``rfbe_deflate`` 0.5   +0.028     ``u_hist/read_data[8]_reg/D``                          +0.056    0.028
+   ``rfbe_chip``    1     +0.017     ``u_merge/map_index[2][0]_reg/D``                      +0.639    0.622
+   ``rfbe_chip``    0.5   +0.279     ``vi_ready``                                           +0.325    0.046
+   ================ ===== ========== ====================================================== ========= =====
+
+One endpoint of the partition goes 4 ps below zero with the fill taken as
+grounded, none at half share, and the top keeps +0.017 ns. The chip's worst
+loss lies on ``u_merge/state[0]_reg`` to ``map_index[2][*]_reg``. Its path
+crosses five placement buffers of drive 1 and 2 (``place10672`` to
+``place10682``) and an ``a22oi_1``, each into 0.10 to 0.26 pF of wire, whose
+slews with fill reach 0.8 to 1.7 ns at the slow corner. Against r13 the
+refilled windows add about 0.13 ns to the top's worst loss in the flow's
+sessions (0.313 to 0.443 ns). Hold gains with fill at both levels. The
+partition's miss at full share stays in ``signoff/pending``: its cause is
+the partition's own setup margin, and its layout was not rebuilt with a
+margin for the fill.
