@@ -15,16 +15,16 @@ proc worst {delay} {
   if {abs($slack) > 1e20} {
     return none
   }
-  return [format %.3f [sta::time_sta_ui $slack]]
+  return [format %.4f [sta::time_sta_ui $slack]]
 }
 
 proc total {delay} {
-  return [format %.3f [sta::time_sta_ui [sta::total_negative_slack_cmd $delay]]]
+  return [format %.4f [sta::time_sta_ui [sta::total_negative_slack_cmd $delay]]]
 }
 
 # The worst paths over every path group, one for each endpoint
 proc worst_paths {delay count} {
-  set options {-format full_clock_expanded -fields {slew cap fanout} -digits 3}
+  set options {-format full_clock_expanded -fields {slew cap fanout} -digits 4}
   sta::parse_report_path_options report_checks options full 0
   set ends [find_timing_paths -path_delay $delay -group_path_count $count -sort_by_slack]
   set ends [lrange $ends 0 [expr {$count - 1}]]

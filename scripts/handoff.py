@@ -353,9 +353,10 @@ def parse_timing(path):
         if not slacks:
             raise Failure(f"{path}: no {kind} path under a wns of {worst}")
         if abs(slacks[0] - float(worst)) > 0.0015:
-            raise Failure(f"{path}: worst {kind} path {slacks[0]:.3f} ns, {kind}_wns {worst}")
+            raise Failure(f"{path}: worst {kind} path {slacks[0]:.4f} ns, {kind}_wns {worst}")
         failing = int(figures[f"{kind}_failing"])
-        if (float(worst) < 0) != (failing > 0):
+        # A slack rounded to zero keeps its sign ("-0.0000" is below zero)
+        if worst.startswith("-") != (failing > 0):
             raise Failure(f"{path}: {kind}_wns {worst} with {failing} failing endpoints")
     return figures
 

@@ -53,7 +53,16 @@ timing() {
 }
 case_run timing_good      0 "setup_wns 2.516, setup_tns 0.000" timing $cases/timing/good.txt
 case_run timing_truncated 1 "no complete hold paths section" timing $cases/timing/truncated.txt
-case_run timing_disagree  1 "worst setup path 2.516 ns, setup_wns 1.516" timing $cases/timing/disagree.txt
+case_run timing_disagree  1 "worst setup path 2.5160 ns, setup_wns 1.516" timing $cases/timing/disagree.txt
+# A hold slack that rounds to zero keeps its sign: -0.000 with one failing
+# endpoint agrees, 0.000 with one failing endpoint does not (run r14 wrote
+# -0.000 for -0.0002 ns at three digits)
+sed -e 's/^hold_wns 0.003/hold_wns -0.000/; s/^hold_failing 0/hold_failing 1/' \
+  -e 's/^\( *\)0.003   slack (MET)/\1-0.000   slack (VIOLATED)/' $cases/timing/good.txt > "$work/rounded.txt"
+case_run timing_rounded   0 "hold_wns -0.000" timing "$work/rounded.txt"
+sed -e 's/^hold_wns 0.003/hold_wns 0.000/; s/^hold_failing 0/hold_failing 1/' \
+  -e 's/^\( *\)0.003   slack (MET)/\1 0.000   slack (MET)/' $cases/timing/good.txt > "$work/zero.txt"
+case_run timing_zero      1 "hold_wns 0.000 with 1 failing endpoints" timing "$work/zero.txt"
 case_run timing_unparsed  1 "unparsed line 'hold_wns INF'" timing $cases/timing/unparsed.txt
 case_run timing_missing   1 "missing or empty file $work/none.txt" timing "$work/none.txt"
 
