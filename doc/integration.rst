@@ -38,8 +38,8 @@ corners only, and operation outside them has not been analysed.
 
 The core ring is fed from the four north pairs only, each pad joined to the
 ring directly. The static IR drop of the core grid fed at those pads is
-0.62% (7.5 mV) on ``VDD`` and 0.35% (4.2 mV) on ``VSS`` against a limit of
-2.0% (run r13), with the pads' own current left out. The ``IOVDD`` and ``IOVSS``
+0.63% (7.5 mV) on ``VDD`` and 0.35% (4.2 mV) on ``VSS`` against a limit of
+2.0% (run r14), with the pads' own current left out. The ``IOVDD`` and ``IOVSS``
 ring was not analysed, because it feeds no logic cell or macro.
 
 1.2 Power-up order
@@ -59,11 +59,11 @@ low.
 
 The power of the chip in the bench's workload run at port rate (``clk`` at
 8.47 ns, both port clocks at 10 ns, ``spi_sclk`` at 40 ns) is listed below.
-It comes from the sign-off power check of run r13 at the typical corner, with
+It comes from the sign-off power check of run r14 at the typical corner, with
 activity from a simulation without cell delays, so glitch power is left out.
 The figures are therefore estimates.
 
-.. table:: Power, workload at port rate (run r13, estimate)
+.. table:: Power, workload at port rate (run r14, estimate)
 
    ================================ ==========
    Part                             Power
@@ -74,18 +74,18 @@ The figures are therefore estimates.
    ================================ ==========
 
 The four pads of each supply share the current by their position, as
-listed below (run r13, ``make own-current-density``). The two western pads
+listed below (run r14, ``make own-current-density``). The two western pads
 of each rail lie over the tile buffers and the encoder, which draw most of
 the top's current, and the two eastern pads over the partition, which is
 fed through the top's TopMetal2 straps as well. The busiest pad carries
-13.7 mA, at most 11.4% of the DC limit of its pin and its joint to the ring.
+14.1 mA, and no pad more than 11.4% of the DC limit of its pin and its joint to the ring.
 
-.. table:: Share of each supply pad in its rail's current (run r13)
+.. table:: Share of each supply pad in its rail's current (run r14)
 
    ======= ===== ===== ===== =====
    Rail    Pad 0 Pad 1 Pad 2 Pad 3
    ======= ===== ===== ===== =====
-   ``VDD`` 33.7% 35.7% 14.2% 16.4%
+   ``VDD`` 33.6% 36.4% 13.9% 16.1%
    ``VSS`` 28.3% 35.9% 14.1% 21.7%
    ======= ===== ===== ===== =====
 
@@ -223,11 +223,12 @@ follows.
   clock is needed if the board's MISO path takes longer. ``spi_cs_n`` may rise
   half a period after the last rising edge.
 
-Run r13 meets these budgets at the top in every mode and at every corner,
+Run r14 meets these budgets at the top in every mode and at every corner,
 with a worst setup slack of +0.325 ns (at ``vi_ready``) and a worst hold
-slack of +0.032 ns over the core and port clocks. The metal fill is not in
+slack of +0.030 ns over the core and port clocks. The metal fill is not in
 the extracted parasitics. Taken as grounded metal it costs the port paths
-less than 0.1 ns (estimate, ``make fill-effect``).
+less than 0.1 ns (estimate, ``make fill-effect`` and ``make fill-signoff``:
+``vi_ready`` keeps +0.237 ns).
 
 4.1 Tile rate at 100 MHz ports
 ------------------------------
@@ -256,39 +257,40 @@ Scan uses ``test_mode`` high, which runs every domain from ``clk`` and takes
 every domain reset from ``rst_n`` directly, so ``rst_n`` must stay high while
 patterns shift and capture. ``scan_en`` high selects shift. The four chains
 enter on ``vi_data[3:0]`` and leave on ``so_data[3:0]``, and shift at 25 MHz.
-Each chain takes 3,851 to 3,853 shift cycles in the layout of run r13, the
+Each chain takes 3,851 to 3,853 shift cycles in the layout of run r14, the
 partition's part included. The tester sequences and pattern use are given in
 the Test Procedures.
 
 6. Open Items
 =============
 
-Release 1.0 is signed off at the partition (SIGNOFF PASS). The top is not
-signed off: its DRC fails two rules, and one check is held as a fault of
-the sign-off command. The items still open are listed below, each with its
-figure.
+Release 1.0 is signed off at the partition (SIGNOFF PASS). At the top
+every check passes but one, which is held as a fault of the sign-off
+command, so the top is not signed off. The items still open are listed
+below, each with its figure.
 
 .. table:: Open items
 
    ============================== ======================================================= ===========
    Item                           Figure                                                  Source
    ============================== ======================================================= ===========
-   Top DRC                        Metal3 with fill under 25% in 7 windows of 800 um       r13
-                                  (M3Fil.h), and the four 65 um TopMetal2 joints of the
-                                  VDD pads over the 30 um allowed without a slit
-                                  (Slt.c.TM2). The fix needs a new top layout
-   Top ``routing`` check          The check counts the 41 signal pads' bond-pad           r07 to r13
+   Top ``routing`` check          The check counts the 41 signal pads' bond-pad           r07 to r14
                                   terminals on TopMetal2 as 41 nets above Metal5. It is
                                   held as a fault of the sign-off command. The floorplan
                                   check finds no signal wire above Metal5
-   Metal fill in timing           The extraction leaves the fill out. Taken as grounded   r13
-                                  metal, the fill takes the partition's setup at the
-                                  slow corner from +0.059 ns to about -0.100 ns
-                                  (estimate, upper bound), and the top's to about
-                                  +0.12 ns
-   Strict antenna deck            12 SRAM pins inside the partition at ratios of 200.7    r13
+   Metal fill in timing           The extraction leaves the fill out. Taken as grounded   r14
+                                  metal, with each endpoint's loss taken off its
+                                  sign-off slack, one partition endpoint reads -0.004
+                                  ns at the slow corner, +0.028 ns the partition's
+                                  worst at half the change (estimates, upper bound);
+                                  the top keeps +0.017 ns
+   Strict antenna deck            12 SRAM pins inside the partition at ratios of 200.7    r14
                                   to 207.6 against 200 (the kit's own deck passes). No
                                   top-level net is marked
+   Hand-off timing, hold          The hand-off's own session reads -0.0002 ns of hold at  r14
+                                  the fast corner in mode ``shift`` on the video FIFO's
+                                  write pointer into its synchronizer; the sign-off run
+                                  reads +0.030 ns there
    Ball identifiers               Not among the design's inputs. The Pad and Ball List    --
                                   gives the board's pin order only
    Power-up order                 Not stated by the kit's I/O library (section 1.2)       --

@@ -20,10 +20,10 @@ scan chains, all taken from the final databases of one run.
 
 .. handoff begin run
 
-The tables were generated from run r13 by ``make handoff`` at commit
-7105fbe19435, working tree modified (4 paths). The parasitics of
-``rfbe_deflate`` are the sign-off run's extraction and those of ``rfbe_chip``
-the flow's own extraction of the final database.
+The tables were generated from run r14 by ``make handoff HANDOFF_RUN=r14`` at
+commit 75da225e7c98, working tree clean. The parasitics of ``rfbe_deflate``
+are the sign-off run's extraction and those of ``rfbe_chip`` the sign-off
+run's extraction of the final database.
 
 .. handoff end run
 
@@ -90,9 +90,16 @@ against -40 C for the cells.
 
 The sign-off command times the same databases with port budgets and drivers
 of its own configuration and with another copy of the standard-cell Liberty
-files, so its slacks differ from these. For run r13 it reports a worst setup
-slack of +0.059 ns for the partition and +0.325 ns for the chip in mode
-``func`` at the slow corner, and hold slacks of +0.018 and +0.032 ns.
+files, so its slacks differ from these. For run r14 it reports a worst setup
+slack of +0.056 ns for the partition and +0.325 ns for the chip in mode
+``func`` at the slow corner, and hold slacks of +0.018 and +0.030 ns.
+
+In these sessions one hold endpoint of the chip fails in mode ``shift`` at
+the fast corner, by 0.2 ps (-0.0002 ns, shown as -0.000 below):
+``u_core/u_vin/u_fifo/write_gray[3]_reg`` to the first stage of the video
+FIFO's write-pointer synchronizer, timed with one clock in that mode. The
+sign-off run reads +0.030 ns on the same path with its own copy of the
+standard-cell Liberty. The path is listed among the open items.
 
 A failing endpoint has a negative slack. The ten worst setup paths and the
 ten worst hold paths are reported for every mode at every corner, one path
@@ -105,20 +112,20 @@ The partition is timed as follows.
 
 .. handoff begin timing rfbe_deflate
 
-.. table:: Timing of ``rfbe_deflate`` (estimates), run r13
+.. table:: Timing of ``rfbe_deflate`` (estimates), run r14
 
    ===== ====== ============== ============== ======= ============= ============= =======
    Mode  Corner Setup WNS (ns) Setup TNS (ns) Failing Hold WNS (ns) Hold TNS (ns) Failing
    ===== ====== ============== ============== ======= ============= ============= =======
-   func  slow   +0.011         0              0       +0.063        0             0
-   func  typ    +2.173         0              0       +0.026        0             0
-   func  fast   +2.516         0              0       +0.003        0             0
-   shift slow   +8.864         0              0       +0.063        0             0
-   shift typ    +11.157        0              0       +0.026        0             0
-   shift fast   +12.522        0              0       +0.003        0             0
-   bist  slow   +0.011         0              0       +0.063        0             0
-   bist  typ    +2.173         0              0       +0.026        0             0
-   bist  fast   +2.516         0              0       +0.003        0             0
+   func  slow   +0.007         0              0       +0.064        0             0
+   func  typ    +2.171         0              0       +0.026        0             0
+   func  fast   +2.517         0              0       +0.003        0             0
+   shift slow   +8.866         0              0       +0.064        0             0
+   shift typ    +11.158        0              0       +0.026        0             0
+   shift fast   +12.524        0              0       +0.003        0             0
+   bist  slow   +0.007         0              0       +0.064        0             0
+   bist  typ    +2.171         0              0       +0.026        0             0
+   bist  fast   +2.517         0              0       +0.003        0             0
    ===== ====== ============== ============== ======= ============= ============= =======
 
 .. handoff end timing rfbe_deflate
@@ -130,20 +137,20 @@ The chip is timed as follows.
 
 .. handoff begin timing rfbe_chip
 
-.. table:: Timing of ``rfbe_chip`` (estimates), run r13
+.. table:: Timing of ``rfbe_chip`` (estimates), run r14
 
    ===== ====== ============== ============== ======= ============= ============= =======
    Mode  Corner Setup WNS (ns) Setup TNS (ns) Failing Hold WNS (ns) Hold TNS (ns) Failing
    ===== ====== ============== ============== ======= ============= ============= =======
-   func  slow   +0.284         0              0       +0.129        0             0
+   func  slow   +0.314         0              0       +0.129        0             0
    func  typ    +0.742         0              0       +0.083        0             0
-   func  fast   +0.909         0              0       +0.018        0             0
-   shift slow   +3.712         0              0       +0.129        0             0
-   shift typ    +7.634         0              0       +0.059        0             0
-   shift fast   +9.604         0              0       +0.001        0             0
-   bist  slow   +0.284         0              0       +0.129        0             0
+   func  fast   +0.909         0              0       +0.020        0             0
+   shift slow   +3.720         0              0       +0.129        0             0
+   shift typ    +7.628         0              0       +0.057        0             0
+   shift fast   +9.603         0              0       -0.000        -0.000        1
+   bist  slow   +0.314         0              0       +0.129        0             0
    bist  typ    +0.742         0              0       +0.083        0             0
-   bist  fast   +0.909         0              0       +0.018        0             0
+   bist  fast   +0.909         0              0       +0.020        0             0
    ===== ====== ============== ============== ======= ============= ============= =======
 
 .. handoff end timing rfbe_chip
@@ -159,14 +166,14 @@ as listed below.
 
 .. handoff begin ir
 
-.. table:: Static IR drop, run r13
+.. table:: Static IR drop, run r14
 
    ================ ==== ========== ================== ========= =============
    Level            Rail Worst (mV) Worst (% of 1.2 V) Mean (mV) Worst at (um)
    ================ ==== ========== ================== ========= =============
-   ``rfbe_deflate`` VDD  0.534      0.045              0.103     (1677, 628)
+   ``rfbe_deflate`` VDD  0.533      0.044              0.103     (1689, 627)
    ``rfbe_deflate`` VSS  0.413      0.034              0.102     (1884, 623)
-   ``rfbe_chip``    VDD  7.491      0.624              4.363     (3745, 1190)
+   ``rfbe_chip``    VDD  7.519      0.627              4.390     (3745, 1190)
    ``rfbe_chip``    VSS  4.223      0.352              2.672     (3795, 362)
    ================ ==== ========== ================== ========= =============
 
@@ -191,7 +198,7 @@ The partition's chains are listed below.
 
 .. handoff begin scan rfbe_deflate
 
-.. table:: Scan chains of ``rfbe_deflate``, run r13
+.. table:: Scan chains of ``rfbe_deflate``, run r14
 
    ===== ========== =========== ============ ==========
    Chain Scan in    Scan out    Shift cycles Scan cells
@@ -210,7 +217,7 @@ The chip's chains are listed below.
 
 .. handoff begin scan rfbe_chip
 
-.. table:: Scan chains of ``rfbe_chip``, run r13
+.. table:: Scan chains of ``rfbe_chip``, run r14
 
    ===== ========== ========== ============ ==========
    Chain Scan in    Scan out   Shift cycles Scan cells

@@ -58,12 +58,58 @@ The smallest windows it measured are Metal1 40.2%, Metal2 28.7%, Metal3
 Sign-off
 --------
 
-``make signoff`` ran from a clean checkout of commit bdbfad9 with the
-build folder empty of both levels' layouts (log of ``scripts/signoff.sh``):
+``make signoff`` ran from a clean checkout of commit bdbfad9 (log of
+``scripts/signoff.sh``). The partition's layout had been built from the
+same files just before it (19 minutes), and the run built the top's
+layout and GDS itself, then signed off (3 hours 12 minutes in all;
+the partition's run first, then the top's run with the own checks beside
+it):
 
 ::
 
-SIGNOFF_PLACEHOLDER
+   signoff_deflate   SIGNOFF PASS rfbe_deflate: 27 passed; not applicable: lock,
+                       frozen, rebuilt, levels, goals, faults, record
+   signoff_chip      PASS  drc: 3 of 4 items passed, 7811 s
+                       fail pending/*: nothing fails under the pending row
+                         rfbe_chip:drc: remove the row
+                     OPEN  routing      5 of 6 items passed (tool: bond-pad terminals)
+                     SIGNOFF FAIL rfbe_chip (not signed off): 27 passed; failed: drc;
+                       open: routing; not applicable: lock, frozen, rebuilt, faults,
+                       record
+   own checks        scan shift 8 of 8 (973 partition, 3,851 to 3,853 top),
+                     reset 12 of 12, flat timing PASS (+0.081 / +0.010 ns),
+                     utilization 53.29%, partition in chip PASS, floorplan PASS
+                     at both levels, current density PASS, strict antenna FAIL
+                     (48 markers, the listed partition SRAM pins)
+
+Every rule of the DRC deck passes on the chip, M3Fil.h and Slt.c.TM2
+among them. The ``drc`` check failed only on its own pending row, which
+the repair had left with nothing under it, so that run's verdict is FAIL.
+The row was removed (commit 72faa28) and the top's sign-off run was made
+again from a clean checkout of that commit, on the same layouts
+(``signoff run -j 8 --record``); its verdict is below. The ``routing``
+item was tried again in both runs, with the same 41 bond-pad terminals
+counted, so its ``tool:`` row stands.
+
+::
+
+OPEN_PLACEHOLDER
+
+Top figures of ``make signoff``: setup +0.325 ns (``vi_ready``), hold
++0.030 ns, clock-pin slew 122.9 ps (``capture_data[8]_reg``), port skew of
+mode ``shift`` 1.023 ns at the slow corner, power 63.63 mW, IR drop 0.627%
+(7.52 mV) on VDD and 0.352% (4.22 mV) on VSS, coverage 99.85% and 99.53%,
+mutants 96.7% and 80%, goals pass (die area 9,658,050 um2). Partition:
+setup +0.056 ns, hold +0.018 ns, clock-pin slew 126.08 ps, IR drop 0.044%. Supply pad shares
+(``make own-current-density``): VDD 33.6, 36.4, 13.9 and 16.1%, VSS 28.3,
+35.9, 14.1 and 21.7%; the worst pad is at 11.4% of its joint's limit, and
+each VDD joint is now two TopMetal2 straps of 28 um (896 mA of joint limit
+against 1,040 mA for the single 65 um strap of r13).
+
+Release runs
+------------
+
+RELEASE_PLACEHOLDER
 
 Worst paths
 -----------

@@ -46,3 +46,7 @@ router's count after detailed routing).
    r13, cf1d195, ``rfbe_chip``, routed (flow), +0.373, 0, +0.012, 0, 1.251, 0
    r13, 9b6a6e4, ``rfbe_deflate``, sign-off (``make signoff``), +0.059, 0, +0.018, 0, 0.523, 0
    r13, 9b6a6e4, ``rfbe_chip``, sign-off (``make signoff``; drc fails), +0.325, 0, +0.032, 0, 1.251, 0
+   r14, bdbfad9, ``rfbe_deflate``, routed (flow), +0.063, 0, +0.012, 0, 0.523, 0
+   r14, bdbfad9, ``rfbe_deflate``, sign-off (``make signoff``), +0.056, 0, +0.018, 0, 0.523, 0
+   r14, bdbfad9, ``rfbe_chip``, routed (flow), +0.373, 0, +0.010, 0, 1.251, 0
+   r14, bdbfad9, ``rfbe_chip``, sign-off (``make signoff``; drc passes every rule), +0.325, 0, +0.030, 0, 1.251, 0

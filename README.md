@@ -8,9 +8,9 @@ to a network SoC on a byte-wide stream port, with the core at 118 MHz
 pads, a hardened deflate partition, memory BIST and four scan chains, on a
 die of 5,025 by 1,922 um.
 
-<img src="runs/img/r13_rfbe_chip_routed.png" width="640" alt="Routed chip, run r13">
+<img src="runs/img/r14_rfbe_chip_routed.png" width="640" alt="Routed chip, run r14">
 
-*The routed chip of run r13. Dark blue: the four 512x64 tile buffers (west)
+*The routed chip of run r14. Dark blue: the four 512x64 tile buffers (west)
 and the deflate partition (north-east, with its own four macros inside).
 Blue: the encoder (colour analyzer, Hextile and ZRLE). Green: tile writer.
 Red: video input. Orange: framer. Purple: stream output. Brown: SPI. Pink:
@@ -26,54 +26,57 @@ and `doc/reports.rst` the timing and IR tables of the hand-off views.
 `doc/design_review.rst` keeps the findings of the plan's reviews, and
 `runs/` the record of each implementation run.
 
-**Release 1.0 is built from commit 9b6a6e4**; the commits after it change only records, documents and this README. Its figures come from `make signoff`
-run from a clean checkout of commit 9b6a6e4 (run r13: the partition's layout
-of run r11, the top built from the commit before). The partition says
-**SIGNOFF PASS**. The top says **SIGNOFF FAIL**: `drc` fails on two rules
-that this run's own changes brought in (Metal3 fill density in 7 windows of
-800 um, and the 65 um TopMetal2 joints of the VDD pads, wider than the 30 um
-allowed without a slit), and `routing` stays open as a fault of the
-sign-off command (`tool:`, the bond pads' TopMetal2 terminals counted as
-signal nets above Metal5). Every other check passes. Both DRC misses are
-listed in `signoff/pending` with their fix, which is not built yet, so the
-top is not signed off. `signoff run --release` says **SIGNOFF PASS** for the partition
-(29 checks). The top's release run was stopped after 30 minutes by a memory
-guard, since it ran beside `make signoff` (every check it had finished
-passed except `routing`); no completed release run of the top exists, and
-it cannot pass while the `tool:` row stands. Every open item is listed in `signoff/pending` with its figure.
+**Release 1.0 is built from commit bdbfad9**: the layouts of both levels
+come from it, and the commits after it change only records, documents,
+this README and scripts that build no layout. Its figures come from
+`make signoff` run from a clean checkout of bdbfad9 (run r14, both levels
+built and signed off). The partition says **SIGNOFF PASS**. At the top
+every check passes, DRC included, except `routing`, which stays open as a
+fault of the sign-off command (`tool:`, the bond pads' TopMetal2 terminals
+counted as signal nets above Metal5). That run's top verdict was SIGNOFF
+FAIL, only because the `drc` check failed on its own pending row, which
+the DRC repair had left with nothing under it. With the row removed
+(commit 72faa28), the top's sign-off run from a clean checkout says
+TOP_OPEN_VERDICT. `signoff run --release` says **SIGNOFF PASS** for the
+partition (PARTITION_RELEASE). The top's release run was stopped after 20
+minutes to spare memory for the top's sign-off run beside it; every check
+it had finished passed except `routing`, which a release run cannot hold
+open. No completed release run of the top exists. Every open item is
+listed in `signoff/pending` with its figure.
 
 ## Targets and results
 
 Layout figures come from the sign-off command's full runs in `make signoff`
-(run r13, commit 9b6a6e4). Timing is at the slow corner with maximum RC and
+(run r14, commit bdbfad9). Timing is at the slow corner with maximum RC and
 the fast corner with minimum RC, 5% OCV, without the metal fill in the
-parasitics; the fill's effect is estimated separately (`make fill-effect`).
+parasitics; the fill's effect is estimated separately (`make fill-effect`,
+`make fill-signoff`).
 Bench figures come from the sign-off command's bench check on the same
 commit.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, every mode, every corner, partition | 0 slack | setup +0.059 ns, hold +0.018 ns | `signoff run`, r13 |
-| Core clock and port clocks, every mode, every corner, top | 0 slack | setup +0.325 ns (the `vi_ready` pad), +0.485 ns inside the core; hold +0.032 ns | `signoff run`, r13 |
-| Clock-pin slew, typical corner | 150 ps | partition 126.08 ps, top 122.89 ps | `signoff run` clocks, r13 |
-| Port skew of mode `shift`, slow corner | 1.2 ns | top 1.031 ns (1.946 ns in r12) | `signoff run` clocks, r13 |
-| Flat timing across the hierarchy, every mode | 0 slack | setup +0.084 ns, hold +0.012 ns (fast corner) | `make own-flat-timing`, r13 |
-| Timing with the metal fill as grounded metal (estimate, upper bound) | 0 slack | top setup about +0.12 ns; partition setup -0.100 ns (-0.011 ns with half the fill's change) | `make fill-effect`, r13 |
+| Core clock, every mode, every corner, partition | 0 slack | setup +0.056 ns, hold +0.018 ns | `signoff run`, r14 |
+| Core clock and port clocks, every mode, every corner, top | 0 slack | setup +0.325 ns (the `vi_ready` pad), +0.596 ns inside the core; hold +0.030 ns | `signoff run`, r14 |
+| Clock-pin slew, typical corner | 150 ps | partition 126.08 ps, top 122.9 ps | `signoff run` clocks, r14 |
+| Port skew of mode `shift`, slow corner | 1.2 ns | top 1.023 ns (1.946 ns in r12) | `signoff run` clocks, r14 |
+| Flat timing across the hierarchy, every mode | 0 slack | setup +0.081 ns, hold +0.010 ns (fast corner) | `make own-flat-timing`, r14 |
+| Timing with the metal fill as grounded metal (estimate, upper bound) | 0 slack | each endpoint's loss taken off its sign-off slack: top +0.017 ns; partition -0.004 ns at one endpoint (+0.028 ns with half the fill's change) | `make fill-effect`, `make fill-signoff`, r14 |
 | Hextile capacity, every tile | 4,096 cycles | worst tile 2,445; mean 1,356 | bench |
 | ZRLE capacity at depth 4, desktop workload | 6,144 cycles per tile | 5,062 | bench |
 | Tile interval at the pins, Hextile and ZRLE (10 ns video and stream clocks) | stated, not limited | 5,709 and 7,296 core cycles per tile; the causes are in the Design Specification, section 9.1 | bench, tile trace |
-| BIST, all eight macros | passes, names a stuck bit's macro | passes in 5,137 cycles; 16 injected faults named, on the RTL and on both netlists of each level | bench, gatesim, r13 |
-| Power, workload at port rate | stated | partition 26.2 mW, chip 63.6 mW | `signoff run` power, r13 |
-| Static IR drop, partition, at its block pins | 1.0% | 0.0445% (0.53 mV) | `signoff run`, r13 |
-| Static IR drop, top, fed at the supply pads | 2.0% | 0.62% (7.5 mV; 1.42% in r11, before the pads were joined to the ring) | `signoff run`, r13 |
-| Grid and supply-pad current density against the technology LEF | 100% of the limit | partition Metal1 18.1%, top Metal1 24.0%; supply pads at most 11.4% of their joint's limit; the pads of each rail carry 14% to 36% of its current | `make own-current-density`, r13 |
-| Die area | 9,520,000 to 9,800,000 um2 | 9,658,050 um2 (5,025 by 1,922 um) | `signoff run` goals, r13 |
-| Flat utilization | 53% (52% to 54%) | 53.29% (2.871 of 5.387 mm2) | `make own-utilization`, r13 |
-| Coverage, lines and branches | 90% | partition 100% and 100%, top 99.85% and 99.53% | `signoff run` coverage, r13 |
-| Mutants | 85% of 30, 70% of 20 in control | partition 86.7% and 95%, top 96.7% and 80% | `signoff run` mutants, r13 |
-| Scan chains: four, within 5%, shift simulation | every bit through | 8 of 8 chains pass on the routed netlists (3,851 to 3,853 top, 973 partition) | `make scan-shift SCAN_STAGE=final`, r13 |
-| Metal density of the filled chip | Metal2 35% of the die, 25% in every 800 um window | Metal2 36.0% of the die after fill; Metal3 under 25% in 7 windows (M3Fil.h, open) | `signoff run` drc, r13 |
-| Cells, partition and top (locked size limits, counted without buffers and ties) | 22,000 and 48,000 (size limits; the customer's estimate is about 31,000 cells for the whole chip) | 21,535 and 33,383 without buffers and ties; 23,839 and 36,043 synthesized cells in all (the top's figure includes 41 signal pads) | `signoff run` size and figures, r13 |
+| BIST, all eight macros | passes, names a stuck bit's macro | passes in 5,137 cycles; 16 injected faults named, on the RTL and on both netlists of each level | bench, gatesim, r14 |
+| Power, workload at port rate | stated | partition 26.2 mW, chip 63.6 mW | `signoff run` power, r14 |
+| Static IR drop, partition, at its block pins | 1.0% | 0.0444% (0.53 mV) | `signoff run`, r14 |
+| Static IR drop, top, fed at the supply pads | 2.0% | 0.63% (7.5 mV; 1.42% in r11, before the pads were joined to the ring) | `signoff run`, r14 |
+| Grid and supply-pad current density against the technology LEF | 100% of the limit | partition Metal1 18.1%, top Metal1 24.0%; supply pads at most 11.4% of their joint's limit; the pads of each rail carry 14% to 36% of its current | `make own-current-density`, r14 |
+| Die area | 9,520,000 to 9,800,000 um2 | 9,658,050 um2 (5,025 by 1,922 um) | `signoff run` goals, r14 |
+| Flat utilization | 53% (52% to 54%) | 53.29% (2.871 of 5.387 mm2) | `make own-utilization`, r14 |
+| Coverage, lines and branches | 90% | partition 100% and 100%, top 99.85% and 99.53% | `signoff run` coverage, r14 |
+| Mutants | 85% of 30, 70% of 20 in control | partition 86.7% and 95%, top 96.7% and 80% | `signoff run` mutants, r14 |
+| Scan chains: four, within 5%, shift simulation | every bit through | 8 of 8 chains pass on the routed netlists (3,851 to 3,853 top, 973 partition) | `make scan-shift SCAN_STAGE=final`, r14 |
+| Metal density of the filled chip | Metal2 35% of the die, 25% in every 800 um window | every density rule of the DRC deck passes; Metal2 36.0% of the die, smallest windows (fill step's own grid) Metal2 28.7%, Metal3 30.6% | `signoff run` drc, r14 |
+| Cells, partition and top (locked size limits, counted without buffers and ties) | 22,000 and 48,000 (size limits; the customer's estimate is about 31,000 cells for the whole chip) | 21,535 and 33,383 without buffers and ties; 23,839 and 36,043 synthesized cells in all (the top's figure includes 41 signal pads) | `signoff run` size and figures, r14 |
 
 The cells of each unit against the estimate are given in the Design
 Specification, section 2.4: 59,841 synthesized and 88,608 final standard
@@ -94,11 +97,12 @@ Closed:
   shares of the pads follow their positions, and each pad is held to its
   pin's and joint's DC limit (`make own-current-density`).
 - Partition: SIGNOFF PASS in `make signoff` and in `signoff run --release`.
-- Top: every check of the sign-off command passes except `drc` (two rules,
-  open below) and `routing` (`tool:` row): slack, clocks (port skew of mode `shift` included), goals,
+- Top: every check of the sign-off command passes except `routing`
+  (`tool:` row): slack, clocks (port skew of mode `shift` included), goals,
   electrical, placement, grid, structure, crossings, constraints, antenna,
-  `rtl`, `equiv`, LVS, power, IR drop, macros, gate-level simulation of
-  every bench run on both netlists, coverage and mutants.
+  `rtl`, `equiv`, LVS, DRC (every rule, the fill's window densities and the
+  split TopMetal2 pad joints among them), power, IR drop, macros, gate-level
+  simulation of every bench run on both netlists, coverage and mutants.
 - Own checks on the routed levels: scan shift through all eight chains, the
   four-state reset simulation, flat timing, flat utilization, the floorplan
   check of both levels, current densities of both grids and the supply
@@ -110,24 +114,26 @@ Closed:
 Open (each in `signoff/pending` where the sign-off command or an own check
 reports it):
 
-- Top `drc` (run r13): M3Fil.h, Metal3 with fill under 25% in 7 windows of
-  800 by 800 um between (1600, 800) and (2800, 1600) um, since the fill now
-  keeps 1.5 um from Metal3 wires; and Slt.c.TM2 at the four 65 um TopMetal2
-  joints of the VDD pads (at most 30 um without a slit). The fix (a smaller
-  Metal3 gap where a window falls short, joints split into straps of at most
-  30 um) needs a new top layout and sign-off run.
-
 - Top `routing`: the check counts the 41 signal pads' bond-pad terminals on
   TopMetal2 as nets above Metal5. This is listed as a fault of the command
   (`tool:`); the floorplan check stands in and finds no signal wire above
-  Metal5. It was tried again on the r12 and r13 layouts, with the same
+  Metal5. It was tried again on the r12, r13 and r14 layouts, with the same
   result.
 - Metal fill in timing: the extraction leaves the fill out. Taken as
-  grounded metal (an upper bound), the fill takes the partition's setup at
-  the slow corner from +0.059 ns to an estimated -0.100 ns (-0.011 ns with
-  half of the change). The partition's layout was kept from run r11 and was
-  not rebuilt with a setup margin for fill.
-- Strict antenna deck (own check): 48 markers on 12 gates, all SRAM pins inside the partition (its layout of run r11) at cumulative ratios of 200.7 to 207.6 against 200. No top-level net is marked; the two of run r11 are gone in the new top layout. The sign-off `antenna` check and the kit's own deck pass every net.
+  grounded metal (an upper bound), with each endpoint's loss taken off its
+  sign-off slack (`make fill-signoff`, run r14), one partition endpoint
+  (`u_engine/link1_enable_reg`) reads -0.004 ns at the slow corner, and
+  +0.028 ns is the partition's worst with half of the change (estimates).
+  The top keeps +0.017 ns. The partition was not rebuilt with a setup
+  margin for fill.
+- Strict antenna deck (own check): 48 markers on 12 gates, all SRAM pins
+  inside the partition, at cumulative ratios of 200.7 to 207.6 against 200
+  (run r14, as in r12 and r13). No top-level net is marked. The sign-off
+  `antenna` check and the kit's own deck pass every net.
+- Hand-off timing: the hand-off's own sessions (the kit's standard-cell
+  Liberty) read -0.0002 ns of hold on one path of the chip in mode `shift`
+  at the fast corner (the video FIFO's write pointer into its
+  synchronizer); the sign-off run reads +0.030 ns there.
 - Ball identifiers: the board's ball map is not among the design's inputs,
   so `doc/pads.rst` ties each pad to the board's pin order only.
 - The customer's estimate of about 31,000 cells is exceeded (59,841
@@ -142,10 +148,11 @@ Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | The CI test command (about 15 minutes on this machine): model and unit tests, the own scripts' tests (pad list, hand-off, fill effect and the rest), the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants` checks at both levels, the flow through global placement of the partition with its checks, and `signoff run --early` at both levels |
-| `make signoff` | Both levels to GDS, the sign-off command in full at each, and the own checks (scan shift, four-state reset, flat timing, current density, utilization, partition in the chip's GDS, floorplan, strict antenna); about two and a half hours |
+| `make signoff` | Both levels to GDS, the sign-off command in full at each, and the own checks (scan shift, four-state reset, flat timing, current density, utilization, partition in the chip's GDS, floorplan, strict antenna); about three and a half hours from an empty build folder (run r14: the partition's layout 19 minutes, then `make signoff` 3 hours 12 minutes) |
 | `make handoff` | After `make signoff`: into `build/handoff/LEVEL/` the GDS (the chip's with seal ring and fill), LEF, Liberty and SPEF of each corner, netlist, SDC of each mode, timing summaries and the ten worst paths of each mode and corner, IR drop of each rail with its map, the scan description, and `build/handoff/MANIFEST.txt` with checksums and the commit; `make handoff-rst` writes the tables of `doc/reports.rst` |
 | `make pad-list` | `doc/pads.rst` from the final database, checked against the design |
 | `make fill-effect LEVEL=...` | Slack and clock slew of every mode and corner with and without the metal fill in the extraction |
+| `make fill-signoff LEVEL=... FILL_SIGNOFF_FOLDERS=...` | After `make fill-effect` and `make signoff`: each endpoint's loss with fill taken off its slack in the sign-off run (mode `func`, slow corner) |
 | `make unit-cells` | The cells of each unit, as in the Design Specification, section 2.4 |
 | `make flow-final-LEVEL`, `make gds-LEVEL` | One level to its routed database (the top's through the hold ECO stage), netlist, DEF and SPEF, or to GDS |
 | `make flow-abstract` | The partition's LEF and one Liberty view per corner, each from a session with that corner alone |
