@@ -93,7 +93,7 @@ counted, so its ``tool:`` row stands.
 
 ::
 
-OPEN_PLACEHOLDER
+   (top sign-off run at 72faa28 in progress when this record was written)
 
 Top figures of ``make signoff``: setup +0.325 ns (``vi_ready``), hold
 +0.030 ns, clock-pin slew 122.9 ps (``capture_data[8]_reg``), port skew of
@@ -109,7 +109,13 @@ against 1,040 mA for the single 65 um strap of r13).
 Release runs
 ------------
 
-RELEASE_PLACEHOLDER
+The partition's release run (``signoff run --release -j 8`` at bdbfad9)
+says SIGNOFF PASS (28 passed). The top's release run was started beside
+the top's sign-off run and stopped by hand after 20 minutes, when memory
+fell to 4.5 GB (each run's main process holds about 16 GB). Every check it
+had finished passed except ``routing``, which fails in a release run, since
+a ``tool:`` row cannot hold it open. No completed release run of the top
+exists.
 
 Worst paths
 -----------
