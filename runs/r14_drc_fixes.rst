@@ -109,8 +109,15 @@ against 1,040 mA for the single 65 um strap of r13).
 Release runs
 ------------
 
-The partition's release run (``signoff run --release -j 8`` at bdbfad9)
-says SIGNOFF PASS (28 passed). The top's release run was started beside
+The partition's release run says SIGNOFF PASS, at bdbfad9 (28 passed; the
+checkout's ``lock`` had no locked copy beside it) and again from a clean
+checkout of 75da225 (``signoff run --release -j 6``):
+
+::
+
+   SIGNOFF PASS rfbe_deflate: 29 passed; not applicable: frozen, rebuilt,
+     levels, goals, faults
+ The top's release run was started beside
 the top's sign-off run and stopped by hand after 20 minutes, when memory
 fell to 4.5 GB (each run's main process holds about 16 GB). Every check it
 had finished passed except ``routing``, which fails in a release run, since
@@ -176,6 +183,22 @@ in the fill-effect record. With the fill as grounded metal the partition
 reads -0.004 ns at ``u_engine/link1_enable_reg`` and +0.028 ns at half
 share; the top keeps +0.017 ns (+0.279 ns at half share). The refilled
 Metal3 windows cost the top about 0.13 ns of that margin against r13.
+
+Hand-off
+--------
+
+``make handoff HANDOFF_RUN=r14`` (clean checkout of 75da225, 475 s beside
+the top's sign-off run) wrote 68 files and its check passed. Its first run
+stopped at its own check: the chip's timing at the fast corner in mode
+``shift`` was written to three digits as ``hold_wns -0.000`` with one
+failing endpoint, which the check read as a disagreement. The figures are
+now written to four digits and a slack keeps its sign when it rounds to
+zero (two new test cases). The endpoint is the video FIFO's
+``write_gray[3]_reg`` into its write-pointer synchronizer, at -0.0002 ns
+with the kit's standard-cell Liberty; the sign-off run reads +0.030 ns on
+the same path with its own copy of that Liberty. It is listed in
+``signoff/pending`` (``handoff_hold``). ``make pad-list`` on the r14
+database passed every rule of the pad list.
 
 Not checked
 -----------
