@@ -6,7 +6,7 @@ SHELL   := /bin/bash
 PYTHON  ?= python3
 LEVELS  := rfbe_deflate rfbe_chip
 
-.PHONY: all cases model-test unit bench ci signoff clean
+.PHONY: all cases model-test unit bench ci signoff signoff-release clean
 
 all: cases model-test bench
 
@@ -40,6 +40,10 @@ ci:
 # Hours long: every level to GDS, the sign-off command and the own checks
 signoff:
 	bash scripts/signoff.sh
+
+# The release runs of both levels, one at a time, after make signoff
+signoff-release:
+	bash scripts/signoff_release.sh
 
 # ---------------------------------------------------------------- scan and reset simulations
 -include tests/scan/scan.mk
