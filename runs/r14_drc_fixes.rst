@@ -93,7 +93,10 @@ counted, so its ``tool:`` row stands.
 
 ::
 
-   (top sign-off run at 72faa28 in progress when this record was written)
+   signoff_chip      PASS  drc          3 of 3 items passed, 8100 s
+   (72faa28)         OPEN  routing      5 of 6 items passed (tool: bond-pad terminals)
+                     SIGNOFF OPEN rfbe_chip (not signed off): 29 passed; open: routing;
+                       not applicable: frozen, rebuilt, faults, record
 
 Top figures of ``make signoff``: setup +0.325 ns (``vi_ready``), hold
 +0.030 ns, clock-pin slew 122.9 ps (``capture_data[8]_reg``), port skew of

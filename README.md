@@ -37,7 +37,7 @@ counted as signal nets above Metal5). That run's top verdict was SIGNOFF
 FAIL, only because the `drc` check failed on its own pending row, which
 the DRC repair had left with nothing under it. With the row removed
 (commit 72faa28), the top's sign-off run from a clean checkout says
-(run in progress when this was written; see the r14 record). `signoff run --release` says **SIGNOFF PASS** for the
+**SIGNOFF OPEN** (29 passed; open: `routing` alone). `signoff run --release` says **SIGNOFF PASS** for the
 partition (29 checks, at commit 75da225, on the release layout). The top's release run was stopped after 20
 minutes to spare memory for the top's sign-off run beside it; every check
 it had finished passed except `routing`, which a release run cannot hold
