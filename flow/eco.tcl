@@ -4,9 +4,13 @@
 
 source [file dirname [info script]]/common.tcl
 
+set from $::env(FLOW_ECO_FROM)
+set to   $::env(FLOW_ECO_TO)
+set mode $::env(FLOW_ECO_MODE)
+
 set_thread_count $route_threads
 flow_read_corners {slow fast}
-read_db $out/5_route.odb
+read_db $out/$from.odb
 flow_timing_setup {slow fast}
 set ::clock_tree_built 1
 flow_read_sdc $::env(FLOW_SDC)
@@ -26,9 +30,9 @@ if {[llength $repair_skip_outputs]} {
 # Nominal extraction of the routed wires, from a session of its own, for both
 # corners. Sign-off scales its capacitance by 1.12 and 0.88.
 foreach corner {slow fast} {
-  read_spef -corner $corner $out/reports/5_route.spef
+  read_spef -corner $corner $out/reports/$from.spef
 }
-puts "FLOW: routed database, before the ECO"
+puts "FLOW: routed database, before the ECO in mode $mode"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_checks -path_delay min -format full_clock_expanded -digits 3
@@ -38,6 +42,7 @@ report_checks -path_delay min -format full_clock_expanded -digits 3
 # locked around the legalization.
 set eco_hold_margin 0.03
 set eco_macro_delay_cell sg13g2_dlygate4sd2_1
+set prefix [expr {$mode eq "func" ? "eco_delay" : "eco_${mode}_delay"}]
 set before {}
 foreach inst [[flow_block] getInsts] {
   dict set before [$inst getName] [$inst getPlacementStatus]
@@ -64,7 +69,7 @@ foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_
   set y [expr {[$box yMin] - [$outline yMin] < [$outline yMax] - [$box yMax] ?
                [$outline yMin] - [flow_dbu 4] : [$outline yMax] + [flow_dbu 1]}]
   insert_buffer -buffer_cell $eco_macro_delay_cell -load_pins $pin -location [list [flow_um [$box xMin]] [flow_um $y]] \
-    -buffer_name eco_delay_[llength $delayed] -net_name eco_delay_net_[llength $delayed]
+    -buffer_name ${prefix}_[llength $delayed] -net_name ${prefix}_net_[llength $delayed]
   puts [format "FLOW: %s at %.3f ns gets a delay cell" [get_full_name $pin] [get_property $path slack]]
 }
 
@@ -111,7 +116,7 @@ global_route -end_incremental
 
 # ---------------------------------------------------------------- route
 if {[llength $added]} {
-  detailed_route -output_drc $out/reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $out/reports/${to}_drc.rpt -droute_end_iter 64 -verbose 1
 }
 
 # ---------------------------------------------------------------- antennas
@@ -120,15 +125,15 @@ if {[llength $added]} {
 # again while any net is over, three rounds at most; the count left is
 # printed, and the final stage and sign-off check the antennas again.
 set rounds 0
-while {[set violations [check_antennas -report_file $out/reports/5_3_eco_antenna.rpt]] > 0 && $rounds < 3} {
+while {[set violations [check_antennas -report_file $out/reports/${to}_antenna.rpt]] > 0 && $rounds < 3} {
   incr rounds
   repair_antennas [lindex $kit_antenna_cell 0] -iterations 5 -ratio_margin 30
   global_connect
-  detailed_route -output_drc $out/reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $out/reports/${to}_drc.rpt -droute_end_iter 64 -verbose 1
 }
 puts "FLOW: antenna rounds after the ECO: $rounds, nets over: $violations"
 filler_placement $kit_fill_cells
 global_connect
 check_placement -verbose
 
-flow_save 5_eco
+flow_save $to

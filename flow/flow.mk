@@ -157,14 +157,20 @@ build/$(1)/stamps/detail_route.sha: build/$(1)/5_1_grt.odb FORCE
 build/$(1)/5_route.odb: build/$(1)/stamps/detail_route.sha
 	$$(call flow_run,$(1),5_2_route,$$(ENV_$(1)) $(FLOW_OPENROAD) flow/detail_route.tcl)
 
-# hold repair on the routed database
+# hold repair on the routed database, mode func and then mode shift
+# Shift joins the functional domains on one clock, so their crossings get
+# hold checks there alone. Each pass reads its own extraction.
 build/$(1)/stamps/eco.sha: build/$(1)/5_route.odb FORCE
 	$$(call flow_stamp,build/$(1)/5_route.odb $$(FLOW_SDC_SET_$(1)) $(FLOW_COMMON) flow/extract.tcl flow/eco.tcl \
 	  flow/$(1)/setup.tcl flow/$(1)/route.tcl $$(FLOW_EXTRA_PLACE_$(1)),)
 
 build/$(1)/5_eco.odb: build/$(1)/stamps/eco.sha
 	$$(call flow_run,$(1),5_3_extract,$$(ENV_$(1)) FLOW_STAGE=5_route $(FLOW_OPENROAD) flow/extract.tcl)
-	$$(call flow_run,$(1),5_3_eco,$$(ENV_$(1)) $(FLOW_OPENROAD) flow/eco.tcl)
+	$$(call flow_run,$(1),5_3_eco,$$(ENV_$(1)) FLOW_ECO_FROM=5_route FLOW_ECO_TO=5_3_eco_func FLOW_ECO_MODE=func \
+	  $(FLOW_OPENROAD) flow/eco.tcl)
+	$$(call flow_run,$(1),5_4_extract,$$(ENV_$(1)) FLOW_STAGE=5_3_eco_func $(FLOW_OPENROAD) flow/extract.tcl)
+	$$(call flow_run,$(1),5_4_eco_shift,$$(ENV_$(1)) FLOW_SDC=$$(FLOW_SDC_shift_$(1)) FLOW_ECO_FROM=5_3_eco_func \
+	  FLOW_ECO_TO=5_eco FLOW_ECO_MODE=shift $(FLOW_OPENROAD) flow/eco.tcl)
 
 # final database, netlist, DEF and parasitics
 build/$(1)/stamps/final.sha: build/$(1)/$(FLOW_ROUTED_$(1)).odb FORCE
