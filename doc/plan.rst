@@ -477,6 +477,11 @@ The three timing modes are listed below.
    ``bist``   As ``func``                         As ``func``, with every macro's ``A_BIST_EN`` at 1
    ========== =================================== ===========================================================
 
+Paths between the former domains have hold checks in mode ``shift`` alone.
+The flow therefore repairs hold in ``shift`` twice, after the clock tree on
+estimated wires and after routing on the extracted wires, in a second pass
+of the hold ECO that follows the pass in ``func``.
+
 7. Floorplan
 ============
 
