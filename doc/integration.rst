@@ -290,7 +290,9 @@ below, each with its figure.
    Hand-off timing, hold          The hand-off's own session reads -0.0002 ns of hold at  r14
                                   the fast corner in mode ``shift`` on the video FIFO's
                                   write pointer into its synchronizer; the sign-off run
-                                  reads +0.030 ns there
+                                  reads +0.030 ns there. The difference is the
+                                  standard-cell Liberty's revision (kit 0.1.4, sign-off
+                                  command 0.1.3)
    Ball identifiers               Not among the design's inputs. The Pad and Ball List    --
                                   gives the board's pin order only
    Power-up order                 Not stated by the kit's I/O library (section 1.2)       --

@@ -99,7 +99,9 @@ the fast corner, by 0.2 ps (-0.0002 ns, shown as -0.000 below):
 ``u_core/u_vin/u_fifo/write_gray[3]_reg`` to the first stage of the video
 FIFO's write-pointer synchronizer, timed with one clock in that mode. The
 sign-off run reads +0.030 ns on the same path with its own copy of the
-standard-cell Liberty. The path is listed among the open items.
+standard-cell Liberty, revision 0.1.3 against the kit's 0.1.4, and the
+revision alone accounts for the difference. The path is listed among the
+open items.
 
 A failing endpoint has a negative slack. The ten worst setup paths and the
 ten worst hold paths are reported for every mode at every corner, one path

@@ -120,12 +120,28 @@ checkout of 75da225 (``signoff run --release -j 6``):
 
    SIGNOFF PASS rfbe_deflate: 29 passed; not applicable: frozen, rebuilt,
      levels, goals, faults
- The top's release run was started beside
-the top's sign-off run and stopped by hand after 20 minutes, when memory
-fell to 4.5 GB (each run's main process holds about 16 GB). Every check it
-had finished passed except ``routing``, which fails in a release run, since
-a ``tool:`` row cannot hold it open. No completed release run of the top
-exists.
+
+A first release run of the top was started beside the top's sign-off run
+and stopped by hand after 20 minutes, when memory fell to 4.5 GB (each
+run's main process holds about 16 GB). The top's release run was then made
+alone, from a clean checkout of e428243 on the same layouts
+(``signoff run --release -j 8``, 2,924 s):
+
+::
+
+   FAIL  routing      5 of 6 items passed, 1491 s
+           fail top_layer: 41 nets above Metal5: clk on TopMetal2 at 2512.000
+             1817.000 um, irq on TopMetal2 at 1520.000 1817.000 um, ... and 36 more
+   PASS  drc          3 of 3 items passed, 2238 s
+   PASS  record       24 of 24 items passed
+   SIGNOFF FAIL rfbe_chip (not signed off): 30 passed; failed: routing;
+     not applicable: frozen, rebuilt, faults
+
+Every check passes except ``routing``, which fails in a release run, since
+a ``tool:`` row cannot hold it open there. Its one failing item is the same
+count of the 41 bond-pad terminals as in the sign-off runs. The ``record``
+check found every figure of the run within its tolerance of the figures
+that ``make signoff`` recorded.
 
 Worst paths
 -----------
@@ -202,6 +218,23 @@ with the kit's standard-cell Liberty; the sign-off run reads +0.030 ns on
 the same path with its own copy of that Liberty. It is listed in
 ``signoff/pending`` (``handoff_hold``). ``make pad-list`` on the r14
 database passed every rule of the pad list.
+
+The two readings differ in the standard-cell Liberty alone. The sign-off
+run's own timing session for mode ``shift`` at the fast corner was
+repeated by hand with the same database, SPEF and SDC, once with the
+sign-off command's Liberty (revision 0.1.3) and once with the kit's
+(revision 0.1.4), and ``report_checks`` from ``write_gray[3]_reg`` read:
+
+::
+
+   revision 0.1.3   arrival 1.2681 ns, required 1.2378 ns, slack +0.0303 ns
+   revision 0.1.4   arrival 1.2514 ns, required 1.2517 ns, slack -0.0002 ns
+
+With revision 0.1.4 the launching branch (through the video clock's test
+mux) arrives 15 ps earlier and the capturing branch (through three delay
+cells) 15 ps later. The path crosses between the former video and core
+domains, which have a hold check in mode ``shift`` alone, and the flow
+repaired shift hold only after the clock tree, on estimated wires.
 
 Not checked
 -----------

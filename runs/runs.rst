@@ -51,3 +51,4 @@ router's count after detailed routing).
    r14, bdbfad9, ``rfbe_chip``, routed (flow), +0.373, 0, +0.010, 0, 1.251, 0
    r14, bdbfad9, ``rfbe_chip``, sign-off (``make signoff``; drc passes every rule), +0.325, 0, +0.030, 0, 1.251, 0
    r14, 72faa28, ``rfbe_chip``, sign-off (the same layouts; SIGNOFF OPEN on ``routing`` alone), +0.325, 0, +0.030, 0, 1.251, 0
+   r14, e428243, ``rfbe_chip``, release run (the same layouts; SIGNOFF FAIL on ``routing`` alone), +0.325, 0, +0.030, 0, 1.251, 0

@@ -37,12 +37,13 @@ counted as signal nets above Metal5). That run's top verdict was SIGNOFF
 FAIL, only because the `drc` check failed on its own pending row, which
 the DRC repair had left with nothing under it. With the row removed
 (commit 72faa28), the top's sign-off run from a clean checkout says
-**SIGNOFF OPEN** (29 passed; open: `routing` alone). `signoff run --release` says **SIGNOFF PASS** for the
-partition (29 checks, at commit 75da225, on the release layout). The top's release run was stopped after 20
-minutes to spare memory for the top's sign-off run beside it; every check
-it had finished passed except `routing`, which a release run cannot hold
-open. No completed release run of the top exists. Every open item is
-listed in `signoff/pending` with its figure.
+**SIGNOFF OPEN** (29 passed; open: `routing` alone). `signoff run
+--release` on the release layouts says **SIGNOFF PASS** for the partition
+(29 checks, clean checkout of 75da225) and **SIGNOFF FAIL** for the top
+(clean checkout of e428243): 30 checks pass, and `routing` fails on the same
+41 bond-pad terminals, since a release run cannot hold a `tool:` row open.
+The chip is therefore not signed off. Every open item is listed in
+`signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -149,7 +150,7 @@ Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`.
 |---|---|
 | `bash .ci/run` | The CI test command (about 15 minutes on this machine): model and unit tests, the own scripts' tests (pad list, hand-off, fill effect and the rest), the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants` checks at both levels, the flow through global placement of the partition with its checks, and `signoff run --early` at both levels |
 | `make signoff` | Both levels to GDS, the sign-off command in full at each, and the own checks (scan shift, four-state reset, flat timing, current density, utilization, partition in the chip's GDS, floorplan, strict antenna); about three and a half hours from an empty build folder (run r14: the partition's layout 19 minutes, then `make signoff` 3 hours 12 minutes) |
-| `make signoff-release` | After `make signoff`: `signoff run --release` at both levels, one after the other (a top run needs about 16 GB, so two side by side do not fit this machine); about two and a half hours |
+| `make signoff-release` | After `make signoff`: `signoff run --release` at both levels, one after the other (a top run needs about 16 GB, so two side by side do not fit this machine); a little over an hour on this machine (run r14: the top's run alone 49 minutes) |
 | `make handoff` | After `make signoff`: into `build/handoff/LEVEL/` the GDS (the chip's with seal ring and fill), LEF, Liberty and SPEF of each corner, netlist, SDC of each mode, timing summaries and the ten worst paths of each mode and corner, IR drop of each rail with its map, the scan description, and `build/handoff/MANIFEST.txt` with checksums and the commit; `make handoff-rst` writes the tables of `doc/reports.rst` |
 | `make pad-list` | `doc/pads.rst` from the final database, checked against the design |
 | `make fill-effect LEVEL=...` | Slack and clock slew of every mode and corner with and without the metal fill in the extraction |
