@@ -39,7 +39,7 @@ corners only, and operation outside them has not been analysed.
 The core ring is fed from the four north pairs only, each pad joined to the
 ring directly. The static IR drop of the core grid fed at those pads is
 0.63% (7.5 mV) on ``VDD`` and 0.35% (4.2 mV) on ``VSS`` against a limit of
-2.0% (run r14), with the pads' own current left out. The ``IOVDD`` and ``IOVSS``
+2.0% (run r15), with the pads' own current left out. The ``IOVDD`` and ``IOVSS``
 ring was not analysed, because it feeds no logic cell or macro.
 
 1.2 Power-up order
@@ -59,28 +59,28 @@ low.
 
 The power of the chip in the bench's workload run at port rate (``clk`` at
 8.47 ns, both port clocks at 10 ns, ``spi_sclk`` at 40 ns) is listed below.
-It comes from the sign-off power check of run r14 at the typical corner, with
+It comes from the sign-off power check of run r15 at the typical corner, with
 activity from a simulation without cell delays, so glitch power is left out.
 The figures are therefore estimates.
 
-.. table:: Power, workload at port rate (run r14, estimate)
+.. table:: Power, workload at port rate (run r15, estimate)
 
    ================================ ==========
    Part                             Power
    ================================ ==========
    Whole chip                       63.6 mW
-   Of which the deflate partition   26.2 mW
+   Of which the deflate partition   26.2 mW (r14)
    Of which the pads                18.3 mW (r11)
    ================================ ==========
 
 The four pads of each supply share the current by their position, as
-listed below (run r14, ``make own-current-density``). The two western pads
+listed below (run r15, ``make own-current-density``). The two western pads
 of each rail lie over the tile buffers and the encoder, which draw most of
 the top's current, and the two eastern pads over the partition, which is
 fed through the top's TopMetal2 straps as well. The busiest pad carries
 14.1 mA, and no pad more than 11.4% of the DC limit of its pin and its joint to the ring.
 
-.. table:: Share of each supply pad in its rail's current (run r14)
+.. table:: Share of each supply pad in its rail's current (run r15)
 
    ======= ===== ===== ===== =====
    Rail    Pad 0 Pad 1 Pad 2 Pad 3
@@ -223,9 +223,9 @@ follows.
   clock is needed if the board's MISO path takes longer. ``spi_cs_n`` may rise
   half a period after the last rising edge.
 
-Run r14 meets these budgets at the top in every mode and at every corner,
+Run r15 meets these budgets at the top in every mode and at every corner,
 with a worst setup slack of +0.325 ns (at ``vi_ready``) and a worst hold
-slack of +0.030 ns over the core and port clocks. The metal fill is not in
+slack of +0.035 ns over the core and port clocks. The metal fill is not in
 the extracted parasitics. Taken as grounded metal it costs the port paths
 less than 0.1 ns (estimate, ``make fill-effect`` and ``make fill-signoff``:
 ``vi_ready`` keeps +0.237 ns).
@@ -257,7 +257,7 @@ Scan uses ``test_mode`` high, which runs every domain from ``clk`` and takes
 every domain reset from ``rst_n`` directly, so ``rst_n`` must stay high while
 patterns shift and capture. ``scan_en`` high selects shift. The four chains
 enter on ``vi_data[3:0]`` and leave on ``so_data[3:0]``, and shift at 25 MHz.
-Each chain takes 3,851 to 3,853 shift cycles in the layout of run r14, the
+Each chain takes 3,851 to 3,853 shift cycles in the layout of run r15, the
 partition's part included. The tester sequences and pattern use are given in
 the Test Procedures.
 
@@ -274,7 +274,7 @@ below, each with its figure.
    ============================== ======================================================= ===========
    Item                           Figure                                                  Source
    ============================== ======================================================= ===========
-   Top ``routing`` check          The check counts the 41 signal pads' bond-pad           r07 to r14
+   Top ``routing`` check          The check counts the 41 signal pads' bond-pad           r07 to r15
                                   terminals on TopMetal2 as 41 nets above Metal5. It is
                                   held as a fault of the sign-off command. The floorplan
                                   check finds no signal wire above Metal5
@@ -283,16 +283,10 @@ below, each with its figure.
                                   sign-off slack, one partition endpoint reads -0.004
                                   ns at the slow corner, +0.028 ns the partition's
                                   worst at half the change (estimates, upper bound);
-                                  the top keeps +0.017 ns
-   Strict antenna deck            12 SRAM pins inside the partition at ratios of 200.7    r14
+                                  the top keeps +0.0175 ns (r15)
+   Strict antenna deck            12 SRAM pins inside the partition at ratios of 200.7    r14, r15
                                   to 207.6 against 200 (the kit's own deck passes). No
                                   top-level net is marked
-   Hand-off timing, hold          The hand-off's own session reads -0.0002 ns of hold at  r14
-                                  the fast corner in mode ``shift`` on the video FIFO's
-                                  write pointer into its synchronizer; the sign-off run
-                                  reads +0.030 ns there. The difference is the
-                                  standard-cell Liberty's revision (kit 0.1.4, sign-off
-                                  command 0.1.3)
    Ball identifiers               Not among the design's inputs. The Pad and Ball List    --
                                   gives the board's pin order only
    Power-up order                 Not stated by the kit's I/O library (section 1.2)       --

@@ -532,9 +532,9 @@ north-east corner.
    Die                          5,025 by 1,922 um (``die_area_um2`` 9,658,050)
    Core                         4,344.96 by 1,239.84 um, 5.387 mm2, 3.50 to 1
    Partition                    1,900 by 780 um, 68.8% of its core used (r11)
-   Standard cells, both levels  1.774 mm2 (89,163 cells in r14, fill left out)
+   Standard cells, both levels  1.775 mm2 (89,171 cells in r15, fill left out)
    Macros                       1.096 mm2 (eight SRAMs)
-   Flat utilization             53.29% in runs r13 and r14, 53.1% expected (55.9% in
+   Flat utilization             53.29% in runs r13 to r15, 53.1% expected (55.9% in
                                 r11 on the earlier die of 4,910 by 1,890 um)
    ============================ ================================================
 

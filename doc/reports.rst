@@ -16,7 +16,9 @@ hardened on its own and placed as a block in the chip top ``rfbe_chip``,
 which holds the pad ring, the tile-buffer macros and every other unit. This
 document gives the timing of both routed levels in every mode at the kit's
 three corners, the static IR drop of each core rail and the order of the
-scan chains, all taken from the final databases of one run.
+scan chains, all taken from the final databases of release 1.0. The
+partition's layout in that release is the one of run r14, and the chip's
+the one of run r15.
 
 .. handoff begin run
 
@@ -90,18 +92,15 @@ against -40 C for the cells.
 
 The sign-off command times the same databases with port budgets and drivers
 of its own configuration and with another copy of the standard-cell Liberty
-files, so its slacks differ from these. For run r14 it reports a worst setup
-slack of +0.056 ns for the partition and +0.325 ns for the chip in mode
-``func`` at the slow corner, and hold slacks of +0.018 and +0.030 ns.
+files (revision 0.1.3, against the kit's 0.1.4), so its slacks differ from
+these. It reports a worst setup slack of +0.056 ns for the partition (run
+r14) and +0.325 ns for the chip (run r15) in mode ``func`` at the slow
+corner, and hold slacks of +0.018 and +0.035 ns.
 
-In these sessions one hold endpoint of the chip fails in mode ``shift`` at
-the fast corner, by 0.2 ps (-0.0002 ns, shown as -0.000 below):
-``u_core/u_vin/u_fifo/write_gray[3]_reg`` to the first stage of the video
-FIFO's write-pointer synchronizer, timed with one clock in that mode. The
-sign-off run reads +0.030 ns on the same path with its own copy of the
-standard-cell Liberty, revision 0.1.3 against the kit's 0.1.4, and the
-revision alone accounts for the difference. The path is listed among the
-open items.
+No endpoint fails in these sessions. In run r14 one hold endpoint of the
+chip failed in mode ``shift`` at the fast corner, by 0.2 ps, on the video
+FIFO's write pointer into its synchronizer. The hold ECO's pass in mode
+``shift`` repaired it in run r15.
 
 A failing endpoint has a negative slack. The ten worst setup paths and the
 ten worst hold paths are reported for every mode at every corner, one path

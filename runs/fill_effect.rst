@@ -329,3 +329,25 @@ sessions (0.313 to 0.443 ns). Hold gains with fill at both levels. The
 partition's miss at full share stays in ``signoff/pending``: its cause is
 the partition's own setup margin, and its layout was not rebuilt with a
 margin for the fill.
+
+Run r15: the top after the hold ECO's shift pass
+------------------------------------------------
+
+The top of run r15 differs from that of r14 by four hold buffers and four
+antenna diodes, and its GDS holds the same fill. ``make fill-effect`` was
+run again on the top at full and half share, and ``make fill-signoff`` on
+its sign-off run (0715aed). The partition is that of r14, so its figures
+above stand.
+
+.. table:: Setup of the top at the slow corner with the fill's loss taken off each endpoint's sign-off slack, run r15 (estimate)
+
+   ===== ========== ====================================================== ========= =====
+   Share Estimate   Endpoint                                               Sign-off  Loss
+   ===== ========== ====================================================== ========= =====
+   1     +0.0175    ``u_merge/map_index[2][0]_reg/D``                      +0.639    0.622
+   0.5   +0.279     ``vi_ready``                                           +0.325    0.046
+   ===== ========== ====================================================== ========= =====
+
+The flow's own sessions read the top's worst setup with fill at -0.128 ns
+(r14: -0.129 ns), on the same ``u_merge`` paths, and its worst hold with
+fill at +0.032 ns at the fast corner.

@@ -52,3 +52,6 @@ router's count after detailed routing).
    r14, bdbfad9, ``rfbe_chip``, sign-off (``make signoff``; drc passes every rule), +0.325, 0, +0.030, 0, 1.251, 0
    r14, 72faa28, ``rfbe_chip``, sign-off (the same layouts; SIGNOFF OPEN on ``routing`` alone), +0.325, 0, +0.030, 0, 1.251, 0
    r14, e428243, ``rfbe_chip``, release run (the same layouts; SIGNOFF FAIL on ``routing`` alone), +0.325, 0, +0.030, 0, 1.251, 0
+   r15, 771b610, ``rfbe_chip``, routed (flow; hold ECO in ``func`` and ``shift``), +0.373, 0, +0.031, 0, 1.252, 0
+   r15, 0715aed, ``rfbe_chip``, sign-off (SIGNOFF OPEN on ``routing`` alone), +0.325, 0, +0.035, 0, 1.252, 0
+   r15, af17db9, ``rfbe_chip``, release run (SIGNOFF FAIL on ``routing`` alone; release 1.0), +0.325, 0, +0.035, 0, 1.252, 0
