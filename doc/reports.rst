@@ -22,10 +22,10 @@ the one of run r15.
 
 .. handoff begin run
 
-The tables were generated from run r14 by ``make handoff HANDOFF_RUN=r14`` at
-commit 75da225e7c98, working tree clean. The parasitics of ``rfbe_deflate``
-are the sign-off run's extraction and those of ``rfbe_chip`` the sign-off
-run's extraction of the final database.
+The tables were generated from run r15 by ``make handoff`` at commit
+d00285b1e7b9, working tree clean. The parasitics of ``rfbe_deflate`` are the
+sign-off run's extraction and those of ``rfbe_chip`` the sign-off run's
+extraction of the final database.
 
 .. handoff end run
 
@@ -113,7 +113,7 @@ The partition is timed as follows.
 
 .. handoff begin timing rfbe_deflate
 
-.. table:: Timing of ``rfbe_deflate`` (estimates), run r14
+.. table:: Timing of ``rfbe_deflate`` (estimates), run r15
 
    ===== ====== ============== ============== ======= ============= ============= =======
    Mode  Corner Setup WNS (ns) Setup TNS (ns) Failing Hold WNS (ns) Hold TNS (ns) Failing
@@ -138,19 +138,19 @@ The chip is timed as follows.
 
 .. handoff begin timing rfbe_chip
 
-.. table:: Timing of ``rfbe_chip`` (estimates), run r14
+.. table:: Timing of ``rfbe_chip`` (estimates), run r15
 
    ===== ====== ============== ============== ======= ============= ============= =======
    Mode  Corner Setup WNS (ns) Setup TNS (ns) Failing Hold WNS (ns) Hold TNS (ns) Failing
    ===== ====== ============== ============== ======= ============= ============= =======
-   func  slow   +0.314         0              0       +0.129        0             0
-   func  typ    +0.742         0              0       +0.083        0             0
+   func  slow   +0.314         0              0       +0.127        0             0
+   func  typ    +0.742         0              0       +0.082        0             0
    func  fast   +0.909         0              0       +0.020        0             0
-   shift slow   +3.720         0              0       +0.129        0             0
-   shift typ    +7.628         0              0       +0.057        0             0
-   shift fast   +9.603         0              0       -0.000        -0.000        1
-   bist  slow   +0.314         0              0       +0.129        0             0
-   bist  typ    +0.742         0              0       +0.083        0             0
+   shift slow   +3.721         0              0       +0.127        0             0
+   shift typ    +7.628         0              0       +0.082        0             0
+   shift fast   +9.603         0              0       +0.020        0             0
+   bist  slow   +0.314         0              0       +0.127        0             0
+   bist  typ    +0.742         0              0       +0.082        0             0
    bist  fast   +0.909         0              0       +0.020        0             0
    ===== ====== ============== ============== ======= ============= ============= =======
 
@@ -167,7 +167,7 @@ as listed below.
 
 .. handoff begin ir
 
-.. table:: Static IR drop, run r14
+.. table:: Static IR drop, run r15
 
    ================ ==== ========== ================== ========= =============
    Level            Rail Worst (mV) Worst (% of 1.2 V) Mean (mV) Worst at (um)
@@ -199,7 +199,7 @@ The partition's chains are listed below.
 
 .. handoff begin scan rfbe_deflate
 
-.. table:: Scan chains of ``rfbe_deflate``, run r14
+.. table:: Scan chains of ``rfbe_deflate``, run r15
 
    ===== ========== =========== ============ ==========
    Chain Scan in    Scan out    Shift cycles Scan cells
@@ -218,7 +218,7 @@ The chip's chains are listed below.
 
 .. handoff begin scan rfbe_chip
 
-.. table:: Scan chains of ``rfbe_chip``, run r14
+.. table:: Scan chains of ``rfbe_chip``, run r15
 
    ===== ========== ========== ============ ==========
    Chain Scan in    Scan out   Shift cycles Scan cells
