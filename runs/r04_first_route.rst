@@ -2,9 +2,9 @@
 .. r04_first_route.rst : partition routed with the LEF's wire RC
 .. ============================================================================
 
-================================================
+==================================================
 Run r04: First Route of the Partition, LEF Wire RC
-================================================
+==================================================
 
 The partition was taken through global routing with repair, detailed routing,
 antenna rounds and extraction with the routing stages of commit 54a31ef,

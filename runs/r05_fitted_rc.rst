@@ -2,9 +2,9 @@
 .. r05_fitted_rc.rst : both levels routed with fitted wire RC
 .. ============================================================================
 
-=======================================
+========================================
 Run r05: Both Levels with Fitted Wire RC
-=======================================
+========================================
 
 The flow set the wire resistance and capacitance fitted in run r04 from
 placement on, scaled to the sign-off corners. The partition was routed three

@@ -2,9 +2,9 @@
 .. r06_full_signoff.rst : first full sign-off run of both levels
 .. ============================================================================
 
-========================================
+=========================================
 Run r06: First Full Sign-off, Both Levels
-========================================
+=========================================
 
 The sign-off command ran in full on the routed partition and then on the
 routed top, every mode at the slow, typical and fast corners with extracted

@@ -2,9 +2,9 @@
 .. r07_top_signoff.rst : top rebuilt with the test_mode repair, sign-off
 .. ============================================================================
 
-=============================================
+================================================
 Run r07: Top with the test_mode Repair, Sign-off
-=============================================
+================================================
 
 The top was rebuilt from the clock tree on commit fbe3e04, with the case
 analysis on ``test_mode`` lifted for one electrical repair after the tree,

@@ -2,9 +2,9 @@
 .. r09_kept_registers.rst : both levels with registers kept as in the RTL
 .. ============================================================================
 
-==================================================
+======================================================
 Run r09: Both Levels with Registers Kept as in the RTL
-==================================================
+======================================================
 
 Both levels were built again from synthesis on commit 39a4f3c. The changes
 answer the misses of runs r06 and r07:

@@ -2,9 +2,9 @@
 .. r10_top_hold_eco.rst : top with the hold ECO, sign-off in full
 .. ============================================================================
 
-============================================
+=============================================
 Run r10: Top with the Hold ECO, Full Sign-off
-============================================
+=============================================
 
 The top of run r09 missed hold at one SRAM data pin in every corner. The
 flow now ends the top's routing with an ECO stage on the routed database

@@ -2,9 +2,9 @@
 .. r11_far_clock_buffers.rst : both levels with buffers at far clock pins
 .. ============================================================================
 
-=================================================
+===================================================
 Run r11: Both Levels with Buffers at Far Clock Pins
-=================================================
+===================================================
 
 Both levels were built again on commits bbad251 to 120e333 (layouts built
 at 120e333; the partition from its clock tree, the top from synthesis). The

@@ -2,9 +2,9 @@
 .. r14_drc_fixes.rst : pad joints in straps, fill by window, release runs
 .. ============================================================================
 
-===================================================
+====================================================
 Run r14: Pad Joints in Straps, Fill by 800 um Window
-===================================================
+====================================================
 
 Run r13 failed two DRC rules at the top, both brought in by its own
 changes. Run r14 repairs both at their cause (commit bdbfad9) and builds

@@ -114,7 +114,8 @@ metal and +0.279 ns at half share, as in r14.
 Hand-off
 --------
 
-``make handoff HANDOFF_RUN=r15`` passed its check (68 files). Its own
+``make handoff`` (run r15, clean checkout of d00285b) passed its check
+(68 files). Its own
 timing sessions, with the kit's Liberty, now read the chip's worst hold
 as +0.0196 ns in every mode at the fast corner, and no endpoint fails.
 In mode ``shift`` at the fast corner it read -0.0002 ns with one failing
@@ -137,7 +138,10 @@ Release run
 
 The top's release run was made alone after the sign-off run, from a
 checkout of af17db9, which records the sign-off run's figures
-(``signoff run --release -j 8``, 2,791 s):
+(``signoff run --release -j 8``, 2,791 s). While it ran, the records of
+run r14 were merged into that checkout (d8f9462). Of the files that the
+sign-off command reads, that merge changed only the text of one own-check
+row of ``signoff/pending``.
 
 ::
 
