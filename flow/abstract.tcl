@@ -8,9 +8,11 @@ source [file dirname [info script]]/common.tcl
 set corner $::env(FLOW_CORNER)
 set stage  $::env(FLOW_STAGE)
 set ::partition_views 1
+# The final database is timed with its extraction at this corner's RC, an
+# earlier one with wires estimated at this corner's RC
 flow_load $out/$stage.odb $::env(FLOW_SDC) $corner
 set_routing_layers -signal $route_layers
-flow_parasitics $out/$stage.odb
+puts "FLOW: view of the $corner corner from [flow_parasitics $out/$stage.odb $corner]"
 
 write_timing_model -library_name ${level}_$corner -cell_name $level $out/${level}_$corner.lib
 

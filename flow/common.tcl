@@ -106,12 +106,17 @@ proc flow_tree_built {odb} {
 
 # Parasitics of a stage: extracted for the routed database, estimated from
 # placement before it
-proc flow_parasitics {odb} {
+# The final database's extraction is nominal. With one corner loaded, its
+# copy at that corner's RC is read (final_CORNER.spef, written by final.tcl).
+proc flow_parasitics {odb {corner ""}} {
   global out
   if {[info exists ::flow_parasitics_of] && $::flow_parasitics_of eq $odb} {
     return $::flow_parasitics
   }
-  if {[file tail $odb] eq "final.odb"} {
+  if {[file tail $odb] eq "final.odb" && $corner ne ""} {
+    read_spef $out/final_$corner.spef
+    set ::flow_parasitics "extracted parasitics at the $corner corner's RC"
+  } elseif {[file tail $odb] eq "final.odb"} {
     read_spef $out/final.spef
     set ::flow_parasitics "extracted parasitics"
   } else {
@@ -135,7 +140,7 @@ proc flow_load {odb {sdc ""} {corners slow}} {
   }
   set ::clock_tree_built [flow_tree_built $odb]
   if {$::clock_tree_built} {
-    flow_parasitics $odb
+    flow_parasitics $odb [expr {[llength $corners] == 1 ? $corners : ""}]
   }
   flow_read_sdc $sdc
   if {$::clock_tree_built} {

@@ -369,6 +369,83 @@ foreach {pin count} $delays {
 estimate_parasitics -placement
 puts "FLOW: [llength $branches] clock branches, $moved moved up the tree, $delayed delay cells added"
 
+# ---------------------------------------------------------------- SRAM clock advance
+# An SRAM's read access takes about 6.8 ns of the 8.47 ns period at the slow
+# corner, and in run r14 its clock pin came 0.25 ns after the registers that
+# capture its data (u_hist A_CLK at 2.12 ns against read_data[8]_reg at
+# 1.87 ns, sign-off setup +0.056 ns), while every SRAM input path had 3.5 ns
+# or more to spare. Where the level sets sram_clock_advance, each SRAM clock
+# pin moves to the ungated tree net whose latency at the slow corner lies
+# closest to that much ahead of the pin's own, nearness counting at 1 ns a
+# 2 mm. Its inputs then give up that time to the read paths.
+if {[info exists sram_clock_advance] && $sram_clock_advance > 0} {
+  set advance_taps {}
+  foreach net [sta::find_all_clk_nets] {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] ||
+        [string match clkfar_* [[$driver getInst] getName]]} {
+      continue
+    }
+    lassign [clock_branch $net] root inner
+    set loads 0
+    foreach iterm [$net getITerms] {
+      incr loads [$iterm isInputSignal]
+    }
+    if {$inner ne "" || $loads >= $cts_cluster_size} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] x y
+    lappend advance_taps [list $net $root [late_arrival $driver] $x $y $loads]
+  }
+  set advanced 0
+  foreach {inst pins} $sram_clocks {
+    if {[[$inst getMaster] getName] ni $kit_sram_list} {
+      continue
+    }
+    foreach {iterm -} $pins {
+      set net [$iterm getNet]
+      lassign [clock_branch $net] root inner
+      set before [late_arrival $iterm]
+      set want [expr {$before - $sram_clock_advance}]
+      lassign [pin_centre $iterm] px py
+      set best ""
+      set index 0
+      foreach tap $advance_taps {
+        lassign $tap tap_net tap_root time x y loads
+        if {$tap_root eq $root && $tap_net ne $net && $loads < $cts_cluster_size} {
+          set cost [expr {abs($time - $want) + [flow_um [expr {abs($x - $px) + abs($y - $py)}]] / 2000.0}]
+          if {$best eq "" || $cost < $best_cost} {
+            set best $index
+            set best_cost $cost
+          }
+        }
+        incr index
+      }
+      if {$best eq ""} {
+        error "FLOW: no tree net ahead of [plain [$inst getName]]/[[$iterm getMTerm] getName]"
+      }
+      lassign [lindex $advance_taps $best] tap_net - time x y loads
+      lset advance_taps $best 5 [expr {$loads + 1}]
+      $iterm disconnect
+      $iterm connect $tap_net
+      incr advanced
+      puts [format "FLOW: %s/%s moved from %s (%.3f ns) to %s (driver %.3f ns), %.0f um away" \
+        [plain [$inst getName]] [[$iterm getMTerm] getName] [plain [$net getName]] $before \
+        [plain [$tap_net getName]] $time [flow_um [expr {abs($x - $px) + abs($y - $py)}]]]
+    }
+  }
+  estimate_parasitics -placement
+  foreach {inst pins} $sram_clocks {
+    if {[[$inst getMaster] getName] in $kit_sram_list} {
+      foreach {iterm -} $pins {
+        puts [format "FLOW: %s/%s clock arrival %.3f ns at the slow corner" [plain [$inst getName]] \
+          [[$iterm getMTerm] getName] [late_arrival $iterm]]
+      }
+    }
+  }
+  puts "FLOW: $advanced SRAM clock pins moved $sram_clock_advance ns up the tree"
+}
+
 # ---------------------------------------------------------------- fanout limit
 # On a small tree the builder can hang up to 16 branches on the root net.
 # Such a net is split by position into halves behind one buffer each, which

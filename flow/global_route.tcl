@@ -56,6 +56,22 @@ if {$level_kind eq "top"} {
 # antenna deck read an address net of the partition at a cumulative ratio of
 # 256 (r07), since its driver joins it only on Metal4. Each of these pins
 # gets a diode beside it, on the side of the macro's pin edge.
+#
+# A data or mask input whose net also reaches another SRAM gets one too. The
+# link SRAMs share their write data and mask across the loop channel, and
+# the stricter deck read three such nets at 200.71 to 207.56 on Metal4 (runs
+# r12 to r15: A_DIN[9], A_DIN[42] and A_BM[41] of u_link0 and u_link1).
+set sram_inputs [dict create]
+foreach inst [[flow_block] getInsts] {
+  if {[[$inst getMaster] getName] in $kit_sram_list} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$iterm isInputSignal]} {
+        dict incr sram_inputs [$net getName]
+      }
+    }
+  }
+}
 set diodes 0
 foreach inst [[flow_block] getInsts] {
   if {[[$inst getMaster] getName] ni $kit_sram_list} {
@@ -64,8 +80,12 @@ foreach inst [[flow_block] getInsts] {
   set outline [$inst getBBox]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL" ||
-        ![regexp {^A_(BIST_)?(ADDR|REN|WEN|MEN|EN)\M} [[$iterm getMTerm] getName]]} {
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    if {![regexp {^A_(BIST_)?(ADDR|REN|WEN|MEN|EN)\M} $pin] &&
+        !([regexp {^A_(BIST_)?(DIN|BM)\[} $pin] && [dict get $sram_inputs [$net getName]] > 1)} {
       continue
     }
     set box [$iterm getBBox]
@@ -74,7 +94,7 @@ foreach inst [[flow_block] getInsts] {
     place_diode $net [$box xMin] $y sram_diode_[incr diodes]
   }
 }
-puts "FLOW: $diodes antenna diodes at SRAM address and control inputs"
+puts "FLOW: $diodes antenna diodes at SRAM address and control inputs and at shared data and mask inputs"
 if {$diodes} {
   global_connect
   detailed_placement

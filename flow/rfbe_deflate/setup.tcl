@@ -87,5 +87,11 @@ set cts_buffer_distance   200
 set cts_balance_tolerance 0.15
 set cts_delay_cell        sg13g2_dlygate4sd1_1
 set cts_delay_step        0.28
-set setup_margin          0.0
+# Each SRAM clock pin is hung this far up its tree (flow/cts.tcl), for the
+# read paths, whose access takes 6.8 ns of the period at the slow corner
+set sram_clock_advance    0.8
+# Repair after the tree and at global route aims this far above zero, for
+# the metal fill that the chip draws over the partition, which took up to
+# 0.2 ns off the worst endpoints in run r14 (fill effect)
+set setup_margin          0.2
 set hold_margin           0.05
