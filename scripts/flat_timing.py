@@ -94,8 +94,9 @@ def run_session(args, mode, corner):
     environment = {**os.environ, "FLAT_MODE": mode, "FLAT_CORNER": corner, "FLAT_INSTANCE": INSTANCE,
                    "FLAT_OUT": str(folder.absolute()), "FLAT_THREADS": str(args.threads),
                    "FLAT_SDC": str((args.sdc / f"{mode}.sdc").absolute()),
-                   "FLAT_CHIP_NETLIST": str(chip / "final.v"), "FLAT_CHIP_SPEF": str(chip / "final.spef"),
-                   "FLAT_PARTITION_NETLIST": str(partition / "final.v"), "FLAT_PARTITION_SPEF": str(partition / "final.spef")}
+                   "FLAT_CHIP_NETLIST": str(chip / "final.v"), "FLAT_CHIP_SPEF": str(chip / f"final_{corner}.spef"),
+                   "FLAT_PARTITION_NETLIST": str(partition / "final.v"),
+                   "FLAT_PARTITION_SPEF": str(partition / f"final_{corner}.spef")}
     with open(folder / "session.log", "w") as handle:
         try:
             done = subprocess.run(["sta", "-no_init", "-exit", str(ROOT / "scripts/flat_timing.tcl")], cwd=ROOT,
@@ -127,8 +128,8 @@ def main():
     # ---------------------------------------------------------------- sessions
     ran = args.sessions is not None
     if not args.sessions:
-        inputs = [args.chip / "final.v", args.chip / "final.spef", args.partition / "final.v",
-                  args.partition / "final.spef"] + [args.sdc / f"{mode}.sdc" for mode in args.modes]
+        inputs = [args.chip / "final.v", args.partition / "final.v"] + [args.sdc / f"{mode}.sdc" for mode in args.modes]
+        inputs += [folder / f"final_{corner}.spef" for folder in (args.chip, args.partition) for corner in args.corners]
         missing = [path for path in inputs if not path.is_file()]
         failures += [f"missing file {path}" for path in missing]
         if not missing:
@@ -158,7 +159,7 @@ def main():
     header = ["mode", "corner"] + [f"{level}_{key}" for level in ("flat", "top", "part") for key in KEYS[:3]]
     widths = [max(len(row[k]) for row in rows + [header]) for k in range(len(header))]
     lines = [f"Flat timing of rfbe_chip with {args.partition / 'final.v'} under {INSTANCE}, slack in ns",
-             "Propagated clocks, derates 0.95 early and 1.05 late, final.spef of both levels", ""]
+             "Propagated clocks, derates 0.95 early and 1.05 late, each corner's final_CORNER.spef of both levels", ""]
     for row in [header] + rows:
         lines.append("  ".join(text.ljust(width) if k < 2 else text.rjust(width)
                                for k, (text, width) in enumerate(zip(row, widths))).rstrip())
