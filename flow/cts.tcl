@@ -280,8 +280,12 @@ proc mean {values} {
 }
 
 # Branches: gates on the ungated tree, and blocks whose view carries a latency
+# Gates in name order: array names follow the hash of each object's handle,
+# which holds its address, so two runs of one commit added their delay
+# cells in different orders
 set branches {}
-foreach gate [array names gate_latencies] {
+set gates [lsort -index 0 [lmap gate [array names gate_latencies] {list [$gate getName] $gate}]]
+foreach gate [lmap entry $gates {lindex $entry 1}] {
   set pin [$gate findITerm [expr {[[$gate getMaster] getName] in $kit_clock_gates ? "CLK" : "A"}]]
   lassign [clock_branch [$pin getNet]] root inner
   lappend branches [list $pin $root $inner [mean $gate_latencies($gate)]]
