@@ -87,8 +87,14 @@ step floorplan_deflate  python3 scripts/check_floorplan.py --level rfbe_deflate 
 step floorplan_chip     python3 scripts/check_floorplan.py --level rfbe_chip --stage final
 step strict_antenna     make --no-print-directory strict-antenna
 
+# Metal fill as grounded metal, on each endpoint's sign-off slack
+step fill_effect_deflate make --no-print-directory fill-effect LEVEL=rfbe_deflate
+step fill_effect_chip   make --no-print-directory fill-effect LEVEL=rfbe_chip
+step fill_signoff_deflate make --no-print-directory fill-signoff LEVEL=rfbe_deflate
+
 # The current densities read the IR analysis of both sign-off runs
 wait "$chip"
 step current_density    make --no-print-directory own-current-density
+step fill_signoff_chip  make --no-print-directory fill-signoff LEVEL=rfbe_chip
 
 report
