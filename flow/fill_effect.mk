@@ -28,25 +28,18 @@ fill-effect-test:
 	bash tests/cases/fill_effect/run.sh
 
 # ---------------------------------------------------------------- on sign-off slack
-# Each endpoint's loss with fill, taken off its slack in the sign-off run:
-# the run's own session for mode func at the slow corner is read again with
-# the endpoints that come close with fill. FILL_SIGNOFF_FOLDERS lists the
+# Each endpoint's change with fill, added to its slack in the sign-off run:
+# the run's own sessions are read again for every mode, the slow corner for
+# setup and the fast corner for hold. FILL_SIGNOFF_FOLDERS lists the
 # fill-effect folders, one for each share.
 FILL_SIGNOFF_FOLDERS ?= $(FILL_EFFECT_OUT)
 FILL_SIGNOFF_RUN     ?= build/signoff/$(LEVEL)
-FILL_SIGNOFF_STA     ?= $(FILL_SIGNOFF_RUN)/timing/func/slow_1p08V_125C/sta.tcl
 FILL_SIGNOFF_WORK    ?= build/fill_effect/$(LEVEL)_signoff
 
 .PHONY: fill-signoff
 fill-signoff:
 	@case "$(LEVEL)" in rfbe_deflate|rfbe_chip) ;; *) echo "fill-signoff: set LEVEL=rfbe_deflate or LEVEL=rfbe_chip"; exit 1;; esac
-	@test -f $(FILL_SIGNOFF_STA) || { echo "fill-signoff: missing $(FILL_SIGNOFF_STA)"; exit 1; }
 	rm -rf $(FILL_SIGNOFF_WORK) && mkdir -p $(FILL_SIGNOFF_WORK)
-	$(FILL_EFFECT_PYTHON) scripts/fill_effect.py endpoints $(foreach out,$(FILL_SIGNOFF_FOLDERS),--out $(out)) \
-	  --list $(FILL_SIGNOFF_WORK)/endpoints.txt
-	FILL_SIGNOFF_STA=$(abspath $(FILL_SIGNOFF_STA)) FILL_SIGNOFF_ENDPOINTS=$(FILL_SIGNOFF_WORK)/endpoints.txt \
-	  FILL_SIGNOFF_OUT=$(FILL_SIGNOFF_WORK)/slacks.txt $(FILL_EFFECT_OPENROAD) -threads 2 flow/fill_signoff.tcl \
-	  > $(FILL_SIGNOFF_WORK)/session.log 2>&1 || { tail -5 $(FILL_SIGNOFF_WORK)/session.log; exit 1; }
 	$(FILL_EFFECT_PYTHON) scripts/fill_effect.py signoff --level $(LEVEL) $(foreach out,$(FILL_SIGNOFF_FOLDERS),--out $(out)) \
-	  --list $(FILL_SIGNOFF_WORK)/endpoints.txt --slacks $(FILL_SIGNOFF_WORK)/slacks.txt \
-	  --report $(FILL_SIGNOFF_WORK)/fill_signoff.txt
+	  --run $(FILL_SIGNOFF_RUN) --work $(FILL_SIGNOFF_WORK) --openroad "$(FILL_EFFECT_OPENROAD)" \
+	  --jobs $(FILL_EFFECT_JOBS) --threads $(FILL_EFFECT_THREADS)

@@ -265,7 +265,9 @@ def read_endpoints(folder):
         if not match:
             raise Failure(f"{path}:{number}: unparsed line '{line}'")
         side, slack, end, start = match.groups()
-        ends[side][end] = (float(slack), start)
+        # An endpoint in more than one path group keeps its worst path
+        if end not in ends[side] or float(slack) < ends[side][end][0]:
+            ends[side][end] = (float(slack), start)
     if not ends["setup"] or not ends["hold"]:
         raise Failure(f"{path}: no setup or no hold endpoint")
     return ends
@@ -456,33 +458,61 @@ def finish(out, level):
 # ---------------------------------------------------------------- sign-off slack
 # The flow's sessions time with the kit's Liberty and the flow's parasitics,
 # whose slacks differ from the sign-off command's path by path. Each
-# endpoint's loss with fill (bare minus filled, mode func at the slow corner)
-# is taken off its slack in the sign-off run, for the endpoints that come
-# within ESTIMATE_BELOW_NS with fill in the flow's session.
-ESTIMATE_BELOW_NS = 0.45
+# endpoint's change with fill (filled minus bare, same mode and corner) is
+# added to its slack in the sign-off run, setup at the slow corner and hold at
+# the fast corner, in every mode of the level's sign-off settings.
+CHECKS = {"setup": ("slow", "slow_1p08V_125C"), "hold": ("fast", "fast_1p32V_m40C")}
 SLACK = re.compile(rf"^(\S+) ({NUMBER})$")
 
+# An endpoint is timed when its slack with fill in the flow's session comes
+# within the window of the worst, or of zero when the worst is below zero.
+# Over every endpoint of the r14 partition and the r15 top, sign-off minus
+# flow slack spans 0.36 ns for setup (-0.006 to +0.357) and 0.08 ns for hold
+# (+0.001 to +0.080), so an endpoint outside the window can be neither the
+# worst estimate nor below zero. The step fails when the timed endpoints
+# alone span as much as the window.
+WINDOW_NS = {"setup": 0.45, "hold": 0.10}
 
-def setup_ends(folder):
-    return {end: slack for end, (slack, _) in read_endpoints(folder)["setup"].items()}
+
+def signoff_modes(level):
+    import tomllib
+    path = require(ROOT / "signoff" / f"{level}.toml")
+    modes = [entry.get("name") for entry in tomllib.loads(path.read_text()).get("mode", [])]
+    if not modes or not all(modes):
+        raise Failure(f"{path}: no [[mode]] with a name")
+    return modes
 
 
-def estimate_endpoints(folders, listing):
+def fill_share(folder):
+    path = require(folder / "fill_share.txt")
+    try:
+        return float(path.read_text())
+    except ValueError:
+        raise Failure(f"{path}: unparsed '{path.read_text().strip()}'")
+
+
+def check_ends(folder, state, mode, check):
+    corner = CHECKS[check][0]
+    return {end: slack for end, (slack, _) in read_endpoints(folder / state / mode / corner)[check].items()}
+
+
+def estimate_endpoints(folders, mode, check):
     chosen = set()
     for out in folders:
-        filled = setup_ends(out / "filled" / "func" / "slow")
-        chosen |= {end for end, slack in filled.items() if slack < ESTIMATE_BELOW_NS}
-    if not chosen:
-        raise Failure(f"no endpoint under {ESTIMATE_BELOW_NS} ns with fill")
-    listing.write_text("".join(f"{end}\n" for end in sorted(chosen)))
-    print(f"fill_effect: {len(chosen)} endpoints under {ESTIMATE_BELOW_NS} ns with fill, listed in {listing}")
+        filled = check_ends(out, "filled", mode, check)
+        limit = max(min(filled.values()), 0.0) + WINDOW_NS[check]
+        chosen |= {end for end, slack in filled.items() if slack < limit}
+    return sorted(chosen)
 
 
-def read_slacks(path):
+def read_slacks(path, mode, check):
     if not path.is_file():
         raise Failure(f"missing file {path}")
+    lines = path.read_text().splitlines()
+    if not lines or lines[0] != f"session {mode} {check}":
+        raise Failure(f"{path}: not written for {mode} {check}")
     slacks, count = {}, None
-    for number, line in enumerate(path.read_text().splitlines(), 1):
+    for number, line in enumerate(lines[1:], 2):
         if line.startswith("end ") and line[4:].isdigit():
             count = int(line[4:])
             continue
@@ -495,44 +525,99 @@ def read_slacks(path):
     return slacks
 
 
-def estimate(folders, level, listing, slacks_path, report):
-    wanted = [line for line in listing.read_text().splitlines() if line] if listing.is_file() else []
-    if not wanted:
-        raise Failure(f"missing or empty endpoint list {listing}")
-    slacks = read_slacks(slacks_path)
+def estimate_check(folders, mode, check, wanted, slacks_path):
+    """Rows of (estimate, endpoint, sign-off, change, sign-off minus flow) for
+    each fill-effect folder, worst first."""
+    slacks = read_slacks(slacks_path, mode, check)
     missing = [end for end in wanted if end not in slacks]
     if missing:
         raise Failure(f"{slacks_path}: no sign-off slack for {len(missing)} endpoints, first {missing[0]}")
-    lines = [f"fill effect on {level} applied to the sign-off run's setup slack, mode func, slow corner (estimate)",
-             f"endpoints: the {len(wanted)} under {ESTIMATE_BELOW_NS} ns with fill in the flow's session; "
-             "others are not estimated", ""]
-    misses = []
+    results = []
     for out in folders:
-        share = (out / "fill_share.txt").read_text().strip() if (out / "fill_share.txt").is_file() else "?"
-        bare = setup_ends(out / "bare" / "func" / "slow")
-        filled = setup_ends(out / "filled" / "func" / "slow")
+        bare = check_ends(out, "bare", mode, check)
+        filled = check_ends(out, "filled", mode, check)
         rows = []
         for end in wanted:
             if end not in bare or end not in filled:
-                raise Failure(f"{out}: endpoint {end} not timed with and without fill")
-            loss = bare[end] - filled[end]
-            rows.append((slacks[end] - loss, end, slacks[end], loss, slacks[end] - bare[end]))
+                raise Failure(f"{out}: {check} endpoint {end} not timed in {mode} with and without fill")
+            change = filled[end] - bare[end]
+            rows.append((slacks[end] + change, end, slacks[end], change, slacks[end] - bare[end]))
         rows.sort()
-        below = [row for row in rows if row[0] < 0]
-        lines.append(f"fill share {share} ({out}): worst {rows[0][0]:+.4f} ns, {len(below)} endpoints below zero; "
-                     f"sign-off minus flow without fill, smallest {min(row[4] for row in rows):+.4f} ns")
-        lines.append(f"  {'estimate':>9} {'sign-off':>9} {'loss':>8}  endpoint")
-        for row in rows[:5]:
-            lines.append(f"  {row[0]:+9.4f} {row[2]:+9.4f} {row[3]:8.4f}  {row[1]}")
-        lines.append("")
-        misses += [f"share {share}: {row[1]} {row[0]:+.4f} ns" for row in below]
-    for miss in misses:
-        lines.append(f"MISS {miss}")
+        offsets = [row[4] for row in rows]
+        if max(offsets) - min(offsets) >= WINDOW_NS[check]:
+            raise Failure(f"{mode} {check}: sign-off minus flow slack spans {min(offsets):+.4f} to "
+                          f"{max(offsets):+.4f} ns over the timed endpoints, not less than the "
+                          f"{WINDOW_NS[check]:g} ns window, so an endpoint outside it could be worse")
+        results.append((fill_share(out), out, rows))
+    return results
+
+
+def signoff(arguments):
+    level, run_folder, work = arguments.level, Path(arguments.run).resolve(), Path(arguments.work).resolve()
+    folders = [Path(out).resolve() for out in arguments.out]
+    modes = signoff_modes(level)
+
+    # Every session script first, so that a missing mode stops the step early
+    scripts = {}
+    for mode in modes:
+        for check, (_, corner) in CHECKS.items():
+            script = run_folder / "timing" / mode / corner / "sta.tcl"
+            if not script.is_file():
+                raise Failure(f"missing session script {script}")
+            scripts[mode, check] = script
+
+    # One session for each mode and check
+    openroad = arguments.openroad.split()
+    jobs = []
+    for (mode, check), script in scripts.items():
+        folder = work / mode / check
+        folder.mkdir(parents=True, exist_ok=True)
+        for stale in ("endpoints.txt", "slacks.txt"):
+            (folder / stale).unlink(missing_ok=True)
+        wanted = estimate_endpoints(folders, mode, check)
+        (folder / "endpoints.txt").write_text("".join(f"{end}\n" for end in wanted))
+        print(f"fill_effect: {mode} {check}: {len(wanted)} endpoints within {WINDOW_NS[check]:g} ns of the worst "
+              "with fill", flush=True)
+        environment = {"FILL_SIGNOFF_STA": str(script), "FILL_SIGNOFF_MODE": mode, "FILL_SIGNOFF_CHECK": check,
+                       "FILL_SIGNOFF_ENDPOINTS": str(folder / "endpoints.txt"),
+                       "FILL_SIGNOFF_OUT": str(folder / "slacks.txt")}
+        command = openroad + ["-threads", str(arguments.threads), str(ROOT / "flow/fill_signoff.tcl")]
+        jobs.append((command, environment, folder / "session.log", arguments.timeout, f"sign-off {mode} {check}"))
+    with ThreadPoolExecutor(arguments.jobs) as pool:
+        failures = [failure for failure in pool.map(lambda job: run_session(*job), jobs) if failure]
+    if failures:
+        raise Failure("; ".join(failures))
+
+    # Estimates
+    lines = [f"fill effect on {level} added to each endpoint's slack in the sign-off run, setup at the slow and "
+             "hold at the fast corner (estimate, in ns)",
+             f"endpoints: those within {WINDOW_NS['setup']:g} ns (setup) or {WINDOW_NS['hold']:g} ns (hold) of the "
+             "worst with fill in the flow's session, or of zero when the worst is below zero", "",
+             f"{'share':5s} {'mode':6s} {'check':5s} {'corner':6s} {'estimate':>9s} {'sign-off':>9s} {'change':>8s} "
+             f"{'timed':>6s} {'below':>5s}  endpoint"]
+    details, misses = [], []
+    for (mode, check) in scripts:
+        folder = work / mode / check
+        wanted = [line for line in (folder / "endpoints.txt").read_text().splitlines() if line]
+        for share, out, rows in estimate_check(folders, mode, check, wanted, folder / "slacks.txt"):
+            worst, below = rows[0], [row for row in rows if row[0] < 0]
+            corner = CHECKS[check][0]
+            lines.append(f"{share:<5g} {mode:6s} {check:5s} {corner:6s} {worst[0]:+9.4f} {worst[2]:+9.4f} "
+                         f"{worst[3]:+8.4f} {len(rows):6d} {len(below):5d}  {worst[1]}")
+            offsets = [row[4] for row in rows]
+            details.append(f"share {share:g} {mode} {check} ({out}): sign-off minus flow without fill "
+                           f"{min(offsets):+.4f} to {max(offsets):+.4f}")
+            details.append(f"  {'estimate':>9} {'sign-off':>9} {'change':>8}  endpoint")
+            details += [f"  {row[0]:+9.4f} {row[2]:+9.4f} {row[3]:+8.4f}  {row[1]}" for row in rows[:5]]
+            misses += [(row[0], f"share {share:g} {mode} {check}: {row[1]} {row[0]:+.4f}") for row in below]
+    lines += ["", *details, ""]
+    misses.sort(key=lambda miss: miss[0])
+    lines += [f"MISS {text}" for _, text in misses] if misses else ["no estimate below zero"]
     text = "\n".join(lines) + "\n"
-    report.write_text(text)
+    (work / "fill_signoff.txt").write_text(text)
     print(text, end="")
     if misses:
-        raise Failure(f"{len(misses)} estimated slacks below zero with the fill")
+        raise Failure(f"{len(misses)} estimated slacks below zero with the fill, worst {misses[0][1]} ns")
 
 
 def main():
@@ -554,22 +639,29 @@ def main():
     tabled.add_argument("--out", required=True)
     listed = commands.add_parser("endpoints")
     listed.add_argument("--out", required=True, action="append")
+    listed.add_argument("--mode", required=True)
+    listed.add_argument("--check", required=True, choices=tuple(CHECKS))
     listed.add_argument("--list", required=True)
     estimated = commands.add_parser("signoff")
-    estimated.add_argument("--level", required=True)
+    estimated.add_argument("--level", required=True, choices=("rfbe_deflate", "rfbe_chip"))
     estimated.add_argument("--out", required=True, action="append")
-    estimated.add_argument("--list", required=True)
-    estimated.add_argument("--slacks", required=True)
-    estimated.add_argument("--report", required=True)
+    estimated.add_argument("--run", required=True)
+    estimated.add_argument("--work", required=True)
+    estimated.add_argument("--openroad", default="openroad -no_init -no_splash -exit")
+    estimated.add_argument("--jobs", type=int, default=2)
+    estimated.add_argument("--threads", type=int, default=2)
+    estimated.add_argument("--timeout", type=int, default=3600)
     arguments = parser.parse_args()
     try:
         if arguments.command == "run":
             run(arguments)
         elif arguments.command == "endpoints":
-            estimate_endpoints([Path(out) for out in arguments.out], Path(arguments.list))
+            wanted = estimate_endpoints([Path(out) for out in arguments.out], arguments.mode, arguments.check)
+            Path(arguments.list).write_text("".join(f"{end}\n" for end in wanted))
+            print(f"fill_effect: {arguments.mode} {arguments.check}: {len(wanted)} endpoints within "
+                  f"{WINDOW_NS[arguments.check]:g} ns of the worst with fill")
         elif arguments.command == "signoff":
-            estimate([Path(out) for out in arguments.out], arguments.level, Path(arguments.list),
-                     Path(arguments.slacks), Path(arguments.report))
+            signoff(arguments)
         else:
             finish(Path(arguments.out), arguments.level)
     except Failure as failure:

@@ -11,20 +11,23 @@ trap 'rm -rf "$work"' EXIT
 failed=0
 
 # ---------------------------------------------------------------- session tree
-# Every state, mode and corner from the templates, with setup slack SETUP
+# Every state, mode and corner from the templates, with the given setup and
+# hold slack without and with fill, in FOLDER at fill share SHARE
 build() {
-  local setup_bare=$1 setup_filled=$2
-  rm -rf "$work/out"
-  mkdir -p "$work/out"
-  echo 1 > "$work/out/fill_share.txt"
+  local setup_bare=$1 setup_filled=$2 hold_bare=${3:-0.041000} hold_filled=${4:-0.041000}
+  local out=$work/${5:-out} share=${6:-1}
+  rm -rf "$out"
+  mkdir -p "$out"
+  echo "$share" > "$out/fill_share.txt"
   for state in bare filled; do
     for mode in func shift bist; do
       for corner in slow typ fast; do
-        local folder=$work/out/$state/$mode/$corner setup=$setup_bare
-        [ "$state" = filled ] && setup=$setup_filled
+        local folder=$out/$state/$mode/$corner setup=$setup_bare hold=$hold_bare
+        [ "$state" = filled ] && setup=$setup_filled && hold=$hold_filled
         mkdir -p "$folder"
-        sed -e "s/MODE/$mode/; s/CORNER/$corner/g; s/STATE/$state/; s/SETUP/$setup/" $case_dir/figures.txt > "$folder/figures.txt"
-        sed -e "s/SETUP/$setup/" $case_dir/endpoints.txt > "$folder/endpoints.txt"
+        sed -e "s/MODE/$mode/; s/CORNER/$corner/g; s/STATE/$state/; s/SETUP/$setup/; s/HOLD/$hold/" \
+          $case_dir/figures.txt > "$folder/figures.txt"
+        sed -e "s/SETUP/$setup/; s/HOLD/$hold/" $case_dir/endpoints.txt > "$folder/endpoints.txt"
       done
     done
   done
@@ -70,36 +73,70 @@ sed -i '/^clock_slew_ps/d' "$work/out/bare/func/typ/figures.txt"
 expect section 1 "no clock_slew_ps" table
 
 # ---------------------------------------------------------------- on sign-off slack
-# Of the case's setup endpoints only read_data[8] comes under 0.45 ns with
-# fill, and it loses 0.028 ns. Sign-off slacks of 0.080 and 0.020 ns leave
-# +0.052 and -0.008 ns.
+# openroad.sh stands in for the replay session and writes the canned
+# sign-off slacks below. With fill, setup read_data[8] comes within the
+# window and loses 0.028 ns, and hold A_BM[0] and link_write_mask[1] come
+# within it, A_BM[0] gaining 0.004 ns. Sign-off slacks of 0.080 (setup) and
+# 0.018 (hold) leave +0.052 and +0.022 ns.
+sign_off_run() {
+  rm -rf "$work/run"
+  for mode in func shift bist; do
+    for corner in slow_1p08V_125C fast_1p32V_m40C; do
+      mkdir -p "$work/run/timing/$mode/$corner"
+      touch "$work/run/timing/$mode/$corner/sta.tcl"
+    done
+  done
+}
+canned() {
+  printf 'setup u_hist/read_data[8]_reg/D %s\nhold u_link1/u_macro/A_BM[0] %s\nhold u_engine/link_write_mask[1]_reg/D %s\n' \
+    "$1" "$2" "${3:-0.120}" > "$work/canned.txt"
+}
 estimate() {
-  "$python" scripts/fill_effect.py signoff --level rfbe_deflate --out "$work/out" --list "$work/list.txt" \
-    --slacks "$work/slacks.txt" --report "$work/report.txt"
+  FILL_STUB_SLACKS=$work/canned.txt "$python" scripts/fill_effect.py signoff --level rfbe_deflate \
+    --out "$work/out" "$@" --run "$work/run" --work "$work/signoff" --openroad "bash $case_dir/openroad.sh"
 }
-slacks() {
-  printf 'u_hist/read_data[8]_reg/D %s\nu_engine/queue_old[0][4]_reg/D 1.5\nend 2\n' "$1" > "$work/slacks.txt"
-}
-build 0.059000 0.031000
-expect list 0 "1 endpoints under" "$python" scripts/fill_effect.py endpoints --out "$work/out" --list "$work/list.txt"
+sign_off_run
 
-slacks 0.080
-expect signoff_good 0 "worst +0.0520 ns, 0 endpoints below zero" estimate
+build 0.059000 0.031000 0.041000 0.045000
+expect list_setup 0 "1 endpoints within" "$python" scripts/fill_effect.py endpoints --out "$work/out" \
+  --mode shift --check setup --list "$work/list.txt"
+expect list_hold 0 "2 endpoints within" "$python" scripts/fill_effect.py endpoints --out "$work/out" \
+  --mode func --check hold --list "$work/list.txt"
 
-slacks 0.020
-expect signoff_miss 1 "estimated slacks below zero" estimate
+canned 0.080 0.018
+expect signoff_good 0 "no estimate below zero" estimate
+expect signoff_setup_line 0 "^1 *shift *setup *slow *+0.0520 *+0.0800 *-0.0280 *1 *0  u_hist/read_data.8._reg/D" \
+  cat "$work/signoff/fill_signoff.txt"
+expect signoff_hold_line 0 "^1 *bist *hold *fast *+0.0220 *+0.0180 *+0.0040 *2 *0  u_link1/u_macro/A_BM.0." \
+  cat "$work/signoff/fill_signoff.txt"
 
-slacks 0.080
-sed -i '1s/ 0.080/ slack/' "$work/slacks.txt"
-expect signoff_unparsed 1 "unparsed line" estimate
+build 0.059000 0.044000 0.041000 0.045000 half 0.5
+expect signoff_shares 0 "^0.5 *func *setup *slow *+0.0650" estimate --out "$work/half"
 
-slacks 0.080
-sed -i '/^end/d' "$work/slacks.txt"
-expect signoff_unended 1 "did not end" estimate
+canned 0.020 0.018
+expect signoff_miss 1 "MISS share 1 func setup: u_hist/read_data.8._reg/D -0.0080" estimate
 
-slacks 0.080
-sed -i '1d; s/^end 2/end 1/' "$work/slacks.txt"
+build 0.059000 0.031000 0.041000 0.030000
+canned 0.080 0.005
+expect signoff_hold_miss 1 "estimated slacks below zero with the fill, worst share 1 func hold: u_link1/u_macro/A_BM.0. -0.0060" estimate
+
+build 0.059000 0.031000 0.041000 0.045000
+canned slack 0.018
+expect signoff_unparsed 1 "unparsed line 'u_hist/read_data.8._reg/D slack'" estimate
+
+canned 0.080 0.018 0.300
+expect signoff_spread 1 "spans -0.0230 to +0.2100 ns" estimate
+
+canned 0.080 0.018
+FILL_STUB_NO_END=1 expect signoff_unended 1 "did not end" estimate
+FILL_STUB_FAIL=1 expect signoff_session 1 "signoff/func/setup/session.log: exit 1" estimate
+
+sed -i '/A_BM/d' "$work/canned.txt"
 expect signoff_missing 1 "no sign-off slack for 1 endpoints" estimate
+
+canned 0.080 0.018
+rm "$work/run/timing/shift/fast_1p32V_m40C/sta.tcl"
+expect signoff_script 1 "missing session script .*timing/shift/fast_1p32V_m40C/sta.tcl" estimate
 
 expect input 1 "missing input" "$python" scripts/fill_effect.py run --level rfbe_deflate --out "$work/run" \
   --fill-gds "$work/none.gds" --odb "$work/none.odb"
