@@ -9,6 +9,21 @@ set corner $::env(HANDOFF_CORNER)
 set count  $::env(HANDOFF_PATHS)
 handoff_load $corner $::env(HANDOFF_SDC)
 
+# ---------------------------------------------------------------- constraints
+# The project's SDC sources the sign-off command's port budgets, which only
+# its install can read, so the constraints as resolved here are written out.
+# The budgets refer to the register nearest the mean clock arrival at this
+# corner, so each corner gets its own file.
+set sdc_out $::env(HANDOFF_SDC_OUT)
+write_sdc -no_timestamp -digits 4 $sdc_out
+set handle [open $sdc_out]
+set text [read $handle]
+close $handle
+set handle [open $sdc_out w]
+puts $handle "# Written by flow/handoff_timing.tcl: $level, mode $mode, $corner corner, from $::env(HANDOFF_SDC)"
+puts -nonewline $handle $text
+close $handle
+
 # In ns, or none when no path is constrained
 proc worst {delay} {
   set slack [sta::worst_slack_cmd $delay]

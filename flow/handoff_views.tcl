@@ -9,10 +9,8 @@ set lib    $::env(HANDOFF_LIB)
 
 # ---------------------------------------------------------------- clock drivers
 # A view is written with its clock ports undriven, because write_timing_model
-# counts the driver into every arc. The partition's port file honours
-# partition_views itself. The chip's board file drives every input, so its
-# clock ports are taken out of set_driving_cell here.
-set ::partition_views 1
+# counts the driver into every arc. The chip's board file drives every input,
+# so its clock ports are taken out of set_driving_cell here.
 set undriven {}
 rename ::sta::set_driving_cell ::sta::handoff_driving_cell
 rename ::set_driving_cell {}

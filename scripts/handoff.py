@@ -9,7 +9,9 @@ a failed or timed-out session, or a report line that cannot be read."""
 import argparse
 import csv
 import filecmp
+import fnmatch
 import hashlib
+import itertools
 import os
 import re
 import shutil
@@ -21,6 +23,7 @@ import tomllib
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
+import fill_effect  # noqa: E402
 import handoff_scan  # noqa: E402
 
 LEVELS = ("rfbe_deflate", "rfbe_chip")
@@ -30,8 +33,12 @@ SUPPLY_V = 1.2
 PATHS = 10
 TIMEOUT = 1800
 OPENROAD = ["openroad", "-no_init", "-no_splash", "-exit"]
+STA = ["sta", "-no_init", "-no_splash", "-exit"]
 FIGURES = ("setup_wns", "setup_tns", "setup_failing", "hold_wns", "hold_tns", "hold_failing", "unmatched_constraints")
-SUMMARY = ("level", "mode", "corner") + FIGURES + ("report",)
+SUMMARY = ("level", "mode", "corner") + FIGURES + ("spef", "report")
+PARTITION_VIEWS = ["rfbe_deflate.lef"] + [f"rfbe_deflate_{corner}.lib" for corner in CORNERS]
+# Pad-ring cells without Liberty, which OpenSTA links as black boxes
+PHYSICAL_CELLS = ("bondpad_70x70", "sg13g2_Corner", "sg13g2_Filler*")
 IR_SUMMARY = ("level", "rail", "supply_v", "worst_drop_mv", "worst_drop_pct", "mean_drop_mv", "instance",
               "x_um", "y_um", "points", "source")
 
@@ -63,6 +70,35 @@ def signoff_corners(level):
     return names
 
 
+def partition_readers(root):
+    """Each partition view and the paths by which the top's flow and its
+    sign-off configuration read it, as {name: [(reader, path)]}."""
+    with open("signoff/rfbe_chip.toml", "rb") as handle:
+        config = tomllib.load(handle)
+    macros = [macro for macro in config.get("macro", []) if macro.get("name") == "rfbe_deflate"]
+    if len(macros) != 1:
+        raise Failure(f"signoff/rfbe_chip.toml: {len(macros)} [[macro]] entries named rfbe_deflate")
+    libs = macros[0].get("lib", {})
+    signoff = {"rfbe_deflate.lef": macros[0].get("lef")}
+    for corner, key in (("slow", "slow"), ("typ", "typical"), ("fast", "fast")):
+        signoff[f"rfbe_deflate_{corner}.lib"] = libs.get(key)
+    text = Path("flow/flow.mk").read_text()
+    lef = re.search(r"FLOW_PARTITION_LEF=(\S+)", text)
+    lib = re.search(r"FLOW_PARTITION_LIB=(\S+)", text)
+    if not lef or not lib or "%CORNER%" not in lib.group(1):
+        raise Failure("flow/flow.mk: no FLOW_PARTITION_LEF or FLOW_PARTITION_LIB with %CORNER%")
+    flow = {"rfbe_deflate.lef": lef.group(1)}
+    for corner in CORNERS:
+        flow[f"rfbe_deflate_{corner}.lib"] = lib.group(1).replace("%CORNER%", corner)
+    readers = {}
+    for name in PARTITION_VIEWS:
+        if not signoff[name]:
+            raise Failure(f"signoff/rfbe_chip.toml: [[macro]] rfbe_deflate names no {name}")
+        readers[name] = [("signoff/rfbe_chip.toml", Path(root) / signoff[name]),
+                         ("flow/flow.mk", Path(root) / flow[name])]
+    return readers
+
+
 def rc_scales():
     text = Path("flow/kit.tcl").read_text()
     match = re.search(r"array set kit_rc_scale \{([^}]*)\}", text)
@@ -81,9 +117,10 @@ def expected(level, out):
     files = [base / f"{level}.gds", base / f"{level}.lef", base / f"{level}.v", base / f"{level}_scan.txt",
              base / "parasitics.txt", base / "timing" / "summary.csv", base / "ir" / "summary.csv"]
     files += [base / f"{level}_{corner}.{kind}" for corner in CORNERS for kind in ("lib", "spef")]
-    files += [base / "sdc" / Path(sdc).name for sdc in sorted(Path(f"constraints/{level}").glob("*.sdc"))]
+    files += [base / "timing" / "fill.txt"]
     for mode, _ in modes(level):
         files += [base / "timing" / f"{mode}_{corner}.txt" for corner in CORNERS]
+        files += [base / "sdc" / f"{mode}_{corner}.sdc" for corner in CORNERS]
     for rail in RAILS:
         files += [base / "ir" / f"{rail}.png", base / "ir" / f"{rail}.png.legend.txt"]
     return files
@@ -160,11 +197,13 @@ def snapshot(source, work):
         say(f"{level} inputs copied from {folder}")
 
 
-def unchanged(work):
-    """The source of every input must still match its copy."""
+def unchanged(work, levels):
+    """The source of every input must still match its copy, and every
+    fill-effect file that the timing read its record."""
     failures = []
-    for level in LEVELS:
-        record = work / "inputs" / level / "sha256.txt"
+    records = [work / "inputs" / level / "sha256.txt" for level in LEVELS]
+    records += [work / "inputs" / level / "fill_sha256.txt" for level in levels]
+    for record in records:
         if not record.is_file():
             failures.append(f"missing file {record}")
             continue
@@ -249,6 +288,80 @@ def parasitics(level, out, work, signoff):
     return "flow/extract.tcl on the final database, capacitance scaled by kit_rc_scale"
 
 
+def spef_design(path):
+    with open(path) as handle:
+        for _ in range(60):
+            match = re.match(r'^\*DESIGN\s+"([^"]+)"', handle.readline())
+            if match:
+                return match.group(1)
+    raise Failure(f"{path}: no *DESIGN line in its header")
+
+
+def same_extraction(first, second):
+    """Two SPEF files that differ at most in their *DATE line."""
+    with open(first) as one, open(second) as two:
+        for left, right in itertools.zip_longest(one, two):
+            if left != right and not (left and right and left.startswith("*DATE") and right.startswith("*DATE")):
+                return False
+    return True
+
+
+# ---------------------------------------------------------------- metal fill
+def fill_inputs(level, out, work, folder):
+    """The fill-effect run's SPEF with grounded fill, one a corner, once it
+    is shown to be of this final database and this GDS at full share."""
+    folder = Path(folder).resolve()
+    base = Path(out) / level
+    names = ["fill_share.txt", "fill.rects", "bare.spef"] + [f"filled_{corner}.spef" for corner in CORNERS]
+    for name in names:
+        if not (folder / name).is_file() or (folder / name).stat().st_size == 0:
+            raise Failure(f"missing or empty file {folder / name}")
+    share = (folder / "fill_share.txt").read_text().strip()
+    try:
+        if float(share) != 1.0:
+            raise Failure(f"{folder}/fill_share.txt: fill share {share}, not 1")
+    except ValueError:
+        raise Failure(f"{folder}/fill_share.txt: unparsed '{share}'")
+    scales = rc_scales()
+    for corner in CORNERS:
+        spef = folder / f"filled_{corner}.spef"
+        if spef_design(spef) != level:
+            raise Failure(f"{spef}: design {spef_design(spef)}, not {level}")
+        if abs(spef_unit(spef) - scales[corner]) > 1e-6:
+            raise Failure(f"{spef}: C_UNIT {spef_unit(spef)}, kit_rc_scale {scales[corner]}")
+
+    # The run keeps no record of its database, so its extraction without
+    # fill must equal the packaged one of this database
+    nominal = base / f"{level}_typ.spef"
+    if not same_extraction(folder / "bare.spef", nominal):
+        raise Failure(f"{folder}/bare.spef differs from {nominal}: the fill-effect run is of another database")
+
+    # Nor of its GDS, so the fill is cut again from the snapshot's chip GDS
+    rects = work / level / "fill.rects"
+    rects.parent.mkdir(parents=True, exist_ok=True)
+    try:
+        fill_effect.fill_shapes(given(work, "rfbe_chip", "final.gds"), level, rects)
+    except fill_effect.Failure as error:
+        raise Failure(f"fill of {level}: {error}")
+    if not filecmp.cmp(rects, folder / "fill.rects", shallow=False):
+        raise Failure(f"{folder}/fill.rects differs from the fill over {level} in the snapshot's chip GDS "
+                      f"({rects}): the fill-effect run is of another GDS")
+
+    lines = [f"{digest(folder / name)}  {folder / name}" for name in names]
+    (work / "inputs" / level / "fill_sha256.txt").write_text("\n".join(lines) + "\n")
+    text = [f"# Written by scripts/handoff.py: SPEF read by the timing reports of {level}",
+            f"folder {folder}",
+            f"fill_share {share}",
+            f"database bare.spef equals {level}_typ.spef of this package",
+            f"gds fill.rects equals the fill over {level} in rfbe_chip.gds of this package",
+            f"packaged {level}_slow.spef {level}_typ.spef {level}_fast.spef, without fill"]
+    text += [f"timing {corner} {digest(folder / f'filled_{corner}.spef')} filled_{corner}.spef" for corner in CORNERS]
+    (base / "timing").mkdir(parents=True, exist_ok=True)
+    (base / "timing" / "fill.txt").write_text("\n".join(text) + "\n")
+    say(f"{level} fill-effect run {folder} is of this database and GDS, fill share {share}")
+    return {corner: folder / f"filled_{corner}.spef" for corner in CORNERS}
+
+
 # ---------------------------------------------------------------- views
 def finished_gds(path):
     """The chip's GDS must carry the seal ring and the metal fill."""
@@ -274,25 +387,23 @@ def views(level, out, work, signoff):
     if level == "rfbe_chip":
         say(f"{level} GDS: {finished_gds(base / f'{level}.gds')}")
     copy(given(work, level, "final.v"), base / f"{level}.v")
-    for sdc in sorted(Path(f"constraints/{level}").glob("*.sdc")):
-        copy(sdc, base / "sdc" / sdc.name)
-    for mode, files in modes(level):
-        for sdc in files:
-            if not (base / "sdc" / Path(sdc).name).is_file():
-                raise Failure(f"mode {mode} reads {sdc}, which is not in constraints/{level}")
     origin = parasitics(level, out, work, signoff)
     (base / "parasitics.txt").write_text(f"# Written by scripts/handoff.py: origin of the SPEF files\n{origin}\n")
 
-    # The partition's abstract is the flow's, the chip's is written here
+    # The partition's views are the very files that the top reads, so they
+    # are copied from the snapshot and never written again
     if level == "rfbe_deflate":
-        copy(given(work, level, f"{level}.lef"), base / f"{level}.lef")
+        for name in PARTITION_VIEWS:
+            copy(given(work, level, name), base / name)
+        say(f"{level} views copied from the snapshot: {', '.join(PARTITION_VIEWS)}")
+        return
     sdc = dict(modes(level))["func"]
     for corner in CORNERS:
         environment = {**flow_environment(level, work), "HANDOFF_ODB": str(given(work, level, "final.odb")),
                        "HANDOFF_SPEF": str(base / f"{level}_{corner}.spef"), "HANDOFF_CORNER": corner,
                        "HANDOFF_SDC": " ".join(sdc), "HANDOFF_LIB": str(base / f"{level}_{corner}.lib")}
         outputs = [base / f"{level}_{corner}.lib"]
-        if level == "rfbe_chip" and corner == "slow":
+        if corner == "slow":
             environment["HANDOFF_LEF"] = str(base / f"{level}.lef")
             outputs.append(base / f"{level}.lef")
         log = work / level / "logs" / f"views_{corner}.log"
@@ -361,21 +472,24 @@ def parse_timing(path):
     return figures
 
 
-def timing(level, out, work):
+def timing(level, out, work, fill):
     base = Path(out) / level
+    filled = fill_inputs(level, out, work, fill)
+    (base / "sdc").mkdir(parents=True, exist_ok=True)
     rows = []
     for mode, files in modes(level):
         for corner in CORNERS:
             report = base / "timing" / f"{mode}_{corner}.txt"
-            report.parent.mkdir(parents=True, exist_ok=True)
+            sdc = base / "sdc" / f"{mode}_{corner}.sdc"
             environment = {**flow_environment(level, work), "HANDOFF_ODB": str(given(work, level, "final.odb")),
-                           "HANDOFF_SPEF": str(base / f"{level}_{corner}.spef"), "HANDOFF_CORNER": corner,
+                           "HANDOFF_SPEF": str(filled[corner]), "HANDOFF_CORNER": corner,
                            "HANDOFF_MODE": mode, "HANDOFF_SDC": " ".join(files), "HANDOFF_PATHS": str(PATHS),
-                           "HANDOFF_REPORT": str(report)}
+                           "HANDOFF_REPORT": str(report), "HANDOFF_SDC_OUT": str(sdc)}
             seconds = session("flow/handoff_timing.tcl", environment,
-                              work / level / "logs" / f"timing_{mode}_{corner}.log", [report])
+                              work / level / "logs" / f"timing_{mode}_{corner}.log", [report, sdc])
             figures = parse_timing(report)
-            rows.append({"level": level, "mode": mode, "corner": corner, **figures, "report": str(report)})
+            rows.append({"level": level, "mode": mode, "corner": corner, **figures,
+                         "spef": str(filled[corner]), "report": str(report)})
             say(f"{level} timing {mode} {corner} {seconds:.0f} s: setup {figures['setup_wns']} ns "
                 f"({figures['setup_failing']} failing), hold {figures['hold_wns']} ns ({figures['hold_failing']} failing)")
     with open(base / "timing" / "summary.csv", "w", newline="") as handle:
@@ -550,6 +664,85 @@ def ir(level, out, folder, run, work):
         writer.writerows(rows)
 
 
+# ---------------------------------------------------------------- constraints
+BLACK_BOX = re.compile(r"^Warning \d+: .* module (\S+) not found\. Creating black box for \S+\.$")
+UNMATCHED = re.compile(r"not found|no .*match|matches nothing|no valid objects")
+
+
+def read_constraints(level, out, work, mode, corner):
+    """Reads one packaged SDC in OpenSTA with the package's netlist and
+    Liberty and the kit's Liberty; returns its failures and its figures."""
+    base = Path(out) / level
+    sdc = base / "sdc" / f"{mode}_{corner}.sdc"
+    needed = [sdc, base / f"{level}.v"]
+    environment = {"HANDOFF_LEVEL": level, "HANDOFF_CORNER": corner, "HANDOFF_VERILOG": str(base / f"{level}.v"),
+                   "HANDOFF_SDC": str(sdc)}
+    if level == "rfbe_chip":
+        partition = Path(out) / "rfbe_deflate" / f"rfbe_deflate_{corner}.lib"
+        needed.append(partition)
+        environment["HANDOFF_PARTITION_LIB"] = str(partition)
+    label = f"{level}/sdc/{sdc.name}"
+    missing = [f"{label} cannot be read: missing or empty file {path}" for path in needed
+               if not path.is_file() or path.stat().st_size == 0]
+    if missing:
+        return missing, {}
+    log = work / "constraints" / level / f"{mode}_{corner}.log"
+    log.parent.mkdir(parents=True, exist_ok=True)
+    try:
+        with open(log, "w") as handle:
+            done = subprocess.run(STA + ["flow/handoff_sdc.tcl"], env={**os.environ, **environment}, stdout=handle,
+                                  stderr=subprocess.STDOUT, timeout=TIMEOUT)
+    except FileNotFoundError:
+        return ["sta is not on the path"], {}
+    except subprocess.TimeoutExpired:
+        return [f"{label}: sta ran past {TIMEOUT} s, see {log}"], {}
+
+    failures, figures, boxes = [], {}, 0
+    phase = None
+    for number, line in enumerate(log.read_text().splitlines(), 1):
+        where = f"{log}:{number}"
+        marker = re.match(r"^HANDOFF-SDC (\w+)(?: (.*))?$", line)
+        if marker and marker.group(1) == "error":
+            failures.append(f"{where}: {label}: error in {phase}: {marker.group(2)}")
+        elif marker:
+            phase = marker.group(1)
+        elif not line.strip():
+            continue
+        elif phase == "link" and BLACK_BOX.match(line) and any(
+                fnmatch.fnmatchcase(BLACK_BOX.match(line).group(1), cell) for cell in PHYSICAL_CELLS):
+            boxes += 1
+        elif phase == "result" and re.match(r"^(clocks|setup_wns|hold_wns) (none|-?\d+\.\d+|\d+)$", line):
+            name, value = line.split()
+            figures[name] = value
+        elif UNMATCHED.search(line):
+            failures.append(f"{where}: {label}: unmatched object in {phase}: {line}")
+        else:
+            failures.append(f"{where}: {label}: unparsed line in {phase}: '{line}'")
+    if phase != "end":
+        failures.append(f"{log}: {label}: session stopped in {phase or 'its start'}")
+    elif done.returncode != 0:
+        failures.append(f"{log}: {label}: sta ended with {done.returncode}")
+    elif sorted(figures) != ["clocks", "hold_wns", "setup_wns"]:
+        failures.append(f"{log}: {label}: figures {sorted(figures)}")
+    elif int(figures["clocks"]) == 0:
+        failures.append(f"{log}: {label} defines no clock")
+    figures["black_boxes"] = boxes
+    return failures, figures
+
+
+def check_constraints(level, out, work):
+    failures = []
+    for mode, _ in modes(level):
+        for corner in CORNERS:
+            found, figures = read_constraints(level, out, work, mode, corner)
+            failures += found
+            if not found:
+                say(f"{level} sdc/{mode}_{corner}.sdc read by sta: {figures['clocks']} clocks, setup "
+                    f"{figures['setup_wns']} ns and hold {figures['hold_wns']} ns on ideal wires, "
+                    f"{figures['black_boxes']} pad-ring cell types linked as black boxes")
+    return failures
+
+
 # ---------------------------------------------------------------- manifest
 def digest(path):
     hasher = hashlib.sha256()
@@ -568,42 +761,90 @@ def commit():
     return head.stdout.strip(), ("clean" if not changed else f"modified ({len(changed)} paths)")
 
 
-def manifest(out, run, command, work):
+def view_lines(out, root):
+    """The partition's packaged views beside the files that the top reads."""
+    lines = []
+    present = [name for name in PARTITION_VIEWS if (Path(out) / "rfbe_deflate" / name).is_file()]
+    if present:
+        readers = partition_readers(root)
+        for name in present:
+            for reader, path in readers[name]:
+                lines.append(f"view rfbe_deflate/{name} {digest(Path(out) / 'rfbe_deflate' / name)} {reader} {path} "
+                             f"{digest(path) if path.is_file() else 'missing'}")
+    return lines
+
+
+def manifest(out, run, command, work, root):
     out = Path(out)
     head, tree = commit()
     sources = []
-    for record in sorted(work.glob("inputs/*/sha256.txt")):
+    for record in sorted(work.glob("inputs/*/*sha256.txt")):
         sources += [f"input {line}" for line in record.read_text().splitlines()]
     files = sorted(path for path in out.rglob("*") if path.is_file() and path.name != "MANIFEST.txt")
-    lines = ["# Written by scripts/handoff.py: sha256, bytes, commit and path of every file below",
+    lines = ["# Written by scripts/handoff.py: sha256, bytes, commit and path of every file below, and the",
+             "# partition's views beside the files that the top's sign-off configuration and flow read",
              f"commit {head}", f"tree {tree}", f"run {run}", f"command {command}"] + sources
+    lines += view_lines(out, root)
     for path in files:
         lines.append(f"{digest(path)}  {path.stat().st_size:>12d}  {head[:12]}  {path.relative_to(out)}")
     (out / "MANIFEST.txt").write_text("\n".join(lines) + "\n")
     say(f"manifest of {len(files)} files at {head[:12]}, tree {tree}")
 
 
-def check(out, levels, work):
+def check_views(out, root, listed, complete):
+    """Each partition view of the package must be the file that the top
+    reads, and with the partition checked every view must be listed."""
+    failures = []
+    if complete:
+        for name, readers in partition_readers(root).items():
+            for reader, path in readers:
+                if (f"rfbe_deflate/{name}", reader, str(path)) not in listed:
+                    failures.append(f"{out}/MANIFEST.txt: no view line for rfbe_deflate/{name} as {reader} reads it")
+    for (name, reader, path), values in sorted(listed.items()):
+        package = Path(out) / name
+        path = Path(path)
+        if not path.is_file():
+            failures.append(f"missing file {path}, which {reader} reads")
+        elif not package.is_file():
+            failures.append(f"missing file {package}")
+        elif not values[0] == values[1] == digest(package) == digest(path):
+            failures.append(f"{package} differs from {path}, which {reader} reads")
+    return failures
+
+
+def check(out, levels, work, root):
     out = Path(out)
-    failures = unchanged(work) if levels else []
+    failures = unchanged(work, levels) if levels else []
     for level in levels:
         for path in expected(level, out):
             if not path.is_file():
                 failures.append(f"missing file {path}")
             elif path.stat().st_size == 0:
                 failures.append(f"empty file {path}")
+        record = out / level / "timing" / "fill.txt"
+        folder = re.search(r"^folder (\S+)$", record.read_text(), re.M) if record.is_file() else None
         for path in sorted((out / level / "timing").glob("*_*.txt")):
             try:
                 parse_timing(path)
             except Failure as error:
                 failures.append(str(error))
+            # Every report must have read the SPEF with fill of its corner
+            read = re.search(r"^spef (\S+)$", path.read_text(), re.M)
+            corner = path.stem.split("_")[-1]
+            if folder and (not read or read.group(1) != f"{folder.group(1)}/filled_{corner}.spef"):
+                failures.append(f"{path} did not read {folder.group(1)}/filled_{corner}.spef")
     listing = out / "MANIFEST.txt"
+    listed = set()
     if not listing.is_file():
         failures.append(f"missing file {listing}")
     else:
-        listed = set()
+        views = {}
         for number, line in enumerate(listing.read_text().splitlines(), 1):
             if line.startswith("#") or re.match(r"^(commit|tree|run|command|input) ", line):
+                continue
+            view = re.match(r"^view (\S+) ([0-9a-f]{64}) (\S+) (\S+) ([0-9a-f]{64}|missing)$", line)
+            if view:
+                views[view.group(1, 3, 4)] = view.group(2, 5)
                 continue
             match = re.match(r"^([0-9a-f]{64})  +(\d+)  ([0-9a-f]{12})  (.+)$", line)
             if not match:
@@ -618,6 +859,9 @@ def check(out, levels, work):
         for path in sorted(out.rglob("*")):
             if path.is_file() and path != listing and path not in listed:
                 failures.append(f"{path} is not in the manifest")
+        failures += check_views(out, root, views, "rfbe_deflate" in levels)
+    for level in levels:
+        failures += check_constraints(level, out, work)
     for failure in failures:
         print(f"handoff: FAIL {failure}")
     if failures:
@@ -658,14 +902,20 @@ def document(path, out):
     for level in LEVELS:
         text = (out / level / "parasitics.txt").read_text()
         origins[level] = "the sign-off run's extraction" if "sign-off" in text else "the flow's own extraction"
+        record = out / level / "timing" / "fill.txt"
+        if not record.is_file() or not re.search(r"^fill_share 1$", record.read_text(), re.M):
+            raise Failure(f"{record}: no fill share of 1")
     blocks = {"run": textwrap.wrap(f"The tables were generated from run {run} by ``{command}`` at commit {head.group(1)[:12]}, "
-                      f"working tree {tree.group(1)}. The parasitics of ``rfbe_deflate`` are {origins['rfbe_deflate']} "
-                      f"and those of ``rfbe_chip`` {origins['rfbe_chip']} of the final database.", 78)}
+                      f"working tree {tree.group(1)}. The packaged parasitics of ``rfbe_deflate`` are "
+                      f"{origins['rfbe_deflate']} and those of ``rfbe_chip`` {origins['rfbe_chip']} of the final "
+                      f"database, without metal fill. The timing sessions read the extraction of each level with the "
+                      f"chip's metal fill taken as grounded metal, an upper bound on its capacitance, made by "
+                      f"``make fill-effect`` on the same database and GDS at full share.", 78)}
     for level in LEVELS:
         with open(out / level / "timing" / "summary.csv", newline="") as handle:
             rows = list(csv.DictReader(handle))
         blocks[f"timing {level}"] = table(
-            f"Timing of ``{level}`` (estimates), run {run}",
+            f"Timing of ``{level}`` with grounded metal fill, run {run}",
             ["Mode", "Corner", "Setup WNS (ns)", "Setup TNS (ns)", "Failing", "Hold WNS (ns)", "Hold TNS (ns)", "Failing"],
             [[row["mode"], row["corner"], signed(row["setup_wns"]), total(row["setup_tns"]), row["setup_failing"],
               signed(row["hold_wns"]), total(row["hold_tns"]), row["hold_failing"]] for row in rows])
@@ -710,7 +960,8 @@ def document(path, out):
 # ---------------------------------------------------------------- main
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("step", choices=("snapshot", "views", "timing", "scan", "ir", "manifest", "check", "parse-timing", "rst"))
+    parser.add_argument("step", choices=("snapshot", "views", "timing", "scan", "ir", "manifest", "check", "check-sdc",
+                                         "parse-timing", "rst"))
     parser.add_argument("--level", choices=LEVELS)
     parser.add_argument("--levels", nargs="*", default=list(LEVELS))
     parser.add_argument("--out", default="build/handoff")
@@ -718,6 +969,8 @@ def main():
     parser.add_argument("--from", dest="source", default="build", help="folder with a final folder of each level")
     parser.add_argument("--signoff", help="the level's sign-off folder, for its parasitics")
     parser.add_argument("--ir", help="folder with the sign-off command's NET.voltage.csv")
+    parser.add_argument("--fill", help="the level's fill-effect folder, for its SPEF with metal fill")
+    parser.add_argument("--root", default=".", help="folder against which the top's paths to the partition views are taken")
     parser.add_argument("--run", default="")
     parser.add_argument("--command", default="make handoff")
     parser.add_argument("--rst", help="document whose tables are rewritten")
@@ -726,14 +979,16 @@ def main():
     work = Path(arguments.work).resolve()
     start = time.time()
     try:
-        if arguments.step in ("views", "timing", "scan", "ir") and not arguments.level:
+        if arguments.step in ("views", "timing", "scan", "ir", "check-sdc") and not arguments.level:
             raise Failure(f"{arguments.step} needs --level")
         if arguments.step == "snapshot":
             snapshot(arguments.source, work)
         elif arguments.step == "views":
             views(arguments.level, arguments.out, work, arguments.signoff or f"build/signoff/{arguments.level}")
         elif arguments.step == "timing":
-            timing(arguments.level, arguments.out, work)
+            if not arguments.fill:
+                raise Failure("timing needs --fill")
+            timing(arguments.level, arguments.out, work, arguments.fill)
         elif arguments.step == "scan":
             scan(arguments.level, arguments.out, work)
         elif arguments.step == "ir":
@@ -741,9 +996,15 @@ def main():
                 raise Failure("ir needs --ir")
             ir(arguments.level, arguments.out, arguments.ir, arguments.run, work)
         elif arguments.step == "manifest":
-            manifest(arguments.out, arguments.run, arguments.command, work)
+            manifest(arguments.out, arguments.run, arguments.command, work, arguments.root)
         elif arguments.step == "check":
-            check(arguments.out, arguments.levels, work)
+            check(arguments.out, arguments.levels, work, arguments.root)
+        elif arguments.step == "check-sdc":
+            failures = check_constraints(arguments.level, arguments.out, work)
+            for failure in failures:
+                print(f"handoff: FAIL {failure}")
+            if failures:
+                raise Failure(f"{len(failures)} failures in the constraint files")
         elif arguments.step == "parse-timing":
             for path in arguments.files:
                 figures = parse_timing(path)

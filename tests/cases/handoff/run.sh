@@ -75,7 +75,7 @@ case_run ir_unparsed 1 "VDD.voltage.csv:7: unparsed line" \
 
 # ---------------------------------------------------------------- manifest
 mkdir -p "$work/package/rfbe_deflate"
-echo view > "$work/package/rfbe_deflate/rfbe_deflate.lef"
+echo scan > "$work/package/rfbe_deflate/rfbe_deflate_scan.txt"
 echo netlist > "$work/package/rfbe_deflate/rfbe_deflate.v"
 manifest() {
   python3 scripts/handoff.py manifest --out "$work/package" --work "$work/work" --run test
@@ -93,6 +93,67 @@ echo extra > "$work/package/extra.txt"
 case_run manifest_unlisted 1 "extra.txt is not in the manifest" check
 case_run expected_missing 1 "FAIL missing file $work/package/rfbe_deflate/rfbe_deflate.gds" \
   python3 scripts/handoff.py check --out "$work/package" --work "$work/work" --levels rfbe_deflate
+
+# ---------------------------------------------------------------- constraints
+mkdir -p "$work/sdc/rfbe_deflate/sdc"
+cp $cases/sdc/rfbe_deflate.v "$work/sdc/rfbe_deflate/"
+for mode in func shift bist; do
+  for corner in slow typ fast; do
+    cp $cases/sdc/good.sdc "$work/sdc/rfbe_deflate/sdc/${mode}_$corner.sdc"
+  done
+done
+check_sdc() {
+  python3 scripts/handoff.py check-sdc --level rfbe_deflate --out "$work/sdc" --work "$work/work"
+}
+case_run sdc_good      0 "rfbe_deflate sdc/bist_fast.sdc read by sta: 1 clocks" check_sdc
+mv "$work/sdc/rfbe_deflate/sdc/shift_typ.sdc" "$work/shift_typ.sdc"
+case_run sdc_missing   1 "FAIL rfbe_deflate/sdc/shift_typ.sdc cannot be read: missing or empty file" check_sdc
+sed 's/in_valid}\]$/in_ready}]/' "$work/shift_typ.sdc" > "$work/sdc/rfbe_deflate/sdc/shift_typ.sdc"
+case_run sdc_unmatched 1 "unmatched object in sdc: Warning 366: shift_typ.sdc line 8, port 'in_ready' not found." check_sdc
+cp "$work/shift_typ.sdc" "$work/sdc/rfbe_deflate/sdc/shift_typ.sdc"
+echo "set_clock_skew 0.100" >> "$work/sdc/rfbe_deflate/sdc/bist_fast.sdc"
+case_run sdc_unknown   1 "error in sdc: Error: bist_fast.sdc, 14 invalid command name \"set_clock_skew\"" check_sdc
+
+# ---------------------------------------------------------------- metal fill
+# A fill-effect folder with SPEF headers only, against a packaged extraction
+mkdir -p "$work/fill" "$work/out/rfbe_deflate" "$work/work/inputs/rfbe_deflate"
+spef_header() {
+  printf '*SPEF "ieee 1481-1999"\n*DESIGN "rfbe_deflate"\n*DATE "%s"\n*C_UNIT %s PF\n*R_UNIT 1 OHM\n' "$1" "$2"
+}
+for corner in slow typ fast; do
+  scale=$(case $corner in slow) echo 1.12;; typ) echo 1;; fast) echo 0.88;; esac)
+  spef_header filled "$scale" > "$work/fill/filled_$corner.spef"
+done
+spef_header bare 1 > "$work/fill/bare.spef"
+spef_header package 1 > "$work/out/rfbe_deflate/rfbe_deflate_typ.spef"
+echo "*D_NET n1 0.5" >> "$work/out/rfbe_deflate/rfbe_deflate_typ.spef"
+echo "units 1000" > "$work/fill/fill.rects"
+echo 0.5 > "$work/fill/fill_share.txt"
+fill_timing() {
+  $python scripts/handoff.py timing --level rfbe_deflate --out "$work/out" --work "$work/work" --fill "$work/fill"
+}
+case_run fill_share    1 "fill_share.txt: fill share 0.5, not 1" fill_timing
+echo 1 > "$work/fill/fill_share.txt"
+case_run fill_database 1 "bare.spef differs from $work/out/rfbe_deflate/rfbe_deflate_typ.spef: the fill-effect run is of another database" \
+  fill_timing
+rm "$work/fill/filled_typ.spef"
+case_run fill_missing  1 "FAIL missing or empty file $work/fill/filled_typ.spef" fill_timing
+
+# ---------------------------------------------------------------- partition views
+# The package's views against a stand-in for the files that the top reads
+mkdir -p "$work/views/rfbe_deflate" "$work/root/build/rfbe_deflate"
+for name in rfbe_deflate.lef rfbe_deflate_slow.lib rfbe_deflate_typ.lib rfbe_deflate_fast.lib; do
+  echo "$name" > "$work/views/rfbe_deflate/$name"
+  echo "$name" > "$work/root/build/rfbe_deflate/$name"
+done
+views() {
+  python3 scripts/handoff.py $1 --out "$work/views" --work "$work/work" --root "$work/root" --run test --levels
+}
+case_run views_manifest 0 "manifest of 4 files" views manifest
+case_run views_good     0 "check PASS: no levels, manifest of 4 files" views check
+echo rewritten > "$work/root/build/rfbe_deflate/rfbe_deflate_typ.lib"
+case_run views_differ   1 "views/rfbe_deflate/rfbe_deflate_typ.lib differs from $work/root/build/rfbe_deflate/rfbe_deflate_typ.lib, which signoff/rfbe_chip.toml reads" \
+  views check
 
 # ---------------------------------------------------------------- inputs
 for level in rfbe_deflate rfbe_chip; do
