@@ -18,7 +18,7 @@ def timing(path):
     figures = {"groups": {}, "latency": {}, "paths": []}
     with open(path) as handle:
         text = handle.read()
-    header = re.match(r"^# Written by flow/timing\.tcl: .*, ([a-z ()']+parasitics[a-z ()']*)\n", text)
+    header = re.match(r"^# Written by flow/timing\.tcl: .*, ([A-Za-z ()']+parasitics[A-Za-z ()']*)\n", text)
     if not header:
         raise SystemExit(f"summary: no parasitics named in the first line of {path}")
     figures["parasitics"] = header.group(1)
