@@ -39,9 +39,10 @@ FLOW_VIEWS := build/rfbe_deflate/rfbe_deflate.lef \
 FLOW_EXTRA_FLOORPLAN_rfbe_chip := build/rfbe_chip/bondpad_70x70.lef build/rfbe_deflate/rfbe_deflate.lef
 FLOW_EXTRA_PLACE_rfbe_chip     := $(filter %.lib,$(FLOW_VIEWS)) build/rfbe_deflate/scan_chains.txt
 
-# The routed database that the final stage reads. The top's passes a hold
-# repair on its extracted wires first.
-FLOW_ROUTED_rfbe_deflate := 5_route
+# The routed database that the final stage reads, after a hold repair on
+# its extracted wires. The partition's SRAM data and mask inputs read
+# -0.006 ns of hold at the fast corner's RC after routing, without it.
+FLOW_ROUTED_rfbe_deflate := 5_eco
 FLOW_ROUTED_rfbe_chip    := 5_eco
 
 # Timing reports: the slow corner before the clock tree, both after it
