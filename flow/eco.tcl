@@ -50,6 +50,16 @@ foreach inst [[flow_block] getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# ---------------------------------------------------------------- slew and capacitance
+# In the partition, slew and capacitance are repaired on the extracted wires
+# first. Its global route left a fanout buffer of drive 1 on the BIST
+# address net that both link SRAMs share, whose pins then read 1.07 ns of
+# slew at the slow corner against their 0.595 ns. The top is left out,
+# since its output pads carry the board's load over their Liberty limit.
+if {$level_kind eq "partition"} {
+  repair_design -slew_margin 20 -cap_margin 20
+}
+
 # A macro input short of hold gets a delay cell in front of its pin, sized
 # from the extracted timing. The resizer would buffer the driver's other
 # loads instead, which clears the driver net's extracted parasitics: in r10
