@@ -66,6 +66,20 @@ CUT_TILE_STEPS = 44
 # filled, so that the 60% global and 75% window maxima keep their margin.
 CUT_TARGET = {"Metal1": 0.45, "Metal2": 0.55, "Metal3": 0.45, "Metal4": 0.45, "Metal5": 0.45}
 
+# ---------------------------------------------------------------- critical wires
+# Fill keeps this far from the wires of nets that bind setup, on their own
+# layer and on the metal layers directly above and below, TopMetal1 fill
+# over Metal5 included. The kit's extraction tables end at 2.52 um for
+# coupling on one layer and at 2.16 um on the diagonal to the next layer.
+CRITICAL_GAP_UM = 2.5
+# The ladder keeps that gap on every rung. Windows still under the floor
+# after the last rung are filled again with the critical wires at the next
+# gap here, and then at the ordinary one, to stay above the 25% of MFil.h
+# with 1% for the window estimate.
+CRITICAL_GAP_LADDER_UM = [1.5]
+CRITICAL_WINDOW_FLOOR = 0.26
+METAL_STACK = list(METALS)
+
 TILE_UM     = 240.0
 SEAL_GAP_UM = 5.0
 PAD_GAP_UM  = 10.0
@@ -75,13 +89,75 @@ DENSITY_LAYERS = [("Activ", [ACTIV, (1, FILLER)]), ("GatPoly", [GATPOLY, (5, FIL
                  [(metal, [(number, 0), (number, FILLER)]) for metal, number in METALS.items()]
 
 
+def read_wires(path, units, outline):
+    """Rectangles of a critical wire file as {layer name: [Box]}, in the
+    coordinates of the cell whose outline is given."""
+    wires = {}
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise SystemExit(f"fill: cannot read {path}: {error}")
+    expected = [f"units {units}", f"outline {outline.left} {outline.bottom} {outline.right} {outline.top}"]
+    for number, (line, wanted) in enumerate(zip(lines, expected), 1):
+        if line != wanted:
+            raise SystemExit(f"fill: {path}:{number}: '{line}' where the layout has '{wanted}'")
+    if len(lines) < 2:
+        raise SystemExit(f"fill: {path} has no units and outline lines")
+    for number, line in enumerate(lines[2:], 3):
+        words = line.split()
+        try:
+            if len(words) != 5 or words[0] not in METALS:
+                raise ValueError
+            left, bottom, right, top = (int(word) for word in words[1:])
+            if left >= right or bottom >= top:
+                raise ValueError
+        except ValueError:
+            raise SystemExit(f"fill: {path}:{number}: unparsed line '{line}'")
+        wires.setdefault(words[0], []).append(kdb.Box(left, bottom, right, top))
+    return wires
+
+
+def place_wires(layout, top, die, keep_outs):
+    """Critical wires of every CELL=FILE in the coordinates of top, through
+    each instance of CELL, as a layout of one cell with a layer a metal."""
+    placed = kdb.Layout()
+    placed.dbu = layout.dbu
+    cell = placed.create_cell("critical")
+    layers = {name: placed.layer(number, 0) for name, number in METALS.items()}
+    units = round(1 / layout.dbu)
+    for entry in keep_outs:
+        name, _, path = entry.partition("=")
+        if name == top.name:
+            placements, outline = [kdb.ICplxTrans()], die
+        elif layout.has_cell(name):
+            child = layout.cell(name)
+            placements = [trans for instance in top.each_inst() if instance.cell_index == child.cell_index()
+                          for trans in instance.cell_inst.each_cplx_trans()]
+            outline = child.bbox()
+        else:
+            raise SystemExit(f"fill: no cell {name} for the critical wires of {path}")
+        if not placements:
+            raise SystemExit(f"fill: {name} is not placed in {top.name}")
+        wires = read_wires(path, units, outline)
+        count = 0
+        for trans in placements:
+            for metal, boxes in wires.items():
+                shapes = cell.shapes(layers[metal])
+                for box in boxes:
+                    shapes.insert(box.transformed(trans))
+                    count += 1
+        print(f"fill: {count:8d} critical wire shapes from {path} through {len(placements)} {name}")
+    return placed, cell, layers
+
+
 class Die:
     """What every tile needs: the layout, the fill area and the outlines."""
 
-    def __init__(self, layout, top, die, blocks):
+    def __init__(self, layout, top, die, blocks, keep_outs=()):
         self.layout, self.top, self.blocks = layout, top, set(blocks)
         self.dbu = layout.dbu
         self.die = die.to_itype(self.dbu) if isinstance(die, kdb.DBox) else die
+        self.critical = place_wires(layout, top, self.die, keep_outs) if keep_outs else None
         seal = self.layer(EDGESEAL)
         if seal is not None and not top.bbox(seal).empty():
             rings = kdb.Region(top.begin_shapes_rec(seal)).merged()
@@ -114,6 +190,16 @@ class Die:
             if not inside_macros:
                 found.unselect_cells(list(self.hidden))
             region.insert(found)
+        return region
+
+    def critical_wires(self, name, box):
+        """Critical wires on name and on the metals directly above and below it."""
+        region = kdb.Region()
+        if self.critical is not None:
+            _, cell, layers = self.critical
+            at = METAL_STACK.index(name)
+            for metal in METAL_STACK[max(0, at - 1):at + 2]:
+                region.insert(cell.begin_shapes_rec_overlapping(layers[metal], box))
         return region
 
     def is_macro(self, cell):
@@ -149,7 +235,8 @@ DIE = None
 
 
 def tile_work(job):
-    """Fill origins of one pattern in one tile."""
+    """Fill origins of one pattern in one tile, and how many the critical
+    wires of the metal below took away."""
     name, box = job
     pitch, pattern, keepouts = PATTERNS[name]
     die = DIE
@@ -163,7 +250,7 @@ def tile_work(job):
     if name == "feol":
         free -= cells
     if free.is_empty():
-        return name, []
+        return name, [], 0
 
     window = free.bbox().enlarged(reach, reach)
     blocked = die.shapes(DFPAD, window).sized(die.um(PAD_GAP_UM))
@@ -173,7 +260,17 @@ def tile_work(job):
             blocked += shapes.sized(die.um(distance)) if distance else shapes
     free -= blocked
 
-    # Footprints on the die's grid, kept where they lie wholly in free
+    origins = footprints(box, step, free)
+    critical = die.critical_wires(name, window) if name in METALS else kdb.Region()
+    if critical.is_empty():
+        return name, origins, 0
+    kept = footprints(box, step, free - critical.sized(die.um(CRITICAL_GAP_UM)))
+    return name, kept, len(origins) - len(kept)
+
+
+def footprints(box, step, free):
+    """Footprints on the die's grid in box, kept where they lie wholly in free."""
+    die = DIE
     origins = []
     if not free.is_empty():
         x0 = die.die.left + ((box.left - die.die.left) // step) * step
@@ -188,7 +285,7 @@ def tile_work(job):
         for polygon in candidates.inside(free).each():
             corner = polygon.bbox().p1
             origins.append((corner.x, corner.y))
-    return name, origins
+    return origins
 
 
 def tiles(die, pitch):
@@ -220,21 +317,19 @@ def slots(box, step, half, offset=0):
 
 
 def cut_work(job):
-    """Fill pieces of one metal in one tile at one wire gap, as polygons."""
-    name, box, gap_um = job
+    """Fill pieces of one metal in one tile at one wire gap, as polygons, and
+    the fill area that the critical gap took away."""
+    name, box, gap_um, critical_um = job
     die = DIE
     number = METALS[name]
-    space, width = die.um(CUT_SPACE_UM), die.um(CUT_WIDTH_UM)
-    step = die.um(CUT_PIECE_UM + CUT_SPACE_UM)
-    half = space // 2
-    reach = die.um(PAD_GAP_UM + CUT_TRANS_UM)
+    reach = die.um(PAD_GAP_UM + CUT_TRANS_UM + (critical_um or 0))
     around = box.enlarged(reach, reach)
 
     # Free area
     _, macros = die.placed(around)
     free = (die.area & kdb.Region(box)) - macros.sized(die.um(MACRO_GAP_UM))
     if free.is_empty():
-        return name, box, [], 0
+        return name, box, [], 0, 0
     blocked = die.shapes(DFPAD, around).sized(die.um(PAD_GAP_UM))
     gap = die.um(gap_um)
     keepouts = [((number, 0), gap), ((number, PIN), gap), ((number, SLIT), 0), ((number, NOFILL), 0),
@@ -243,7 +338,27 @@ def cut_work(job):
         shapes = die.shapes(spec, around, inside_macros=False)
         if not shapes.is_empty():
             blocked += shapes.sized(distance) if distance else shapes
-    free = opened(free - blocked, width)
+    free -= blocked
+
+    critical = die.critical_wires(name, around) if critical_um else kdb.Region()
+    if critical.is_empty():
+        kept, dropped = cut_pieces(name, box, free)
+        return name, box, kept, dropped, 0
+    kept, dropped = cut_pieces(name, box, free - critical.sized(die.um(critical_um)))
+    plain, _ = cut_pieces(name, box, free)
+    removed = sum(polygon.area() for polygon in plain) - sum(polygon.area() for polygon in kept)
+    return name, box, kept, dropped, removed
+
+
+def cut_pieces(name, box, free):
+    """Pieces cut from the free area of one tile, thinned to the tile's
+    target: (polygons, count dropped on the filler rules)."""
+    die = DIE
+    number = METALS[name]
+    space, width = die.um(CUT_SPACE_UM), die.um(CUT_WIDTH_UM)
+    step = die.um(CUT_PIECE_UM + CUT_SPACE_UM)
+    half = space // 2
+    free = opened(free, width)
 
     # Pieces between the slots, then the rest between slots moved half a step
     pieces = opened(free - slots(box, step, half), width)
@@ -261,7 +376,7 @@ def cut_work(job):
     dropped = (pieces.interacting(failing) + pieces.with_bbox_max(die.um(CUT_PIECE_UM) + 1, None)).merged()
     pieces -= dropped
     if pieces.is_empty():
-        return name, box, [], dropped.count()
+        return [], dropped.count()
 
     # Thinning down to the tile's target
     frame = kdb.Region(box) & kdb.Region(die.die)
@@ -277,7 +392,7 @@ def cut_work(job):
                 chosen.append(polygon)
                 total += polygon.area()
         kept = chosen
-    return name, box, kept, dropped.count()
+    return kept, dropped.count()
 
 
 def cut_tiles(die):
@@ -366,10 +481,17 @@ def densities(die, pool):
 
 
 # ---------------------------------------------------------------- main step
-def fill(layout, top, die, blocks=(), threads=1):
+def rung_label(rung, critical):
+    gap, critical_gap = rung
+    if not critical:
+        return f"{gap:g} um"
+    return f"{gap:g} um ({critical_gap:g} um critical)" if critical_gap else f"{gap:g} um (no critical gap)"
+
+
+def fill(layout, top, die, blocks=(), threads=1, keep_outs=()):
     global DIE
     start = time.time()
-    DIE = Die(layout, top, die, blocks)
+    DIE = Die(layout, top, die, blocks, keep_outs)
     # Workers are forked with the layout as it stands, so the pool that
     # measures the filled die is started after the fill is in.
     context = multiprocessing.get_context("fork")
@@ -377,36 +499,55 @@ def fill(layout, top, die, blocks=(), threads=1):
         before = densities(DIE, pool)
         jobs = [(name, box) for name, (pitch, _, _) in PATTERNS.items() for box in tiles(DIE, pitch)]
         found = {name: [] for name in PATTERNS}
-        for name, origins in pool.imap_unordered(tile_work, jobs, chunksize=4):
+        taken = {name: 0 for name in PATTERNS}
+        for name, origins, count in pool.imap_unordered(tile_work, jobs, chunksize=4):
             found[name] += origins
-        gaps = {name: [CUT_WIRE_GAP_UM[name]] + [gap for gap in CUT_GAP_LADDER_UM if gap < CUT_WIRE_GAP_UM[name]]
+            taken[name] += count
+        # Rungs of (wire gap, critical gap). The critical gap stays while the
+        # wire gap comes down, and is lowered on rungs of its own after that.
+        critical = CRITICAL_GAP_UM if keep_outs else None
+        gaps = {name: [(CUT_WIRE_GAP_UM[name], critical)]
+                + [(gap, critical) for gap in CUT_GAP_LADDER_UM if gap < CUT_WIRE_GAP_UM[name]]
                 for name in CUT_METALS}
+        if critical:
+            for rungs in gaps.values():
+                rungs += [(rungs[-1][0], gap) for gap in CRITICAL_GAP_LADDER_UM] + [(rungs[-1][0], None)]
         level = {(name, box.left, box.bottom): 0 for name in CUT_METALS for box in cut_tiles(DIE)}
-        jobs = [(name, box, gaps[name][0]) for name in CUT_METALS for box in cut_tiles(DIE)]
+        jobs = [(name, box, *gaps[name][0]) for name in CUT_METALS for box in cut_tiles(DIE)]
         pieces = {name: {} for name in CUT_METALS}
         dropped = {name: {} for name in CUT_METALS}
+        removed = {name: {} for name in CUT_METALS}
         cells = cells_of(DIE)
         drawn = {(box.left, box.bottom): result for box, result in pool.imap_unordered(drawn_work, cells)}
         while jobs:
-            for name, box, polygons, count in pool.imap_unordered(cut_work, jobs):
+            for name, box, polygons, count, area in pool.imap_unordered(cut_work, jobs):
                 pieces[name][box.left, box.bottom] = polygons
                 dropped[name][box.left, box.bottom] = count
+                removed[name][box.left, box.bottom] = area
             # Windows short of the target get their tiles filled again at the
-            # next gap of the ladder, until none is short or the ladder ends
+            # next rung of the ladder, until none is short or the ladder ends
             jobs = []
             for name in CUT_METALS:
-                short = [window for density, window in windows(DIE, cells, drawn, pieces[name], name)
-                         if density < WINDOW_TARGET]
+                found_windows = windows(DIE, cells, drawn, pieces[name], name)
                 for box in cut_tiles(DIE):
                     key = (name, box.left, box.bottom)
-                    if level[key] + 1 < len(gaps[name]) and any(box.overlaps(window) for window in short):
+                    if level[key] + 1 == len(gaps[name]):
+                        continue
+                    wire_gap, critical_gap = gaps[name][level[key] + 1]
+                    limit = CRITICAL_WINDOW_FLOOR if critical and critical_gap != critical else WINDOW_TARGET
+                    if any(density < limit and box.overlaps(window) for density, window in found_windows):
                         level[key] += 1
-                        jobs.append((name, box, gaps[name][level[key]]))
-            refilled = sorted({(name, gaps[name][level[name, box.left, box.bottom]]) for name, box, _ in jobs})
-            for name, gap in refilled:
-                count = sum(1 for job in jobs if job[0] == name and job[2] == gap)
-                print(f"fill: {name:10s} {count:8d} tiles under windows short of {100 * WINDOW_TARGET:.0f}%"
-                      f" filled again with a gap of {gap:g} um")
+                        jobs.append((name, box, wire_gap, critical_gap))
+            refilled = sorted({(name, *gaps[name][level[name, box.left, box.bottom]]) for name, box, *_ in jobs},
+                              key=lambda item: (item[0], -item[1], -(item[2] or 0)))
+            for name, gap, critical_gap in refilled:
+                count = sum(1 for job in jobs if job[0] == name and job[2:] == (gap, critical_gap))
+                if critical and critical_gap != critical:
+                    print(f"fill: {name:10s} {count:8d} tiles under windows short of {100 * CRITICAL_WINDOW_FLOOR:.0f}%"
+                          f" filled again with a gap of {critical_gap or gap:g} um from critical wires")
+                else:
+                    print(f"fill: {name:10s} {count:8d} tiles under windows short of {100 * WINDOW_TARGET:.0f}%"
+                          f" filled again with a gap of {gap:g} um")
         for name in CUT_METALS:
             density, window = min(windows(DIE, cells, drawn, pieces[name], name), key=lambda item: item[0])
             print(f"fill: {name:10s} window minimum {100 * density:5.1f}% in the {WINDOW_UM:g} um window at"
@@ -415,8 +556,15 @@ def fill(layout, top, die, blocks=(), threads=1):
             for key, index in level.items():
                 if key[0] == name:
                     used[gaps[name][index]] = used.get(gaps[name][index], 0) + 1
+            order = sorted(used.items(), key=lambda item: (-item[0][0], -(item[0][1] or 0)))
             print(f"fill: {name:10s} tiles by wire gap: "
-                  + ", ".join(f"{gap:g} um {count}" for gap, count in sorted(used.items(), reverse=True)))
+                  + ", ".join(f"{rung_label(rung, critical)} {count}" for rung, count in order))
+            if critical:
+                area = sum(removed[name].values()) * DIE.dbu ** 2
+                total = sum(polygon.area() for tile in pieces[name].values() for polygon in tile) * DIE.dbu ** 2
+                print(f"fill: {name:10s} critical gap took {area:10.0f} um2 of fill, "
+                      f"{100 * area / (area + total) if area + total else 0:.1f}% of the layer's fill, "
+                      f"{100 * area / DIE.die.area() / DIE.dbu ** 2:.2f}% of the die")
         pieces = {name: [polygon for tile in tiles_of.values() for polygon in tile] for name, tiles_of in pieces.items()}
         dropped = {name: sum(counts.values()) for name, counts in dropped.items()}
 
@@ -426,7 +574,8 @@ def fill(layout, top, die, blocks=(), threads=1):
             cell.shapes(layout.layer(*spec)).insert(kdb.DBox(left, bottom, right, top_edge))
         for x, y in sorted(found[name]):
             top.insert(kdb.CellInstArray(cell.cell_index(), kdb.Trans(x, y)))
-        print(f"fill: {name:10s} {len(found[name]):8d} patterns")
+        print(f"fill: {name:10s} {len(found[name]):8d} patterns"
+              + (f", {taken[name]} left out over critical wires" if keep_outs and name in METALS else ""))
 
     # Cut pieces go into one cell a metal, placed once
     for name in CUT_METALS:
@@ -452,13 +601,14 @@ def main():
     parser.add_argument("output")
     parser.add_argument("--block", action="append", default=[])
     parser.add_argument("--threads", type=int, default=1)
+    parser.add_argument("--keep-out", action="append", default=[], help="CELL=FILE of critical wires")
     arguments = parser.parse_args()
     layout = kdb.Layout()
     layout.read(arguments.input)
     tops = layout.top_cells()
     if len(tops) != 1:
         sys.exit(f"fill: {arguments.input} has {len(tops)} top cells")
-    fill(layout, tops[0], tops[0].dbbox(), arguments.block, arguments.threads)
+    fill(layout, tops[0], tops[0].dbbox(), arguments.block, arguments.threads, arguments.keep_out)
     options = kdb.SaveLayoutOptions()
     options.write_context_info = False
     layout.write(arguments.output, options)

@@ -25,16 +25,38 @@ GDS_LIBRARIES_rfbe_chip := $(GDS_LIBRARIES_rfbe_deflate) \
 # The partition gets neither seal ring nor fill. A chip carries exactly one
 # seal ring (Seal.m), and the top fills around and over the partition with
 # the partition's metal in view, so density is met on the chip as a whole.
+# It keeps a wider gap from the critical wires of both levels.
 GDS_OPTIONS_rfbe_deflate :=
 GDS_OPTIONS_rfbe_chip    := --block rfbe_deflate=build/rfbe_deflate/final.gds \
-  --bondpad bondpad_70x70 --seal-ring --fill --threads $(GDS_THREADS)
+  --bondpad bondpad_70x70 --seal-ring --fill --threads $(GDS_THREADS) \
+  --keep-out rfbe_deflate=build/rfbe_deflate/critical_wires.txt --keep-out rfbe_chip=build/rfbe_chip/critical_wires.txt
 GDS_INPUTS_rfbe_deflate  :=
-GDS_INPUTS_rfbe_chip     := build/rfbe_deflate/final.gds flow/fill.py
+GDS_INPUTS_rfbe_chip     := build/rfbe_deflate/final.gds flow/fill.py \
+  build/rfbe_deflate/critical_wires.txt build/rfbe_chip/critical_wires.txt
 
 GDS_COMMAND = $(FLOW_KLAYOUT_PYTHON) flow/gds.py --def build/$(1)/final.def --out build/$(1)/final.gds \
   $(foreach lef,$(GDS_LEFS_$(1)),--lef $(lef)) $(foreach gds,$(GDS_LIBRARIES_$(1)),--gds $(gds)) $(GDS_OPTIONS_$(1))
 
-.PHONY: gds gds-rfbe_deflate gds-rfbe_chip gds-test strict-antenna
+.PHONY: gds gds-rfbe_deflate gds-rfbe_chip gds-test strict-antenna critical-wires
+
+# ---------------------------------------------------------------- critical wires
+# Wires of the nets that bind setup at the slow corner, from each level's
+# final database and its slow extraction, for the chip's fill to keep from
+CRITICAL_SLACK_NS ?= 1.2
+
+define critical_level
+build/$(1)/stamps/critical_wires.sha: build/$(1)/final.odb $$(FLOW_EXTRA_PLACE_$(1)) FORCE
+	$$(call flow_stamp,build/$(1)/final.odb build/$(1)/final_slow.spef $$(FLOW_SDC_SET_$(1)) $(FLOW_COMMON) \
+	  flow/critical_wires.tcl flow/$(1)/setup.tcl $$(FLOW_EXTRA_PLACE_$(1)),$(CRITICAL_SLACK_NS))
+
+build/$(1)/critical_wires.txt: build/$(1)/stamps/critical_wires.sha
+	$$(call flow_run,$(1),6_critical_wires,$$(ENV_$(1)) CRITICAL_SLACK_NS=$(CRITICAL_SLACK_NS) \
+	  $(FLOW_OPENROAD) flow/critical_wires.tcl)
+endef
+
+$(foreach level,$(FLOW_LEVEL_LIST),$(eval $(call critical_level,$(level))))
+
+critical-wires: $(foreach level,$(FLOW_LEVEL_LIST),build/$(level)/critical_wires.txt)
 
 # ---------------------------------------------------------------- one level
 define gds_level
@@ -62,3 +84,4 @@ strict-antenna: build/rfbe_chip/final.gds
 
 gds-test:
 	bash tests/gds/run.sh
+	bash tests/cases/fill_keepout/run.sh

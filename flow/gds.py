@@ -202,13 +202,16 @@ def main():
     parser.add_argument("--seal-ring", action="store_true")
     parser.add_argument("--fill", action="store_true")
     parser.add_argument("--threads", type=int, default=1)
+    parser.add_argument("--keep-out", action="append", default=[], help="CELL=FILE of critical wires, with --fill")
     arguments = parser.parse_args()
     start = time.time()
 
     # A relative LEF path would be taken from the DEF's folder, and the GDS
     # would then lose its vias with no more than a warning.
     lefs = [str(Path(path).resolve()) for path in arguments.lef]
-    for path in lefs + arguments.gds + [arguments.def_file]:
+    if arguments.keep_out and not arguments.fill:
+        fail("--keep-out needs --fill")
+    for path in lefs + arguments.gds + [arguments.def_file] + [entry.partition("=")[2] for entry in arguments.keep_out]:
         if not Path(path).is_file():
             fail(f"no file {path}")
     macros = lef_macros(lefs)
@@ -321,7 +324,7 @@ def main():
     if arguments.fill:
         sys.path.insert(0, str(Path(__file__).resolve().parent))
         import fill
-        fill.fill(layout, top, die, blocks=list(blocks), threads=arguments.threads)
+        fill.fill(layout, top, die, blocks=list(blocks), threads=arguments.threads, keep_outs=arguments.keep_out)
 
     # ------------------------------------------------------------ write
     save = kdb.SaveLayoutOptions()
