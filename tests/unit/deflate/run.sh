@@ -25,7 +25,14 @@ iverilog -g2012 -DFUNCTIONAL -s deflate_tb -o "$OUT/deflate_tb.vvp" \
 for name in $CASES; do
   "$PYTHON" "$HERE/deflate_unit.py" gen "$name" "$OUT" ${WORKLOAD:+--workload "$WORKLOAD"}
   rm -f "$OUT/$name.log"
-  timeout 60 vvp -n "$OUT/deflate_tb.vvp" +stimulus="$OUT/$name.stim" +log="$OUT/$name.log" > "$OUT/$name.out"
+  # The workload case takes 82 s on a 2.0 GHz Xeon under load; 600 s only
+  # stops a simulation that hangs
+  rc=0
+  timeout 600 vvp -n "$OUT/deflate_tb.vvp" +stimulus="$OUT/$name.stim" +log="$OUT/$name.log" > "$OUT/$name.out" || rc=$?
+  if [ $rc -ne 0 ]; then
+    echo "deflate unit bench: case $name stopped with exit $rc (124: time-out of 600 s)"
+    exit 1
+  fi
   "$PYTHON" "$HERE/deflate_unit.py" check "$name" "$OUT" ${WORKLOAD:+--workload "$WORKLOAD"}
 done
 if [ -z "${*:-}" ]; then

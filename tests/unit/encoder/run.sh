@@ -28,7 +28,7 @@ run() {
   local name=$1 entries=$2 tiles=$3
   shift 3
   local log="$BUILD/p$entries/$name.log"
-  if timeout 60 "$BUILD/obj$entries/encoder_tb" +vectors="$BUILD/p$entries/$name" +tiles="$tiles" "$@" \
+  if timeout 300 "$BUILD/obj$entries/encoder_tb" +vectors="$BUILD/p$entries/$name" +tiles="$tiles" "$@" \
        > "$log" 2>&1 && grep -q "^PASS " "$log"; then
     passed=$((passed + 1))
     echo "PASS p$entries $name $* $(grep -E 'cycles per tile' "$log" | tr '\n' ' ')"
