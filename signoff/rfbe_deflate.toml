@@ -5,6 +5,12 @@
 include = "signoff/rfbe_deflate.limits.toml"
 design  = "designs/rfbe_deflate.json"
 
+# On 2.0 GHz cores beside a layout run, the equivalence proof of one
+# mutant (choice_valid never reset) ran out of its time (its pdr step cut at
+# 6.6 s), where alone it proved the two equal in 4.9 s: every tool's time-out
+# is tripled, as at the top
+patience = 3
+
 [files]
 synth = "build/rfbe_deflate/synth.v"
 odb   = "build/rfbe_deflate/final.odb"
