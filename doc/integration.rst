@@ -38,8 +38,8 @@ corners only, and operation outside them has not been analysed.
 
 The core ring is fed from the four north pairs only, each pad joined to the
 ring directly. The static IR drop of the core grid fed at those pads is
-0.63% (7.5 mV) on ``VDD`` and 0.35% (4.2 mV) on ``VSS`` against a limit of
-2.0% (run r15), with the pads' own current left out. The ``IOVDD`` and ``IOVSS``
+0.63% (7.55 mV) on ``VDD`` and 0.35% (4.21 mV) on ``VSS`` against a limit of
+2.0% (run r16), with the pads' own current left out. The ``IOVDD`` and ``IOVSS``
 ring was not analysed, because it feeds no logic cell or macro.
 
 1.2 Power-up order
@@ -59,34 +59,37 @@ low.
 
 The power of the chip in the bench's workload run at port rate (``clk`` at
 8.47 ns, both port clocks at 10 ns, ``spi_sclk`` at 40 ns) is listed below.
-It comes from the sign-off power check of run r15 at the typical corner, with
+It comes from the sign-off power check of run r16 at the typical corner, with
 activity from a simulation without cell delays, so glitch power is left out.
-The figures are therefore estimates.
+The whole chip's figure is the sum of the check's table of the top's
+instances (37.72 mW, pads and tile-buffer macros included) and the
+partition's 26.18 mW from its own run, which is how the check counts the
+partition. The figures are therefore estimates.
 
-.. table:: Power, workload at port rate (run r15, estimate)
+.. table:: Power, workload at port rate (run r16, estimate)
 
    ================================ ==========
    Part                             Power
    ================================ ==========
-   Whole chip                       63.6 mW
-   Of which the deflate partition   26.2 mW (r14)
-   Of which the pads                18.3 mW (r11)
+   Whole chip                       63.9 mW
+   Of which the deflate partition   26.2 mW
+   Of which the pads                18.3 mW
    ================================ ==========
 
 The four pads of each supply share the current by their position, as
-listed below (run r15, ``make own-current-density``). The two western pads
+listed below (run r16, ``make own-current-density``). The two western pads
 of each rail lie over the tile buffers and the encoder, which draw most of
 the top's current, and the two eastern pads over the partition, which is
 fed through the top's TopMetal2 straps as well. The busiest pad carries
-14.1 mA, and no pad more than 11.4% of the DC limit of its pin and its joint to the ring.
+14.2 mA, and no pad more than 11.5% of the DC limit of its pin and its joint to the ring.
 
-.. table:: Share of each supply pad in its rail's current (run r15)
+.. table:: Share of each supply pad in its rail's current (run r16)
 
    ======= ===== ===== ===== =====
    Rail    Pad 0 Pad 1 Pad 2 Pad 3
    ======= ===== ===== ===== =====
    ``VDD`` 33.6% 36.4% 13.9% 16.1%
-   ``VSS`` 28.3% 35.9% 14.1% 21.7%
+   ``VSS`` 28.4% 35.9% 14.1% 21.6%
    ======= ===== ===== ===== =====
 
 2. Clocks and Reset
@@ -223,12 +226,12 @@ follows.
   clock is needed if the board's MISO path takes longer. ``spi_cs_n`` may rise
   half a period after the last rising edge.
 
-Run r15 meets these budgets at the top in every mode and at every corner,
-with a worst setup slack of +0.325 ns (at ``vi_ready``) and a worst hold
-slack of +0.035 ns over the core and port clocks. The metal fill is not in
-the extracted parasitics. Taken as grounded metal it costs the port paths
-less than 0.1 ns (estimate, ``make fill-effect`` and ``make fill-signoff``:
-``vi_ready`` keeps +0.237 ns).
+Run r16 meets these budgets at the top in every mode and at every corner,
+with a worst setup slack of +0.363 ns at the pins (``so_data[0]``; +0.378 ns
+at ``vi_ready``) and a worst hold slack of +0.051 ns over the core and port
+clocks. The sign-off extraction leaves the metal fill out. Taken as
+grounded metal it costs ``vi_ready`` 0.104 ns in the flow's session, which
+keeps +0.262 ns there (``make fill-effect``).
 
 4.1 Tile rate at 100 MHz ports
 ------------------------------
@@ -257,16 +260,19 @@ Scan uses ``test_mode`` high, which runs every domain from ``clk`` and takes
 every domain reset from ``rst_n`` directly, so ``rst_n`` must stay high while
 patterns shift and capture. ``scan_en`` high selects shift. The four chains
 enter on ``vi_data[3:0]`` and leave on ``so_data[3:0]``, and shift at 25 MHz.
-Each chain takes 3,851 to 3,853 shift cycles in the layout of run r15, the
+Each chain takes 3,851 to 3,853 shift cycles in the layout of run r16, the
 partition's part included. The tester sequences and pattern use are given in
 the Test Procedures.
 
 6. Open Items
 =============
 
-Release 1.0 is signed off at the partition (SIGNOFF PASS). At the top
-every check passes but one, which is held as a fault of the sign-off
-command, so the top is not signed off. The items still open are listed
+Release 1.1 is signed off at the partition (SIGNOFF PASS in its sign-off
+run). At the top every check of the sign-off command that has ended passes
+but one, which is held as a fault of the sign-off command, so the top is
+not signed off; the README states which checks of the top's run had ended.
+Both levels are timed with the metal fill as grounded metal, and no
+endpoint fails with it (section 7). The items still open are listed
 below, each with its figure.
 
 .. table:: Open items
@@ -274,19 +280,17 @@ below, each with its figure.
    ============================== ======================================================= ===========
    Item                           Figure                                                  Source
    ============================== ======================================================= ===========
-   Top ``routing`` check          The check counts the 41 signal pads' bond-pad           r07 to r15
+   Top ``routing`` check          The check counts the 41 signal pads' bond-pad           r07 to r16
                                   terminals on TopMetal2 as 41 nets above Metal5. It is
                                   held as a fault of the sign-off command. The floorplan
                                   check finds no signal wire above Metal5
-   Metal fill in timing           The extraction leaves the fill out. Taken as grounded   r14
-                                  metal, with each endpoint's loss taken off its
-                                  sign-off slack, one partition endpoint reads -0.004
-                                  ns at the slow corner, +0.028 ns the partition's
-                                  worst at half the change (estimates, upper bound);
-                                  the top keeps +0.0175 ns (r15)
-   Strict antenna deck            12 SRAM pins inside the partition at ratios of 200.7    r14, r15
-                                  to 207.6 against 200 (the kit's own deck passes). No
-                                  top-level net is marked
+   Strict antenna deck            Two tile-buffer SRAM data inputs at the top (``u_tb2``  r16
+                                  ``A_DIN[36]``, ``u_tb3`` ``A_DIN[19]``) at a ratio of
+                                  206.8 against 200 (the kit's own deck passes). The
+                                  partition is clean
+   Partition ``mutants`` check    26 of 30 mutants caught against 26 needed; one          r16
+                                  equivalent mutant's proof can run out of its CPU
+                                  allowance under load, and the check then fails
    Ball identifiers               Not among the design's inputs. The Pad and Ball List    --
                                   gives the board's pin order only
    Power-up order                 Not stated by the kit's I/O library (section 1.2)       --
@@ -296,3 +300,24 @@ The tile interval at 100 MHz ports (section 4.1) is not a defect but
 matters to the board, because with a tile interval above the video port's
 4,836 core cycles ``vi_ready`` holds back a source that sends tiles back to
 back.
+
+7. Hand-off Views and Constraints
+=================================
+
+``make handoff`` delivers each level with its GDS, LEF, netlist, SPEF and
+Liberty view of each corner, and the resolved constraints of each mode and
+corner (``sdc/MODE_CORNER.sdc``). The partition's Liberty views are the
+files that the top's flow and the top's sign-off read, each written from
+the extraction at its own corner's RC. Against views written at nominal RC
+for every corner, they move the worst hold path through the partition's
+pins at the fast corner from +0.285 to +0.259 ns and the worst setup path
+at the slow corner from +1.000 to +1.046 ns (run r16, the top's flow
+sessions). The worst paths of the top lie inside the core and do not move.
+
+Each SDC file reads in a plain OpenSTA session with the package's netlist,
+the partition's Liberty view and the kit's standard-cell, SRAM and pad
+Liberty, which the package does not carry. The pad-ring cells without a
+Liberty view (``bondpad_70x70``, ``sg13g2_Corner`` and the I/O fillers)
+link as black boxes. The timing reports of the package read the extraction
+with the chip's metal fill as grounded metal. The manifest gives the
+commit and the checksum of every file, each level's GDS among them.

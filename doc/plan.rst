@@ -448,6 +448,15 @@ capture register, placed at the macro's pins. The macro's inputs need about
 1.05 ns of hold against a clock-to-output of about 0.35 ns, so about 0.7 ns of
 hold delay is added by the flow. They have over 7 ns of setup slack.
 
+That budget left the partition's read paths with 0.056 ns of setup in run
+r14, where the hist macro's clock pin came 0.25 ns after the capture
+registers, and its inputs, the BIST data pins included, with at least
+3.5 ns. From release 1.1 the
+partition's clock tree therefore hangs each macro's clock pin on the tree
+net that lies closest to 0.8 ns ahead of its own leaf at the slow corner
+(``sram_clock_advance``). Its pins then arrive at 0.55 to 1.49 ns against
+1.33 to 2.28 ns, and the read paths gain that time from the inputs.
+
 6. Scan and Test Modes
 ======================
 
@@ -531,11 +540,12 @@ north-east corner.
    ============================ ================================================
    Die                          5,025 by 1,922 um (``die_area_um2`` 9,658,050)
    Core                         4,344.96 by 1,239.84 um, 5.387 mm2, 3.50 to 1
-   Partition                    1,900 by 780 um, 68.8% of its core used (r11)
-   Standard cells, both levels  1.775 mm2 (89,171 cells in r15, fill left out)
+   Partition                    1,900 by 780 um, 69.8% of its core used (r16)
+   Standard cells, both levels  1.772 mm2 (89,507 cells in r16, fill left out)
    Macros                       1.096 mm2 (eight SRAMs)
-   Flat utilization             53.29% in runs r13 to r15, 53.1% expected (55.9% in
-                                r11 on the earlier die of 4,910 by 1,890 um)
+   Flat utilization             53.24% in run r16 (53.29% in r13 to r15), 53.1%
+                                expected (55.9% in r11 on the earlier die of 4,910
+                                by 1,890 um)
    ============================ ================================================
 
 The macro placement of section 7.2 moves with the core's edges. The north

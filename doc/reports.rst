@@ -16,16 +16,18 @@ hardened on its own and placed as a block in the chip top ``rfbe_chip``,
 which holds the pad ring, the tile-buffer macros and every other unit. This
 document gives the timing of both routed levels in every mode at the kit's
 three corners, the static IR drop of each core rail and the order of the
-scan chains, all taken from the final databases of release 1.0. The
-partition's layout in that release is the one of run r14, and the chip's
-the one of run r15.
+scan chains, all taken from the final databases of release 1.1, the
+layouts of run r16 at both levels.
 
 .. handoff begin run
 
-The tables were generated from run r15 by ``make handoff`` at commit
-d00285b1e7b9, working tree clean. The parasitics of ``rfbe_deflate`` are the
-sign-off run's extraction and those of ``rfbe_chip`` the sign-off run's
-extraction of the final database.
+The tables were generated from run r16 by ``make handoff`` at commit
+84a0318f735e, working tree clean. The packaged parasitics of ``rfbe_deflate``
+are the sign-off run's extraction and those of ``rfbe_chip`` the flow's own
+extraction of the final database, without metal fill. The timing sessions read
+the extraction of each level with the chip's metal fill taken as grounded
+metal, an upper bound on its capacitance, made by ``make fill-effect`` on the
+same database and GDS at full share.
 
 .. handoff end run
 
@@ -41,21 +43,31 @@ abstract is the flow's own. The chip's is written from its final database.
    LEF                  Abstract with every occupied layer blocked
    Liberty              Timing model of each corner, from the functional mode
    Netlist              Final Verilog netlist without filler cells
-   SPEF                 Extracted parasitics of each corner
-   SDC                  Constraint files of the level, every mode with the files it sources
+   SPEF                 Extracted parasitics of each corner, without the metal fill
+   SDC                  Resolved constraints of each mode and corner (``sdc/MODE_CORNER.sdc``)
    Scan description     Chain order from scan input to scan output
    ==================== ========================================================================
 
 The Liberty views are written with the clock ports left undriven, since the
-model would otherwise carry the board driver in every arc. The chip's board
-constraints drive every input, so the clock ports (``clk``, ``vi_clk``,
-``so_clk``, ``spi_sclk``) are taken out of ``set_driving_cell`` while its
-views are written. Each view is written with its own corner's parasitics,
-so the partition's slow and fast views differ from the flow's, which carry
-nominal RC at every corner, by about 50 ps in clock-to-output (the typical
-views are equal). Note that the partition's SDC sources the sign-off
-command's ``sdc.tcl`` for its port budgets, so it can be read only where that
-file is installed.
+model would otherwise carry the board driver in every arc. Each view is
+written in a session of its own with its corner's parasitics. The
+partition's views are the flow's own files, the same ones that the top's
+flow and the top's sign-off configuration read, and the manifest gives
+their checksums against both. The chip's board constraints drive every
+input, so the chip's clock ports (``clk``, ``vi_clk``, ``so_clk``,
+``spi_sclk``) are taken out of ``set_driving_cell`` while its views are
+written.
+
+The SDC files are written by each timing session after the level's own
+constraints are read, with every budget resolved to a number. The
+partition's port budgets refer to the register nearest the clock's mean
+arrival, which differs by corner, so there is one file for each mode and
+corner. Each file reads without an error or an unmatched object in a plain
+OpenSTA session with the package's netlist, the partition's Liberty views
+and the kit's standard-cell, SRAM and pad Liberty, which the package does
+not carry. At the chip, the eight pad-ring cell types without a Liberty
+view (``bondpad_70x70``, ``sg13g2_Corner`` and the I/O fillers) link as
+black boxes.
 
 2. Timing
 =========
@@ -83,9 +95,12 @@ fast corner is the nominal extraction with its capacitance unit scaled, as the
 sign-off command derives its maximum and minimum RC. Wire resistance is left
 at nominal.
 
-All slacks are estimates, because the extraction leaves out the metal fill
-that the chip's GDS carries. The chip times the partition through the
-partition's Liberty views (the flow's, written at nominal RC), not flat. The
+The timing sessions read the extraction with the chip's metal fill in it
+(``make fill-effect``), each corner's copy scaled as above. The fill is
+taken as grounded metal, which bounds the capacitance that the floating
+fill adds from above. The packaged SPEF files are the sign-off run's,
+without the fill. The chip times the partition through the partition's
+Liberty views, not flat, and those carry no fill inside the partition. The
 kit characterises both SRAM macros at every corner, so no slack rests on a
 typical-only SRAM model. The fast SRAM view is characterised at -55 C
 against -40 C for the cells.
@@ -93,14 +108,20 @@ against -40 C for the cells.
 The sign-off command times the same databases with port budgets and drivers
 of its own configuration and with another copy of the standard-cell Liberty
 files (revision 0.1.3, against the kit's 0.1.4), so its slacks differ from
-these. It reports a worst setup slack of +0.056 ns for the partition (run
-r14) and +0.325 ns for the chip (run r15) in mode ``func`` at the slow
-corner, and hold slacks of +0.018 and +0.035 ns.
+these. It reports a worst setup slack of +0.266 ns for the partition and
++0.279 ns for the chip (run r16) in mode ``func`` at the slow corner, and
+hold slacks of +0.048 and +0.050 ns at the fast corner, without the fill.
+Each endpoint's change with the fill, added to its sign-off slack
+(``make fill-signoff``), leaves the partition at +0.201 ns of setup and
++0.058 ns of hold, and the chip at +0.246 ns and +0.052 ns, in every mode
+(setup at the slow corner, hold at the fast).
 
-No endpoint fails in these sessions. In run r14 one hold endpoint of the
-chip failed in mode ``shift`` at the fast corner, by 0.2 ps, on the video
-FIFO's write pointer into its synchronizer. The hold ECO's pass in mode
-``shift`` repaired it in run r15.
+No endpoint fails in these sessions, which read the fill. Their worst
+setup slack is +0.0395 ns for the partition and +0.0315 ns for the chip
+(mode ``func``, slow corner), and their worst hold slack +0.0304 and
++0.0298 ns (fast corner). In release 1.0 the same sessions, with the fill
+of that release put into their extraction, read -0.169 and -0.128 ns of
+setup.
 
 A failing endpoint has a negative slack. The ten worst setup paths and the
 ten worst hold paths are reported for every mode at every corner, one path
@@ -113,20 +134,20 @@ The partition is timed as follows.
 
 .. handoff begin timing rfbe_deflate
 
-.. table:: Timing of ``rfbe_deflate`` (estimates), run r15
+.. table:: Timing of ``rfbe_deflate`` with grounded metal fill, run r16
 
    ===== ====== ============== ============== ======= ============= ============= =======
    Mode  Corner Setup WNS (ns) Setup TNS (ns) Failing Hold WNS (ns) Hold TNS (ns) Failing
    ===== ====== ============== ============== ======= ============= ============= =======
-   func  slow   +0.007         0              0       +0.064        0             0
-   func  typ    +2.171         0              0       +0.026        0             0
-   func  fast   +2.517         0              0       +0.003        0             0
-   shift slow   +8.866         0              0       +0.064        0             0
-   shift typ    +11.158        0              0       +0.026        0             0
-   shift fast   +12.524        0              0       +0.003        0             0
-   bist  slow   +0.007         0              0       +0.064        0             0
-   bist  typ    +2.171         0              0       +0.026        0             0
-   bist  fast   +2.517         0              0       +0.003        0             0
+   func  slow   +0.040         0              0       +0.194        0             0
+   func  typ    +2.115         0              0       +0.101        0             0
+   func  fast   +2.490         0              0       +0.030        0             0
+   shift slow   +8.504         0              0       +0.194        0             0
+   shift typ    +10.952        0              0       +0.101        0             0
+   shift fast   +12.399        0              0       +0.030        0             0
+   bist  slow   +0.040         0              0       +0.194        0             0
+   bist  typ    +2.115         0              0       +0.101        0             0
+   bist  fast   +2.490         0              0       +0.030        0             0
    ===== ====== ============== ============== ======= ============= ============= =======
 
 .. handoff end timing rfbe_deflate
@@ -138,20 +159,20 @@ The chip is timed as follows.
 
 .. handoff begin timing rfbe_chip
 
-.. table:: Timing of ``rfbe_chip`` (estimates), run r15
+.. table:: Timing of ``rfbe_chip`` with grounded metal fill, run r16
 
    ===== ====== ============== ============== ======= ============= ============= =======
    Mode  Corner Setup WNS (ns) Setup TNS (ns) Failing Hold WNS (ns) Hold TNS (ns) Failing
    ===== ====== ============== ============== ======= ============= ============= =======
-   func  slow   +0.314         0              0       +0.127        0             0
-   func  typ    +0.742         0              0       +0.082        0             0
-   func  fast   +0.909         0              0       +0.020        0             0
-   shift slow   +3.721         0              0       +0.127        0             0
-   shift typ    +7.628         0              0       +0.082        0             0
-   shift fast   +9.603         0              0       +0.020        0             0
-   bist  slow   +0.314         0              0       +0.127        0             0
-   bist  typ    +0.742         0              0       +0.082        0             0
-   bist  fast   +0.909         0              0       +0.020        0             0
+   func  slow   +0.032         0              0       +0.124        0             0
+   func  typ    +0.662         0              0       +0.063        0             0
+   func  fast   +0.865         0              0       +0.030        0             0
+   shift slow   +3.296         0              0       +0.124        0             0
+   shift typ    +7.402         0              0       +0.063        0             0
+   shift fast   +9.465         0              0       +0.030        0             0
+   bist  slow   +0.032         0              0       +0.124        0             0
+   bist  typ    +0.662         0              0       +0.063        0             0
+   bist  fast   +0.865         0              0       +0.030        0             0
    ===== ====== ============== ============== ======= ============= ============= =======
 
 .. handoff end timing rfbe_chip
@@ -167,15 +188,15 @@ as listed below.
 
 .. handoff begin ir
 
-.. table:: Static IR drop, run r15
+.. table:: Static IR drop, run r16
 
    ================ ==== ========== ================== ========= =============
    Level            Rail Worst (mV) Worst (% of 1.2 V) Mean (mV) Worst at (um)
    ================ ==== ========== ================== ========= =============
-   ``rfbe_deflate`` VDD  0.533      0.044              0.103     (1689, 627)
-   ``rfbe_deflate`` VSS  0.413      0.034              0.102     (1884, 623)
-   ``rfbe_chip``    VDD  7.519      0.627              4.390     (3745, 1190)
-   ``rfbe_chip``    VSS  4.223      0.352              2.672     (3795, 362)
+   ``rfbe_deflate`` VDD  0.521      0.043              0.103     (1689, 627)
+   ``rfbe_deflate`` VSS  0.411      0.034              0.102     (1884, 623)
+   ``rfbe_chip``    VDD  7.547      0.629              4.418     (3745, 1190)
+   ``rfbe_chip``    VSS  4.210      0.351              2.691     (3806, 741)
    ================ ==== ========== ================== ========= =============
 
 .. handoff end ir
@@ -199,7 +220,7 @@ The partition's chains are listed below.
 
 .. handoff begin scan rfbe_deflate
 
-.. table:: Scan chains of ``rfbe_deflate``, run r15
+.. table:: Scan chains of ``rfbe_deflate``, run r16
 
    ===== ========== =========== ============ ==========
    Chain Scan in    Scan out    Shift cycles Scan cells
@@ -218,7 +239,7 @@ The chip's chains are listed below.
 
 .. handoff begin scan rfbe_chip
 
-.. table:: Scan chains of ``rfbe_chip``, run r15
+.. table:: Scan chains of ``rfbe_chip``, run r16
 
    ===== ========== ========== ============ ==========
    Chain Scan in    Scan out   Shift cycles Scan cells

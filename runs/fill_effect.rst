@@ -351,3 +351,67 @@ above stand.
 The flow's own sessions read the top's worst setup with fill at -0.128 ns
 (r14: -0.129 ns), on the same ``u_merge`` paths, and its worst hold with
 fill at +0.032 ns at the fast corner.
+
+Release 1.1: fill kept from the wires that bind setup
+-----------------------------------------------------
+
+From release 1.1 the fill keeps a wider gap from the nets that bind timing.
+``flow/critical_wires.tcl`` reads each level's final database with its
+slow-corner extraction and the constraints of mode ``func``, and writes the
+routed wires of every signal net whose driver has less than 1.2 ns of
+setup slack (clock nets and the scan enable aside). Endpoints at 0.8 ns
+lost up to 0.37 ns with the fill of r11, so 1.2 ns leaves room for every
+such path. ``flow/fill.py`` then keeps Metal1 to Metal5 fill 2.5 um from
+those wires on their own layer and on the layers directly above and below,
+and TopMetal1 fill off such wires on Metal5. The kit's extraction tables
+end at 2.52 um on one layer and 2.16 um to the next layer diagonally, so
+fill beyond 2.5 um adds no coupling there. Where an 800 um window would
+stay under 26% (the 25% of MnFil.h plus 1%), the window's tiles are filled
+again with that gap lowered to 1.5 um and then to the ordinary one.
+
+The change was tried first on the layouts of release 1.0 (the r15 top with
+the r14 partition) in the method above, at full share:
+
+.. table:: Release 1.0 layouts with the fill kept from critical wires, func, slow corner (estimate)
+
+   ================ ============== ============== =========== ============== ==============
+   Level            Protected nets Protected wire Setup       With r15 fill  With the new
+                                                  without     (grounded)     fill (grounded)
+   ================ ============== ============== =========== ============== ==============
+   ``rfbe_deflate`` 8,616          27.8%          +0.0075     -0.169         -0.061
+   ``rfbe_chip``    4,806          10.7%          +0.314      -0.128         +0.234
+   ================ ============== ============== =========== ============== ==============
+
+The kit's density deck (``run_drc.py --density_only``) found no violation
+on that GDS. The keep-out took 7.7% to 16.7% of each metal's fill, and the
+smallest 800 um windows came to Metal2 28.6%, Metal3 27.9%, Metal4 27.1%
+and Metal5 28.1% (fill step's own grid). The partition's worst loss fell
+from 0.198 to 0.090 ns (``u_engine/link1_enable_reg``), and the top's from
+0.622 to 0.181 ns (``u_merge/state[0]_reg`` to ``map_index[2][0]_reg``).
+Its worst endpoint became ``vi_ready``, which loses 0.080 ns.
+
+On the layouts of release 1.1 (run r16, second build, byte-identical GDS
+to the first), the fill of the chip's GDS keeps that gap from the wires of
+7,535 nets in the partition (24.2% of its wire) and 5,141 at the top
+(11.8%). The smallest 800 um windows of the fill step's own grid are
+Metal1 36.4%, Metal2 28.3%, Metal3 26.4%, Metal4 28.0% and Metal5 29.0%.
+At full share, in the flow's sessions, the fill moves:
+
+.. table:: Release 1.1 layouts with the fill of their GDS, slow corner setup and fast corner hold (estimates)
+
+   ================ ============ ============ ============ ============
+   Level            Setup        Setup with   Hold         Hold with
+                    without      fill         without      fill
+   ================ ============ ============ ============ ============
+   ``rfbe_deflate`` +0.1043      +0.0395      +0.0206      +0.0304
+   ``rfbe_chip``    +0.0641      +0.0315      +0.0065      +0.0298
+   ================ ============ ============ ============ ============
+
+Each endpoint's change added to its sign-off slack (``make fill-signoff``,
+every mode) leaves the partition at +0.2011 ns of setup
+(``u_engine/hist_address[2]_reg``, which loses 0.065 ns) and +0.0582 ns of
+hold, and the chip at +0.2460 ns of setup (``palette[119]_reg``, which
+loses 0.033 ns; ``vi_ready`` loses the most, 0.104 ns, and keeps
++0.274 ns) and +0.0515 ns of hold. No endpoint is below zero at either
+level, so the ``fill_timing`` item is closed.
+
