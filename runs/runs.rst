@@ -10,7 +10,8 @@ Each run that decided something has a record beside this table. Timing is
 the worst setup slack of mode ``func`` at the slow corner and hold the worst
 of the slow and fast corners (placement: slow only); before routing it
 rests on placement parasitics and is an estimate. Routed rows of the flow
-rest on its own extraction at nominal RC; sign-off rows are the sign-off
+rest on its own extraction, at nominal RC up to r15 and at each corner's RC
+(the capacitance scaled as sign-off scales it) from r16; sign-off rows are the sign-off
 command's, at maximum RC for setup and minimum RC for hold. Overflow and
 DRC counts are given once global and detailed routing have run (DRC: the
 router's count after detailed routing).
@@ -55,3 +56,8 @@ router's count after detailed routing).
    r15, 771b610, ``rfbe_chip``, routed (flow; hold ECO in ``func`` and ``shift``), +0.373, 0, +0.031, 0, 1.252, 0
    r15, 0715aed, ``rfbe_chip``, sign-off (SIGNOFF OPEN on ``routing`` alone), +0.325, 0, +0.035, 0, 1.252, 0
    r15, af17db9, ``rfbe_chip``, release run (SIGNOFF FAIL on ``routing`` alone; release 1.0), +0.325, 0, +0.035, 0, 1.252, 0
+   r16, 8691448 and 4b6b0e4 (byte-identical GDS), ``rfbe_deflate``, routed (flow; SRAM clocks 0.8 ns ahead; routed ECO), +0.104, 0, +0.021, 0, 0.522, 0
+   r16, 4b6b0e4, ``rfbe_deflate``, sign-off (SIGNOFF PASS), +0.266, 0, +0.048, 0, 0.522, 0
+   r16, 4b6b0e4, ``rfbe_deflate``, release run (three runs on the second build: SIGNOFF FAIL on ``mutants`` (83.3%); the first build's: SIGNOFF PASS), +0.266, 0, +0.048, 0, 0.522, 0
+   r16, 8691448 and 4b6b0e4 (byte-identical GDS), ``rfbe_chip``, routed (flow), +0.064, 0, +0.007, 0, 1.250, 0
+   r16, 4b6b0e4, ``rfbe_chip``, sign-off (not ended: 26 checks pass and ``routing`` is OPEN; ``drc`` still running), +0.279, 0, +0.050, 0, 1.250, 0

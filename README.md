@@ -8,9 +8,9 @@ to a network SoC on a byte-wide stream port, with the core at 118 MHz
 pads, a hardened deflate partition, memory BIST and four scan chains, on a
 die of 5,025 by 1,922 um.
 
-<img src="runs/img/r15_rfbe_chip_routed.png" width="640" alt="Routed chip, run r15">
+<img src="runs/img/r16_rfbe_chip_routed.png" width="640" alt="Routed chip, run r16">
 
-*The routed chip of run r15, release 1.0. Dark blue: the four 512x64 tile buffers (west)
+*The routed chip of run r16, release 1.1. Dark blue: the four 512x64 tile buffers (west)
 and the deflate partition (north-east, with its own four macros inside).
 Blue: the encoder (colour analyzer, Hextile and ZRLE). Green: tile writer.
 Red: video input. Orange: framer. Purple: stream output. Brown: SPI. Pink:
@@ -21,72 +21,120 @@ The chip is specified in `doc/plan.rst` (Design Specification: units,
 encodings, clocks, memories, scan, floorplan, power, capacity, RTL freeze)
 and `doc/interface.rst` (Interface Specification: pins, frames, registers,
 resets, BIST). `doc/pads.rst` is the pad and ball list, `doc/test.rst` the
-BIST and scan procedures, `doc/integration.rst` the notes for the board,
-and `doc/reports.rst` the timing and IR tables of the hand-off views.
-`doc/design_review.rst` keeps the findings of the plan's reviews, and
-`runs/` the record of each implementation run.
+BIST and scan procedures, `doc/integration.rst` the notes for the board and
+for integration, and `doc/reports.rst` the timing and IR tables of the
+hand-off. `doc/design_review.rst` keeps the findings of the plan's reviews,
+and `runs/` the record of each implementation run.
 
-**Release 1.0 is the layout of run r15, built from commit 771b610.** Its
-partition is the layout of run r14 (commit bdbfad9), which no later commit
-changes. Its top differs from that of r14 by a second pass of the hold ECO
-in mode `shift`, which added four hold buffers and four antenna diodes. The
-commits after 771b610 change only records, documents, this README and
-scripts that build no layout, so `make` at any of them builds the release
-layouts.
+**Release 1.1 is the layout of run r16** (`runs/r16_fill_margin.rst`),
+first built from commit 8691448 and built again from an empty build folder
+at commit 4b6b0e4 on a second machine of the same kind, with byte-identical
+GDS at both levels. Both levels were laid out again: the partition with its
+SRAM clocks 0.8 ns ahead, a setup margin of 0.2 ns in repair and a routed
+ECO, and the metal fill kept 2.5 um from the wires of every net under
+1.2 ns of setup slack. Each endpoint's slack with the fill taken as
+grounded metal is at least zero at both levels (`make fill-signoff`).
 
-- Partition: `make signoff` from a clean checkout of bdbfad9 (run r14) says
-  **SIGNOFF PASS**, and so does `signoff run --release` (29 checks, clean
-  checkout of 75da225).
-- Top: the sign-off run from a clean checkout of 0715aed (run r15,
-  `signoff run --record`) says **SIGNOFF OPEN** (29 passed; open: `routing`
-  alone). `signoff run --release` from a checkout of af17db9 says
-  **SIGNOFF FAIL** (30 passed; failed: `routing`), since a release run
-  cannot hold a `tool:` row open.
-- `routing` fails on one item alone. It counts the 41 signal pads' bond-pad
-  terminals on TopMetal2 as signal nets above Metal5, and is listed as a
-  fault of the sign-off command. The floorplan check finds no signal wire
-  above Metal5.
-- The own checks of `make signoff` were run one by one on the r15 layouts.
-  All pass except the strict antenna deck, which is listed.
+- Partition: the sign-off run (`signoff run --record`) says
+  **SIGNOFF PASS** (28 passed) on both builds. `signoff run --release`
+  said SIGNOFF PASS (29 checks) on the first build; on the second
+  build, three release runs, each beside the top's sign-off run on this
+  machine's 2.0 GHz cores, said SIGNOFF FAIL on `mutants` (83.3%, 25 of
+  30), since the proof of an equivalent mutant ran out of its CPU
+  allowance (see Open). The first of them also failed `record`: its
+  checkout still held release 1.0's record, and r16's was committed before
+  the other two.
+- Top: the sign-off run of the second build (`signoff run --record`)
+  had not ended when this README was written, after more
+  than two hours: 26 of its checks had passed and `routing` was OPEN (its
+  `tool:` row), and `drc` was still running. Its verdict and its record in
+  `runs/signoff.csv` are therefore not part of this release; the top's
+  sign-off figures below come from the reports of its finished checks in
+  the run's folder.
+- `routing` fails on one item alone, as on every layout since r07 and again
+  on r16. It counts the 41 signal pads' bond-pad terminals on TopMetal2 as
+  signal nets above Metal5, and is listed as a fault of the sign-off
+  command. The floorplan check finds no signal wire above Metal5.
+- The top's release run (`signoff run --release`) was not run on the r16
+  layouts: a top run takes over two hours on this machine, and two top
+  runs do not fit its memory side by side.
+- Own checks, run one by one in the order of `make signoff` from an empty
+  build folder: scan shift (8 of 8 chains), four-state reset (12 of 12),
+  flat timing, flat utilization, the partition in the chip's GDS, the
+  floorplan check of both levels, current density, `fill-effect` and
+  `fill-signoff` of both levels pass. The strict antenna deck marks two
+  SRAM data inputs at the top on the first build's GDS (byte-identical),
+  and is listed. `make handoff` passes its check (72 files): its timing
+  sessions read the extraction with the metal fill and find no failing
+  endpoint in any mode or corner at either level.
 
-The chip is therefore not signed off. Every open item is listed in
-`signoff/pending` with its figure. The layouts of run r14 went through the
-same runs, with the same verdicts (`runs/r14_drc_fixes.rst`).
+The chip is therefore not signed off. Every open item is listed under
+"What is closed and what is open" below; those that the sign-off command
+or an own check reports are also in `signoff/pending` with their figures.
+
+Release 1.0 is the layout of run r15. It is rebuilt by `make` at commit
+771b610 (its top) with the partition of commit bdbfad9, as its records in
+`runs/` describe.
+
+### Rebuilds
+
+Up to release 1.0 two builds of one commit differed from the clock tree
+stage on: the tree balanced gated branches in an order that followed object
+addresses in memory, so delay cells landed in other places and every later
+stage moved (partition setup +0.0575 against +0.0561 ns, wire length
+1,776,100 against 1,775,840 um, top setup +0.3229 against +0.325 ns). The
+order is now fixed by name (commit 7a51394). Thread counts are pinned (four
+threads a session, eight in detailed routing). Two builds of the partition
+in two empty build folders on one machine then gave byte-identical
+databases, netlists, views and GDS at every stage, and a build of both
+levels from an empty build folder on a second machine (2.0 GHz cores) gave
+the same GDS bytes at both levels, so its figures are those of the first
+build:
+
+| Level | GDS sha256 (both builds of run r16) |
+|---|---|
+| `rfbe_deflate` | `4fa1e9db882eba1e779c3246638d0ddecbdf4ae2bb624c2ad08a01631cbab3ad` |
+| `rfbe_chip` (seal ring and fill) | `7d20599456eb4a051177e4bc217a9a3144794f2bd6d9aebdf0d4b008756e5021` |
+
+The hand-off manifest records these checksums. Run times differ between
+machines: on the second machine the partition's layout took 51 minutes and
+the top's 1 hour 55 minutes (against 19 and about 60 minutes before).
 
 ## Targets and results
 
-The top's layout figures come from the sign-off command's full run and the
-own checks of run r15 (commit 0715aed), the partition's from `make signoff`
-of run r14 (commit bdbfad9). Timing is at the slow corner with maximum RC and
-the fast corner with minimum RC, 5% OCV, without the metal fill in the
-parasitics; the fill's effect is estimated separately (`make fill-effect`,
-`make fill-signoff`).
+The layout figures come from run r16 (release 1.1): the sign-off command's
+runs and the own checks of the second build, at commit 4b6b0e4, whose GDS
+is byte-identical to the first build's. Timing is at the slow corner with
+maximum RC and the fast corner with minimum RC, 5% OCV; the sign-off
+command's extraction leaves the metal fill out, and the fill's effect on
+each endpoint is added to its sign-off slack by `make fill-effect` and
+`make fill-signoff`, with the fill taken as grounded metal (an upper bound).
 Bench figures come from the sign-off command's bench check on the same
 commit.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, every mode, every corner, partition | 0 slack | setup +0.056 ns, hold +0.018 ns | `signoff run`, r14 |
-| Core clock and port clocks, every mode, every corner, top | 0 slack | setup +0.325 ns (the `vi_ready` pad), +0.591 ns inside the core; hold +0.035 ns | `signoff run`, r15 |
-| Clock-pin slew, typical corner | 150 ps | partition 126.08 ps (r14), top 122.9 ps (r15) | `signoff run` clocks |
-| Port skew of mode `shift`, slow corner | 1.2 ns | top 1.024 ns (1.946 ns in r12) | `signoff run` clocks, r15 |
-| Flat timing across the hierarchy, every mode | 0 slack | setup +0.081 ns, hold +0.012 ns (fast corner) | `make own-flat-timing`, r15 |
-| Timing with the metal fill as grounded metal (estimate, upper bound) | 0 slack | each endpoint's loss taken off its sign-off slack: top +0.0175 ns (r15); partition -0.004 ns at one endpoint (+0.028 ns with half the fill's change, r14) | `make fill-effect`, `make fill-signoff` |
+| Core clock, every mode, every corner, partition | 0 slack | setup +0.266 ns, hold +0.048 ns | `signoff run`, r16 |
+| Core clock and port clocks, every mode, every corner, top | 0 slack | setup +0.279 ns (inside the core; +0.363 ns at `so_data[0]`); hold +0.050 ns | `signoff run` slack, r16 |
+| Timing with the metal fill as grounded metal, every mode (setup slow, hold fast) | 0 slack | partition setup +0.201 ns, hold +0.058 ns; top setup +0.246 ns, hold +0.052 ns | `make fill-signoff`, r16 |
+| Clock-pin slew, typical corner | 150 ps | partition 136.11 ps; top: the `clocks` check passes (27 of 27 items; its figure is written at the end of the run) | `signoff run` clocks, r16 |
+| Port skew of mode `shift`, slow corner | 1.2 ns | the top's `clocks` check passes (1.024 ns in r15) | `signoff run` clocks, r16 |
+| Flat timing across the hierarchy, every mode | 0 slack | setup +0.064 ns, hold +0.007 ns (fast corner) | `make own-flat-timing`, r16 |
 | Hextile capacity, every tile | 4,096 cycles | worst tile 2,445; mean 1,356 | bench |
 | ZRLE capacity at depth 4, desktop workload | 6,144 cycles per tile | 5,062 | bench |
 | Tile interval at the pins, Hextile and ZRLE (10 ns video and stream clocks) | stated, not limited | 5,709 and 7,296 core cycles per tile; the causes are in the Design Specification, section 9.1 | bench, tile trace |
-| BIST, all eight macros | passes, names a stuck bit's macro | passes in 5,137 cycles; 16 injected faults named, on the RTL and on both netlists of each level | bench, gatesim, r14 and r15 |
-| Power, workload at port rate | stated | partition 26.2 mW (r14), chip 63.6 mW (r15) | `signoff run` power |
-| Static IR drop, partition, at its block pins | 1.0% | 0.0444% (0.53 mV) | `signoff run`, r14 |
-| Static IR drop, top, fed at the supply pads | 2.0% | 0.63% (7.5 mV; 1.42% in r11, before the pads were joined to the ring) | `signoff run`, r15 |
-| Grid and supply-pad current density against the technology LEF | 100% of the limit | partition Metal1 18.1%, top Metal1 24.0%; supply pads at most 11.4% of their joint's limit; the pads of each rail carry 14% to 36% of its current | `make own-current-density`, r15 |
-| Die area | 9,520,000 to 9,800,000 um2 | 9,658,050 um2 (5,025 by 1,922 um) | `signoff run` goals, r15 |
-| Flat utilization | 53% (52% to 54%) | 53.29% (2.871 of 5.387 mm2) | `make own-utilization`, r15 |
-| Coverage, lines and branches | 90% | partition 100% and 100% (r14), top 99.85% and 99.53% (r15) | `signoff run` coverage |
-| Mutants | 85% of 30, 70% of 20 in control | partition 86.7% and 95% (r14), top 96.7% and 80% (r15) | `signoff run` mutants |
-| Scan chains: four, within 5%, shift simulation | every bit through | 8 of 8 chains pass on the routed netlists (3,851 to 3,853 top, 973 partition) | `make scan-shift SCAN_STAGE=final`, r15 |
-| Metal density of the filled chip | Metal2 35% of the die, 25% in every 800 um window | every density rule of the DRC deck passes; Metal2 36.0% of the die, smallest windows (fill step's own grid) Metal2 28.7%, Metal3 30.6% | `signoff run` drc, r15 |
-| Cells, partition and top (locked size limits, counted without buffers and ties) | 22,000 and 48,000 (size limits; the customer's estimate is about 31,000 cells for the whole chip) | 21,535 and 33,383 without buffers and ties; 23,839 and 36,043 synthesized cells in all (the top's figure includes 41 signal pads) | `signoff run` size and figures, r14 and r15 |
+| BIST, all eight macros | passes, names a stuck bit's macro | passes in 5,137 cycles; 16 injected faults named, on the RTL and on both netlists of each level | bench, gatesim, r16 |
+| Power, workload at port rate | stated | partition 26.18 mW; chip 63.9 mW (estimate: the top's instance table, 37.72 mW, plus the partition's run) | `signoff run` power, r16 |
+| Static IR drop, partition, at its block pins | 1.0% | 0.0434% (0.52 mV) | `signoff run`, r16 |
+| Static IR drop, top, fed at the supply pads | 2.0% | 0.63% (7.55 mV) on VDD, 0.35% on VSS | `signoff run` ir, r16 |
+| Grid and supply-pad current density against the technology LEF | 100% of the limit | partition Metal1 17.3%, top Metal1 15.7%; supply pads at most 11.5% of their joint's limit; the pads of each rail carry 14% to 36% of its current | `make own-current-density`, r16 |
+| Die area | 9,520,000 to 9,800,000 um2 | 9,658,050 um2 (5,025 by 1,922 um) | floorplan, r16 |
+| Flat utilization | 53% (52% to 54%) | 53.24% | `make own-utilization`, r16 |
+| Coverage, lines and branches | 90% | partition 100% and 100% (r16); top: the `coverage` check passes (8 of 8 items; 99.85% and 99.53% in r15) | `signoff run` coverage |
+| Mutants | 85% of 30, 70% of 20 in control | partition 86.7% and 95% (r16; 83.3% in two sign-off runs and three release runs of the second build, where one proof ran out of its CPU allowance); top 96.7% and 80% | `signoff run` mutants |
+| Scan chains: four, within 5%, shift simulation | every bit through | 8 of 8 chains pass on the routed netlists (3,851 to 3,853 top, 973 partition) | `make scan-shift SCAN_STAGE=final`, r16 |
+| Metal density of the filled chip | Metal2 35% of the die, 25% in every 800 um window | Metal2 35.7% of the die; smallest windows (fill step's own grid) Metal2 28.3%, Metal3 26.4%, Metal4 28.0%, Metal5 29.0%; the top's sign-off `drc` check, which holds the density rules, had not ended when this was written (release 1.0's top passed every rule) | GDS step log, `signoff run` drc, r16 |
+| Cells, partition and top (locked size limits, counted without buffers and ties) | 22,000 and 48,000 (size limits; the customer's estimate is about 31,000 cells for the whole chip) | the `size` check passes at both levels; 23,839 synthesized cells in the partition; 31,495 and 58,012 placed cells after layout | `signoff run` size, r16 |
 
 The cells of each unit against the estimate are given in the Design
 Specification, section 2.4: 59,841 synthesized and 88,608 final standard
@@ -101,28 +149,42 @@ Closed:
   stream decoded by Python's zlib).
 - RTL of every unit, frozen at 6d55aa1, with one later change (f96b05a)
   whose reason is the top's `rtl` report of run r10; unit benches (plumbing
-  21 runs, encoder 33, deflate 8). Chip bench: eight runs pass.
+  21 runs, encoder 33, deflate 8). Chip bench: eight runs pass. Release
+  1.1 changes no RTL.
 - The outline of 53%: die 5,025 by 1,922 um, south pads at about 122 um.
 - Every north supply pad joined directly to the core ring; the current
   shares of the pads follow their positions, and each pad is held to its
   pin's and joint's DC limit (`make own-current-density`).
-- Partition: SIGNOFF PASS in `make signoff` and in `signoff run --release`.
-- Top: every check of the sign-off command passes except `routing`
-  (`tool:` row): slack, clocks (port skew of mode `shift` included), goals,
-  electrical, placement, grid, structure, crossings, constraints, antenna,
-  `rtl`, `equiv`, LVS, DRC (every rule, the fill's window densities and the
-  split TopMetal2 pad joints among them), power, IR drop, macros, gate-level
-  simulation of every bench run on both netlists, coverage and mutants.
+- Partition: SIGNOFF PASS in the sign-off run of both builds of run r16,
+  and in `signoff run --release` on the first build.
+- Top (run r16, second build): every check of the sign-off command that
+  had ended when this README was written passes except `routing`
+  (`tool:` row): slack, clocks, electrical, placement, grid, structure,
+  crossings, constraints, antenna, `rtl`, `equiv`, LVS, power, IR drop,
+  macros, gate-level simulation of every bench run on both netlists,
+  coverage and mutants. Its `drc` check had not ended.
+- Timing with the metal fill: each endpoint's slack with the fill taken as
+  grounded metal is at least zero at both levels, in every mode, setup at
+  the slow corner and hold at the fast (`make fill-signoff`: partition
+  +0.201 and +0.058 ns, top +0.246 and +0.052 ns), and in the hand-off's
+  own timing sessions, which read the filled extraction (partition +0.040
+  and +0.030 ns, chip +0.032 and +0.030 ns). The fill keeps 2.5 um from the
+  wires of every net under 1.2 ns of setup slack.
+- Views: one set of partition Liberty views, each written in a session of
+  its own with its corner's RC, is read by the top's flow, the top's
+  sign-off configuration and the hand-off (the manifest gives their
+  checksums against both).
+- Hand-off constraints: every SDC of the package, of both levels and every
+  mode and corner, reads in a plain OpenSTA session with the package's
+  netlist and Liberty files and the kit's, with no error and no unmatched
+  object; the hand-off check runs that reading.
+- Rebuilds: two builds of run r16, the second on another machine from an
+  empty build folder, gave byte-identical GDS at both levels.
 - Own checks on the routed levels: scan shift through all eight chains, the
   four-state reset simulation, flat timing, flat utilization, the floorplan
   check of both levels, current densities of both grids and the supply
   pads, the partition held shape for shape in the chip's GDS, and the pad
   list against the design (`make pad-list`).
-- Hand-off: `make handoff` builds the views, timing and IR reports, scan
-  description and manifest; the documents above. Its own timing sessions,
-  with the kit's standard-cell Liberty, find no failing endpoint in any mode
-  or corner at either level (run r15; in run r14 one hold path of mode
-  `shift` failed there by 0.2 ps, and the hold ECO's shift pass mended it).
 
 Open (each in `signoff/pending` where the sign-off command or an own check
 reports it):
@@ -130,23 +192,30 @@ reports it):
 - Top `routing`: the check counts the 41 signal pads' bond-pad terminals on
   TopMetal2 as nets above Metal5. This is listed as a fault of the command
   (`tool:`); the floorplan check stands in and finds no signal wire above
-  Metal5. It was tried again on the r12 to r15 layouts, with the same
+  Metal5. It was tried again on the r12 to r16 layouts, with the same
   result.
-- Metal fill in timing: the extraction leaves the fill out. Taken as
-  grounded metal (an upper bound), with each endpoint's loss taken off its
-  sign-off slack (`make fill-signoff`, run r14), one partition endpoint
-  (`u_engine/link1_enable_reg`) reads -0.004 ns at the slow corner, and
-  +0.028 ns is the partition's worst with half of the change (estimates).
-  The top keeps +0.0175 ns (run r15). The partition was not rebuilt with
-  a setup margin for fill.
-- Strict antenna deck (own check): 48 markers on 12 gates, all SRAM pins
-  inside the partition, at cumulative ratios of 200.7 to 207.6 against 200
-  (runs r12 to r15). No top-level net is marked. The sign-off
-  `antenna` check and the kit's own deck pass every net.
+- Top `drc` on the layout of release 1.1 (every rule, the fill's window
+  densities among them): the sign-off run's check had not ended when this
+  README was written. Release 1.0's top passed every rule.
+- The top's release run was not run on the layouts of release 1.1.
+- Partition release run on the second build: SIGNOFF FAIL on `mutants`
+  in three runs (below); the first build's release run said SIGNOFF PASS.
+- Partition `mutants`: 26 of 30 caught (86.7% against 85%) with four
+  survivors (mutants 2, 18, 22 and 25) and one equivalent mutant whose
+  proof ends near the check's CPU allowance on this machine's 2.0 GHz
+  cores. Where it runs out, under load, the check reads 83.3% and fails
+  (two sign-off runs and three release runs of run r16). The bench has not been
+  given a test that catches one of the four survivors.
+- Strict antenna deck (own check): 20 markers on two gates at the top, the
+  data inputs `u_tb2` `A_DIN[36]` and `u_tb3` `A_DIN[19]` of two
+  tile-buffer SRAMs, at a cumulative ratio of 206.84 against 200 (run r16,
+  first build). The partition is clean; its 12 pins of runs r12 to r15
+  now carry diodes. The sign-off `antenna` check and the kit's own deck
+  pass every net.
 - Ball identifiers: the board's ball map is not among the design's inputs,
   so `doc/pads.rst` ties each pad to the board's pin order only.
 - The customer's estimate of about 31,000 cells is exceeded (59,841
-  synthesized standard cells); the locked size limits are met.
+  synthesized standard cells in run r11); the locked size limits are met.
 
 ## Building, sign-off and hand-off
 
@@ -157,12 +226,12 @@ Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | The CI test command (about 15 minutes on this machine): model and unit tests, the own scripts' tests (pad list, hand-off, fill effect and the rest), the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants` checks at both levels, the flow through global placement of the partition with its checks, and `signoff run --early` at both levels |
-| `make signoff` | Both levels to GDS, the sign-off command in full at each, and the own checks (scan shift, four-state reset, flat timing, current density, utilization, partition in the chip's GDS, floorplan, strict antenna); about three and a half hours from an empty build folder (run r14: the partition's layout 19 minutes, then `make signoff` 3 hours 12 minutes) |
-| `make signoff-release` | After `make signoff`: `signoff run --release` at both levels, one after the other (a top run needs about 16 GB, so two side by side do not fit this machine); a little over an hour on this machine (run r14: the top's run alone 49 minutes) |
-| `make handoff` | After `make signoff`: into `build/handoff/LEVEL/` the GDS (the chip's with seal ring and fill), LEF, Liberty and SPEF of each corner, netlist, SDC of each mode, timing summaries and the ten worst paths of each mode and corner, IR drop of each rail with its map, the scan description, and `build/handoff/MANIFEST.txt` with checksums and the commit; `make handoff-rst` writes the tables of `doc/reports.rst` |
+| `make signoff` | Both levels to GDS, the sign-off command in full at each, and the own checks (scan shift, four-state reset, flat timing, current density, utilization, partition in the chip's GDS, floorplan, strict antenna, fill effect and fill-signoff of both levels); about three and a half hours from an empty build folder on 3 GHz-class cores (run r14), and longer on 2.0 GHz cores: in run r16 the partition's layout took 51 minutes, the top's 1 hour 55 minutes and its GDS 11 minutes, and the top's sign-off run over two hours |
+| `make signoff-release` | After `make signoff`: `signoff run --release` at both levels, one after the other (a top run needs about 16 GB, so two side by side do not fit this machine); a little over an hour in run r14 (the top's run alone 49 minutes) |
+| `make handoff` | After `make signoff`: into `build/handoff/LEVEL/` the GDS (the chip's with seal ring and fill), LEF, Liberty and SPEF of each corner, netlist, the resolved SDC of each mode and corner, timing summaries and the ten worst paths of each mode and corner (read with the metal fill in the extraction), IR drop of each rail with its map, the scan description, and `build/handoff/MANIFEST.txt` with checksums and the commit; its check reads every SDC in a plain OpenSTA session; `make handoff-rst` writes the tables of `doc/reports.rst` |
 | `make pad-list` | `doc/pads.rst` from the final database, checked against the design |
 | `make fill-effect LEVEL=...` | Slack and clock slew of every mode and corner with and without the metal fill in the extraction |
-| `make fill-signoff LEVEL=... FILL_SIGNOFF_FOLDERS=...` | After `make fill-effect` and `make signoff`: each endpoint's loss with fill taken off its slack in the sign-off run (mode `func`, slow corner) |
+| `make fill-signoff LEVEL=... FILL_SIGNOFF_FOLDERS=...` | After `make fill-effect` and the level's sign-off run: each endpoint's change with fill added to its slack in the sign-off run, every mode, setup at the slow corner and hold at the fast; fails below zero |
 | `make unit-cells` | The cells of each unit, as in the Design Specification, section 2.4 |
 | `make flow-final-LEVEL`, `make gds-LEVEL` | One level to its routed database (the top's through the hold ECO, in mode `func` and then `shift`), netlist, DEF and SPEF, or to GDS |
 | `make flow-abstract` | The partition's LEF and one Liberty view per corner, each from a session with that corner alone |
