@@ -79,7 +79,8 @@
       "+test=resets",
       "+test=backpressure",
       "+test=errors",
-      "+test=restart_history"
+      "+test=restart_history",
+      "+test=match_limit"
     ]
   },
   "spec": "doc/interface.rst",

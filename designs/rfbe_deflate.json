@@ -72,7 +72,8 @@
       "+test=resets",
       "+test=backpressure",
       "+test=errors",
-      "+test=restart_history"
+      "+test=restart_history",
+      "+test=match_limit"
     ]
   },
   "spec": "doc/plan.rst",

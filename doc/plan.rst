@@ -618,6 +618,17 @@ output FIFO never fills, so nothing is subtracted. Hextile must meet 4,096
 cycles on every tile, and ZRLE at chain depth 4 must meet 6,144 cycles on the
 mean of the desktop workload.
 
+The bench checks both limits, and also holds the encoders to their schedule:
+the workload's ``BUSY_CYCLES`` with the port drained must equal those of the
+RTL frozen at release 1.0 (Hextile 32,534 and ZRLE 121,475 core cycles for the
+24 tiles), and so must those of the two tiles of run ``match_limit`` (38,280
+at chain depth 8). Each copy of a 258-byte segment in those tiles matches the
+copy before it up to the limit, with older copies still in its chain, so a
+walk that went on after reaching the limit, or a window word read late, costs
+cycles while the bytes stay the same. The counts were read by the bench on
+Verilator from random, all-ones and zero starts, which gave the same counts;
+the run ``+busy_report`` prints them instead of checking them.
+
 The ports set their own limits. At 100 MHz the video port delivers one tile
 every 4,096 video cycles, which is 4,836 core cycles (40.96 us over 8.47 ns).
 The stream port carries 100 MB/s, 0.85 bytes per core cycle, so a raw

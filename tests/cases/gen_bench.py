@@ -267,6 +267,68 @@ def history_tiles(rng, depth=2):
     raise SystemExit("no draw of the history tiles has the intended parse")
 
 
+def limit_attempt(rng, base, copies, tail):
+    """One draw of a limit tile, or None where the model shows another parse."""
+    segment = [rng.randrange(256) for _ in range(258)]
+    data = bytearray([0] + [rng.randrange(256) for _ in range(2 * SIZE * SIZE)])
+    # copies of the segment at stream positions 2 mod 8, about 420 bytes apart, each followed
+    # by a byte of its own; the last one runs into the tile's end, tail bytes before it
+    starts = []
+    index = 40
+    for _ in range(copies):
+        while (base + index) % 8 != 2:
+            index += 1
+        starts.append(index)
+        index += 420
+    starts.append(len(data) - tail)
+    for start in starts:
+        for i, value in enumerate(segment):
+            if start + i < len(data):
+                data[start + i] = value
+        if start + 258 < len(data):
+            data[start + 258] = rng.randrange(256)
+    if any(data[a + 258] == data[b + 258] for a in starts for b in starts
+           if a < b and b + 258 < len(data)):
+        return None
+    try:
+        pixels = raw_zrle_pixels(data)
+    except SystemExit:
+        return None
+    return pixels, [base + start for start in starts], len(data) - starts[-1]
+
+
+def limit_tiles(rng, depth=8):
+    """Two raw tiles of one stream, each holding copies of one 258-byte segment at stream
+    positions 2 mod 8, so that every copy after the first matches the last one for exactly
+    258 bytes, the byte after differing, with the older copies behind it in the chain. The
+    last chunk of each such match is four bytes at the start of a word, and the walk ends
+    there. The last copy of each tile lies tail bytes before the tile's end, 2 mod 8, so that its
+    match with the copy before it is cut by the end, again four bytes into a word."""
+    for _ in range(1000):
+        first = limit_attempt(rng, 0, 18, 162)
+        if not first:
+            continue
+        second = limit_attempt(rng, SIZE * SIZE * 2 + 1, 18, 90)
+        if not second:
+            continue
+        stream = rfbe.DeflateStream()
+        found = {}
+        base = 0
+        for pixels in (first[0], second[0]):
+            data = rfbe.zrle_tile(pixels, PALETTE_ENTRIES)
+            stream.compress_tile(data, depth)
+            found.update(matches(stream.tokens, base))
+            base += len(data)
+        wanted = {}
+        for _, starts, last in (first, second):
+            for previous, start in zip(starts, starts[1:-1]):
+                wanted[start] = (258, start - previous)
+            wanted[starts[-1]] = (last, starts[-1] - starts[-2])
+        if all(found.get(at) == token for at, token in wanted.items()):
+            return first[0], second[0]
+    raise SystemExit("no draw of the limit tiles has the intended parse")
+
+
 def workload_tiles():
     pixels = read_hex(WORKLOAD, 4)
     return [pixels[start:start + SIZE * SIZE] for start in range(0, len(pixels), SIZE * SIZE)]
@@ -278,6 +340,7 @@ def build_library():
     desktop = workload_tiles()
     match_first, match_second = match_pair(random.Random(SEED + 1))
     history_old, history_runs, history_raw = history_tiles(random.Random(SEED + 2))
+    limit_first, limit_second = limit_tiles(random.Random(SEED + 3))
     return [
         ("solid",         from_function(lambda x, y: SIXTEEN[7])),
         ("diagonal16",    from_function(diagonal16)),
@@ -303,6 +366,8 @@ def build_library():
         ("history_old",   history_old),
         ("history_runs",  history_runs),
         ("history_raw",   history_raw),
+        ("limit_first",   limit_first),
+        ("limit_second",  limit_second),
     ]
 
 
@@ -318,6 +383,7 @@ GROUPS = [
     ("backpressure",   [7, 11, 5, 8, 12, 5, 14, 6], [8, 8, 8, 3, 3, 3, 3, 3], True),
     ("restart",        [17, 6, 18, 6, 19, 20],     [1, 1, 1, 1, 1, 1],        True),
     ("history",        [21, 22, 23],               [2, 2, 2],                 True),
+    ("limit",          [24, 25],                   [8, 8],                    False),
 ]
 
 
