@@ -116,13 +116,13 @@ Results
    Hand-off sessions with fill, partition    -0.169 ns setup            setup +0.040, hold +0.030 ns
    Hand-off sessions with fill, top          -0.128 ns setup            setup +0.032, hold +0.030 ns
    Clock-pin slew, typical, partition        126.08 ps                  136.11 ps
+   Clock-pin slew, typical, top              not recorded here          85.02 ps
    Power, workload at port rate              partition 26.21 mW,        partition 26.18 mW,
                                              chip 63.63 mW              chip 63.90 mW (estimate)
    Static IR drop                            partition 0.044%,          partition 0.043%,
                                              top VDD 0.63%              top VDD 0.63% (7.55 mV),
                                                                         VSS 0.35%
-   DRC (sign-off ``drc``)                    both levels pass           partition passes;
-                                                                        top not ended
+   DRC (sign-off ``drc``)                    both levels pass           both levels pass
    Flow, final database                      partition +0.063 / +0.012, partition +0.104 / +0.021,
                                              top +0.373 / +0.031 ns     top +0.064 / +0.007 ns
    ========================================= ========================== ==========================
@@ -159,35 +159,10 @@ share): the top's worst setup goes from +0.0641 to +0.0315 ns on
 +0.0065 to +0.0298 ns, and the clock-pin slew at the typical corner from
 87.25 to 96.65 ps. ``vi_ready`` loses the most, 0.104 ns (to +0.262 ns).
 
-The top's sign-off run (``signoff run --record``, second build) had not
-ended when this record was written, after more than two hours on the
-2.0 GHz cores: its ``drc`` check was still running. Every other check had
-reported, and all passed but ``routing``:
-
-::
-
-   PASS  slack        60 of 60 items passed, 265 s
-   PASS  clocks       27 of 27 items passed, 461 s
-   OPEN  routing      5 of 6 items passed, 1019 s
-           fail top_layer: 41 nets above Metal5: clk on TopMetal2 at
-           2512.000 1817.000 um, ...
-   PASS  gatesim      16 of 16 items passed, 2304 s
-   PASS  power        6 of 6 items passed, 2328 s
-   PASS  ir           2 of 2 items passed, 2475 s
-   PASS  mutants      2 of 2 items passed, 2722 s
-   PASS  lvs          25 of 25 items passed, 2943 s
-   PASS  rtl          7 of 7 items passed, 2957 s
-
-Its slack, power and IR figures above are read from the reports of those
-checks in the run's folder (``timing/MODE/CORNER/sta.tsv``, the power
-check's instance table, ``ir/VDD.log`` and ``ir/VSS.log``). The top's
-release run was not run.
-
-The partition's release run (``signoff run --release``) said SIGNOFF PASS
-(29 checks) on the first build. On the second build it ran three times
-beside the top's sign-off run, and each said SIGNOFF FAIL on ``mutants``
-(83.3%) for the reason given under Builds; the first of the three also
-failed ``record``, as its checkout still held release 1.0's record.
+The top's first sign-off run on the second build had not ended after more
+than two hours beside the partition's runs, with ``drc`` still running, and
+a second one was stopped when the machine ran short of memory beside the
+top's release run; the runs that count are listed under Release runs.
 
 ``make handoff`` (commit 84a0318, tree clean) passed its check with 72
 files. Its timing sessions read the extraction with the chip's fill:
@@ -204,9 +179,96 @@ The own checks of ``make signoff`` pass: scan shift 8 of 8 chains, the
 four-state reset 12 of 12, flat timing, flat utilization (53.24%), the
 partition in the chip's GDS, the floorplan of both levels, current density
 (top Metal1 15.7%, supply pads at most 11.5% of their joint's limit) and
-fill-signoff of both levels. The strict antenna deck was started on the
-second build's GDS but not run to its end; its result on the first
-build's byte-identical GDS is given under Open.
+fill-signoff of both levels. The strict antenna deck, run to its end on the
+second build's GDS at commit b81d845 (``make strict-antenna``), gives
+``31 rules, 20 markers on rfbe_chip``, as on the first build (see Open).
+
+Release runs
+------------
+
+In CI at commit 6600c8f the partition's ``mutants`` check failed at 83.3%
+(25 of 30): the proof of mutant 20 was again undecided, and mutant 104 of
+the control draw survived as well. Of the four survivors in the main draw,
+mutants 2 and 18 change only the engine's cycle schedule: 2 delays a window
+refill near a tile's end, and 18 lets the walk go on after a four-byte last
+chunk has reached the match limit (the byte after the limit differs). Mutant
+104 (control) lets every walk go on after reaching the limit. None of them
+changes a byte, and the bench read bytes and the capacity limits alone.
+
+Commit b81d845 holds the encoders to their schedule. The workload's
+``BUSY_CYCLES`` with the port drained must equal those of the frozen RTL
+(Hextile 32,534 and ZRLE 121,475 core cycles for 24 tiles; the same from
+zero, all-ones and random starts), the ZRLE mean is held to 6,144 cycles,
+and the new run ``match_limit`` sends two tiles at depth 8 in which each
+copy of a 258-byte segment matches the copy before it up to the limit,
+with older copies still in its chain (38,280 cycles). In the partition's
+release run below, mutant 2 gives 121,499 cycles in the workload, and
+mutants 18 and 104 give 62,484 cycles in ``match_limit``. Mutants 22 and
+25 are not reached from the chip's pins:
+22 sets the BIST fail flag of hist after the run has ended, when the
+registers have already taken the result; 25 forces a register that only
+feeds the next candidate of a walk that has none left. The exact counts
+were seen to fail on those mutants; the 6,144-cycle limit was seen to fail
+once in a copy of the bench with the limit set to 5,000 (``workload ZRLE:
+121475 cycles for 24 tiles, over 5000 a tile``).
+
+With that bench, at commit b81d845 on the second build (the layouts and
+GDS of run r16 unchanged), beside no other run unless stated:
+
+::
+
+   partition, signoff run --only lock,design,bench,coverage,mutants -j 4
+     PASS  mutants      2 of 2 items passed, 354 s
+       note: survivor 20 (all): ... u_engine.choice_valid is never reset
+       note: survivor 22 (all): ... u_bist.fail[0] stuck at 1 ...
+       note: survivor 25 (all): ... u_engine.stage_a_link stuck at 1
+   partition, signoff run --release -j 4 (beside the top's release run)
+     PASS  mutants      2 of 2 items passed, 2685 s
+       90 % (at least 85), 27 of 30 caught; control 100 %, 20 of 20 caught
+     SIGNOFF PASS rfbe_deflate: 29 passed; not applicable: frozen   (45 minutes)
+   top, signoff run --release -j 10 (first, before the top's record)
+     FAIL  routing      5 of 6 items passed
+     PASS  mutants      100 % (at least 85), 30 of 30 caught; control 80 %, 16 of 20
+     PASS  drc          3 of 3 items passed, 4197 s  (591 KLayout rules, density)
+     FAIL  record       23 of 24 items passed
+       fail excepted_endpoints: 2618, recorded as 2604 (within 0.02)
+     SIGNOFF FAIL rfbe_chip (not signed off): 29 passed; failed: routing, record
+   top, signoff run --record -j 12 (stopped after 1 h 58 min, before its end)
+     every check but drc PASS, routing OPEN
+     drc, the kit's extra rules, part 5: M2.d 345, M3.d 73, M4.d 16 markers
+       (all inside the partition's outline; see below); part 0 not ended
+   top, signoff run --record --only bench,size,placement,routing,slack,
+       exceptions,constrained,power -j 8
+     PASS  size, placement, bench, slack (60 of 60), exceptions, constrained, power
+     OPEN  routing      5 of 6 items passed
+     N/A   record       22 figures were written to runs/signoff.csv, not compared
+   top, signoff run --release -j 12 (second, commit 8762e85; 61 minutes)
+     FAIL  routing      5 of 6 items passed
+     PASS  drc          3 of 3 items passed, 3613 s
+     PASS  record       24 of 24 items passed
+     SIGNOFF FAIL rfbe_chip (not signed off): 30 passed; failed: routing
+
+The first release run compared the top with release 1.0's record, which
+r16 had moved (2,618 excepted endpoints against 2,604). The sign-off run
+without ``--release`` runs the kit's extra rules as well, which a release
+of over 10,000 cells leaves out. Their part 5 marked 434 pieces below the
+minimum metal area of 0.144 um2, every one inside the partition's
+outline. The command checks the partition as a black box whose drc and
+lvs passed at its own level, and carries only part of its wiring into the
+top's check: its ``drc/checked.gds`` holds no via layer, and in a window of
+300 by 160 um of the partition 3,770 merged Metal2 polygons where the
+chip's GDS holds 5,136. The markers lie on the pieces left (a via's pad
+without the wire that it lands on). Read with KLayout's ``Region`` on the
+chip's GDS, no merged Metal2, Metal3 or Metal4 polygon of the partition is
+below 0.144 um2 except seven Metal2 pieces that join SRAM pins, and the
+partition's own sign-off run gives no marker of these rules on the same
+GDS. This is listed as a fault of the command. Part 0 of the extra rules
+had run 95 minutes without ending when the run was stopped, so that the
+record and the second release run could be run before this release was
+written; a run without ``--release`` holds about 21 GB with its tools, and
+two top runs side by side do not fit the machine. The record was then
+written by a run with ``--only`` on the checks that give the recorded
+figures, and the second release run read it.
 
 Views
 -----
@@ -228,8 +290,16 @@ Open
   second's. The partition is clean.
 - ``routing`` at the top stays a ``tool:`` row: the 41 bond-pad terminals
   on TopMetal2 are counted again as nets above Metal5.
-- The partition's ``mutants`` check passes at 26 of 30 with no margin, and
-  fails when the proof of its equivalent mutant runs out of time.
+- The top's ``drc`` with the kit's extra rules (sign-off run without
+  ``--release`` only): 434 minimum-area markers on pieces of the
+  partition's wiring that the command carries into the top's check, listed
+  as a fault of the command under a key of the project's own (a row on the
+  ``drc`` check would fail the release run, which leaves those rules out);
+  part 0 of those rules did not end. The top's sign-off run without
+  ``--release`` has therefore no verdict on release 1.1.
+- The partition's ``mutants`` check passes at 27 of 30. Mutants 22 and 25
+  are not reached from the chip's pins, and the proof of equivalent mutant
+  20 can run out of its CPU allowance under load.
 
 .. image:: img/r16_rfbe_deflate_routed.png
    :width: 640

@@ -36,35 +36,43 @@ ECO, and the metal fill kept 2.5 um from the wires of every net under
 grounded metal is at least zero at both levels (`make fill-signoff`).
 
 - Partition: the sign-off run (`signoff run --record`) says
-  **SIGNOFF PASS** (28 passed) on both builds. `signoff run --release`
-  said SIGNOFF PASS (29 checks) on the first build; on the second
-  build, three release runs, each beside the top's sign-off run on this
-  machine's 2.0 GHz cores, said SIGNOFF FAIL on `mutants` (83.3%, 25 of
-  30), since the proof of an equivalent mutant ran out of its CPU
-  allowance (see Open). The first of them also failed `record`: its
-  checkout still held release 1.0's record, and r16's was committed before
-  the other two.
-- Top: the sign-off run of the second build (`signoff run --record`)
-  had not ended when this README was written, after more
-  than two hours: 26 of its checks had passed and `routing` was OPEN (its
-  `tool:` row), and `drc` was still running. Its verdict and its record in
-  `runs/signoff.csv` are therefore not part of this release; the top's
-  sign-off figures below come from the reports of its finished checks in
-  the run's folder.
+  **SIGNOFF PASS** (28 passed) on both builds, and `signoff run --release`
+  says **SIGNOFF PASS** (29 passed) on the first build and, at commit
+  b81d845, on the second. Before that commit three release runs of the
+  second build, each beside the top's sign-off run on this machine's
+  2.0 GHz cores, said SIGNOFF FAIL on `mutants` (83.3%, 25 of 30), since
+  the proof of an equivalent mutant ran out of its CPU allowance and the
+  check had no margin; CI failed on the same item. Commit b81d845 holds the
+  encoders to their cycle schedule in the bench and adds the bench run
+  `match_limit`, and the check now catches 27 of 30 (90%) with that proof
+  undecided (`runs/r16_fill_margin.rst`, section Release runs).
+- Top: the release run (`signoff run --release`, commit 8762e85) says
+  SIGNOFF FAIL on `routing` alone (its `tool:` row), as for release 1.0;
+  every other check passes, `drc` with the kit's 591 main rules and its
+  density rules among them (a release of over 10,000 cells leaves the
+  kit's extra rules out). The sign-off run without `--release` (commit
+  b81d845) was stopped before its end to make room for the release run:
+  every check but `drc` had reported and passed, `routing` OPEN aside; in
+  its `drc`, part 5 of the kit's extra rules marked 434 pieces below the
+  minimum metal area, all inside the partition's outline, on fragments of
+  the partition's wiring that the command carries into the top's check
+  (listed in `signoff/pending` as a fault of the command; in the chip's
+  GDS these pieces are parts of larger shapes), and part 0 had not ended
+  after 95 minutes. So the top has no verdict of a whole sign-off run on
+  release 1.1. Its record in `runs/signoff.csv` was written by
+  `signoff run --record --only` on the checks that give the recorded
+  figures.
 - `routing` fails on one item alone, as on every layout since r07 and again
   on r16. It counts the 41 signal pads' bond-pad terminals on TopMetal2 as
   signal nets above Metal5, and is listed as a fault of the sign-off
   command. The floorplan check finds no signal wire above Metal5.
-- The top's release run (`signoff run --release`) was not run on the r16
-  layouts: a top run takes over two hours on this machine, and two top
-  runs do not fit its memory side by side.
 - Own checks, run one by one in the order of `make signoff` from an empty
   build folder: scan shift (8 of 8 chains), four-state reset (12 of 12),
   flat timing, flat utilization, the partition in the chip's GDS, the
   floorplan check of both levels, current density, `fill-effect` and
   `fill-signoff` of both levels pass. The strict antenna deck marks two
-  SRAM data inputs at the top on the first build's GDS (byte-identical),
-  and is listed. `make handoff` passes its check (72 files): its timing
+  SRAM data inputs at the top (20 markers on each build's GDS), and is
+  listed. `make handoff` passes its check (72 files): its timing
   sessions read the extraction with the metal fill and find no failing
   endpoint in any mode or corner at either level.
 
@@ -103,37 +111,40 @@ the top's 1 hour 55 minutes (against 19 and about 60 minutes before).
 ## Targets and results
 
 The layout figures come from run r16 (release 1.1): the sign-off command's
-runs and the own checks of the second build, at commit 4b6b0e4, whose GDS
-is byte-identical to the first build's. Timing is at the slow corner with
+runs and the own checks of the second build, whose GDS is byte-identical to
+the first build's (the partition's sign-off run at commit 4b6b0e4; the top's
+record and both levels' release runs, clocks, coverage, mutants and drc at
+commits b81d845 and 8762e85, which change the bench and the records but no
+layout). Timing is at the slow corner with
 maximum RC and the fast corner with minimum RC, 5% OCV; the sign-off
 command's extraction leaves the metal fill out, and the fill's effect on
 each endpoint is added to its sign-off slack by `make fill-effect` and
 `make fill-signoff`, with the fill taken as grounded metal (an upper bound).
-Bench figures come from the sign-off command's bench check on the same
-commit.
+Bench figures come from the sign-off command's bench check at commit
+b81d845.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock, every mode, every corner, partition | 0 slack | setup +0.266 ns, hold +0.048 ns | `signoff run`, r16 |
 | Core clock and port clocks, every mode, every corner, top | 0 slack | setup +0.279 ns (inside the core; +0.363 ns at `so_data[0]`); hold +0.050 ns | `signoff run` slack, r16 |
 | Timing with the metal fill as grounded metal, every mode (setup slow, hold fast) | 0 slack | partition setup +0.201 ns, hold +0.058 ns; top setup +0.246 ns, hold +0.052 ns | `make fill-signoff`, r16 |
-| Clock-pin slew, typical corner | 150 ps | partition 136.11 ps; top: the `clocks` check passes (27 of 27 items; its figure is written at the end of the run) | `signoff run` clocks, r16 |
-| Port skew of mode `shift`, slow corner | 1.2 ns | the top's `clocks` check passes (1.024 ns in r15) | `signoff run` clocks, r16 |
+| Clock-pin slew, typical corner | 150 ps | partition 136.11 ps; top 85.02 ps | `signoff run` clocks, r16 |
+| Port skew of mode `shift`, slow corner | 1.2 ns | 1.111 ns at the top (`core_clk`) | `signoff run` clocks, r16 |
 | Flat timing across the hierarchy, every mode | 0 slack | setup +0.064 ns, hold +0.007 ns (fast corner) | `make own-flat-timing`, r16 |
 | Hextile capacity, every tile | 4,096 cycles | worst tile 2,445; mean 1,356 | bench |
 | ZRLE capacity at depth 4, desktop workload | 6,144 cycles per tile | 5,062 | bench |
 | Tile interval at the pins, Hextile and ZRLE (10 ns video and stream clocks) | stated, not limited | 5,709 and 7,296 core cycles per tile; the causes are in the Design Specification, section 9.1 | bench, tile trace |
 | BIST, all eight macros | passes, names a stuck bit's macro | passes in 5,137 cycles; 16 injected faults named, on the RTL and on both netlists of each level | bench, gatesim, r16 |
-| Power, workload at port rate | stated | partition 26.18 mW; chip 63.9 mW (estimate: the top's instance table, 37.72 mW, plus the partition's run) | `signoff run` power, r16 |
+| Power, workload at port rate | stated | partition 26.18 mW; chip 63.90 mW (the top's `power` check, typical corner only, so an estimate; its instance table gives the top's own cells and macros 37.72 mW) | `signoff run` power, r16 |
 | Static IR drop, partition, at its block pins | 1.0% | 0.0434% (0.52 mV) | `signoff run`, r16 |
 | Static IR drop, top, fed at the supply pads | 2.0% | 0.63% (7.55 mV) on VDD, 0.35% on VSS | `signoff run` ir, r16 |
 | Grid and supply-pad current density against the technology LEF | 100% of the limit | partition Metal1 17.3%, top Metal1 15.7%; supply pads at most 11.5% of their joint's limit; the pads of each rail carry 14% to 36% of its current | `make own-current-density`, r16 |
 | Die area | 9,520,000 to 9,800,000 um2 | 9,658,050 um2 (5,025 by 1,922 um) | floorplan, r16 |
 | Flat utilization | 53% (52% to 54%) | 53.24% | `make own-utilization`, r16 |
-| Coverage, lines and branches | 90% | partition 100% and 100% (r16); top: the `coverage` check passes (8 of 8 items; 99.85% and 99.53% in r15) | `signoff run` coverage |
-| Mutants | 85% of 30, 70% of 20 in control | partition 86.7% and 95% (r16; 83.3% in two sign-off runs and three release runs of the second build, where one proof ran out of its CPU allowance); top 96.7% and 80% | `signoff run` mutants |
+| Coverage, lines and branches | 90% | partition 100% and 100%; top 99.85% and 99.53% | `signoff run` coverage, r16 |
+| Mutants | 85% of 30, 70% of 20 in control | partition 90% and 100% (27 of 30 with the proof of an equivalent mutant undecided; 83.3% before commit b81d845, in two sign-off runs, three release runs and CI); top 100% and 80% | `signoff run` mutants, r16, commit b81d845 |
 | Scan chains: four, within 5%, shift simulation | every bit through | 8 of 8 chains pass on the routed netlists (3,851 to 3,853 top, 973 partition) | `make scan-shift SCAN_STAGE=final`, r16 |
-| Metal density of the filled chip | Metal2 35% of the die, 25% in every 800 um window | Metal2 35.7% of the die; smallest windows (fill step's own grid) Metal2 28.3%, Metal3 26.4%, Metal4 28.0%, Metal5 29.0%; the top's sign-off `drc` check, which holds the density rules, had not ended when this was written (release 1.0's top passed every rule) | GDS step log, `signoff run` drc, r16 |
+| Metal density of the filled chip | Metal2 35% of the die, 25% in every 800 um window | Metal2 35.7% of the die; smallest windows (fill step's own grid) Metal2 28.3%, Metal3 26.4%, Metal4 28.0%, Metal5 29.0%; the top's sign-off `drc` check, which holds the density rules, passes | GDS step log, `signoff run` drc, r16 |
 | Cells, partition and top (locked size limits, counted without buffers and ties) | 22,000 and 48,000 (size limits; the customer's estimate is about 31,000 cells for the whole chip) | the `size` check passes at both levels; 23,839 synthesized cells in the partition; 31,495 and 58,012 placed cells after layout | `signoff run` size, r16 |
 
 The cells of each unit against the estimate are given in the Design
@@ -149,20 +160,21 @@ Closed:
   stream decoded by Python's zlib).
 - RTL of every unit, frozen at 6d55aa1, with one later change (f96b05a)
   whose reason is the top's `rtl` report of run r10; unit benches (plumbing
-  21 runs, encoder 33, deflate 8). Chip bench: eight runs pass. Release
-  1.1 changes no RTL.
+  21 runs, encoder 33, deflate 8). Chip bench: nine runs pass; the
+  workload and run `match_limit` hold the encoders to the cycle counts of
+  the frozen RTL. Release 1.1 changes no RTL.
 - The outline of 53%: die 5,025 by 1,922 um, south pads at about 122 um.
 - Every north supply pad joined directly to the core ring; the current
   shares of the pads follow their positions, and each pad is held to its
   pin's and joint's DC limit (`make own-current-density`).
 - Partition: SIGNOFF PASS in the sign-off run of both builds of run r16,
-  and in `signoff run --release` on the first build.
-- Top (run r16, second build): every check of the sign-off command that
-  had ended when this README was written passes except `routing`
-  (`tool:` row): slack, clocks, electrical, placement, grid, structure,
-  crossings, constraints, antenna, `rtl`, `equiv`, LVS, power, IR drop,
-  macros, gate-level simulation of every bench run on both netlists,
-  coverage and mutants. Its `drc` check had not ended.
+  and in `signoff run --release` on both (the second at commit b81d845).
+- Top (run r16, second build): SIGNOFF FAIL in the release run with
+  `routing` (`tool:` row) alone failing. Every other check passes: slack,
+  clocks, electrical, placement, grid, structure, crossings, constraints,
+  antenna, `rtl`, `equiv`, LVS, DRC with the main and density rules,
+  power, IR drop, macros, gate-level simulation of every bench run on both
+  netlists, coverage, mutants and the record.
 - Timing with the metal fill: each endpoint's slack with the fill taken as
   grounded metal is at least zero at both levels, in every mode, setup at
   the slow corner and hold at the fast (`make fill-signoff`: partition
@@ -194,22 +206,31 @@ reports it):
   (`tool:`); the floorplan check stands in and finds no signal wire above
   Metal5. It was tried again on the r12 to r16 layouts, with the same
   result.
-- Top `drc` on the layout of release 1.1 (every rule, the fill's window
-  densities among them): the sign-off run's check had not ended when this
-  README was written. Release 1.0's top passed every rule.
-- The top's release run was not run on the layouts of release 1.1.
-- Partition release run on the second build: SIGNOFF FAIL on `mutants`
-  in three runs (below); the first build's release run said SIGNOFF PASS.
-- Partition `mutants`: 26 of 30 caught (86.7% against 85%) with four
-  survivors (mutants 2, 18, 22 and 25) and one equivalent mutant whose
-  proof ends near the check's CPU allowance on this machine's 2.0 GHz
-  cores. Where it runs out, under load, the check reads 83.3% and fails
-  (two sign-off runs and three release runs of run r16). The bench has not been
-  given a test that catches one of the four survivors.
+- Partition `mutants` (passes; weaknesses listed): 27 of 30 caught. Two
+  survivors are not reached from the chip's pins, which are all that the
+  bench drives and reads: mutant 22 sets a BIST fail flag once the run has
+  ended, which only the partition's port shows, after the registers have
+  taken the result; mutant 25 changes a register that is read only where
+  no next candidate is used. The proof of equivalent mutant 20 can run out
+  of its CPU allowance under load, and it then counts as the third
+  survivor.
+- Top `drc` with the kit's extra rules, which only a sign-off run without
+  `--release` runs: 434 minimum-area markers of M2.d, M3.d and M4.d, all
+  inside the partition's outline, on fragments of its wiring that the
+  command carries into the top's check (`tool:`; in `signoff/pending`
+  under a key of the project's own, since a row on the `drc` check would
+  fail the release run, which leaves those rules out). The partition's own
+  run of the same rules on the same GDS gives none, and the own check
+  `make own-block-in-chip` holds that GDS shape for shape in the chip's.
+  Part 0 of those rules at the top did not end within 95 minutes and its
+  result is not known.
+- The top's sign-off run without `--release` has not run to its end on
+  release 1.1 (above).
 - Strict antenna deck (own check): 20 markers on two gates at the top, the
   data inputs `u_tb2` `A_DIN[36]` and `u_tb3` `A_DIN[19]` of two
   tile-buffer SRAMs, at a cumulative ratio of 206.84 against 200 (run r16,
-  first build). The partition is clean; its 12 pins of runs r12 to r15
+  first build; the deck run to its end on the second build's GDS gives the
+  same 20 markers). The partition is clean; its 12 pins of runs r12 to r15
   now carry diodes. The sign-off `antenna` check and the kit's own deck
   pass every net.
 - Ball identifiers: the board's ball map is not among the design's inputs,
@@ -225,9 +246,9 @@ Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The CI test command (about 15 minutes on this machine): model and unit tests, the own scripts' tests (pad list, hand-off, fill effect and the rest), the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants` checks at both levels, the flow through global placement of the partition with its checks, and `signoff run --early` at both levels |
-| `make signoff` | Both levels to GDS, the sign-off command in full at each, and the own checks (scan shift, four-state reset, flat timing, current density, utilization, partition in the chip's GDS, floorplan, strict antenna, fill effect and fill-signoff of both levels); about three and a half hours from an empty build folder on 3 GHz-class cores (run r14), and longer on 2.0 GHz cores: in run r16 the partition's layout took 51 minutes, the top's 1 hour 55 minutes and its GDS 11 minutes, and the top's sign-off run over two hours |
-| `make signoff-release` | After `make signoff`: `signoff run --release` at both levels, one after the other (a top run needs about 16 GB, so two side by side do not fit this machine); a little over an hour in run r14 (the top's run alone 49 minutes) |
+| `bash .ci/run` | The CI test command (about 30 minutes on this machine's 2.0 GHz cores): model and unit tests, the own scripts' tests (pad list, hand-off, fill effect and the rest), the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants` checks at both levels, the flow through global placement of the partition with its checks, and `signoff run --early` at both levels |
+| `make signoff` | Both levels to GDS, the sign-off command in full at each, and the own checks (scan shift, four-state reset, flat timing, current density, utilization, partition in the chip's GDS, floorplan, strict antenna, fill effect and fill-signoff of both levels); about three and a half hours from an empty build folder on 3 GHz-class cores (run r14), and longer on 2.0 GHz cores: in run r16 the partition's layout took 51 minutes, the top's 1 hour 55 minutes and its GDS 11 minutes, and a top sign-off run without `--release`, whose DRC adds the kit's extra rules, over two hours without ending |
+| `make signoff-release` | After `make signoff`: `signoff run --release` at both levels, one after the other (a top run needs about 16 GB, so two side by side do not fit this machine); a little over an hour in run r14 (the top's run alone 49 minutes); in r16 on 2.0 GHz cores 45 minutes for the partition and 61 to 71 minutes for the top |
 | `make handoff` | After `make signoff`: into `build/handoff/LEVEL/` the GDS (the chip's with seal ring and fill), LEF, Liberty and SPEF of each corner, netlist, the resolved SDC of each mode and corner, timing summaries and the ten worst paths of each mode and corner (read with the metal fill in the extraction), IR drop of each rail with its map, the scan description, and `build/handoff/MANIFEST.txt` with checksums and the commit; its check reads every SDC in a plain OpenSTA session; `make handoff-rst` writes the tables of `doc/reports.rst` |
 | `make pad-list` | `doc/pads.rst` from the final database, checked against the design |
 | `make fill-effect LEVEL=...` | Slack and clock slew of every mode and corner with and without the metal fill in the extraction |
