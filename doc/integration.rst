@@ -270,10 +270,9 @@ the Test Procedures.
 Release 1.1 is signed off at the partition (SIGNOFF PASS in its sign-off
 and release runs). At the top every check of the sign-off command passes
 but one, which is held as a fault of the sign-off command, so the top is
-not signed off (SIGNOFF FAIL on that check alone in its release run).
-The top's sign-off run without ``--release``, which adds the kit's extra
-DRC rules, has not run to its end on this release; the markers that those
-rules gave are listed below.
+not signed off (SIGNOFF OPEN on that check alone in its sign-off run,
+which runs the kit's extra DRC rules as well, and SIGNOFF FAIL on it alone
+in its release run).
 Both levels are timed with the metal fill as grounded metal, and no
 endpoint fails with it (section 7). The items still open are listed
 below, each with its figure.
@@ -291,12 +290,6 @@ below, each with its figure.
                                   ``A_DIN[36]``, ``u_tb3`` ``A_DIN[19]``) at a ratio of
                                   206.8 against 200 (the kit's own deck passes). The
                                   partition is clean
-   Top ``drc``, the kit's extra   434 minimum-area markers (M2.d, M3.d, M4.d), all on     r16
-   rules (not run at a release)   pieces of the partition's wiring that the command
-                                  carries into the top's check. In the chip's GDS they
-                                  are parts of larger shapes; the partition's own run
-                                  of these rules passes. Held as a fault of the
-                                  sign-off command
    Partition ``mutants`` check    Passes with 27 of 30 mutants caught (26 needed). Two    r16
                                   survivors are not reached from the chip's pins, and
                                   one equivalent mutant's proof can run out of its CPU

@@ -162,7 +162,9 @@ share): the top's worst setup goes from +0.0641 to +0.0315 ns on
 The top's first sign-off run on the second build had not ended after more
 than two hours beside the partition's runs, with ``drc`` still running, and
 a second one was stopped when the machine ran short of memory beside the
-top's release run; the runs that count are listed under Release runs.
+top's release run; the runs that count are listed under Release runs, where
+the sign-off run at commit faf386d ran to its end (SIGNOFF OPEN on
+``routing`` alone).
 
 ``make handoff`` (commit 84a0318, tree clean) passed its check with 72
 files. Its timing sessions read the extraction with the chip's fill:
@@ -247,28 +249,44 @@ GDS of run r16 unchanged), beside no other run unless stated:
      PASS  drc          3 of 3 items passed, 3613 s
      PASS  record       24 of 24 items passed
      SIGNOFF FAIL rfbe_chip (not signed off): 30 passed; failed: routing
+   top, signoff run --record -j 12 (commit faf386d; 3 h 27 min, beside a
+       CI dry run for 28 minutes and a release run for 41 minutes)
+     OPEN  routing      5 of 6 items passed, 611 s
+     PASS  drc          3 of 3 items passed, 12353 s
+       ran 863 KLayout rules, density
+       note: black boxes, not checked inside: rfbe_deflate (passed in
+             .../signoff/rfbe_deflate/report.json)
+     extra rules, part 0: 0 markers, 11177 s; part 5: 434 markers inside
+       the partition's outline (not counted, see below)
+     N/A   record       22 figures were written to runs/signoff.csv, not
+                        compared (the file is unchanged)
+     SIGNOFF OPEN rfbe_chip (not signed off): 29 passed; open: routing
 
 The first release run compared the top with release 1.0's record, which
 r16 had moved (2,618 excepted endpoints against 2,604). The sign-off run
 without ``--release`` runs the kit's extra rules as well, which a release
-of over 10,000 cells leaves out. Their part 5 marked 434 pieces below the
-minimum metal area of 0.144 um2, every one inside the partition's
-outline. The command checks the partition as a black box whose drc and
-lvs passed at its own level, and carries only part of its wiring into the
-top's check: its ``drc/checked.gds`` holds no via layer, and in a window of
-300 by 160 um of the partition 3,770 merged Metal2 polygons where the
-chip's GDS holds 5,136. The markers lie on the pieces left (a via's pad
-without the wire that it lands on). Read with KLayout's ``Region`` on the
-chip's GDS, no merged Metal2, Metal3 or Metal4 polygon of the partition is
-below 0.144 um2 except seven Metal2 pieces that join SRAM pins, and the
-partition's own sign-off run gives no marker of these rules on the same
-GDS. This is listed as a fault of the command. Part 0 of the extra rules
-had run 95 minutes without ending when the run was stopped, so that the
-record and the second release run could be run before this release was
-written; a run without ``--release`` holds about 21 GB with its tools, and
-two top runs side by side do not fit the machine. The record was then
-written by a run with ``--only`` on the checks that give the recorded
-figures, and the second release run read it.
+of over 10,000 cells leaves out. In the first such run (commit b81d845)
+their part 5 marked 434 pieces below the minimum metal area of 0.144 um2
+(M2.d 345, M3.d 73, M4.d 16), every one inside the partition's outline,
+and part 0 had run 95 minutes without ending when the run was stopped for
+the record and the second release run (a run without ``--release`` holds
+about 21 GB with its tools, and two top runs side by side do not fit the
+machine). The command checks the partition as a black box whose drc and
+lvs passed at its own level, and its ``drc/checked.gds`` keeps the
+partition's metal without vias or devices: at 4488.96, 1473.5 um it holds
+a Metal2 piece of 0.20 by 0.57 um (0.114 um2) where the chip's GDS holds a
+via pad of 0.21 by 0.715 um (0.146 um2) with its Via1 and Via2. Before the
+run had ended, those markers were taken for failures and listed in
+``signoff/pending``, first under a key of the project's own and then
+(commit faf386d) under the ``drc`` check's items. The second run without
+``--release``, at commit faf386d, ran to its end: part 0 gave no marker in
+3 h 6 min, and the check passed with the note that the partition is not
+checked inside, so the markers of part 5 were not counted, and it noted
+that nothing failed under the three rows. They were removed (commit
+cd4082a), and the top's sign-off run says SIGNOFF OPEN on ``routing``
+alone. A third release run, started beside that run's last hour of
+``drc``, was stopped by a memory guard when the machine had 2 GB left; the
+release run after commit cd4082a is below.
 
 Views
 -----
@@ -290,13 +308,6 @@ Open
   second's. The partition is clean.
 - ``routing`` at the top stays a ``tool:`` row: the 41 bond-pad terminals
   on TopMetal2 are counted again as nets above Metal5.
-- The top's ``drc`` with the kit's extra rules (sign-off run without
-  ``--release`` only): 434 minimum-area markers on pieces of the
-  partition's wiring that the command carries into the top's check, listed
-  as a fault of the command under a key of the project's own (a row on the
-  ``drc`` check would fail the release run, which leaves those rules out);
-  part 0 of those rules did not end. The top's sign-off run without
-  ``--release`` has therefore no verdict on release 1.1.
 - The partition's ``mutants`` check passes at 27 of 30. Mutants 22 and 25
   are not reached from the chip's pins, and the proof of equivalent mutant
   20 can run out of its CPU allowance under load.

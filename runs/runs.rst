@@ -62,5 +62,6 @@ router's count after detailed routing).
    r16, b81d845, ``rfbe_deflate``, release run (second build; bench with cycle-count checks: SIGNOFF PASS; ``mutants`` 90%), +0.266, 0, +0.048, 0, 0.522, 0
    r16, 8691448 and 4b6b0e4 (byte-identical GDS), ``rfbe_chip``, routed (flow), +0.064, 0, +0.007, 0, 1.250, 0
    r16, 4b6b0e4, ``rfbe_chip``, sign-off (not ended: 26 checks pass and ``routing`` is OPEN; ``drc`` still running), +0.279, 0, +0.050, 0, 1.250, 0
-   r16, b81d845, ``rfbe_chip``, sign-off (stopped before its end: every check but ``drc`` passes and ``routing`` is OPEN; ``drc``'s extra rules, part 5: 434 minimum-area markers on pieces of the partition's wiring, a fault of the command; part 0 not ended), +0.279, 0, +0.050, 0, 1.250, 0
-   r16, b81d845, ``rfbe_chip``, release run (SIGNOFF FAIL on ``routing`` alone, 30 passed; commit 8762e85), +0.279, 0, +0.050, 0, 1.250, 0
+   r16, b81d845, ``rfbe_chip``, "sign-off (stopped before its end: every check but ``drc`` passes and ``routing`` is OPEN; ``drc``'s extra rules, part 5: 434 minimum-area markers inside the partition's black box, which the check does not count; part 0 not ended)", +0.279, 0, +0.050, 0, 1.250, 0
+   r16, b81d845, ``rfbe_chip``, "release run (SIGNOFF FAIL on ``routing`` alone, 30 passed; commit 8762e85)", +0.279, 0, +0.050, 0, 1.250, 0
+   r16, faf386d, ``rfbe_chip``, "sign-off (SIGNOFF OPEN on ``routing`` alone, 29 passed; ``drc`` with the kit's extra rules passes, 863 rules in 3 h 27 min; the markers inside the partition's black box are not counted)", +0.279, 0, +0.050, 0, 1.250, 0

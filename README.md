@@ -46,22 +46,18 @@ grounded metal is at least zero at both levels (`make fill-signoff`).
   encoders to their cycle schedule in the bench and adds the bench run
   `match_limit`, and the check now catches 27 of 30 (90%) with that proof
   undecided (`runs/r16_fill_margin.rst`, section Release runs).
-- Top: the release run (`signoff run --release`, commit 8762e85) says
-  SIGNOFF FAIL on `routing` alone (its `tool:` row), as for release 1.0;
-  every other check passes, `drc` with the kit's 591 main rules and its
-  density rules among them (a release of over 10,000 cells leaves the
-  kit's extra rules out). The sign-off run without `--release` (commit
-  b81d845) was stopped before its end to make room for the release run:
-  every check but `drc` had reported and passed, `routing` OPEN aside; in
-  its `drc`, part 5 of the kit's extra rules marked 434 pieces below the
-  minimum metal area, all inside the partition's outline, on fragments of
-  the partition's wiring that the command carries into the top's check
-  (listed in `signoff/pending` as a fault of the command; in the chip's
-  GDS these pieces are parts of larger shapes), and part 0 had not ended
-  after 95 minutes. So the top has no verdict of a whole sign-off run on
-  release 1.1. Its record in `runs/signoff.csv` was written by
-  `signoff run --record --only` on the checks that give the recorded
-  figures.
+- Top: the sign-off run (`signoff run --record`, commit faf386d, 3 h 27
+  min) says **SIGNOFF OPEN** with `routing` (its `tool:` row) alone open,
+  29 passed. Its `drc` ran the kit's extra rules as well (863 KLayout rules
+  and the density rules; part 0 of the extra rules alone took 3 h 6 min)
+  and passed. The partition is a black box there, checked at its own level,
+  and the markers that part 5 of the extra rules draws inside its outline
+  (434 pieces below the minimum metal area, M2.d, M3.d and M4.d, where the
+  command's copy of the partition keeps its metal but not its vias) are not
+  counted. The release run (`signoff run --release`, commit 8762e85) says
+  SIGNOFF FAIL on `routing` alone, as for release 1.0; every other check
+  passes, `drc` with the kit's 591 main rules and its density rules among
+  them (a release of over 10,000 cells leaves the kit's extra rules out).
 - `routing` fails on one item alone, as on every layout since r07 and again
   on r16. It counts the 41 signal pads' bond-pad terminals on TopMetal2 as
   signal nets above Metal5, and is listed as a fault of the sign-off
@@ -114,7 +110,8 @@ The layout figures come from run r16 (release 1.1): the sign-off command's
 runs and the own checks of the second build, whose GDS is byte-identical to
 the first build's (the partition's sign-off run at commit 4b6b0e4; the top's
 record and both levels' release runs, clocks, coverage, mutants and drc at
-commits b81d845 and 8762e85, which change the bench and the records but no
+commits b81d845 and 8762e85, and the top's whole sign-off run at commit
+faf386d, which change the bench, the records and the pending list but no
 layout). Timing is at the slow corner with
 maximum RC and the fast corner with minimum RC, 5% OCV; the sign-off
 command's extraction leaves the metal fill out, and the fill's effect on
@@ -169,12 +166,14 @@ Closed:
   pin's and joint's DC limit (`make own-current-density`).
 - Partition: SIGNOFF PASS in the sign-off run of both builds of run r16,
   and in `signoff run --release` on both (the second at commit b81d845).
-- Top (run r16, second build): SIGNOFF FAIL in the release run with
+- Top (run r16, second build): SIGNOFF OPEN in the sign-off run (commit
+  faf386d) and SIGNOFF FAIL in the release run (commit 8762e85), each with
   `routing` (`tool:` row) alone failing. Every other check passes: slack,
   clocks, electrical, placement, grid, structure, crossings, constraints,
-  antenna, `rtl`, `equiv`, LVS, DRC with the main and density rules,
-  power, IR drop, macros, gate-level simulation of every bench run on both
-  netlists, coverage, mutants and the record.
+  antenna, `rtl`, `equiv`, LVS, DRC with the main and density rules (and
+  in the sign-off run the kit's extra rules), power, IR drop, macros,
+  gate-level simulation of every bench run on both netlists, coverage,
+  mutants and the record.
 - Timing with the metal fill: each endpoint's slack with the fill taken as
   grounded metal is at least zero at both levels, in every mode, setup at
   the slow corner and hold at the fast (`make fill-signoff`: partition
@@ -214,18 +213,6 @@ reports it):
   no next candidate is used. The proof of equivalent mutant 20 can run out
   of its CPU allowance under load, and it then counts as the third
   survivor.
-- Top `drc` with the kit's extra rules, which only a sign-off run without
-  `--release` runs: 434 minimum-area markers of M2.d, M3.d and M4.d, all
-  inside the partition's outline, on fragments of its wiring that the
-  command carries into the top's check (`tool:`; in `signoff/pending`
-  under a key of the project's own, since a row on the `drc` check would
-  fail the release run, which leaves those rules out). The partition's own
-  run of the same rules on the same GDS gives none, and the own check
-  `make own-block-in-chip` holds that GDS shape for shape in the chip's.
-  Part 0 of those rules at the top did not end within 95 minutes and its
-  result is not known.
-- The top's sign-off run without `--release` has not run to its end on
-  release 1.1 (above).
 - Strict antenna deck (own check): 20 markers on two gates at the top, the
   data inputs `u_tb2` `A_DIN[36]` and `u_tb3` `A_DIN[19]` of two
   tile-buffer SRAMs, at a cumulative ratio of 206.84 against 200 (run r16,
