@@ -285,8 +285,19 @@ checked inside, so the markers of part 5 were not counted, and it noted
 that nothing failed under the three rows. They were removed (commit
 cd4082a), and the top's sign-off run says SIGNOFF OPEN on ``routing``
 alone. A third release run, started beside that run's last hour of
-``drc``, was stopped by a memory guard when the machine had 2 GB left; the
-release run after commit cd4082a is below.
+``drc``, was stopped by a memory guard when the machine had 2 GB left. The
+release run after commit cd4082a, alone on the machine, reads the pending
+list as committed:
+
+::
+
+   top, signoff run --release -j 12 (commit cd4082a; 67 minutes)
+     FAIL  routing      5 of 6 items passed, 789 s
+     PASS  drc          3 of 3 items passed, 3984 s
+       note: the kit's extra rules were not run: this is a release of over
+             10,000 cells
+     PASS  record       24 of 24 items passed
+     SIGNOFF FAIL rfbe_chip (not signed off): 30 passed; failed: routing
 
 Views
 -----

@@ -65,3 +65,4 @@ router's count after detailed routing).
    r16, b81d845, ``rfbe_chip``, "sign-off (stopped before its end: every check but ``drc`` passes and ``routing`` is OPEN; ``drc``'s extra rules, part 5: 434 minimum-area markers inside the partition's black box, which the check does not count; part 0 not ended)", +0.279, 0, +0.050, 0, 1.250, 0
    r16, b81d845, ``rfbe_chip``, "release run (SIGNOFF FAIL on ``routing`` alone, 30 passed; commit 8762e85)", +0.279, 0, +0.050, 0, 1.250, 0
    r16, faf386d, ``rfbe_chip``, "sign-off (SIGNOFF OPEN on ``routing`` alone, 29 passed; ``drc`` with the kit's extra rules passes, 863 rules in 3 h 27 min; the markers inside the partition's black box are not counted)", +0.279, 0, +0.050, 0, 1.250, 0
+   r16, cd4082a, ``rfbe_chip``, "release run (SIGNOFF FAIL on ``routing`` alone, 30 passed; the pending list without the extra-rule rows)", +0.279, 0, +0.050, 0, 1.250, 0

@@ -54,8 +54,9 @@ grounded metal is at least zero at both levels (`make fill-signoff`).
   and the markers that part 5 of the extra rules draws inside its outline
   (434 pieces below the minimum metal area, M2.d, M3.d and M4.d, where the
   command's copy of the partition keeps its metal but not its vias) are not
-  counted. The release run (`signoff run --release`, commit 8762e85) says
-  SIGNOFF FAIL on `routing` alone, as for release 1.0; every other check
+  counted. The release runs (`signoff run --release`, commits 8762e85 and
+  cd4082a, the second with the pending list as committed) say SIGNOFF FAIL
+  on `routing` alone (30 passed), as for release 1.0; every other check
   passes, `drc` with the kit's 591 main rules and its density rules among
   them (a release of over 10,000 cells leaves the kit's extra rules out).
 - `routing` fails on one item alone, as on every layout since r07 and again
@@ -110,8 +111,8 @@ The layout figures come from run r16 (release 1.1): the sign-off command's
 runs and the own checks of the second build, whose GDS is byte-identical to
 the first build's (the partition's sign-off run at commit 4b6b0e4; the top's
 record and both levels' release runs, clocks, coverage, mutants and drc at
-commits b81d845 and 8762e85, and the top's whole sign-off run at commit
-faf386d, which change the bench, the records and the pending list but no
+commits b81d845, 8762e85 and cd4082a, and the top's whole sign-off run at
+commit faf386d, which change the bench, the records and the pending list but no
 layout). Timing is at the slow corner with
 maximum RC and the fast corner with minimum RC, 5% OCV; the sign-off
 command's extraction leaves the metal fill out, and the fill's effect on
@@ -167,7 +168,8 @@ Closed:
 - Partition: SIGNOFF PASS in the sign-off run of both builds of run r16,
   and in `signoff run --release` on both (the second at commit b81d845).
 - Top (run r16, second build): SIGNOFF OPEN in the sign-off run (commit
-  faf386d) and SIGNOFF FAIL in the release run (commit 8762e85), each with
+  faf386d) and SIGNOFF FAIL in the release runs (commits 8762e85 and
+  cd4082a), each with
   `routing` (`tool:` row) alone failing. Every other check passes: slack,
   clocks, electrical, placement, grid, structure, crossings, constraints,
   antenna, `rtl`, `equiv`, LVS, DRC with the main and density rules (and
