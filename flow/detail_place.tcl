@@ -16,14 +16,16 @@ if {$level_kind ne "top"} {
   buffer_ports -inputs -outputs -buffer_cell $kit_port_buffer
 }
 
+# ---------------------------------------------------------------- spares and ties
+source $flow_dir/spares.tcl
+source $flow_dir/ties.tcl
+
+# The flip-flops stay free, since the tree builder stops on a dont-touch sink
+set_dont_touch [get_cells $spare_cells]
+
 # ---------------------------------------------------------------- repair
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
-foreach tie [list $kit_tie_high $kit_tie_low] {
-  lassign $tie cell port
-  set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
-  repair_tie_fanout -separation 5 $library/$cell/$port
-}
 
 # ---------------------------------------------------------------- legalize
 detailed_placement

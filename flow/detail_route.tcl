@@ -21,7 +21,7 @@ while {[check_antennas -report_file $out/reports/5_2_antenna.rpt] > 0 && $rounds
   incr rounds
   remove_fillers
   repair_antennas [lindex $kit_antenna_cell 0] -iterations 5 -ratio_margin 30
-  filler_placement $kit_fill_cells
+  filler_placement $kit_row_fill
   global_connect
   detailed_route -output_drc $out/reports/5_2_route_drc.rpt -droute_end_iter 64 -verbose 1
 }

@@ -142,7 +142,7 @@ while {[set violations [check_antennas -report_file $out/reports/${to}_antenna.r
   detailed_route -output_drc $out/reports/${to}_drc.rpt -droute_end_iter 64 -verbose 1
 }
 puts "FLOW: antenna rounds after the ECO: $rounds, nets over: $violations"
-filler_placement $kit_fill_cells
+filler_placement $kit_row_fill
 global_connect
 check_placement -verbose
 

@@ -118,10 +118,10 @@ build/$(1)/stamps/global_place.sha: build/$(1)/2_floorplan.odb $$(FLOW_EXTRA_PLA
 build/$(1)/3_1_global_place.odb: build/$(1)/stamps/global_place.sha
 	$$(call flow_run,$(1),3_1_global_place,$$(ENV_$(1)) $(FLOW_OPENROAD) flow/global_place.tcl)
 
-# repair and detailed placement
+# spare cells, shared ties, repair and detailed placement
 build/$(1)/stamps/detail_place.sha: build/$(1)/3_1_global_place.odb FORCE
 	$$(call flow_stamp,build/$(1)/3_1_global_place.odb $$(FLOW_SDC_SET_$(1)) $(FLOW_COMMON) \
-	  flow/detail_place.tcl flow/$(1)/setup.tcl $$(FLOW_EXTRA_PLACE_$(1)),)
+	  flow/detail_place.tcl flow/spares.tcl flow/ties.tcl flow/$(1)/setup.tcl $$(FLOW_EXTRA_PLACE_$(1)),)
 
 build/$(1)/3_place.odb: build/$(1)/stamps/detail_place.sha
 	$$(call flow_run,$(1),3_place,$$(ENV_$(1)) $(FLOW_OPENROAD) flow/detail_place.tcl)

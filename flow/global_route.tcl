@@ -61,6 +61,9 @@ if {$level_kind eq "top"} {
 # link SRAMs share their write data and mask across the loop channel, and
 # the stricter deck read three such nets at 200.71 to 207.56 on Metal4 (runs
 # r12 to r15: A_DIN[9], A_DIN[42] and A_BM[41] of u_link0 and u_link1).
+#
+# At the top, data inputs of one SRAM alone read 206.84 (r16: A_DIN[36] of
+# u_tb2, A_DIN[19] of u_tb3), so every data input gets a diode.
 set sram_inputs [dict create]
 foreach inst [[flow_block] getInsts] {
   if {[[$inst getMaster] getName] in $kit_sram_list} {
@@ -84,8 +87,8 @@ foreach inst [[flow_block] getInsts] {
       continue
     }
     set pin [[$iterm getMTerm] getName]
-    if {![regexp {^A_(BIST_)?(ADDR|REN|WEN|MEN|EN)\M} $pin] &&
-        !([regexp {^A_(BIST_)?(DIN|BM)\[} $pin] && [dict get $sram_inputs [$net getName]] > 1)} {
+    if {![regexp {^A_(BIST_)?(ADDR|REN|WEN|MEN|EN|DIN)\M} $pin] &&
+        !([regexp {^A_(BIST_)?BM\[} $pin] && [dict get $sram_inputs [$net getName]] > 1)} {
       continue
     }
     set box [$iterm getBBox]
@@ -94,7 +97,7 @@ foreach inst [[flow_block] getInsts] {
     place_diode $net [$box xMin] $y sram_diode_[incr diodes]
   }
 }
-puts "FLOW: $diodes antenna diodes at SRAM address and control inputs and at shared data and mask inputs"
+puts "FLOW: $diodes antenna diodes at SRAM address, control and data inputs and at shared mask inputs"
 if {$diodes} {
   global_connect
   detailed_placement
@@ -186,9 +189,9 @@ repair_antennas [lindex $kit_antenna_cell 0] -iterations 5 -ratio_margin 30
 check_antennas -report_file $out/reports/5_1_antenna.rpt
 
 # ---------------------------------------------------------------- fill
-# Fill cells go in ahead of detailed routing, which then keeps clear of
-# them. The kit's decap cells stay out.
-filler_placement $kit_fill_cells
+# Decoupling and fill cells go in ahead of detailed routing, which then
+# keeps clear of them
+filler_placement $kit_row_fill
 check_placement -verbose
 global_connect
 

@@ -78,6 +78,11 @@ set kit_row_height   3.78
 set kit_track_pitch  {0.48 0.42}
 set kit_grid         0.005
 set kit_fill_cells   {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+# Free row space takes decoupling cells, and fill only where a gap is
+# narrower than sg13g2_decap_4. The wider fill cells stay out, since the
+# filler placer takes the widest cell first.
+set kit_decap_cells  {sg13g2_decap_8 sg13g2_decap_4}
+set kit_row_fill     {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 set kit_io_fillers   {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
 set kit_antenna_cell {sg13g2_antennanp A}
 set kit_rcx_rules    $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules

@@ -51,7 +51,7 @@ foreach inst [$block getInsts] {
   } elseif {[$master isPad] || [$master isCover]} {
     lappend pad_items [format {{"name": %s, "master": %s, "type": %s, "box": %s}} \
       [json_string [plain [$inst getName]]] [json_string [$master getName]] [json_string $type] [json_box $box]]
-  } elseif {[$master isCore] && ![string match sg13g2_fill* [$master getName]]} {
+  } elseif {[$master isCore] && [$master getType] ne "CORE_SPACER"} {
     set cell_area [expr {$cell_area + [flow_um [$master getWidth]] * [flow_um [$master getHeight]]}]
     incr cell_count
     lappend cells $inst
@@ -288,7 +288,7 @@ foreach inst [$block getInsts] {
     set kind macro
   } elseif {[$master isPad] || [$master isCover]} {
     set kind pad
-  } elseif {[string match sg13g2_fill* [$master getName]]} {
+  } elseif {[$master getType] eq "CORE_SPACER"} {
     continue
   } elseif {[clock_driver $inst]} {
     set kind clock

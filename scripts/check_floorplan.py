@@ -33,10 +33,10 @@ NORTH_EDGE = ["u_core/u_tile_writer/u_tb0/u_macro", "u_core/u_tile_writer/u_tb2/
 SOUTH_BAND = ["u_core/u_tile_writer/u_tb1/u_macro", "u_core/u_tile_writer/u_tb3/u_macro"]
 PARTITION = "u_core/u_deflate"
 
-DIE = {"rfbe_deflate": (1900.0, 780.0), "rfbe_chip": (5025.0, 1922.0)}
-CORE_CHIP = (4345.0, 1242.0)
+DIE = {"rfbe_deflate": (1900.0, 780.0), "rfbe_chip": (4977.0, 1908.0)}
+CORE_CHIP = (4297.0, 1228.0)
 OUTLINE_TOLERANCE = 0.01          # of each side
-SOUTH_PAD_PITCH = (116.0, 128.0)  # um, about 122
+SOUTH_PAD_PITCH = (114.0, 126.0)  # um, about 120
 SOUTH_BAND_HEIGHT = (180.0, 220.0)
 FLUSH = 1.0                       # um from a core edge
 MIN_CHANNEL = 40.0                # um between macros that do not abut

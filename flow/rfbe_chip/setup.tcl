@@ -10,9 +10,10 @@ set scan_enable_net     p2c_scan_en
 set clock_period_ps     8470
 
 # ---------------------------------------------------------------- floorplan
-# Core from 53% flat utilization at 3.5 to 1 on the areas of run r11, inside
-# a 340 um pad ring. Its corners sit on the site and row grid.
-set core_size      {4345 1242}
+# Core from 53% flat utilization at 3.5 to 1 on the areas of release 1.1
+# with shared ties, spare groups and data-input diodes, inside a 340 um pad
+# ring. Its corners sit on the site and row grid.
+set core_size      {4297 1228}
 set pad_ring       340
 set core_x0        [kit_snap $pad_ring $kit_site_width up]
 set core_y0        [kit_snap $pad_ring $kit_row_height up]
@@ -87,6 +88,12 @@ set macro_strap_pitch_m5  20.0
 set macro_strap_width_m5  2.4
 
 # ---------------------------------------------------------------- placement
+# Every cell within 150 um of a spare group's nearest cell
+set spare_distance        150
+set spare_clock_net       p2c_clk
+# Shared ties: the Liberty fanout limit, and a pin box of at most 120 um
+set tie_fanout            8
+set tie_span              120
 set place_density         0.45
 set scan_chains           4
 set scan_in_pins {

@@ -67,6 +67,12 @@ set macro_strap_pitch_m5  20.0
 set macro_strap_width_m5  2.4
 
 # ---------------------------------------------------------------- placement
+# Every cell within 150 um of a spare group's nearest cell
+set spare_distance        150
+set spare_clock_net       clk
+# Shared ties: the Liberty fanout limit, and a pin box of at most 120 um
+set tie_fanout            8
+set tie_span              120
 set place_density         0.60
 set scan_chains           4
 set scan_in_pins          {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}
