@@ -37,6 +37,7 @@ handoff:
 	    signoff=$(HANDOFF_SIGNOFF_rfbe_chip); ir=$(HANDOFF_IR_rfbe_chip); fill=$(HANDOFF_FILL_rfbe_chip); \
 	  fi; \
 	  $(HANDOFF_STEP) views  --level $$level --signoff $$signoff; \
+	  $(HANDOFF_STEP) spares --level $$level; \
 	  $(HANDOFF_STEP) timing --level $$level --fill $$fill; \
 	  $(HANDOFF_STEP) scan   --level $$level; \
 	  $(HANDOFF_STEP) ir     --level $$level --ir $$ir --run $(HANDOFF_RUN); \

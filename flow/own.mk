@@ -7,9 +7,9 @@ OWN_OUT             ?= build/own
 OWN_SIGNOFF_CHIP    ?= build/signoff/rfbe_chip
 OWN_SIGNOFF_DEFLATE ?= build/signoff/rfbe_deflate
 
-.PHONY: own own-flat-timing own-current-density own-utilization own-block-in-chip own-test
+.PHONY: own own-flat-timing own-current-density own-utilization own-block-in-chip own-spares own-test
 
-own: own-flat-timing own-current-density own-utilization own-block-in-chip
+own: own-flat-timing own-current-density own-utilization own-block-in-chip own-spares
 
 # ---------------------------------------------------------------- timing
 own-flat-timing:
@@ -39,6 +39,16 @@ own-block-in-chip:
 	mkdir -p $(OWN_OUT)/block_in_chip
 	$(FLOW_KLAYOUT_PYTHON) scripts/block_in_chip.py build/rfbe_chip/final.gds build/rfbe_deflate/final.gds \
 	  rfbe_deflate $(OWN_OUT)/block_in_chip/report.txt
+
+# ---------------------------------------------------------------- spare cells
+# Both levels are checked, and the target fails if either does
+own-spares:
+	@status=0; \
+	$(OWN_PYTHON) scripts/spare_cells.py --odb build/rfbe_deflate/final.odb \
+	  --out $(OWN_OUT)/spares/rfbe_deflate || status=1; \
+	$(OWN_PYTHON) scripts/spare_cells.py --odb build/rfbe_chip/final.odb \
+	  --out $(OWN_OUT)/spares/rfbe_chip || status=1; \
+	exit $$status
 
 # ---------------------------------------------------------------- tests
 own-test:

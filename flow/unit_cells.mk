@@ -20,10 +20,13 @@ $(UNIT_OUT)/%/1_synth_names.v: build/%/1_synth.v
 	cmp $(UNIT_OUT)/$*/1_synth.v build/$*/1_synth.v
 
 # ---------------------------------------------------------------- table
+# The table by kind stops on a netlist and DEF of two runs, and tee must not
+# hide that.
 unit-cells: $(UNIT_OUT)/rfbe_chip/1_synth_names.v $(UNIT_OUT)/rfbe_deflate/1_synth_names.v
-	$(FLOW_PYTHON) scripts/unit_cells.py --estimate 31000 \
+	set -o pipefail; $(FLOW_PYTHON) scripts/unit_cells.py --estimate 31000 \
 	  --synthesis build/rfbe_chip/1_synth.v --synthesis build/rfbe_deflate/1_synth.v \
 	  --names build/rfbe_chip/1_synth.v $(UNIT_OUT)/rfbe_chip/1_synth_names.v \
 	  --names build/rfbe_deflate/1_synth.v $(UNIT_OUT)/rfbe_deflate/1_synth_names.v \
 	  --final build/rfbe_chip/final.v --final build/rfbe_deflate/final.v \
+	  --kinds build/rfbe_chip/final.v --kinds build/rfbe_deflate/final.v \
 	  --def build/rfbe_chip/final.def --def build/rfbe_deflate/final.def | tee $(UNIT_OUT)/table.txt

@@ -25,6 +25,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import fill_effect  # noqa: E402
 import handoff_scan  # noqa: E402
+import spare_cells  # noqa: E402
 
 LEVELS = ("rfbe_deflate", "rfbe_chip")
 CORNERS = ("slow", "typ", "fast")
@@ -115,7 +116,8 @@ def expected(level, out):
     """Every file that the handoff of a level must hold."""
     base = Path(out) / level
     files = [base / f"{level}.gds", base / f"{level}.lef", base / f"{level}.v", base / f"{level}_scan.txt",
-             base / "parasitics.txt", base / "timing" / "summary.csv", base / "ir" / "summary.csv"]
+             base / "parasitics.txt", base / "timing" / "summary.csv", base / "ir" / "summary.csv",
+             base / "spare_cells.csv"]
     files += [base / f"{level}_{corner}.{kind}" for corner in CORNERS for kind in ("lib", "spef")]
     files += [base / "timing" / "fill.txt"]
     for mode, _ in modes(level):
@@ -412,6 +414,33 @@ def views(level, out, work, signoff):
         if not undriven:
             raise Failure(f"{log}: no line on the clock drivers")
         say(f"{level} views {corner} {seconds:.0f} s, clock ports taken out of set_driving_cell: {undriven[0] or 'none'}")
+
+
+# ---------------------------------------------------------------- spare cells
+# The package lists the spare cells of the database; their rules are said
+# here and held by make own-spares, so that a broken rule does not stop it.
+def spares(level, out, work):
+    base = Path(out) / level
+    base.mkdir(parents=True, exist_ok=True)
+    facts = work / level / "spares.facts"
+    facts.parent.mkdir(parents=True, exist_ok=True)
+    facts.unlink(missing_ok=True)
+    start = time.time()
+    failures = []
+    spare_cells.write_facts(given(work, level, "final.odb"), facts, failures)
+    found = spare_cells.read_facts(facts, failures) if not failures else None
+    if failures:
+        raise Failure(f"spare cells of {level}: {failures[0]}")
+    if found["design"] != level:
+        raise Failure(f"{facts}: design {found['design']}, not {level}")
+    rows = spare_cells.spare_rows(found)
+    if not rows:
+        raise Failure(f"{level}: no spare cells in {given(work, level, 'final.odb')}")
+    spare_cells.write_list(rows, base / "spare_cells.csv")
+    rules = []
+    spare_cells.check(found, rules)
+    verdict = "PASS" if not rules else f"FAIL on {len(rules)} counts, first: {rules[0]}"
+    say(f"{level} spare cells {time.time() - start:.0f} s: {len(rows)} listed, rules {verdict}")
 
 
 # ---------------------------------------------------------------- timing
@@ -821,6 +850,8 @@ def check(out, levels, work, root):
                 failures.append(f"missing file {path}")
             elif path.stat().st_size == 0:
                 failures.append(f"empty file {path}")
+        if (out / level / "spare_cells.csv").is_file():
+            failures += spare_cells.read_list(out / level / "spare_cells.csv")
         record = out / level / "timing" / "fill.txt"
         folder = re.search(r"^folder (\S+)$", record.read_text(), re.M) if record.is_file() else None
         for path in sorted((out / level / "timing").glob("*_*.txt")):
@@ -960,8 +991,8 @@ def document(path, out):
 # ---------------------------------------------------------------- main
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("step", choices=("snapshot", "views", "timing", "scan", "ir", "manifest", "check", "check-sdc",
-                                         "parse-timing", "rst"))
+    parser.add_argument("step", choices=("snapshot", "views", "spares", "timing", "scan", "ir", "manifest", "check",
+                                         "check-sdc", "parse-timing", "rst"))
     parser.add_argument("--level", choices=LEVELS)
     parser.add_argument("--levels", nargs="*", default=list(LEVELS))
     parser.add_argument("--out", default="build/handoff")
@@ -979,12 +1010,14 @@ def main():
     work = Path(arguments.work).resolve()
     start = time.time()
     try:
-        if arguments.step in ("views", "timing", "scan", "ir", "check-sdc") and not arguments.level:
+        if arguments.step in ("views", "spares", "timing", "scan", "ir", "check-sdc") and not arguments.level:
             raise Failure(f"{arguments.step} needs --level")
         if arguments.step == "snapshot":
             snapshot(arguments.source, work)
         elif arguments.step == "views":
             views(arguments.level, arguments.out, work, arguments.signoff or f"build/signoff/{arguments.level}")
+        elif arguments.step == "spares":
+            spares(arguments.level, arguments.out, work)
         elif arguments.step == "timing":
             if not arguments.fill:
                 raise Failure("timing needs --fill")

@@ -6,8 +6,12 @@
 import argparse
 import collections
 import json
+import os
 import re
 import sys
+from pathlib import Path
+
+from spare_cells import TIES, is_spare
 
 # ---------------------------------------------------------------- units
 # Instance path to the module behind it, longest prefix first
@@ -66,8 +70,15 @@ KINDS = ("flops", "gates", "ties", "bufinv", "hold", "scan", "diodes", "logic")
 # Cells that the flow adds by name, outside any unit's hierarchy
 CLOCK_TREE = re.compile(
     r"^(clkbuf_|clkload|clkdelay_|clkfar_|clksplit_|delaybuf_\d+_|so_clk_out_(delay|driver)|\w+_reg_clock\d)")
+# Clock buffers that flow/rfbe_chip/clock.tcl adds by name. The unit table
+# leaves them to the vote of their loads, the table by kind counts them in
+# the clock tree.
+CLOCK_ADDED = re.compile(r"^(clknear_\d|vi_test_clock\d)")
 HOLD = re.compile(r"^hold\d")
 SCAN = re.compile(r"^scan_lockup")
+
+FINAL_KINDS = ("logic", "clock tree", "tie", "spare", "antenna diode", "decoupling", "fill")
+CELL_LEF = "ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"
 
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO", "p2c"}
 
@@ -193,6 +204,11 @@ def is_physical(cell_type):
                                  "sg13g2_fill", "sg13g2_decap"))
 
 
+def in_clock_tree(cell):
+    clock_driver = cell.kind == "bufinv" and any(net.startswith("clknet_") for net in cell.outputs)
+    return bool(CLOCK_TREE.match(cell.name)) or clock_driver
+
+
 def unit_of_path(level, name):
     for prefix, unit in UNITS[level]:
         if prefix == "" or name == prefix or name.startswith(prefix + "/"):
@@ -240,8 +256,7 @@ def attribute(level, cells, paths=None):
         if is_physical(cell.type) or cell.type.startswith("RM_IHPSG13_") or cell.type in UNITS:
             continue
         cell.kind = kind_of(cell)
-        clock_driver = cell.kind == "bufinv" and any(net.startswith("clknet_") for net in cell.outputs)
-        if CLOCK_TREE.match(cell.name) or clock_driver:
+        if in_clock_tree(cell):
             cell.unit = "clock tree"
         elif paths is not None and cell.name in paths:
             cell.unit = unit_of_path(level, paths[cell.name])
@@ -321,6 +336,79 @@ def read_stat(path, level):
 
     walk(level, "")
     return table
+
+
+# ---------------------------------------------------------------- final cells by kind
+def read_sizes(path):
+    """Cell outlines of the kit's LEF in um2, by macro name."""
+    sizes = {}
+    name = None
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if fields[:1] == ["MACRO"]:
+                name = fields[1]
+            elif name and fields[:1] == ["SIZE"] and fields[2] == "BY":
+                sizes[name] = float(fields[1]) * float(fields[3])
+    return sizes
+
+
+def final_kind(cell):
+    """Kind of a final cell, or None for pads, SRAMs and blocks."""
+    if cell.type.startswith("sg13g2_fill_"):
+        return "fill"
+    if cell.type.startswith("sg13g2_decap_"):
+        return "decoupling"
+    if cell.type == "sg13g2_antennanp":
+        return "antenna diode"
+    if cell.type in TIES:
+        return "tie"
+    if is_spare(cell.name, cell.type):
+        return "spare"
+    if is_physical(cell.type) or cell.type.startswith("RM_IHPSG13_") or cell.type in UNITS:
+        return None
+    cell.kind = kind_of(cell)
+    return "clock tree" if in_clock_tree(cell) or CLOCK_ADDED.match(cell.name) else "logic"
+
+
+# The final netlist leaves the fill cells out, so they are counted in the
+# DEF, which must hold every other cell of the netlist the same number of
+# times.
+def final_kinds(path, components, sizes):
+    level, cells = read_netlist(path)
+    if level not in components:
+        sys.exit(f"unit_cells: no DEF of {level} for its fill cells")
+    listed = collections.Counter(cell.type for cell in cells)
+    for master in sorted(set(listed) | set(components[level])):
+        if not master.startswith("sg13g2_fill_") and listed[master] != components[level][master]:
+            sys.exit(f"unit_cells: {path} holds {listed[master]} {master}, its DEF {components[level][master]}")
+    table = {kind: [0, 0.0] for kind in FINAL_KINDS}
+    for cell in cells + [Cell("", master) for master, number in components[level].items()
+                         if master.startswith("sg13g2_fill_") for _ in range(number)]:
+        kind = final_kind(cell)
+        if kind is None:
+            continue
+        if cell.type not in sizes:
+            sys.exit(f"unit_cells: {cell.type} is not in the kit's cell LEF")
+        table[kind][0] += 1
+        table[kind][1] += sizes[cell.type]
+    return level, table
+
+
+def print_kinds(tables):
+    levels = list(tables)
+    both = {kind: [sum(tables[level][kind][k] for level in levels) for k in (0, 1)] for kind in FINAL_KINDS}
+    columns = {**tables, "both": both}
+    print("# final cells by kind, fill from the DEF, areas from the kit's cell LEF in um2")
+    print(f"{'kind':<16}" + "".join(f"{name:>14}{'um2':>13}" for name in columns))
+    for kind in FINAL_KINDS + ("total",):
+        cells = []
+        for table in columns.values():
+            count = sum(table[name][0] for name in FINAL_KINDS) if kind == "total" else table[kind][0]
+            area = sum(table[name][1] for name in FINAL_KINDS) if kind == "total" else table[kind][1]
+            cells.append(f"{count:>14,}{area:>13,.1f}")
+        print(f"{kind:<16}" + "".join(cells))
+    print()
 
 
 # ---------------------------------------------------------------- output
@@ -403,6 +491,9 @@ def main():
     parser.add_argument("--names", nargs=2, action="append", default=[], metavar=("SYNTH", "NAMED"),
                         help="synthesized netlist of a level and the same design written with -norename")
     parser.add_argument("--estimate", type=int, default=31000, help="estimate for the whole chip")
+    parser.add_argument("--kinds", action="append", default=[], help="final netlist of a level, for the table by kind")
+    parser.add_argument("--lef", type=Path, default=Path(os.environ.get("PDK_ROOT", "/nonexistent")) / CELL_LEF,
+                        help="the kit's cell LEF, for the areas of the table by kind")
     args = parser.parse_args()
 
     names = {}
@@ -411,9 +502,10 @@ def main():
         names[level] = paths
 
     fills = {}
+    components = {}
     for path in args.defs:
-        design, components = read_def_components(path)
-        fills[design] = sum(number for name, number in components.items() if name.startswith("sg13g2_fill"))
+        design, components[design] = read_def_components(path)
+        fills[design] = sum(number for name, number in components[design].items() if name.startswith("sg13g2_fill"))
 
     for path in args.netlists:
         level, cells = read_netlist(path)
@@ -440,6 +532,15 @@ def main():
                 tables[level] = count(level, attribute(level, cells, names.get(level)))
             stages.append(tables)
         print_plan(plan_rows(*stages), args.estimate)
+
+    if args.kinds:
+        if not args.lef.is_file():
+            sys.exit(f"unit_cells: missing file {args.lef}")
+        sizes = read_sizes(args.lef)
+        tables = dict(final_kinds(path, components, sizes) for path in args.kinds)
+        if args.synthesis:
+            print()
+        print_kinds(tables)
 
 
 if __name__ == "__main__":

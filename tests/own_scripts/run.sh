@@ -73,6 +73,9 @@ case_run utilization_good      0 "flat utilization %    84.97" utilization $fact
 case_run utilization_unparsed  1 "unparsed.facts:4: unparsed line" utilization $facts/unparsed.facts $facts/rfbe_deflate.facts
 case_run utilization_missing   1 "FAIL missing file $facts/missing.facts" utilization $facts/rfbe_chip.facts $facts/missing.facts
 
+# ---------------------------------------------------------------- spare cells
+case_run spare_cells           0 "passed, 0 failed" bash tests/cases/spares/run.sh
+
 # ---------------------------------------------------------------- block in chip
 python=${PYTHON_EXE:-python3}
 $python $cases/block_in_chip/gen_layouts.py "$work"
