@@ -31,6 +31,7 @@ bench:
 -include flow/unit_cells.mk
 -include flow/handoff.mk
 -include flow/fill_effect.mk
+-include flow/timing_split.mk
 
 # ---------------------------------------------------------------- continuous integration
 ci:

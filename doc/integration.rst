@@ -324,3 +324,176 @@ Liberty view (``bondpad_70x70``, ``sg13g2_Corner`` and the I/O fillers)
 link as black boxes. The timing reports of the package read the extraction
 with the chip's metal fill as grounded metal. The manifest gives the
 commit and the checksum of every file, each level's GDS among them.
+
+8. Slack in the Timing Views
+============================
+
+The layouts of release 1.1 (run r16) are timed in four views, which read
+the same database and constraints and differ in their Liberty and
+parasitics. The worst setup slack of the top at the slow corner in each view
+is listed below.
+
+.. table:: Worst setup slack of the top in each view (run r16)
+
+   =====================================  ==========  ==============================================
+   View                                   Slack       Liberty and parasitics
+   =====================================  ==========  ==============================================
+   Sign-off command, ``slack`` check      +0.279 ns   The command's own cell Liberty and extraction
+   ``make fill-signoff``                  +0.246 ns   As sign-off, plus the metal fill's change
+   Flow's final database                  +0.064 ns   The kit's Liberty, the flow's extraction
+   ``make handoff``, step ``timing``      +0.032 ns   The kit's Liberty, the extraction with fill
+   =====================================  ==========  ==============================================
+
+Chip integration times the partition and the top with the hand-off's
+views and the kit's current Liberty, so the hand-off figures are the ones
+to integrate against. The difference from the sign-off figures is split
+into its causes below.
+
+8.1 Method
+----------
+
+``make timing-split`` times each level in a chain of sessions, each of which
+changes one input of the one before, from the sign-off setting to the
+hand-off setting. The sessions read the layout database as the sign-off
+command does. The SPEF is read before the SDC and again after it, clocks
+are propagated, and on-chip variation and the recovery, removal and
+clock-gating checks are enabled. The steps are listed below.
+
+.. table:: Steps of the timing split
+
+   ===================  ======================================================================
+   Step                 Input changed
+   ===================  ======================================================================
+   (a) Liberty          The command's standard-cell Liberty (revision 0.1.3, the flow
+                        platform's copy) is replaced by the kit's current one (revision 0.1.4)
+   (b) Extraction       The command's parasitics are replaced by the flow's
+                        ``final_CORNER.spef``
+   (c) Fill             The flow's extraction is replaced by the extraction with the chip's
+                        metal fill of ``make fill-effect``, which gives the hand-off setting
+   (d) Partition view   The partition's Liberty view is replaced by its netlist and its SPEF
+                        with fill, past the hand-off setting
+   Remainder            Hand-off slack less sign-off slack and steps (a) to (c)
+   ===================  ======================================================================
+
+The SRAM, pad and partition views are the same files at sign-off and
+hand-off, so step (a) is the standard-cell revision alone. The command's
+extraction and the flow's are the same file apart from its date, because
+both come from the same database, rules and via resistances. Step (b) is
+therefore zero, and it is timed all the same.
+
+The sign-off command and the hand-off both time the partition by its
+Liberty view, so step (d) is not part of the difference between them. It is
+timed past the hand-off setting, in OpenSTA sessions on the top's final
+netlist with the partition's view against the flat netlists of both levels
+with the partition's SPEF. For the partition's own endpoints, step (d) is
+their slack in the flat chip less their slack in the partition alone. Note
+that OpenSTA times a net that crosses the partition's edge by the top's
+parasitics only. The partition's wire on each of its 99 edge nets is
+therefore joined to the top's net before the flat session. Without the join,
+the top's clock buffer that feeds the partition saw 0.18 pF instead of
+0.39 pF (0.37 pF with the partition's view), and step (d) of the top's
+``u_merge`` endpoints read -0.121 ns instead of -0.014 ns.
+
+The ten worst endpoints of each level are taken by their sign-off slack
+over every mode, each in its worst mode. The sign-off slack comes from the
+command's own session files, the fill-signoff slack from ``make
+fill-signoff``, and the flow and hand-off slack from the fill-effect
+sessions without and with fill. These sessions read the same inputs as the
+flow's final report and the hand-off report, and agree with the worst slack
+of each and with the hand-off report's ten paths of each mode and check.
+The first session of the chain gives the sign-off command's slack and the
+fill session the hand-off slack at every row, so the remainder is zero to
+0.1 ps.
+
+8.2 Results
+-----------
+
+The Liberty revision is the main cause. It takes 0.215 ns from the top's
+worst setup endpoint and 0.15 to 0.23 ns from the partition's ten worst,
+and 0.01 to 0.05 ns from hold. The top's output ports, whose paths run
+mostly through pad cells, lose 0.01 to 0.03 ns. The fill takes a further
+0.01 to 0.10 ns of setup and moves hold by -0.012 to +0.054 ns. The
+partition's view is within 0.02 ns of its netlist at every row.
+
+The partition's ten worst setup endpoints at the slow corner are listed
+below, in ns (run r16, ``make timing-split`` on the release 1.1 build).
+
+.. table:: Setup split of rfbe_deflate, slow corner (run r16)
+
+   =====================================  ====  ========  ============  ==========  ========  ===========  ==============  ========  =============  =========
+   Endpoint                               Mode  Sign-off  Fill-signoff  Flow final  Hand-off  (a) Liberty  (b) Extraction  (c) Fill  (d) Partition  Remainder
+   =====================================  ====  ========  ============  ==========  ========  ===========  ==============  ========  =============  =========
+   u_engine/hist_address[2]_reg/D         func    0.2660        0.2011      0.1043    0.0395      -0.1617         +0.0000   -0.0648        +0.0106    +0.0000
+   u_engine/link1_enable_reg/D            func    0.2843        0.2310      0.1311    0.0778      -0.1532         +0.0000   -0.0534        +0.0106    +0.0000
+   u_engine/link1_write_reg/D             func    0.3200        0.2610      0.1656    0.1066      -0.1544         +0.0000   -0.0590        +0.0106    +0.0000
+   u_engine/hist_address[8]_reg/D         func    0.3776        0.3172      0.2098    0.1493      -0.1679         +0.0000   -0.0604        +0.0106    +0.0000
+   u_engine/choice_reach[0][10]_reg/D     func    0.4035        0.3425      0.1763    0.1153      -0.2272         +0.0000   -0.0610        +0.0000    +0.0000
+   u_engine/thread_span[1][1]_reg/D       func    0.4088        0.3554      0.2603    0.2069      -0.1485         +0.0000   -0.0534        +0.0106    +0.0000
+   u_engine/hist_address[3]_reg/D         func    0.4141        0.3619      0.2530    0.2008      -0.1611         +0.0000   -0.0522        +0.0106    +0.0000
+   u_engine/hist_address[4]_reg/D         func    0.4301        0.3569      0.2681    0.1950      -0.1619         +0.0000   -0.0731        +0.0106    +0.0000
+   u_engine/choice_candidate[0][3]_reg/D  func    0.4547        0.3923      0.2275    0.1651      -0.2272         +0.0000   -0.0623        +0.0000    +0.0000
+   u_engine/entry_old[7][11]_reg/D        func    0.4778        0.3950      0.2867    0.2040      -0.1911         +0.0000   -0.0828        +0.0182    +0.0000
+   =====================================  ====  ========  ============  ==========  ========  ===========  ==============  ========  =============  =========
+
+The partition's ten worst hold endpoints at the fast corner are listed
+below, in ns (run r16).
+
+.. table:: Hold split of rfbe_deflate, fast corner (run r16)
+
+   =========================  ====  ========  ============  ==========  ========  ===========  ==============  ========  =============  =========
+   Endpoint                   Mode  Sign-off  Fill-signoff  Flow final  Hand-off  (a) Liberty  (b) Extraction  (c) Fill  (d) Partition  Remainder
+   =========================  ====  ========  ============  ==========  ========  ===========  ==============  ========  =============  =========
+   u_link1/u_macro/A_BM[34]   func    0.0485        0.0582      0.0206    0.0304      -0.0279         +0.0000   +0.0097        +0.0051    +0.0000
+   u_link1/u_macro/A_DIN[17]  func    0.0501        0.0774      0.0217    0.0490      -0.0285         +0.0000   +0.0273        +0.0051    +0.0000
+   u_link1/u_macro/A_BM[23]   func    0.0521        0.0676      0.0238    0.0393      -0.0283         +0.0000   +0.0155        +0.0051    +0.0000
+   u_link1/u_macro/A_BM[19]   func    0.0521        0.0744      0.0238    0.0461      -0.0283         +0.0000   +0.0223        +0.0051    +0.0000
+   u_hist/u_macro/A_DIN[31]   func    0.0545        0.0792      0.0323    0.0570      -0.0222         +0.0000   +0.0247        +0.0051    +0.0000
+   u_link1/u_macro/A_DIN[23]  func    0.0552        0.0722      0.0269    0.0439      -0.0283         +0.0000   +0.0170        +0.0051    +0.0000
+   u_link1/u_macro/A_BM[36]   func    0.0558        0.0679      0.0285    0.0405      -0.0273         +0.0000   +0.0121        +0.0051    +0.0000
+   u_link1/u_macro/A_BM[37]   func    0.0606        0.0716      0.0326    0.0436      -0.0280         +0.0000   +0.0110        +0.0051    +0.0000
+   u_link1/u_macro/A_DIN[7]   func    0.0626        0.0857      0.0351    0.0582      -0.0275         +0.0000   +0.0231        +0.0051    +0.0000
+   u_link1/u_macro/A_DIN[9]   func    0.0630        0.0828      0.0355    0.0553      -0.0275         +0.0000   +0.0197        +0.0051    +0.0000
+   =========================  ====  ========  ============  ==========  ========  ===========  ==============  ========  =============  =========
+
+The top's ten worst setup endpoints at the slow corner are listed below,
+in ns (run r16).
+
+.. table:: Setup split of rfbe_chip, slow corner (run r16)
+
+   ========================================================  ====  ========  ============  ==========  ========  ===========  ==============  ========  =============  =========
+   Endpoint                                                  Mode  Sign-off  Fill-signoff  Flow final  Hand-off  (a) Liberty  (b) Extraction  (c) Fill  (d) Partition  Remainder
+   ========================================================  ====  ========  ============  ==========  ========  ===========  ==============  ========  =============  =========
+   u_core/u_encoder/u_color/palette[119]_reg/D               func    0.2786        0.2460      0.0641    0.0315      -0.2145         +0.0000   -0.0326        +0.0000    +0.0000
+   u_core/u_encoder/u_color/palette[116]_reg/D               func    0.3483        0.3157      0.1370    0.1044      -0.2113         +0.0000   -0.0326        +0.0000    +0.0000
+   so_data[0]                                                func    0.3631        0.3372      0.3322    0.3063      -0.0310         +0.0000   -0.0259        +0.0000    +0.0000
+   u_core/u_encoder/u_hextile/u_merge/covered[10][14]_reg/D  func    0.3680        0.3230      0.2109    0.1658      -0.1571         +0.0000   -0.0450        +0.0000    +0.0000
+   vi_ready                                                  func    0.3781        0.2737      0.3667    0.2624      -0.0113         +0.0000   -0.1043        +0.0000    +0.0000
+   u_core/u_encoder/u_color/palette[118]_reg/D               func    0.3873        0.3528      0.1847    0.1502      -0.2026         +0.0000   -0.0345        +0.0000    +0.0000
+   u_core/u_encoder/u_hextile/u_merge/list[86]_reg/D         func    0.3979        0.3798      0.2191    0.2010      -0.1788         +0.0000   -0.0181        -0.0136    +0.0000
+   u_core/u_encoder/u_hextile/u_merge/list[134]_reg/D        func    0.4017        0.3894      0.2261    0.2139      -0.1755         +0.0000   -0.0122        -0.0136    +0.0000
+   u_core/u_encoder/u_hextile/u_merge/list[166]_reg/D        func    0.4034        0.3944      0.2275    0.2184      -0.1759         +0.0000   -0.0090        -0.0136    +0.0000
+   u_core/u_encoder/u_hextile/u_merge/list[198]_reg/D        func    0.4074        0.3835      0.2304    0.2066      -0.1770         +0.0000   -0.0238        -0.0136    +0.0000
+   ========================================================  ====  ========  ============  ==========  ========  ===========  ==============  ========  =============  =========
+
+The top's ten worst hold endpoints at the fast corner are listed below,
+in ns (run r16).
+
+.. table:: Hold split of rfbe_chip, fast corner (run r16)
+
+   ==========================================================  =====  ========  ============  ==========  ========  ===========  ==============  ========  =============  =========
+   Endpoint                                                    Mode   Sign-off  Fill-signoff  Flow final  Hand-off  (a) Liberty  (b) Extraction  (c) Fill  (d) Partition  Remainder
+   ==========================================================  =====  ========  ============  ==========  ========  ===========  ==============  ========  =============  =========
+   u_core/u_tile_writer/u_tb2/u_macro/A_DIN[61]                shift    0.0505        0.0668      0.0134    0.0298      -0.0370         +0.0000   +0.0164        +0.0000    +0.0000
+   u_core/u_tile_writer/u_tb0/u_macro/A_BIST_ADDR[6]            func    0.0519        0.1058      0.0065    0.0605      -0.0453         +0.0000   +0.0540        +0.0000    +0.0000
+   u_core/u_encoder/u_hextile/fill_index[56][12]_reg/D         shift    0.0591        0.0515      0.0439    0.0362      -0.0152         +0.0000   -0.0077        +0.0000    +0.0000
+   u_core/u_vin/u_fifo/memory[13][1]_reg/SCD                    func    0.0656        0.0653      0.0454    0.0451      -0.0202         +0.0000   -0.0003        +0.0000    +0.0000
+   u_core/u_encoder/u_hextile/fill_index[56][8]_reg/D          shift    0.0658        0.0542      0.0505    0.0390      -0.0152         +0.0000   -0.0115        +0.0000    +0.0000
+   u_core/u_encoder/u_hextile/u_merge/map_above[3][9]_reg/SCD   func    0.0666        0.0659      0.0397    0.0390      -0.0268         +0.0000   -0.0007        +0.0000    +0.0000
+   u_core/u_encoder/u_hextile/u_merge/row_starts[3]_reg/SCD    shift    0.0694        0.0671      0.0427    0.0404      -0.0267         +0.0000   -0.0023        +0.0000    +0.0000
+   u_core/u_encoder/u_hextile/u_merge/row_starts[5]_reg/SCD    shift    0.0702        0.0666      0.0433    0.0398      -0.0269         +0.0000   -0.0035        +0.0000    +0.0000
+   u_core/u_tile_writer/u_tb0/u_macro/A_BIST_MEN               shift    0.0707        0.0940      0.0597    0.0829      -0.0110         +0.0000   +0.0232        +0.0000    +0.0000
+   u_core/u_encoder/u_hextile/fill_index[57][10]_reg/SCD        func    0.0727        0.0676      0.0430    0.0380      -0.0296         +0.0000   -0.0050        +0.0000    +0.0000
+   ==========================================================  =====  ========  ============  ==========  ========  ===========  ==============  ========  =============  =========
+
+The split covers the ten worst endpoints of each check at its own corner.
+The typical corner and endpoints beyond the ten were not split.

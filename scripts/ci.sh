@@ -49,6 +49,7 @@ step gds_scripts     make --no-print-directory gds-test
 step pad_list        make --no-print-directory pad-list-test
 step handoff_checks  make --no-print-directory handoff-test
 step fill_effect_checks make --no-print-directory fill-effect-test
+step timing_split_checks make --no-print-directory timing-split-test
 
 # ---------------------------------------------------------------- sign-off on the sources
 step signoff_deflate_function signoff_step "$LOGS/signoff_deflate_function.out" \
