@@ -64,6 +64,18 @@ if {$level_kind eq "top"} {
 #
 # At the top, data inputs of one SRAM alone read 206.84 (r16: A_DIN[36] of
 # u_tb2, A_DIN[19] of u_tb3), so every data input gets a diode.
+#
+# Tie nets get none: the tie cell's diffusion protects them, and a diode
+# would count as a load against the tie's fanout limit.
+proc tie_driven {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set sram_inputs [dict create]
 foreach inst [[flow_block] getInsts] {
   if {[[$inst getMaster] getName] in $kit_sram_list} {
@@ -83,7 +95,7 @@ foreach inst [[flow_block] getInsts] {
   set outline [$inst getBBox]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} {
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL" || [tie_driven $net]} {
       continue
     }
     set pin [[$iterm getMTerm] getName]
