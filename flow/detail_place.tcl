@@ -20,7 +20,9 @@ if {$level_kind ne "top"} {
 source $flow_dir/spares.tcl
 source $flow_dir/ties.tcl
 
-# The flip-flops stay free, since the tree builder stops on a dont-touch sink
+# Supplies first, since global_connect passes over a dont-touch cell. The
+# flip-flops stay free, because the tree builder stops on a dont-touch sink.
+global_connect
 set_dont_touch [get_cells $spare_cells]
 
 # ---------------------------------------------------------------- repair
