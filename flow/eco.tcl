@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl : hold repair on the routed database
+# eco.tcl : setup and hold repair on the routed database
 # ============================================================================
 
 source [file dirname [info script]]/common.tcl
@@ -38,14 +38,17 @@ report_worst_slack -min -digits 3
 report_checks -path_delay min -format full_clock_expanded -digits 3
 
 # ---------------------------------------------------------------- repair
-# The margin is at nominal RC. Only new cells move: every placed cell is
-# locked around the legalization.
+# The margins are at nominal RC. Only new and resized cells move: every
+# other placed cell is locked around the legalization.
 set eco_hold_margin 0.03
+set eco_setup_margin [expr {$level_kind eq "top" ? 0.1 : 0.2}]
 set eco_macro_delay_cell sg13g2_dlygate4sd2_1
 set prefix [expr {$mode eq "func" ? "eco_delay" : "eco_${mode}_delay"}]
 set before {}
+set masters {}
 foreach inst [[flow_block] getInsts] {
   dict set before [$inst getName] [$inst getPlacementStatus]
+  dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 remove_fillers
 global_route -start_incremental
@@ -86,11 +89,23 @@ foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_
 puts "FLOW: [llength $delayed] macro inputs delayed"
 report_worst_slack -max -digits 3
 
+# ---------------------------------------------------------------- setup
+# Routing can leave paths short of the setup that repair at global route
+# gave them (-0.029 ns in the partition of r17, a drive-1 gate on 0.09 pF).
+# They are repaired on the extracted wires with eco_setup_margin, which
+# covers the 12% of wire capacitance that sign-off adds at the slow corner
+# and the chip's metal fill (up to 0.10 ns in release 1.1).
+if {$mode eq "func"} {
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_gate_cloning -max_buffer_percent 1
+  report_worst_slack -max -digits 3
+}
+
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 1 -verbose
 
 set added {}
 foreach inst [[flow_block] getInsts] {
-  if {[dict exists $before [$inst getName]]} {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
     }
@@ -106,7 +121,8 @@ foreach inst [[flow_block] getInsts] {
   }
 }
 
-# The router keeps a net's old wires, so every net at a new cell is cleared
+# The router keeps a net's old wires, so every net at a new or resized cell
+# is cleared
 set cleared 0
 foreach inst $added {
   foreach iterm [$inst getITerms] {
@@ -121,7 +137,7 @@ foreach inst $added {
     }
   }
 }
-puts "FLOW: [llength $added] cells added by the ECO, $cleared nets cleared for routing"
+puts "FLOW: [llength $added] cells added or resized by the ECO, $cleared nets cleared for routing"
 global_route -end_incremental
 
 # ---------------------------------------------------------------- route
