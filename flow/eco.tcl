@@ -27,21 +27,32 @@ if {[llength $repair_skip_outputs]} {
 }
 
 # ---------------------------------------------------------------- parasitics
-# Nominal extraction of the routed wires, from a session of its own, for both
-# corners. Sign-off scales its capacitance by 1.12 and 0.88.
-foreach corner {slow fast} {
-  read_spef -corner $corner $out/reports/$from.spef
+# Extraction of the routed wires, from a session of its own. The slow corner
+# reads it at sign-off's maximum RC, its capacitance unit scaled as final.tcl
+# scales it: at nominal RC a long path of the partition read 0.45 ns more
+# setup slack than the final report. The fast corner reads it at nominal RC.
+set handle [open $out/reports/$from.spef]
+set text [read $handle]
+close $handle
+set scaled [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $kit_rc_scale(slow) PF"]
+if {$scaled eq $text} {
+  error "FLOW: $from.spef has no '*C_UNIT 1 PF' line"
 }
+set handle [open $out/reports/${from}_slow.spef w]
+puts -nonewline $handle $scaled
+close $handle
+read_spef -corner slow $out/reports/${from}_slow.spef
+read_spef -corner fast $out/reports/$from.spef
 puts "FLOW: routed database, before the ECO in mode $mode"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_checks -path_delay min -format full_clock_expanded -digits 3
 
 # ---------------------------------------------------------------- repair
-# The margins are at nominal RC. Only new and resized cells move: every
-# other placed cell is locked around the legalization.
+# Only new and resized cells move: every other placed cell is locked around
+# the legalization.
 set eco_hold_margin 0.03
-set eco_setup_margin [expr {$level_kind eq "top" ? 0.1 : 0.2}]
+set eco_setup_margin 0.1
 set eco_macro_delay_cell sg13g2_dlygate4sd2_1
 set prefix [expr {$mode eq "func" ? "eco_delay" : "eco_${mode}_delay"}]
 set before {}
@@ -92,9 +103,8 @@ report_worst_slack -max -digits 3
 # ---------------------------------------------------------------- setup
 # Routing can leave paths short of the setup that repair at global route
 # gave them (-0.029 ns in the partition of r17, a drive-1 gate on 0.09 pF).
-# They are repaired on the extracted wires with eco_setup_margin, which
-# covers the 12% of wire capacitance that sign-off adds at the slow corner
-# and the chip's metal fill (up to 0.10 ns in release 1.1).
+# They are repaired on the extracted wires with a margin for the chip's
+# metal fill, which took up to 0.10 ns in release 1.1.
 if {$mode eq "func"} {
   repair_timing -setup -setup_margin $eco_setup_margin -skip_gate_cloning -max_buffer_percent 1
   report_worst_slack -max -digits 3
