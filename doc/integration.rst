@@ -386,13 +386,17 @@ Liberty view, so step (d) is not part of the difference between them. It is
 timed past the hand-off setting, in OpenSTA sessions on the top's final
 netlist with the partition's view against the flat netlists of both levels
 with the partition's SPEF. For the partition's own endpoints, step (d) is
-their slack in the flat chip less their slack in the partition alone. Note
-that OpenSTA times a net that crosses the partition's edge by the top's
-parasitics only. The partition's wire on each of its 99 edge nets is
-therefore joined to the top's net before the flat session. Without the join,
-the top's clock buffer that feeds the partition saw 0.18 pF instead of
-0.39 pF (0.37 pF with the partition's view), and step (d) of the top's
-``u_merge`` endpoints read -0.121 ns instead of -0.014 ns.
+their slack in the flat chip less their slack in the partition alone. The
+sessions read every SPEF before the SDC and again after it, and the second
+read of the top's SPEF drops the partition's wire from the 99 nets that
+cross its edge. That wire is therefore joined to the top's nets in copies of
+the SPEF files before the flat session. Without the join, the top's clock
+buffer that feeds the partition saw 0.18 pF instead of 0.39 pF (0.37 pF
+with the partition's view), and step (d) of the top's ``u_merge`` endpoints
+read -0.121 ns instead of -0.014 ns. The flat timing check (``make
+own-flat-timing``) reads each SPEF once and keeps that wire: on the release
+1.1 build its clock net into the partition reads 0.30 pF, against 0.12 pF
+with the top's SPEF alone or read again.
 
 The ten worst endpoints of each level are taken by their sign-off slack
 over every mode, each in its worst mode. The sign-off slack comes from the
@@ -497,3 +501,48 @@ in ns (run r16).
 
 The split covers the ten worst endpoints of each check at its own corner.
 The typical corner and endpoints beyond the ten were not split.
+
+9. Spare Cells
+==============
+
+Both levels carry groups of spare cells for fixes in the metal layers after
+tape-out. Every group holds one each of ``sg13g2_inv_1``, ``nand2_1``,
+``nor2_1``, ``and2_1``, ``or2_1``, ``xor2_1``, ``mux2_1``, ``buf_1`` and
+``dfrbpq_1``, side by side in one row, 33.6 um long. The groups lie on a
+staggered grid of 325.44 um by 147.42 um (39 rows), so that every standard
+cell is within 150 um of a group's nearest cell. The groups of each level are
+listed below (run r17, from the placement stage, at which the groups are placed
+FIRM and stay).
+
+.. table:: Spare groups
+
+   ================== ======== ============= ========================= ==========================
+   Level              Groups   Spare cells   Share of standard cells   Layout
+   ================== ======== ============= ========================= ==========================
+   ``rfbe_deflate``   33       297           1.02% of 29,048           31 in a row, 2 stacked
+   ``rfbe_chip``      99       891           1.82% of 48,893 (tree)    99 in a row
+   ================== ======== ============= ========================= ==========================
+
+``make handoff`` lists every spare cell of each level with its cell,
+position and orientation (``LEVEL/spare_cells.csv``), and ``make
+own-spares`` checks the rules above on the final databases. Instance names
+are ``spare_gNNN_KIND``, where NNN numbers the groups of a level from south
+to north and KIND is ``inv``, ``nand2``, ``nor2``, ``and2``, ``or2``,
+``xor2``, ``mux2``, ``buf`` or ``dff``.
+
+Every spare input is tied high, to a shared tie cell (``tie_high_N``). The
+flip-flop's clock pin is on the ungated core clock (``clk`` in the
+partition, ``p2c_clk`` at the top), and its ``D`` and ``RESET_B`` are high.
+Every output is open. A change in the metal layers uses a group as
+follows:
+
+1. Pick the group nearest to the logic that changes, from the spare list.
+2. Cut the spare input's wire to its tie cell, and route the new signal to
+   it. A tie cell whose pins are all taken away is left in place.
+3. Route the spare output to its new loads, after cutting the old driver's
+   wire to them.
+4. For the flip-flop, route ``D`` and, where a reset is needed, ``RESET_B``.
+   Its clock needs no change.
+5. Run the same sign-off on the changed layout, with the base layers
+   compared against the released GDS.
+

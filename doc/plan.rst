@@ -222,6 +222,12 @@ The layout adds 28,767 cells:
 - 511 antenna diodes.
 - 10 lockup latches and their 10 tie cells.
 
+Release 1.2 shares the tie cells (section 7.4). In run r17 the partition
+holds 536 tie cells for its 4,033 tied pins (3,472 tie cells in run r16),
+and the top places 1,753 for 13,059 tied pins (11,376 tie cells in r16),
+2,289 in all. The spare groups add 297 cells to the partition and 891 to
+the top (section 7.3), and every SRAM data input gets a diode.
+
 3. Encodings
 ============
 
@@ -503,56 +509,76 @@ standard cells of both levels and the eight macros over the chip's core,
 without fill cells, and a script of the project's own computes it
 (``make own-utilization``).
 
-The sign-off limits fix the die area at 9,520,000 to 9,800,000 um2, the dies
-of 54% and 52% flat utilization. The earlier die of 4,910 by 1,890 um
-(9,279,900 um2) reached 55.9% in run r11 against the required 53%, so the die
-grows to meet the requirement. The outline is derived from the areas that
-run r11 measured on the frozen RTL, with the clock trees, scan and every
-repair in place. The standard cells
-of both levels take 1.763 mm2 (88,608 cells) and the macros 1.096 mm2 (seven
-512x64 macros of 784.48 by 191.34 um and one 512x16 macro of 236.8 by
-191.34 um), 2.859 mm2 together. The core therefore needs 2.859 / 0.53 =
-5.394 mm2, which at 3.5 to 1 is 4,345 by 1,242 um. On the site (0.48 um)
-and row (3.78 um) grid the core starts at (340.32, 340.20) um and holds 9,052
-sites by 328 rows, 4,344.96 by 1,239.84 um (5.387 mm2), so utilization is
-expected at 53.1%.
+The sign-off limits fix the die area at 9,300,000 to 9,800,000 um2: the die
+of 54% on the cell area with shared tie cells, and that of 52% on the area
+of release 1.1. The 52% to 54% band itself is held by the utilization
+script.
+
+Release 1.1 used a core of 4,345 by 1,242 um, derived from the areas of run
+r11, and reached 53.24%. Release 1.2 shares its tie cells, adds spare groups
+and puts a diode at every SRAM data input, so the outline is derived again
+from the final areas of release 1.1 (run r16) with these changes. The tie
+cells and spare groups are those that the placement scripts of release 1.2
+gave on the global placement of release 1.1, and the diodes are estimated
+at one for each data input of the top's four macros and the partition's
+four. The macros take 1.096
+mm2 (seven 512x64 macros of 784.48 by 191.34 um and one 512x16 macro of
+236.8 by 191.34 um). The standard cells are counted as follows.
+
+.. table:: Standard-cell area for the outline
+
+   ==================================== ============== ==============
+   Item                                 Top (um2)      Partition (um2)
+   ==================================== ============== ==============
+   Release 1.1, run r16                 1,249,951      522,328
+   Tie cells, 11,376 and 3,472 less     -82,562        -25,198
+   Shared tie cells, 1,770 and 536      +12,846        +3,890
+   Spare groups, 98 and 33              +12,447        +4,191
+   Data-input diodes, 256 and 208       +1,393         +1,132
+   Release 1.2                          1,194,075      506,343
+   ==================================== ============== ==============
+
+Cells and macros take 2.796 mm2 together. The core therefore needs 2.796 /
+0.53 = 5.276 mm2, which at 3.5 to 1 is 4,297 by 1,228 um. On the site (0.48
+um) and row (3.78 um) grid the core starts at (340.32, 340.20) um and holds
+8,952 sites by 324 rows, 4,296.96 by 1,224.72 um (5.263 mm2), so utilization
+is expected at 53.1%.
 
 The pad ring takes 340 um on each side: a 70 um seal ring, a 70 um bond pad,
-the 180 um I/O cell and 20 um for the core ring. The die is therefore 5,025
-by 1,922 um (9.658 mm2), from the core before snapping. The snapped core
-leaves 339.72 um to the east edge and 341.96 um to the north edge, and the
-core ring's 17 um fits either way. The south edge holds 36 pads (32 signals and two
-supply pairs) in the 4,385 um between its corner cells, a pitch of about
-122 um for 80 um cells. The north edge holds 17 pads (nine signals and the
-four core supply pairs) at a pitch of about 258 um, and each of the east and
-west edges one I/O supply pair. The pads keep the order of the Interface
-Specification, section 1.1.
+the 180 um I/O cell and 20 um for the core ring. The die is therefore 4,977
+by 1,908 um (9.496 mm2), from the core before snapping. The snapped core
+leaves 339.72 um to the east edge and 343.08 um to the north edge, and the
+core ring's 17 um fits either way. The south edge holds 36 pads (32 signals
+and two supply pairs) in the 4,337 um between its corner cells, a pitch of
+about 120 um for 80 um cells. The north edge holds 17 pads (nine signals
+and the four core supply pairs) at a pitch of about 255 um, and each of the
+east and west edges one I/O supply pair. The pads keep the order of the
+Interface Specification, section 1.1.
 
-The partition holds 0.523 mm2 of standard cells and 0.496 mm2 of macros in
-its own outline of 1,900 by 780 um (1.482 mm2), 68.8% of it used in run r11.
-Its outline and layout are unchanged, and it stays flush with the core's
-north-east corner.
+The partition holds 0.506 mm2 of standard cells and 0.496 mm2 of macros in
+its own outline of 1,900 by 780 um (1.482 mm2), 68.7% of its core used in
+run r17 (69.8% in r16). Its outline is unchanged, and it stays flush with
+the core's north-east corner.
 
 .. table:: Outline and utilization
 
    ============================ ================================================
    Item                         Value
    ============================ ================================================
-   Die                          5,025 by 1,922 um (``die_area_um2`` 9,658,050)
-   Core                         4,344.96 by 1,239.84 um, 5.387 mm2, 3.50 to 1
-   Partition                    1,900 by 780 um, 69.8% of its core used (r16)
-   Standard cells, both levels  1.772 mm2 (89,507 cells in r16, fill left out)
+   Die                          4,977 by 1,908 um (``die_area_um2`` 9,496,116)
+   Core                         4,296.96 by 1,224.72 um, 5.263 mm2, 3.51 to 1
+   Partition                    1,900 by 780 um, 68.7% of its core used (r17)
+   Standard cells, both levels  1.700 mm2 expected (1.772 mm2 in r16)
    Macros                       1.096 mm2 (eight SRAMs)
-   Flat utilization             53.24% in run r16 (53.29% in r13 to r15), 53.1%
-                                expected (55.9% in r11 on the earlier die of 4,910
-                                by 1,890 um)
+   Flat utilization             53.1% expected (53.24% in run r16 on the die of
+                                5,025 by 1,922 um)
    ============================ ================================================
 
 The macro placement of section 7.2 moves with the core's edges. The north
-tile buffers sit at y = 1,388.70 um and the south-band ones 200 um above the
-core's south edge, which leaves a channel of 657 um between them (627 um on
-the earlier die). The partition's west edge lies 776 um east of tb2 (661 um
-before). The core grid keeps its pitch of 75.6 um on TopMetal1 and
+tile buffers sit at y = 1,373.58 um and the south-band ones 200 um above the
+core's south edge, which leaves a channel of 642 um between them (657 um on
+the die of release 1.1). The partition's west edge lies 727 um east of tb2
+(776 um before). The core grid keeps its pitch of 75.6 um on TopMetal1 and
 TopMetal2, and the ring's place relative to the core.
 
 7.2 Placement
@@ -566,9 +592,9 @@ south-east pads.
   launch under the stream pads.
 - The tile buffers fill the west in two columns. tb0 and tb2 sit on the north
   edge (R0, pins south), and tb1 and tb3 on the south band (MX, pins north).
-  The channel of 657 um between them holds the tile writer, colour
+  The channel of 642 um between them holds the tile writer, colour
   analyzer, Hextile merger and ZRLE encoder. A 100 um gap between the columns
-  lets the video path reach the channel, and 776 um of core lie between tb2
+  lets the video path reach the channel, and 727 um of core lie between tb2
   and the partition.
 - The partition takes the north-east, 1,900 by 780 um. Inside it link0
   (R0) and link1 (MX) face each other across the loop channel, so that both
@@ -578,6 +604,87 @@ south-east pads.
   east part of its south edge, above the framer.
 
 Every port of the partition is registered inside it.
+
+7.3 Spare cells
+---------------
+
+Both levels carry groups of spare cells, so that a functional fix after
+tape-out can be made in the metal layers alone. A group holds one of each
+cell below, at the drives that the synthesized logic uses. The flip-flop is
+the non-scan twin of the design's ``sg13g2_sdfrbpq_1``.
+
+.. table:: Cells of a spare group
+
+   ==================== ============ ==================================
+   Cell                 Width (um)   Inputs
+   ==================== ============ ==================================
+   ``sg13g2_inv_1``     1.44         A
+   ``sg13g2_nand2_1``   1.92         A, B
+   ``sg13g2_nor2_1``    1.92         A, B
+   ``sg13g2_and2_1``    2.40         A, B
+   ``sg13g2_or2_1``     2.40         A, B
+   ``sg13g2_xor2_1``    3.84         A, B
+   ``sg13g2_mux2_1``    4.80         A0, A1, S
+   ``sg13g2_buf_1``     1.92         A
+   ``sg13g2_dfrbpq_1``  12.96        D, RESET_B, CLK
+   Group                33.60        127.0 um2
+   ==================== ============ ==================================
+
+Every standard cell must lie within 150 um (Manhattan, centre to centre) of
+the nearest cell of a group, and the spare cells must make up 0.5% to 2% of
+each level's cells. The nine cells of a group stand side by side in one row,
+so their centres span s = 26.40 um, and a group reaches a diamond of radius r
+stretched by s. With r = 149.52 um (150 um less one site, for the site
+grid), such shapes tile the plane about points 2r + s = 325.44 um apart on
+lines r apart, alternate lines offset by half that: a staggered grid. The
+lines run on row centres, so the line pitch is rounded down to 39 rows
+(147.42 um), and each group serves about 0.048 mm2 of rows.
+
+The grid is laid over each level's core after global placement. A point
+over a macro or its halo moves to the nearest row that holds a group, a row
+end that no group then reaches gets another group, and a group whose whole
+area the others reach is dropped. The grid's phase is chosen for the fewest
+groups. The two 32 um channels between the partition's south macros hold no
+group side by side, so there a group is stacked one cell a row. Groups are
+placed FIRM ahead of repair and legalization, so that the logic moves around
+them and their positions stay on the grid. The groups of each level are
+listed in the Integration Notes, section 9.
+
+Every spare input is tied high, to the shared tie cells of the registers
+around it (section 7.4). The flip-flop's clock is taken from the ungated
+core clock (``clk`` in the partition, ``p2c_clk`` at the top), so that a fix
+that uses it needs no clock wiring and the tree is built and balanced with
+it as a load. Its ``RESET_B`` and ``D`` are high, so it loads a 1 at the
+first clock edge and holds it. A tied clock pin would have left an
+unclocked register in every timing mode instead.
+
+7.4 Tie cells
+-------------
+
+The kit's flip-flops all have an asynchronous reset, so a register without
+a reset has its ``RESET_B`` tied high, and the macros' bit-mask and
+``A_DLY`` pins are tied as well. Synthesis ties every constant to one cell.
+After global placement the tied pins are found by query (every pin on the
+net of a tie cell), grouped by value, and split by recursive bisection
+across the longer side of their box. A cut keeps whole groups of eight on
+its first side, so every group but the last of each cut is full. A group
+ends at eight pins whose box has a half perimeter of at most 120 um, and
+gets one tie cell at the median of its pins, which legalization moves to
+the nearest free site.
+
+Eight is the Liberty fanout limit that the ``electrical`` check holds. A
+tie cell has no timing arc, and eight ``RESET_B`` pins of 4.8 fF with about
+150 um of wire (0.16 fF/um) load it with about 62 fF, a fifth of the
+default capacitance limit of 300 fF. The span of 120 um follows from the
+pins' density: the top's 12,900 tied pins stand about 17 um apart over
+about 3.1 mm2 of rows, so eight of them cover about 2,300 um2, a box near
+48 um square with a half perimeter near 100 um. The bound keeps groups full
+where pins thin out, and keeps every tie net short. The bit-mask pins of a
+512x64 macro stand 11.24 um apart along its pin edge, so eight of them span
+79 um and share a tie as well. The spare cells' inputs are
+tied high with the registers' resets, so they fill the registers' groups
+and need no ties of their own. The low pins (132 data inputs at the top,
+none in the partition) form groups of their own.
 
 8. Power
 ========
@@ -600,6 +707,24 @@ added where needed, with vias onto the inner (VSS) ring, so that each VSS pad
 has two or three straps under its own pin (all three of its own over the
 partition, where no strap of the top reaches the ring). Across the east
 and west rows the ring is joined to the pad buses by TopMetal2 straps.
+
+The free row space of both levels holds the kit's decoupling cells
+(``sg13g2_decap_8`` and ``sg13g2_decap_4``), placed ahead of detailed
+routing. Fill cells take only the gaps of one to three sites that no
+decoupling cell fits. Their count and area in the partition's layout of run
+r17 are listed below. The decoupling cells leak 20.7 uW at the typical
+corner (the sign-off ``power`` check's instance table), 71% of the
+partition's leakage and 0.08% of its power.
+
+.. table:: Decoupling and fill cells of the partition (run r17)
+
+   ==================== ========== ============ ==========================
+   Cell                 Count      Area (um2)   Share of the core
+   ==================== ========== ============ ==========================
+   ``sg13g2_decap_8``   23,139     293,880      20.2%
+   ``sg13g2_decap_4``   5,993      43,495       3.0%
+   Fill cells           15,147     40,840       2.8%
+   ==================== ========== ============ ==========================
 
 The static IR-drop limit of 3% per rail (36 mV of 1.2 V) is shared between
 the levels, because their drops add: 2.0% (24 mV) for the top level, from the

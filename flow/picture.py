@@ -67,6 +67,9 @@ def main():
             top.shapes(layer("wire " + group)).insert(kdb.Path([kdb.Point(x0, y0), kdb.Point(x1, y1)], width))
         elif kind == "cell" and tree:
             top.shapes(layer("cell")).insert(box)
+        elif kind == "cell" and name.startswith("spare_g"):
+            # Spare groups are drawn black and 8 um larger, to be seen at the chip's scale
+            top.shapes(layer("spare")).insert(box.enlarged(8 * dbu, 8 * dbu))
         elif kind == "cell":
             top.shapes(layer("cell " + (group or "unnamed"))).insert(box)
         else:
@@ -102,6 +105,8 @@ def main():
                 style(key, color, 0)
     for position, group in enumerate(groups):
         style("cell " + group, colour(groups, group), 0)
+    if "spare" in layers:
+        style("spare", 0x000000, 0)
     if "label" in layers:
         style("label", 0xffffff, 0, 0xffffff)
 
@@ -124,6 +129,8 @@ def main():
         else:
             for position, group in enumerate(groups):
                 handle.write(f"#{colour(groups, group):06x}  {group:40s} {sizes[group]} cells\n")
+            spares = sum(1 for row in rows if row[0] == "cell" and row[2].startswith("spare_g"))
+            handle.write(f"#000000  {'spare cells, drawn 8 um larger':40s} {spares} cells\n")
 
 
 if __name__ == "__main__":

@@ -66,3 +66,7 @@ router's count after detailed routing).
    r16, b81d845, ``rfbe_chip``, "release run (SIGNOFF FAIL on ``routing`` alone, 30 passed; commit 8762e85)", +0.279, 0, +0.050, 0, 1.250, 0
    r16, faf386d, ``rfbe_chip``, "sign-off (SIGNOFF OPEN on ``routing`` alone, 29 passed; ``drc`` with the kit's extra rules passes, 863 rules in 3 h 27 min; the markers inside the partition's black box are not counted)", +0.279, 0, +0.050, 0, 1.250, 0
    r16, cd4082a, ``rfbe_chip``, "release run (SIGNOFF FAIL on ``routing`` alone, 30 passed; the pending list without the extra-rule rows)", +0.279, 0, +0.050, 0, 1.250, 0
+   r17, 68cc13d, ``rfbe_deflate``, "routed (flow; shared ties, spares, decoupling cells; hold ECO only)", -0.029, -0.053, +0.017, 0, 0.506, 0
+   r17, 11959b7, ``rfbe_deflate``, "routed (flow; setup ECO at sign-off's maximum RC)", +0.220, 0, +0.017, 0, 0.506, 0
+   r17, 11959b7, ``rfbe_deflate``, sign-off (SIGNOFF PASS; record written), +0.383, 0, +0.045, 0, 0.506, 0
+   r17, 11959b7, ``rfbe_deflate``, release run (SIGNOFF PASS; 29 passed), +0.383, 0, +0.045, 0, 0.506, 0

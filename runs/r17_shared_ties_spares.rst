@@ -1,0 +1,155 @@
+.. ============================================================================
+.. r17_shared_ties_spares.rst : release 1.2, ties, spares and decaps
+.. ============================================================================
+
+==========================================================================
+Run r17: Release 1.2, Shared Ties, Spare Cells and Decoupling Cells
+==========================================================================
+
+Release 1.1 (run r16) met timing with the metal fill, but its layouts spent
+17% of their final cells on tie cells (14,801 of 89,507, one for every tied
+pin), held no spare cells for a fix after tape-out, filled the free row space
+with fill cells only, and the stricter antenna deck marked two tile-buffer
+SRAM data inputs at the top (``u_tb2`` ``A_DIN[36]`` and ``u_tb3``
+``A_DIN[19]``, 206.84 against 200). Run r17 lays out both levels again with
+these four changed, on a smaller top core for 53% on the new cell area. The
+RTL is unchanged.
+
+Changes
+-------
+
+- Ties: after global placement the tied pins are found by query, grouped by
+  recursive bisection into groups of at most eight pins in a box of at most
+  120 um half perimeter, and each group gets one tie cell at its median
+  (``flow/ties.tcl``, Design Specification, section 7.4).
+- Spare cells: groups of nine cells (inverter, NAND2, NOR2, AND2, OR2,
+  XOR2, MUX2, buffer and flip-flop with reset) on a staggered grid of
+  325.44 by 147.42 um, so that every cell lies within 150 um of a group's
+  nearest cell (``flow/spares.tcl``, section 7.3). Inputs go to the shared
+  high ties, and the flip-flop is clocked from the ungated core clock.
+- Decoupling cells: the filler placer takes ``sg13g2_decap_8`` and
+  ``sg13g2_decap_4`` first, and fill cells only in gaps of one to three
+  sites.
+- Antenna: every SRAM data input gets a diode beside it, and no tie net
+  gets one (commit d7ec3ae).
+- Outline: the top's core is 4,297 by 1,228 um, the die 4,977 by 1,908 um
+  (section 7.1).
+
+Two faults were found on the way and fixed before the layouts recorded
+here. The first partition layout of this run put the SRAM diodes on tie
+nets, since the rule for mask inputs shared by two SRAMs counted the pins of
+a net, and eight mask pins of one macro now share a net: 55 tie nets of the
+partition reached 9 to 16 loads. And ``global_connect`` passes over
+dont-touch cells, so the 264 spare gates of that layout had no supply
+connection, which the sign-off ``grid`` and ``ir`` checks reported (a
+sign-off run on a copy of that layout, which passed every other check but
+``record``).
+
+The first setup repair on the routed database found nothing to repair: it
+read the extraction at nominal RC, where the partition's worst path showed
++0.428 ns against -0.029 ns in the final report at sign-off's maximum RC. The
+ECO's slow corner now reads the extraction with its capacitance scaled by
+1.12, as the final stage and sign-off scale it (commit 11959b7), and it
+resized one gate and swapped the pins of another to bring the path to
++0.177 ns. At the top, ``remove_buffers`` crashed in the router's
+``removeNet`` while it took out 23 chained rebuffer cells, on a net that the
+setup repair had made after the last route. The top now legalizes and
+routes the repair's nets before the removal (commit 91285c5).
+
+Partition
+---------
+
+The partition of commit 11959b7 was built in this machine's build folder
+from synthesis on. Its figures against release 1.1 are listed below.
+
+.. table:: Partition, run r16 against run r17
+
+   ================================== ==================== ====================
+   Figure                             r16 (release 1.1)    r17
+   ================================== ==================== ====================
+   Standard cells (sign-off)          31,495               29,048
+   Tie cells                          3,472                536 (fanout 8 at most)
+   Spare cells                        0                    297 in 33 groups
+   Antenna diodes                     527                  652
+   Decoupling cells                   0                    29,132 (337,375 um2)
+   Fill cells                         not counted          15,147 (40,840 um2)
+   Clock-tree cells                   not counted          1,349
+   Cell area (sign-off)               522,328 um2          505,612 um2
+   Core used                          69.8%                68.7%
+   Sign-off setup, slow corner        +0.266 ns            +0.383 ns
+   Sign-off hold, fast corner         +0.048 ns            +0.045 ns
+   Flow's final report, setup         +0.104 ns            +0.220 ns
+   Power, typical corner              26.18 mW             26.14 mW
+   Leakage                            8.5 uW               29.1 uW
+   IR drop                            0.043%               0.096%
+   Wire length                        1,773,521 um         1,787,403 um
+   ================================== ==================== ====================
+
+The decoupling cells leak 20.7 uW of the 29.1 uW (the ``power`` check's
+instance table, typical corner). The spare cells draw 0.25 mW, most of it
+in the 33 flip-flops' clock pins. IR drop rose from 0.52 to 1.15 mV against
+a limit of 12 mV.
+
+The sign-off run (``signoff run -j 6 --record``) ended as follows::
+
+   PASS  grid         7 of 7 items passed, 107 s
+   PASS  electrical   28 of 28 items passed, 301 s
+   PASS  slack        63 of 63 items passed, 301 s
+   PASS  lvs          11 of 11 items passed, 614 s
+   PASS  ir           2 of 2 items passed, 1907 s
+   PASS  mutants      2 of 2 items passed, 2113 s
+   SIGNOFF PASS rfbe_deflate: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+The routed partition is shown below, its 33 spare groups drawn black and
+8 um larger than they are (two stacked in the channels between the south
+macros).
+
+.. image:: img/r17_rfbe_deflate_routed.png
+   :width: 100%
+
+The release run on the same build (``signoff run --release -j 6``, with
+the record above) ended ``SIGNOFF PASS rfbe_deflate: 29 passed``.
+
+The spare check (``scripts/spare_cells.py`` on the final database) reads::
+
+   spare groups                      33
+   spare cells                       297
+   standard cells counted            29048
+   spare share %                     1.02   (limits 0.5 to 2.0)
+   worst distance um                 149.3   (limit 150)
+   tie cells sg13g2_tiehi            536
+   largest tie fanout                8   (tie_high_10)
+   spare_cells: PASS
+
+Top
+---
+
+The top was laid out on the partition above. At its clock tree stage it
+holds 1,753 tie cells for 13,059 tied pins (2,289 with the partition's) and
+99 spare groups, 891 cells or 1.82% of its 48,893 cells, every cell within
+149.3 um of a group's nearest cell. Its global route stopped twice in
+OpenROAD's ``remove_buffers`` (signal 11 in ``GlobalRouter::removeNet``),
+the first time after the setup repair and the second after the incremental
+route that commit 91285c5 put ahead of the removal::
+
+   FLOW: 23 chained rebuffer cells removed
+   Signal 11 received
+    2# grt::GlobalRouter::removeNet(odb::dbNet*)
+    4# odb::dbNet::mergeNet(odb::dbNet*)
+    5# rsz::UnbufferMove::removeBuffer(sta::Instance*)
+
+The database was saved just before the removal, in a copy of the stage's
+script, and the removal was tried in two fresh sessions after a full global
+route: it crashed inside an incremental route and ran clean outside one. The
+flow now routes in full ahead of the removal (commit 00ba224), and the top
+is laid out again with it. No routed figure of the top is recorded here.
+
+Not run
+-------
+
+On release 1.2 the following have not been run yet: the top's sign-off and
+release runs, ``make fill-effect`` and ``make fill-signoff`` (the
+partition's needs the chip's GDS), ``make handoff``, ``make timing-split``,
+the strict antenna deck, the scan shift and four-state reset simulations,
+flat timing, ``make own-utilization``, the floorplan check and the second
+build from an empty build folder. Release 1.2 is not released.

@@ -77,6 +77,42 @@ The chip is therefore not signed off. Every open item is listed under
 "What is closed and what is open" below; those that the sign-off command
 or an own check reports are also in `signoff/pending` with their figures.
 
+### Release 1.2 (run r17, in progress)
+
+Release 1.2 lays out both levels again with shared tie cells (at most eight
+tied pins a tie, Design Specification, section 7.4), groups of spare cells
+within 150 um of every cell (section 7.3), decoupling cells in the free row
+space (section 8), a diode beside every SRAM data input, and the top's core
+of 4,297 by 1,228 um for 53% on the new cell area (section 7.1). The RTL is
+unchanged. The flow's own faults found on the way, the routed setup ECO and
+the first layouts are described in `runs/r17_shared_ties_spares.rst`.
+
+- Partition (commit 11959b7, this machine's build): `signoff run --record`
+  says **SIGNOFF PASS** (28 passed), setup +0.383 ns and hold +0.045 ns,
+  with 536 tie cells (largest fanout 8), 33 spare groups (297 cells, 1.02%
+  of its 29,048 cells, every cell within 149.3 um of a group's nearest
+  cell, `make own-spares`'s script) and 29,132 decoupling cells. LVS, DRC,
+  `grid`, `ir`, `equiv`, `structure` and `clocks` pass with the spare and
+  decoupling cells; `structure` needs no allowance for them.
+  `signoff run --release` on the same build says **SIGNOFF PASS** (29
+  passed), and the record of `runs/signoff.csv` now holds its figures.
+- Top: at the clock tree stage it holds 1,753 tie cells (2,289 with the
+  partition's, against 2,500 allowed) and 99 spare groups (891 cells, 1.82%
+  of its 48,893 cells, every cell within 149.3 um of a group). Its global
+  route stopped twice in OpenROAD's `remove_buffers`, which crashed in the
+  router's `removeNet` while the chains of rebuffer cells were taken out.
+  On the database saved just before the removal the same cells came out
+  clean after a full global route, and the flow now routes in full ahead of
+  the removal (commit 00ba224). The top is being laid out again with that
+  change, so no routed figure of the top's release 1.2 layout is given
+  here.
+- Not yet run on release 1.2: the top's sign-off and release runs, `make
+  fill-signoff` at both levels, the hand-off, `make timing-split` on the new
+  layouts (the Integration Notes, section 8, give it for release 1.1), the
+  strict antenna deck, and the second build from an empty build folder.
+  Release 1.2 is therefore not yet released, and the figures of the
+  tables below are those of release 1.1.
+
 Release 1.0 is the layout of run r15. It is rebuilt by `make` at commit
 771b610 (its top) with the partition of commit bdbfad9, as its records in
 `runs/` describe.
@@ -137,7 +173,7 @@ b81d845.
 | Static IR drop, partition, at its block pins | 1.0% | 0.0434% (0.52 mV) | `signoff run`, r16 |
 | Static IR drop, top, fed at the supply pads | 2.0% | 0.63% (7.55 mV) on VDD, 0.35% on VSS | `signoff run` ir, r16 |
 | Grid and supply-pad current density against the technology LEF | 100% of the limit | partition Metal1 17.3%, top Metal1 15.7%; supply pads at most 11.5% of their joint's limit; the pads of each rail carry 14% to 36% of its current | `make own-current-density`, r16 |
-| Die area | 9,520,000 to 9,800,000 um2 | 9,658,050 um2 (5,025 by 1,922 um) | floorplan, r16 |
+| Die area | 9,300,000 to 9,800,000 um2 (9,520,000 to 9,800,000 for release 1.1) | 9,658,050 um2 (5,025 by 1,922 um) | floorplan, r16 |
 | Flat utilization | 53% (52% to 54%) | 53.24% | `make own-utilization`, r16 |
 | Coverage, lines and branches | 90% | partition 100% and 100%; top 99.85% and 99.53% | `signoff run` coverage, r16 |
 | Mutants | 85% of 30, 70% of 20 in control | partition 90% and 100% (27 of 30 with the proof of an equivalent mutant undecided; 83.3% before commit b81d845, in two sign-off runs, three release runs and CI); top 100% and 80% | `signoff run` mutants, r16, commit b81d845 |
@@ -202,6 +238,14 @@ Closed:
 Open (each in `signoff/pending` where the sign-off command or an own check
 reports it):
 
+- Release 1.2 (run r17): the partition is laid out and signed off (sign-off
+  and release runs pass); the top is being laid out again after the crash
+  of its global route, and its sign-off, release run, own checks, the
+  hand-off, the timing split on the new layouts, the second build and
+  `make signoff` from a clean checkout are still to run. The tie-cell
+  count of both levels (at most 2,500) and the top's utilization band
+  (52% to 54%) are therefore measured only up to the top's clock tree stage.
+
 - Top `routing`: the check counts the 41 signal pads' bond-pad terminals on
   TopMetal2 as nets above Metal5. This is listed as a fault of the command
   (`tool:`); the floorplan check stands in and finds no signal wire above
@@ -236,15 +280,16 @@ Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | The CI test command (about 30 minutes on this machine's 2.0 GHz cores): model and unit tests, the own scripts' tests (pad list, hand-off, fill effect and the rest), the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants` checks at both levels, the flow through global placement of the partition with its checks, and `signoff run --early` at both levels |
-| `make signoff` | Both levels to GDS, the sign-off command in full at each, and the own checks (scan shift, four-state reset, flat timing, current density, utilization, partition in the chip's GDS, floorplan, strict antenna, fill effect and fill-signoff of both levels); about three and a half hours from an empty build folder on 3 GHz-class cores (run r14), and longer on 2.0 GHz cores: in run r16 the partition's layout took 51 minutes, the top's 1 hour 55 minutes and its GDS 11 minutes, and a top sign-off run without `--release`, whose DRC adds the kit's extra rules, over two hours without ending |
+| `make signoff` | Both levels to GDS, the sign-off command in full at each, and the own checks (scan shift, four-state reset, flat timing, current density, utilization, partition in the chip's GDS, floorplan, strict antenna, fill effect and fill-signoff of both levels); about three and a half hours from an empty build folder on 3 GHz-class cores (run r14), and longer on 2.0 GHz cores: in run r16 the partition's layout took 51 minutes, the top's 1 hour 55 minutes and its GDS 11 minutes, and a top sign-off run without `--release`, whose DRC adds the kit's extra rules, 3 hours 27 minutes (commit faf386d, part 0 of the extra rules alone 3 hours 6 minutes) |
 | `make signoff-release` | After `make signoff`: `signoff run --release` at both levels, one after the other (a top run needs about 16 GB, so two side by side do not fit this machine); a little over an hour in run r14 (the top's run alone 49 minutes); in r16 on 2.0 GHz cores 45 minutes for the partition and 61 to 71 minutes for the top |
 | `make handoff` | After `make signoff`: into `build/handoff/LEVEL/` the GDS (the chip's with seal ring and fill), LEF, Liberty and SPEF of each corner, netlist, the resolved SDC of each mode and corner, timing summaries and the ten worst paths of each mode and corner (read with the metal fill in the extraction), IR drop of each rail with its map, the scan description, and `build/handoff/MANIFEST.txt` with checksums and the commit; its check reads every SDC in a plain OpenSTA session; `make handoff-rst` writes the tables of `doc/reports.rst` |
 | `make pad-list` | `doc/pads.rst` from the final database, checked against the design |
 | `make fill-effect LEVEL=...` | Slack and clock slew of every mode and corner with and without the metal fill in the extraction |
 | `make fill-signoff LEVEL=... FILL_SIGNOFF_FOLDERS=...` | After `make fill-effect` and the level's sign-off run: each endpoint's change with fill added to its slack in the sign-off run, every mode, setup at the slow corner and hold at the fast; fails below zero |
-| `make unit-cells` | The cells of each unit, as in the Design Specification, section 2.4 |
+| `make unit-cells` | The cells of each unit, as in the Design Specification, section 2.4, and the final cells of each level by kind (logic, clock tree, tie, spare, antenna diode, decoupling, fill) |
 | `make flow-final-LEVEL`, `make gds-LEVEL` | One level to its routed database (the top's through the hold ECO, in mode `func` and then `shift`), netlist, DEF and SPEF, or to GDS |
 | `make flow-abstract` | The partition's LEF and one Liberty view per corner, each from a session with that corner alone |
-| `make own-flat-timing`, `make own-current-density`, `make own-utilization`, `make own-block-in-chip` | The own checks on the built levels |
+| `make own-flat-timing`, `make own-current-density`, `make own-utilization`, `make own-block-in-chip`, `make own-spares` | The own checks on the built levels; `own-spares` holds the spare groups of both levels to their rules (complete groups, open outputs, tied inputs, 0.5% to 2% of the cells, every cell within 150 um of a group's nearest cell) and lists the spare cells |
+| `make timing-split` | After the sign-off runs, `make fill-effect` and `make handoff`: the ten worst setup and hold endpoints of each level in a chain of timing sessions from the sign-off setting to the hand-off's, split into Liberty revision, extraction, fill and the partition's view (Integration Notes, section 8) |
 | `make cases`, `make model-test`, `make bench` | The workload and bench vectors from the model, the model's tests, the chip testbench |
 | `make scan-shift`, `make xprop` | The scan shift simulation and the four-state reset simulation (`SCAN_STAGE=final` for the routed netlists) |
