@@ -178,11 +178,6 @@ if {$remove_rebuffer_chains} {
   set chained [lsort -unique $chained]
   puts "FLOW: [llength $chained] chained rebuffer cells removed"
   if {[llength $chained]} {
-    # After incremental rounds the router's nets are out of step with the
-    # database, and remove_buffers crashed in its removeNet (top of r17, in
-    # two runs). A full route first puts them in step, and the same removal
-    # then ran clean.
-    global_route -congestion_iterations 50 -allow_congestion
     remove_buffers {*}$chained
     repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap" \
       -max_passes 200 -verbose
