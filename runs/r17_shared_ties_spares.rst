@@ -52,9 +52,8 @@ ECO's slow corner now reads the extraction with its capacitance scaled by
 1.12, as the final stage and sign-off scale it (commit 11959b7), and it
 resized one gate and swapped the pins of another to bring the path to
 +0.177 ns. At the top, ``remove_buffers`` crashed in the router's
-``removeNet`` while it took out 23 chained rebuffer cells, on a net that the
-setup repair had made after the last route. The top now legalizes and
-routes the repair's nets before the removal (commit 91285c5).
+``removeNet`` while it took out 23 chained rebuffer cells. This is still
+open (section Top).
 
 Partition
 ---------
@@ -140,9 +139,13 @@ route that commit 91285c5 put ahead of the removal::
 
 The database was saved just before the removal, in a copy of the stage's
 script, and the removal was tried in two fresh sessions after a full global
-route: it crashed inside an incremental route and ran clean outside one. The
-flow now routes in full ahead of the removal (commit 00ba224), and the top
-is laid out again with it. No routed figure of the top is recorded here.
+route: it crashed inside an incremental route and ran clean outside one. A
+full route ahead of the removal in the flow (commit 00ba224) crashed the
+same way, and so did a trial without the design repair's incremental
+route, so both workarounds were taken out again (commit 58fb186). The
+fresh session differs from the flow's in having estimated no parasitics
+from the global route before the removal, which is the next lead. No
+routed figure of the top is recorded here.
 
 Not run
 -------
