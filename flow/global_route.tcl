@@ -178,7 +178,12 @@ if {$remove_rebuffer_chains} {
   set chained [lsort -unique $chained]
   puts "FLOW: [llength $chained] chained rebuffer cells removed"
   if {[llength $chained]} {
+    # Removal under parasitics from the global route crashed in the router's
+    # removeNet (top of r17, four runs), and ran clean under placement
+    # parasitics on the same database
+    estimate_parasitics -placement
     remove_buffers {*}$chained
+    estimate_parasitics -global_routing
     repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap" \
       -max_passes 200 -verbose
   }
