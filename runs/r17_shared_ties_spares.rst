@@ -143,9 +143,24 @@ route: it crashed inside an incremental route and ran clean outside one. A
 full route ahead of the removal in the flow (commit 00ba224) crashed the
 same way, and so did a trial without the design repair's incremental
 route, so both workarounds were taken out again (commit 58fb186). The
-fresh session differs from the flow's in having estimated no parasitics
-from the global route before the removal, which is the next lead. No
-routed figure of the top is recorded here.
+fresh session differed from the flow's in having estimated no parasitics
+from the global route before the removal. With ``estimate_parasitics
+-global_routing`` ahead of it the fresh session crashed too, and with
+``estimate_parasitics -placement`` after that it ran clean. The flow now
+removes the chains under placement parasitics and estimates from the
+global route again after. The top's stage then ran to its end::
+
+   FLOW: 23 chained rebuffer cells removed
+   FLOW: global route, after repair
+   worst slack max -0.392
+   worst slack min 0.050
+   tns max -18.907
+
+The worst path runs from ``u_pipe_reset_sync/stage2_reg`` through seven
+drive-1 placement buffers to the recovery check of
+``u_tile_writer/position[3]_reg``. A trial of the same stage before the
+crash (on the partition's views of that time) read +0.006 ns. The top has
+not been routed yet, so no routed figure of it is recorded here.
 
 Not run
 -------

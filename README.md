@@ -99,12 +99,14 @@ the first layouts are described in `runs/r17_shared_ties_spares.rst`.
 - Top: at the clock tree stage it holds 1,753 tie cells (2,289 with the
   partition's, against 2,500 allowed) and 99 spare groups (891 cells, 1.82%
   of its 48,893 cells, every cell within 149.3 um of a group). Its global
-  route stops in OpenROAD's `remove_buffers`, which crashes in the router's
-  `removeNet` while the 23 chained rebuffer cells are taken out (four
-  runs, two of them with a workaround that did not help; the same removal
-  ran clean in a fresh session on the database saved just before it). The
-  stage is as in release 1.1, and no routed figure of the top's release
-  1.2 layout exists yet.
+  route stopped in OpenROAD's `remove_buffers`, which crashed in the
+  router's `removeNet` while the 23 chained rebuffer cells were taken out
+  (four runs). The removal now runs under placement parasitics (commit
+  3388359), and the stage then ran to its end with no overflow, but
+  with -0.392 ns of setup after repair (a reset fanout chain of drive-1
+  buffers), against +0.006 ns in a trial of the same stage before the
+  crash. The top has not been routed yet, so no routed figure of its
+  release 1.2 layout exists.
 - Not yet run on release 1.2: the top's sign-off and release runs, `make
   fill-signoff` at both levels, the hand-off, `make timing-split` on the new
   layouts (the Integration Notes, section 8, give it for release 1.1), the
@@ -238,8 +240,9 @@ Open (each in `signoff/pending` where the sign-off command or an own check
 reports it):
 
 - Release 1.2 (run r17): the partition is laid out and signed off (sign-off
-  and release runs pass); the top stops at global route on a crash of
-  OpenROAD's `remove_buffers` (above), and its sign-off, release run, own checks, the
+  and release runs pass); the top has passed global route once the crash
+  of OpenROAD's `remove_buffers` was worked round, with -0.392 ns of setup
+  there (above), and its routing, sign-off, release run, own checks, the
   hand-off, the timing split on the new layouts, the second build and
   `make signoff` from a clean checkout are still to run. The tie-cell
   count of both levels (at most 2,500) and the top's utilization band
