@@ -156,9 +156,13 @@ global route again after. The top's stage then ran to its end::
    worst slack min 0.050
    tns max -18.907
 
-The worst path runs from ``u_pipe_reset_sync/stage2_reg`` through seven
-drive-1 placement buffers to the recovery check of
-``u_tile_writer/position[3]_reg``. A trial of the same stage before the
+The worst path runs in the Hextile encoder, from
+``u_hextile/u_merge/map_index[0][55]_reg`` through 22 gates, seven
+placement buffers and one repair buffer to ``u_merge/list[1521]_reg/D``. The setup repair after
+the removal had ended at +0.004 ns; the hold repair, the legalization after
+it and the last incremental route took it to -0.392 ns. The recovery path
+from ``u_pipe_reset_sync/stage2_reg`` to ``u_tile_writer/position[3]_reg``,
+given first in the stage's log, reads +1.329 ns. A trial of the same stage before the
 crash (on the partition's views of that time) read +0.006 ns. The top has
 not been routed yet, so no routed figure of it is recorded here.
 

@@ -103,8 +103,8 @@ the first layouts are described in `runs/r17_shared_ties_spares.rst`.
   router's `removeNet` while the 23 chained rebuffer cells were taken out
   (four runs). The removal now runs under placement parasitics (commit
   3388359), and the stage then ran to its end with no overflow, but
-  with -0.392 ns of setup after repair (a reset fanout chain of drive-1
-  buffers), against +0.006 ns in a trial of the same stage before the
+  with -0.392 ns of setup after repair (a Hextile merge path, at +0.004 ns
+  after the setup repair and before the hold repair and last route), against +0.006 ns in a trial of the same stage before the
   crash. The top has not been routed yet, so no routed figure of its
   release 1.2 layout exists.
 - Not yet run on release 1.2: the top's sign-off and release runs, `make
