@@ -5,7 +5,7 @@
 PADS_PYTHON ?= python3
 PADS_OUT    ?= build/pads
 # The run that built build/rfbe_chip, named in the document
-PADS_RUN    ?= r16
+PADS_RUN    ?= r17
 
 .PHONY: pad-list pad-list-test
 
