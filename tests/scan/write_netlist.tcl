@@ -4,11 +4,12 @@
 
 read_db $::env(SCAN_DB)
 
-# Fill, antenna diodes, I/O fillers, corners and bond pads have no logic model
+# Fill, decoupling cells, antenna diodes, I/O fillers, corners and bond pads
+# have no logic model
 set physical {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
-    if {[regexp {^(sg13g2_fill_\d+|sg13g2_antennanp|sg13g2_Filler\d+|sg13g2_Corner|bondpad_\w+)$} [$master getName]]} {
+    if {[regexp {^(sg13g2_fill_\d+|sg13g2_decap_\d+|sg13g2_antennanp|sg13g2_Filler\d+|sg13g2_Corner|bondpad_\w+)$} [$master getName]]} {
       lappend physical [$master getName]
     }
   }
