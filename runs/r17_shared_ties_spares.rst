@@ -163,8 +163,143 @@ the removal had ended at +0.004 ns; the hold repair, the legalization after
 it and the last incremental route took it to -0.392 ns. The recovery path
 from ``u_pipe_reset_sync/stage2_reg`` to ``u_tile_writer/position[3]_reg``,
 given first in the stage's log, reads +1.329 ns. A trial of the same stage before the
-crash (on the partition's views of that time) read +0.006 ns. The top has
-not been routed yet, so no routed figure of it is recorded here.
+crash (on the partition's views of that time) read +0.006 ns.
+
+The top was then routed from that database at commit ce985ed (the flow
+unchanged since 3388359). Detailed routing ended with no violation, and
+the antenna check asked for two rounds of repair (13 diodes, then one),
+each of which ran the router's first passes again (18 minutes each on
+eight threads); the stage took 2 h 37 min. The ECO in mode ``func`` read
+the routed database at sign-off's maximum RC::
+
+   FLOW: routed database, before the ECO in mode func
+   worst slack max -0.134
+   worst slack min -0.134
+   FLOW: 19 macro inputs delayed
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   worst slack max -0.038
+   [INFO RSZ-0032] Inserted 21 hold buffers.
+
+The ECO in mode ``shift`` resized three cells. The flow's final report
+reads -0.035 ns of setup (``func``, slow corner) and +0.023 ns of hold
+(fast corner). The worst setup paths are reads of ``u_tb1``, from its
+``A_CLK`` at 4.145 ns through 6.846 ns of access to ``read_data[31]_reg``,
+whose clock arrives at 2.958 ns: the tile buffers' clock pins hang on the
+register tree below ``clkbuf_regs_0_core_clk``, behind the 0.49 ns delay
+cell that the balancing of gated branches put ahead of it, and no SRAM
+clock advance is set at the top. The sign-off command's ``slack`` check
+passes (its Liberty revision reads these paths faster, Integration Notes,
+section 8), but the checks that time with the flow's Liberty and
+extraction do not (below).
+
+.. table:: Top, run r16 against run r17
+
+   ================================== ==================== ====================
+   Figure                             r16 (release 1.1)    r17
+   ================================== ==================== ====================
+   Logic cells (final netlist)        42,015               42,875
+   Clock-tree cells                   3,992                4,176
+   Tie cells                          11,376               1,753 (fanout 8 at most)
+   Spare cells                        0                    891 in 99 groups
+   Antenna diodes                     629                  782
+   Decoupling cells                   0                    139,940 (1,710,050 um2)
+   Fill cells                         167,630              29,153 (78,867 um2)
+   Core                               4,345 by 1,240 um    4,297 by 1,225 um
+   Die                                5,025 by 1,922 um    4,977 by 1,908 um
+   Flat utilization                   53.24%               53.39%
+   Flow's final report, setup         +0.064 ns            -0.035 ns
+   Flow's final report, hold          +0.007 ns            +0.023 ns
+   Sign-off setup, slow corner        +0.279 ns            +0.022 ns
+   Sign-off hold, fast corner         +0.050 ns            +0.055 ns
+   Power, typical corner              63.90 mW             66.19 mW
+   IR drop, worst rail                0.63%                0.77%
+   Flat timing, setup                 +0.064 ns            -0.035 ns (fails)
+   Fill-signoff, setup                +0.246 ns            -0.072 ns (fails)
+   Strict antenna markers             20 (2 gates)         @ANT@
+   ================================== ==================== ====================
+
+The counts by kind come from ``make unit-cells`` on the final netlists and
+DEFs of both runs (r16: the release 1.1 build kept on this machine). Both
+levels together hold 2,289 tie cells against the 2,500 allowed.
+
+Own checks on the r17 layouts, run one by one beside the top's sign-off
+runs::
+
+   floorplan check, both levels        PASSED: 0 failed
+   make own-utilization                flat utilization % 53.39, die 9,496,116 um2: PASS
+   make own-spares                     top 99 groups, 891 cells, 1.77%, worst 149.3 um: PASS
+   make pad-list                       pad list: PASS
+   make own-block-in-chip              block_in_chip: PASS
+   make unit-cells                     tie 2,289 (top 1,753, partition 536)
+   make scan-shift SCAN_STAGE=final    8 passed, 0 failed
+   make xprop SCAN_STAGE=final         12 passed, 0 failed
+   make own-flat-timing                FAIL func slow: flat wns -0.035 ns
+   make fill-effect LEVEL=rfbe_deflate no margin turns into a miss
+   make fill-signoff LEVEL=rfbe_deflate no estimate below zero
+   make fill-effect LEVEL=rfbe_chip    MISS setup func slow: -0.1296 ns with fill
+
+The scan and reset simulations first stopped at elaboration on the
+decoupling cells, which have no logic model; they now leave the netlist
+with the fill cells (commit 0eb4cb1), and the lines above are from that
+second run.
+
+The top's record run (``signoff run --record --only bench,size,placement,
+routing,slack,exceptions,constrained,power,ir -j 8``, commit ce985ed, as
+for r16) ended::
+
+   PASS  slack        60 of 60 items passed, 197 s
+   PASS  power        6 of 6 items passed, 1242 s
+   PASS  ir           2 of 2 items passed, 1945 s
+   OPEN  routing      5 of 6 items passed, 3218 s
+           fail top_layer: 41 nets above Metal5: clk on TopMetal2 ...
+   N/A   record       22 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PARTIAL rfbe_chip (not signed off): 8 passed; open: routing
+
+Its setup is +0.022 ns, against +0.279 ns in r16: the tile buffers' read
+paths gain little from the sign-off Liberty revision, since the macro's
+own view is the same in both. ``routing`` again fails only on the 41 bond-pad
+terminals (its ``tool:`` row, tried again on this layout). ``make
+own-current-density`` passes (supply pads at most 8.4% of their joint's
+limit). ``make fill-signoff LEVEL=rfbe_chip`` fails::
+
+   fill_effect: FAIL 62 estimated slacks below zero with the fill, worst
+   share 1 func setup: u_core/u_tile_writer/u_tb1/read_data[31]_reg/D -0.0720 ns
+
+All 62 are reads of ``u_tb1`` in modes ``func`` and ``bist``.
+
+Fix under trial
+---------------
+
+The partition hangs its SRAM clock pins 0.8 ns up the tree
+(``sram_clock_advance``, Design Specification, section 5.1); the top had no
+such setting. Commit 986edc5 (branch ``sram-advance-top``) sets 0.5 ns at
+the top. Laid out again from the clock tree stage on the same placement,
+the tree stage moved the eight clock pins of the tile buffers from 3.40 to
+3.56 ns to taps at 2.42 to 2.47 ns (the nearest free ungated taps; up to
+778 um away for ``u_tb0``), and at global route (trial build, after
+repair, both corners loaded as in the stage, ns) the worst read of each
+tile buffer and its worst input paths read:
+
+.. table:: Tile buffers at global route, run r17 against the trial
+
+   ========== ================== ================== ==================
+   SRAM       Read, r17 / trial  Inputs setup       Inputs hold
+   ========== ================== ================== ==================
+   ``u_tb0``  +0.627 / +1.585     +2.378 / +1.553    +0.100 / +0.104
+   ``u_tb1``  -0.033 / +1.648     +1.954 / +1.047    +0.023 / +0.081
+   ``u_tb2``  +0.405 / +1.613     +2.246 / +1.291    +0.103 / +0.115
+   ``u_tb3``  +0.202 / +1.646     +1.707 / +1.016    +0.066 / +0.254
+   ========== ================== ================== ==================
+
+At the same stage the clock pins of ``u_tb0`` and ``u_tb1`` saw 249 and
+235 ps of slew at the slow corner (``u_tb2`` 121, ``u_tb3`` 83 ps), since
+the nearest free taps lay 778 and 314 um from their drivers, and the
+buffers that the tree stage puts beside far clock pins are placed before
+the advance. Commit f8136f8 on the same branch therefore puts a buffer
+beside a macro's clock pins where the advance hangs them over 300 um from
+their new driver (``sram_clock_far``, top only, so that the partition's
+tree is unchanged). Neither trial has been routed, so their routed slack,
+clock-pin slew and sign-off are not known.
 
 Not run
 -------

@@ -96,22 +96,34 @@ the first layouts are described in `runs/r17_shared_ties_spares.rst`.
   decoupling cells; `structure` needs no allowance for them.
   `signoff run --release` on the same build says **SIGNOFF PASS** (29
   passed), and the record of `runs/signoff.csv` now holds its figures.
-- Top: at the clock tree stage it holds 1,753 tie cells (2,289 with the
-  partition's, against 2,500 allowed) and 99 spare groups (891 cells, 1.82%
-  of its 48,893 cells, every cell within 149.3 um of a group). Its global
-  route stopped in OpenROAD's `remove_buffers`, which crashed in the
-  router's `removeNet` while the 23 chained rebuffer cells were taken out
-  (four runs). The removal now runs under placement parasitics (commit
-  3388359), and the stage then ran to its end with no overflow, but
-  with -0.392 ns of setup after repair (a Hextile merge path, at +0.004 ns
-  after the setup repair and before the hold repair and last route), against +0.006 ns in a trial of the same stage before the
-  crash. The top has not been routed yet, so no routed figure of its
-  release 1.2 layout exists.
-- Not yet run on release 1.2: the top's sign-off and release runs, `make
-  fill-signoff` at both levels, the hand-off, `make timing-split` on the new
-  layouts (the Integration Notes, section 8, give it for release 1.1), the
-  strict antenna deck, and the second build from an empty build folder.
-  Release 1.2 is therefore not yet released, and the figures of the
+- Top (routed from commit ce985ed, this machine's build): 1,753 tie cells
+  (2,289 with the partition's, against 2,500 allowed, `make unit-cells`),
+  99 spare groups (891 cells, 1.77% of its 50,477 cells, every cell within
+  149.3 um of a group, `make own-spares`), 139,940 decoupling cells, flat
+  utilization 53.39% on a die of 4,977 by 1,908 um (9,496,116 um2, `make
+  own-utilization`). The record run (`signoff run --record --only bench,
+  size,placement,routing,slack,exceptions,constrained,power,ir`) passes
+  `slack` at setup +0.022 ns and hold +0.055 ns, power (66.19 mW, typical
+  corner, an estimate) and IR drop (0.77%), with `routing` open on its
+  `tool:` row alone; its figures are the top's record in
+  `runs/signoff.csv`. Scan shift (8 of 8 chains), the four-state reset
+  simulation, the floorplan check, the partition in the chip's GDS, the pad
+  list and current density pass.
+- Top, missed: the flow's final report reads -0.035 ns of setup, so `make
+  own-flat-timing` fails (-0.035 ns), and with the metal fill `make
+  fill-signoff LEVEL=rfbe_chip` fails at -0.072 ns. Every failing endpoint
+  is a read of the tile buffer `u_tb1`: the tile buffers' clock pins hang
+  on the register tree 1.19 ns after the capture registers' clock. A trial
+  (commit 986edc5, branch `sram-advance-top`) hangs them 0.5 ns up the
+  tree, as the partition does with 0.8 ns; laid out again from the clock
+  tree stage it reads +1.59 to +1.65 ns on every tile buffer's read at
+  global route (-0.033 to +0.627 ns before) with at least +1.02 ns on
+  their inputs. It is not yet routed, so the top must be laid out again
+  before release 1.2 can be recorded.
+- Not yet run on release 1.2: the top's full sign-off run (with the kit's
+  extra DRC rules) and release run, the hand-off, `make timing-split`, the
+  strict antenna deck on the top, and the second build from an empty build
+  folder. Release 1.2 is therefore not yet released, and the figures of the
   tables below are those of release 1.1.
 
 Release 1.0 is the layout of run r15. It is rebuilt by `make` at commit
@@ -240,13 +252,20 @@ Open (each in `signoff/pending` where the sign-off command or an own check
 reports it):
 
 - Release 1.2 (run r17): the partition is laid out and signed off (sign-off
-  and release runs pass); the top has passed global route once the crash
-  of OpenROAD's `remove_buffers` was worked round, with -0.392 ns of setup
-  there (above), and its routing, sign-off, release run, own checks, the
-  hand-off, the timing split on the new layouts, the second build and
-  `make signoff` from a clean checkout are still to run. The tie-cell
-  count of both levels (at most 2,500) and the top's utilization band
-  (52% to 54%) are therefore measured only up to the top's clock tree stage.
+  and release runs pass). The top is routed: tie cells (2,289 of 2,500),
+  spare cells, decoupling cells and the 53% band (53.39%) are met, and its
+  record run passes `slack` at +0.022 ns, but the flow's own timing of the
+  tile buffers' reads misses by 0.035 ns (flat timing) and by 0.072 ns
+  with the metal fill (`make fill-signoff`), above. The fix (tile buffers'
+  clocks 0.5 ns up the tree) is judged at global route only; the top must
+  be laid out again with it, and then its full sign-off run, release run,
+  the hand-off, the timing split, the strict antenna deck, the second
+  build and `make signoff` from a clean checkout are still to run. The top
+  of r17 took 2 h 37 min to route on this machine (the first detailed
+  route 61 minutes, then two antenna rounds of about 40 minutes each) and
+  57 minutes of ECO, against 48 and 30 minutes for r16's top in the
+  release 1.1 build kept here; `make signoff` from an empty build folder
+  then needs about nine hours, more than a session of this machine.
 
 - Top `routing`: the check counts the 41 signal pads' bond-pad terminals on
   TopMetal2 as nets above Metal5. This is listed as a fault of the command
