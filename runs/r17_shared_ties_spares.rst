@@ -215,7 +215,7 @@ extraction do not (below).
    IR drop, worst rail                0.63%                0.77%
    Flat timing, setup                 +0.064 ns            -0.035 ns (fails)
    Fill-signoff, setup                +0.246 ns            -0.072 ns (fails)
-   Strict antenna markers             20 (2 gates)         @ANT@
+   Strict antenna markers             20 (2 gates)         0
    ================================== ==================== ====================
 
 The counts by kind come from ``make unit-cells`` on the final netlists and
@@ -237,6 +237,11 @@ runs::
    make fill-effect LEVEL=rfbe_deflate no margin turns into a miss
    make fill-signoff LEVEL=rfbe_deflate no estimate below zero
    make fill-effect LEVEL=rfbe_chip    MISS setup func slow: -0.1296 ns with fill
+   make strict-antenna                 strict_antenna: 31 rules, 0 markers on rfbe_chip (75 min)
+   make handoff                        check PASS, manifest of 74 files; chip func and
+                                       bist slow: setup -0.1296 ns (66 failing); hold
+                                       +0.0022 ns at the fast corner; partition +0.1806
+                                       and +0.0320 ns
 
 The scan and reset simulations first stopped at elaboration on the
 decoupling cells, which have no logic model; they now leave the netlist

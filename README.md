@@ -120,10 +120,14 @@ the first layouts are described in `runs/r17_shared_ties_spares.rst`.
   global route (-0.033 to +0.627 ns before) with at least +1.02 ns on
   their inputs. It is not yet routed, so the top must be laid out again
   before release 1.2 can be recorded.
+- The stricter antenna deck marks nothing on the chip's GDS of r17 (`make
+  strict-antenna`: 31 rules, 0 markers), so its pending row is gone; the
+  sign-off `antenna` check passes at both levels. `make handoff` passes its
+  own check (74 files), but the chip's timing sessions read -0.130 ns of
+  setup on the same reads of `u_tb1` (listed in `signoff/pending`).
 - Not yet run on release 1.2: the top's full sign-off run (with the kit's
-  extra DRC rules) and release run, the hand-off, `make timing-split`, the
-  strict antenna deck on the top, and the second build from an empty build
-  folder. Release 1.2 is therefore not yet released, and the figures of the
+  extra DRC rules), `make timing-split`, and the second build from an empty
+  build folder. Release 1.2 is therefore not yet released, and the figures of the
   tables below are those of release 1.1.
 
 Release 1.0 is the layout of run r15. It is rebuilt by `make` at commit
