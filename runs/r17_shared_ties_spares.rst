@@ -272,6 +272,23 @@ limit). ``make fill-signoff LEVEL=rfbe_chip`` fails::
 
 All 62 are reads of ``u_tb1`` in modes ``func`` and ``bist``.
 
+``make timing-split`` on these layouts (26 sessions, 1,150 s) gives the
+worst slack of each session, in ns, from the sign-off command's timing
+through the kit's current Liberty, the flow's extraction and the metal fill
+to the partition's view and flat timing::
+
+   Level         Check  Mode   signoff  liberty  extraction  fill     netlist  flat
+   rfbe_deflate  setup   func   0.3833   0.2205      0.2205   0.1806       --       --
+   rfbe_deflate   hold   func   0.0447   0.0174      0.0174   0.0320       --       --
+   rfbe_chip     setup   func   0.0224  -0.0352     -0.0352  -0.1296  -0.1296  -0.1296
+   rfbe_chip      hold   func   0.0550   0.0229      0.0229   0.0022   0.0022   0.0022
+   rfbe_chip      hold  shift   0.0550   0.0229      0.0229   0.0022   0.0022   0.0022
+
+At the top the Liberty revision takes 0.058 ns and the fill 0.094 ns off
+``u_tb1/read_data[31]_reg``, the worst endpoint in every setup session.
+The endpoint tables of the Integration Notes, section 8, are still those
+of release 1.1, since this top layout is to be replaced.
+
 Fix under trial
 ---------------
 
