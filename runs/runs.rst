@@ -70,3 +70,6 @@ router's count after detailed routing).
    r17, 11959b7, ``rfbe_deflate``, "routed (flow; setup ECO at sign-off's maximum RC)", +0.220, 0, +0.017, 0, 0.506, 0
    r17, 11959b7, ``rfbe_deflate``, sign-off (SIGNOFF PASS; record written), +0.383, 0, +0.045, 0, 0.506, 0
    r17, 11959b7, ``rfbe_deflate``, release run (SIGNOFF PASS; 29 passed), +0.383, 0, +0.045, 0, 0.506, 0
+   r17, 3388359, ``rfbe_chip``, "global route (after repair; chained rebuffers removed under placement parasitics)", -0.392, -18.907, +0.050, 0, --, --
+   r17, ce985ed, ``rfbe_chip``, "routed (flow; routed setup ECO at sign-off's maximum RC; reads of u_tb1 miss)", -0.035, -0.098, +0.023, 0, 1.208, 0
+   r17, ce985ed, ``rfbe_chip``, "record run (--only bench, size, placement, routing, slack, exceptions, constrained, power, ir: SIGNOFF PARTIAL, ``routing`` open on its ``tool:`` row)", +0.022, 0, +0.055, 0, 1.208, 0
