@@ -205,7 +205,7 @@ arrays, tie cells, repair and hold buffers and the clock tree.
 
 ## What is closed and what is open
 
-Closed:
+Closed (release 1.1, run r16, unless an item names release 1.2):
 
 - Specification, three review tables and reference model (74 tests; every
   stream decoded by Python's zlib).
@@ -214,7 +214,12 @@ Closed:
   21 runs, encoder 33, deflate 8). Chip bench: nine runs pass; the
   workload and run `match_limit` hold the encoders to the cycle counts of
   the frozen RTL. Release 1.1 changes no RTL.
-- The outline of 53%: die 5,025 by 1,922 um, south pads at about 122 um.
+- The outline of 53%: die 5,025 by 1,922 um, south pads at about 122 um
+  (release 1.1); release 1.2: die 4,977 by 1,908 um, 53.39% (run r17).
+- Release 1.2, items met on run r17: at most 2,500 tie cells (2,289), spare
+  cells within 150 um of every cell at 0.5% to 2% of each level (1.02% and
+  1.77%), decoupling cells in the free rows, and the stricter antenna deck
+  with no marker.
 - Every north supply pad joined directly to the core ring; the current
   shares of the pads follow their positions, and each pad is held to its
   pin's and joint's DC limit (`make own-current-density`).
