@@ -118,6 +118,12 @@ set cts_buffer_distance   200
 set cts_balance_tolerance 0.15
 set cts_delay_cell        sg13g2_dlygate4sd1_1
 set cts_delay_step        0.28
+# Each tile buffer's clock pin is hung this far up its tree (flow/cts.tcl).
+# In run r17 the read of u_tb1 (6.85 ns from A_CLK to A_DOUT at the slow
+# corner) met its capture register with the SRAM clock at 4.145 ns and the
+# register's at 2.958 ns, -0.035 ns in the flow's final report, while the
+# tile buffers' input paths needed hold delay cells at the fast corner
+set sram_clock_advance    0.5
 set setup_margin          0.0
 set hold_margin           0.05
 # About 0.13 ns at the fast corner and 0.3 ns at the slow one
