@@ -438,6 +438,42 @@ if {[info exists sram_clock_advance] && $sram_clock_advance > 0} {
         [plain [$tap_net getName]] $time [flow_um [expr {abs($x - $px) + abs($y - $py)}]]]
     }
   }
+  # The nearest free tap can lie far from the macro: at the top a trial of
+  # r17 hung u_tb0 778 um from its tap's driver, with 249 ps of slew at its
+  # clock pins at the slow corner (150 ps at the typical corner is the limit,
+  # as for the registers above). Where the level sets sram_clock_far, the
+  # clock pins of one macro that lie further than that from their new
+  # driver get a buffer of their own beside them.
+  if {[info exists sram_clock_far]} {
+    set sram_far 0
+    foreach {inst pins} $sram_clocks {
+      if {[[$inst getMaster] getName] ni $kit_sram_list} {
+        continue
+      }
+      set far [dict create]
+      foreach {iterm -} $pins {
+        set net [$iterm getNet]
+        lassign [pin_centre [net_driver $net]] dx dy
+        lassign [pin_centre $iterm] x y
+        set distance [flow_um [expr {abs($x - $dx) + abs($y - $dy)}]]
+        if {$distance > $sram_clock_far} {
+          dict lappend far [$net getName] [list $iterm $x $y $distance]
+        }
+      }
+      dict for {name sinks} $far {
+        set xs [lmap sink $sinks {lindex $sink 1}]
+        set ys [lmap sink $sinks {lindex $sink 2}]
+        set location [list [flow_um [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]] \
+                           [flow_um [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]]
+        incr sram_far
+        insert_buffer -buffer_cell $cts_far_cell -net [plain $name] \
+          -load_pins [lmap sink $sinks {sta_pin [lindex $sink 0]}] \
+          -location $location -buffer_name clkfar_sram_$sram_far -net_name clkfar_sram_net_$sram_far
+        puts [format "FLOW: clkfar_sram_%d beside %d clock pins of %s, %.0f um from its driver" \
+          $sram_far [llength $sinks] [plain [$inst getName]] [lindex $sinks 0 3]]
+      }
+    }
+  }
   estimate_parasitics -placement
   foreach {inst pins} $sram_clocks {
     if {[[$inst getMaster] getName] in $kit_sram_list} {

@@ -124,6 +124,8 @@ set cts_delay_step        0.28
 # register's at 2.958 ns, -0.035 ns in the flow's final report, while the
 # tile buffers' input paths needed hold delay cells at the fast corner
 set sram_clock_advance    0.5
+# Pins hung further than this from their tap's driver get a buffer beside them
+set sram_clock_far        300.0
 set setup_margin          0.0
 set hold_margin           0.05
 # About 0.13 ns at the fast corner and 0.3 ns at the slow one
