@@ -445,6 +445,8 @@ if {[info exists sram_clock_advance] && $sram_clock_advance > 0} {
   # clock pins of one macro that lie further than that from their new
   # driver get a buffer of their own beside them.
   if {[info exists sram_clock_far]} {
+    # insert_buffer stops on parasitics from before the moves (EST-0104)
+    estimate_parasitics -placement
     set sram_far 0
     foreach {inst pins} $sram_clocks {
       if {[[$inst getMaster] getName] ni $kit_sram_list} {
