@@ -320,8 +320,16 @@ buffers that the tree stage puts beside far clock pins are placed before
 the advance. Commit f8136f8 on the same branch therefore puts a buffer
 beside a macro's clock pins where the advance hangs them over 300 um from
 their new driver (``sram_clock_far``, top only, so that the partition's
-tree is unchanged). Neither trial has been routed, so their routed slack,
-clock-pin slew and sign-off are not known.
+tree is unchanged; commit 01c9dd4 estimates parasitics before it, since
+``insert_buffer`` stopped on EST-0104 without). Laid out again from the
+clock tree stage with both, the buffers stand beside ``u_tb0`` (779 um)
+and ``u_tb1`` (320 um), and at global route the reads of the four tile
+buffers read +1.415, +1.485, +1.614 and +1.646 ns, their inputs at least
++1.070 ns of setup and +0.070 ns of hold, and their clock pins 72 to
+121 ps of slew at the slow corner. The stage's worst path is the Hextile
+merge path of r17 (-0.393 ns, -0.392 ns in r17, which routed to a
+positive slack). The three commits are taken into the main line; the
+trial has not been routed, so its routed slack and sign-off are not known.
 
 Not run
 -------

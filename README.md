@@ -114,12 +114,13 @@ the first layouts are described in `runs/r17_shared_ties_spares.rst`.
   fill-signoff LEVEL=rfbe_chip` fails at -0.072 ns. Every failing endpoint
   is a read of the tile buffer `u_tb1`: the tile buffers' clock pins hang
   on the register tree 1.19 ns after the capture registers' clock. A trial
-  (commit 986edc5, branch `sram-advance-top`) hangs them 0.5 ns up the
-  tree, as the partition does with 0.8 ns; laid out again from the clock
-  tree stage it reads +1.59 to +1.65 ns on every tile buffer's read at
-  global route (-0.033 to +0.627 ns before) with at least +1.02 ns on
-  their inputs. It is not yet routed, so the top must be laid out again
-  before release 1.2 can be recorded.
+  hangs them 0.5 ns up the tree, as the partition does with 0.8 ns, with a
+  buffer beside pins hung over 300 um from their tap (now in the main
+  line); laid out again from the clock tree stage it reads +1.42 to
+  +1.65 ns on every tile buffer's read at global route (-0.033 to +0.627 ns
+  before), with at least +1.07 ns on their inputs and 72 to 121 ps of
+  clock-pin slew at the slow corner. It is not yet routed, so the top must
+  be laid out again before release 1.2 can be recorded.
 - The stricter antenna deck marks nothing on the chip's GDS of r17 (`make
   strict-antenna`: 31 rules, 0 markers), so its pending row is gone; the
   sign-off `antenna` check passes at both levels. `make handoff` passes its
