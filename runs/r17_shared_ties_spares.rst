@@ -294,7 +294,7 @@ Fix under trial
 
 The partition hangs its SRAM clock pins 0.8 ns up the tree
 (``sram_clock_advance``, Design Specification, section 5.1); the top had no
-such setting. Commit 986edc5 (branch ``sram-advance-top``) sets 0.5 ns at
+such setting. Commit 442c5e7 sets 0.5 ns at
 the top. Laid out again from the clock tree stage on the same placement,
 the tree stage moved the eight clock pins of the tile buffers from 3.40 to
 3.56 ns to taps at 2.42 to 2.47 ns (the nearest free ungated taps; up to
@@ -317,10 +317,10 @@ At the same stage the clock pins of ``u_tb0`` and ``u_tb1`` saw 249 and
 235 ps of slew at the slow corner (``u_tb2`` 121, ``u_tb3`` 83 ps), since
 the nearest free taps lay 778 and 314 um from their drivers, and the
 buffers that the tree stage puts beside far clock pins are placed before
-the advance. Commit f8136f8 on the same branch therefore puts a buffer
+the advance. Commit 74a549e therefore puts a buffer
 beside a macro's clock pins where the advance hangs them over 300 um from
 their new driver (``sram_clock_far``, top only, so that the partition's
-tree is unchanged; commit 01c9dd4 estimates parasitics before it, since
+tree is unchanged; commit 7fb9b34 estimates parasitics before it, since
 ``insert_buffer`` stopped on EST-0104 without). Laid out again from the
 clock tree stage with both, the buffers stand beside ``u_tb0`` (779 um)
 and ``u_tb1`` (320 um), and at global route the reads of the four tile
