@@ -289,6 +289,25 @@ At the top the Liberty revision takes 0.058 ns and the fill 0.094 ns off
 The endpoint tables of the Integration Notes, section 8, are still those
 of release 1.1, since this top layout is to be replaced.
 
+A release run of the top (``signoff run --release -j 8``, commit ce985ed)
+was started after the record run. Up to this record it had passed
+``lock``, ``design``, ``size``, ``bench``, ``structure``, ``placement``,
+``crossings``, ``coverage``, ``antenna``, ``equiv``, ``parasitics``,
+``electrical``, ``slack``, ``corners``, ``grid``, ``constrained``,
+``exceptions``, ``sdc``, ``macros`` and ``power``, and failed ``clocks``::
+
+   FAIL  clocks       26 of 27 items passed, 1154 s
+           fail port_skew/shift/slow_1p08V_125C/core_clk: 1.2007 ns (at most 1.2),
+           u_core/u_vin/u_fifo/memory[26][8]_reg/CLK at 4.525, mean 3.325;
+           1 of 11515 port registers over
+
+Its other checks (``drc``, ``lvs`` and the rest) had not ended. In the
+flow's own timing of mode ``shift`` on the final database the video FIFO's
+rows 26 and 30 arrive 1.0 to 1.26 ns after the mean of the core clock's
+registers, while the video registers' mean meets it, since the test entry
+of ``flow/rfbe_chip/clock.tcl`` aims the video mean at the core mean (r16:
+1.111 ns). The miss is listed in ``signoff/pending``; it is not yet fixed.
+
 Fix under trial
 ---------------
 
