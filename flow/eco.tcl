@@ -27,22 +27,24 @@ if {[llength $repair_skip_outputs]} {
 }
 
 # ---------------------------------------------------------------- parasitics
-# Extraction of the routed wires, from a session of its own. The slow corner
-# reads it at sign-off's maximum RC, its capacitance unit scaled as final.tcl
-# scales it: at nominal RC a long path of the partition read 0.45 ns more
-# setup slack than the final report. The fast corner reads it at nominal RC.
+# Extraction of the routed wires, from a session of its own, read once a
+# corner at that corner's RC as final.tcl and sign-off read it: capacitance
+# unit scaled, resistance unchanged. At nominal RC a long path of the
+# partition read 0.45 ns more setup slack than the final report, and hold
+# at the fast corner would be judged on 12% more wire capacitance.
 set handle [open $out/reports/$from.spef]
 set text [read $handle]
 close $handle
-set scaled [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $kit_rc_scale(slow) PF"]
-if {$scaled eq $text} {
-  error "FLOW: $from.spef has no '*C_UNIT 1 PF' line"
+foreach corner {slow fast} {
+  set scaled [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $kit_rc_scale($corner) PF"]
+  if {$scaled eq $text} {
+    error "FLOW: $from.spef has no '*C_UNIT 1 PF' line"
+  }
+  set handle [open $out/reports/${from}_$corner.spef w]
+  puts -nonewline $handle $scaled
+  close $handle
+  read_spef -corner $corner $out/reports/${from}_$corner.spef
 }
-set handle [open $out/reports/${from}_slow.spef w]
-puts -nonewline $handle $scaled
-close $handle
-read_spef -corner slow $out/reports/${from}_slow.spef
-read_spef -corner fast $out/reports/$from.spef
 puts "FLOW: routed database, before the ECO in mode $mode"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -113,7 +115,7 @@ report_worst_slack -max -digits 3
 if {[info exists eco_estimate_changed] && $eco_estimate_changed} {
   estimate_parasitics -placement
   read_spef -corner slow $out/reports/${from}_slow.spef
-  read_spef -corner fast $out/reports/$from.spef
+  read_spef -corner fast $out/reports/${from}_fast.spef
   puts "FLOW: placement estimates under the extraction"
   report_worst_slack -max -digits 3
 }
