@@ -92,15 +92,16 @@ module rfbe_deflate (
   // ==========================================================================
 
   // A beat is known to be taken one cycle after the port took it, so in_ready keeps
-  // room for that beat and the next.
-  logic [36:0] input_data [INPUT_ENTRIES];
+  // room for that beat and the next. Each entry carries the depth sampled with its
+  // beat at the port, and a tile is compressed at the depth of its first beat.
+  logic [39:0] input_data [INPUT_ENTRIES];
   logic [1:0]  input_read;
   logic [1:0]  input_write;
   logic [2:0]  input_count;
   logic [2:0]  input_count_next;
   logic        input_push;
   logic        input_pop;
-  logic [36:0] input_head;
+  logic [39:0] input_head;
   logic        input_new_stream;
 
   assign input_push       = in_valid_q && in_ready_d;
@@ -127,7 +128,7 @@ module rfbe_deflate (
 
   always_ff @(posedge clk) begin
     if (input_push) begin
-      input_data[input_write] <= {input_new_stream, in_last_q, in_count_q, in_data_q};
+      input_data[input_write] <= {depth_q, input_new_stream, in_last_q, in_count_q, in_data_q};
     end
   end
 
@@ -195,7 +196,7 @@ module rfbe_deflate (
     .beat_last       (input_head[35]),
     .beat_new_stream (input_head[36]),
     .beat_take       (input_pop),
-    .depth           (depth_q),
+    .beat_depth      (input_head[39:37]),
     .retire_position (retire_position),
     .hungry          (hungry),
     .written         (written),

@@ -12,8 +12,8 @@ module rfbe_deflate_input (
   input  logic [2:0]  beat_count,
   input  logic        beat_last,
   input  logic        beat_new_stream,
+  input  logic [2:0]  beat_depth,
   output logic        beat_take,
-  input  logic [2:0]  depth,
 
   // engine state
   input  logic [15:0] retire_position,
@@ -133,7 +133,7 @@ module rfbe_deflate_input (
           queue_start[queue_tail]     <= base;
           queue_end_known[queue_tail] <= 1'b0;
           queue_new[queue_tail]       <= new_stream;
-          queue_depth[queue_tail]     <= depth;
+          queue_depth[queue_tail]     <= beat_depth;
           queue_since[queue_tail]     <= since_base;
         end
         if (beat_last) begin

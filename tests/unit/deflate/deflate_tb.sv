@@ -83,6 +83,13 @@ module deflate_tb;
   integer guard;
   string  command;
   string  comment;
+  logic   depth_timed;
+  logic   depth_pending;
+  integer depth_lead;
+  integer depth_lag;
+  integer depth_after;
+  logic   depth_logged;
+  integer depth_seen;
 
   initial begin
     if (!$value$plusargs("stimulus=%s", path)) begin
@@ -132,7 +139,18 @@ module deflate_tb;
       end
     end
     if (rst_n && pipe_rst_n && in_valid && in_ready && in_first) begin
-      $fdisplay(log, "A %0d", cycle);
+      $fdisplay(log, "A %0d %0d", cycle, depth);
+    end
+  end
+
+  // depth as seen at each edge, logged when it changes
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      depth_logged <= 1'b0;
+    end else if (!depth_logged || int'(depth) != depth_seen) begin
+      $fdisplay(log, "D %0d %0d", cycle, depth);
+      depth_seen   <= int'(depth);
+      depth_logged <= 1'b1;
     end
   end
 
@@ -197,16 +215,50 @@ module deflate_tb;
     end
   endtask
 
+  // Timed depth: the tile's depth is driven from depth_lead cycles before the edge
+  // that takes its first beat until depth_lag cycles after it, then depth_after.
+  // Before that window depth keeps the value left by the tile ahead.
+  task automatic change_depth_later();
+    integer lag;
+    integer after;
+    lag = depth_lag;
+    after = depth_after;
+    depth_pending = 1'b1;
+    fork
+      begin
+        repeat (lag) @(negedge clk);
+        depth = after[2:0];
+        depth_pending = 1'b0;
+      end
+    join_none
+  endtask
+
   task automatic send_tile();
     integer offset;
     integer beat;
     offset = 0;
     beat = 0;
-    depth = tile_depth[2:0];
+    while (depth_pending) begin
+      @(negedge clk);
+    end
+    if (!depth_timed) begin
+      depth = tile_depth[2:0];
+    end
     while (offset < tile_bytes.size()) begin
       while (($urandom % 100) < in_gap_percent) begin
         in_valid = 1'b0;
         @(negedge clk);
+      end
+
+      // The port idles through the lead, so the take follows the change by at least
+      // depth_lead cycles
+      if (offset == 0 && depth_timed && depth_lead > 0) begin
+        in_valid = 1'b0;
+        while (!in_ready) begin
+          @(negedge clk);
+        end
+        depth = tile_depth[2:0];
+        repeat (depth_lead) @(negedge clk);
       end
       in_valid = 1'b1;
       in_first = (offset == 0);
@@ -222,13 +274,20 @@ module deflate_tb;
       while (!in_ready) begin
         @(negedge clk);
       end
+      if (offset == 0 && depth_timed) begin
+        depth = tile_depth[2:0];
+      end
       @(negedge clk);
+      if (offset == 0 && depth_timed) begin
+        change_depth_later();
+      end
       restart = 1'b0;
       offset = offset + int'(in_count);
       beat = beat + 1;
     end
     in_valid = 1'b0;
     in_first = 1'b0;
+    depth_timed = 1'b0;
     tiles_sent = tiles_sent + 1;
   endtask
 
@@ -242,6 +301,8 @@ module deflate_tb;
     in_last = 1'b0;
     restart = 1'b0;
     depth = 3'd3;
+    depth_timed = 1'b0;
+    depth_pending = 1'b0;
     bist_start = 1'b0;
     in_gap_percent = 0;
     out_stall_percent = 0;
@@ -310,6 +371,9 @@ module deflate_tb;
           tile_bytes.push_back(value[7:0]);
         end
         send_tile();
+      end else if (command == "D") begin
+        code = $fscanf(stimulus, "%d %d %d", depth_lead, depth_lag, depth_after);
+        depth_timed = 1'b1;
       end else if (command == "S") begin
         restart = 1'b1;
         @(negedge clk);

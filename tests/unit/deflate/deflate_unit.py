@@ -4,6 +4,8 @@
 # ============================================================================
 
 import argparse
+import bisect
+import copy
 import os
 import random
 import sys
@@ -17,7 +19,7 @@ from model import rfbe                                  # noqa: E402
 from model import deflate_cycles                        # noqa: E402
 
 GENERATOR = "tests/unit/deflate/deflate_unit.py"
-CASES = ("workload", "corners", "long", "wrap", "bist", "stale", "gaps", "repeats")
+CASES = ("workload", "corners", "long", "wrap", "bist", "stale", "gaps", "repeats", "depth")
 
 
 # ---------------------------------------------------------------- test data
@@ -188,6 +190,28 @@ def case_events(name, workload):
             events.append(("restart",))
         return events
 
+    if name == "depth":
+        # Text and raw tiles alternate, so every first beat waits in the input queue
+        # after the port takes it. Each tile's depth is driven only around that take,
+        # and its bytes differ at the depth driven after it.
+        events.append(("preset",) + early_tables(rng))
+        events.append(("pressure", 0, 10))
+        photo = zrle[20]
+        texts = [zrle[index] for index in (8, 9, 10, 11, 22)]
+        timings = [(0, 0), (0, 1), (0, 2), (0, 3), (0, 5), (0, 8), (1, 0), (2, 1),
+                   (5, 0), (0, 13), (0, 21), (0, 34), (0, 64), (3, 120)]
+        for number, (lead, lag) in enumerate(timings):
+            depth = 7 if number % 2 else 0
+            raw = photo if number == 0 else photo[1 + 397 * number:][:400]
+            text = texts[number % len(texts)]
+            start = (61 * number) % (len(text) - 220)
+            raw_lag, raw_lead = timings[-1 - number]
+            events.append(("depth", raw_lead, raw_lag, 7 - depth))
+            events.append(("tile", raw, 3, -1))
+            events.append(("depth", lead, lag, 7 - depth))
+            events.append(("tile", text[start:start + 220], depth, -1))
+        return events
+
     raise ValueError(f"unknown case {name}")
 
 
@@ -216,6 +240,8 @@ def write_stimulus(path, events):
                 handle.write(f"T {depth} {len(data)} {restart_beat}\n")
                 for offset in range(0, len(data), 32):
                     handle.write(" ".join(f"{b:02x}" for b in data[offset:offset + 32]) + "\n")
+            elif kind == "depth":
+                handle.write(f"D {event[1]} {event[2]} {event[3]}\n")
             elif kind == "restart":
                 handle.write("S\n")
             elif kind == "pipe":
@@ -228,15 +254,18 @@ def write_stimulus(path, events):
 
 
 def expected(events, keep_tables=None):
-    """Payload and new-stream flag of every tile, the input of each, and BIST runs. With
-    keep_tables, the stream of that number starts from the tables as they were left,
-    as it would without the clear."""
+    """Payload and new-stream flag of every tile, the input of each, BIST runs, tokens,
+    the longest stream, and for each timed tile its bytes at the depth driven after its
+    window. With keep_tables, the stream of that number starts from the tables as they
+    were left, as it would without the clear."""
     stream = rfbe.DeflateStream()
     tiles = []
     tokens = []
     longest = 0
     bist_runs = 0
     streams = 0
+    timed = []
+    timing = None
     for event in events:
         kind = event[0]
         if kind == "preset":
@@ -247,6 +276,8 @@ def expected(events, keep_tables=None):
             stream.restart()
             stream.fill_tables(head=0, link=0)
             bist_runs += 1
+        elif kind == "depth":
+            timing = event[1:]
         elif kind == "tile":
             data, depth, restart_beat = event[1], event[2], event[3]
             new_stream = stream.new_stream_pending
@@ -255,13 +286,18 @@ def expected(events, keep_tables=None):
                 stream.stream_bytes = 0
                 stream.new_stream_pending = False
             streams += int(new_stream)
+            if timing is not None:
+                other = copy.deepcopy(stream).compress_tile(data, timing[2] + 1)
             payload = stream.compress_tile(data, depth + 1)
+            if timing is not None:
+                timed.append((len(tiles),) + tuple(timing) + (other,))
+                timing = None
             tiles.append((payload, new_stream, data))
             tokens.extend(stream.tokens)
             longest = max(longest, stream.stream_bytes)
             if restart_beat > 0:
                 stream.restart()
-    return tiles, bist_runs, tokens, longest
+    return tiles, bist_runs, tokens, longest, timed
 
 
 def clear_matters(events, number):
@@ -271,7 +307,7 @@ def clear_matters(events, number):
 
 # ---------------------------------------------------------------- checks
 def read_log(path):
-    beats, accepted, bist, end = [], [], [], None
+    beats, accepted, bist, depths, end = [], [], [], [], None
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             fields = line.split()
@@ -281,7 +317,9 @@ def read_log(path):
                 cycle, count, data, last, new = fields[1:]
                 beats.append((int(cycle), int(count), int(data, 16), last == "1", new == "1"))
             elif fields[0] == "A":
-                accepted.append(int(fields[1]))
+                accepted.append((int(fields[1]), int(fields[2])))
+            elif fields[0] == "D":
+                depths.append((int(fields[1]), int(fields[2])))
             elif fields[0] == "B":
                 bist.append(tuple(int(value) for value in fields[1:]))
             elif fields[0] == "P":
@@ -294,7 +332,7 @@ def read_log(path):
                 raise AssertionError(f"{path}:{number}: unparsed line {line.strip()!r}")
     if end is None:
         raise AssertionError(f"{path}: no end record")
-    return beats, accepted, bist
+    return beats, accepted, bist, depths
 
 
 def split_tiles(beats):
@@ -320,11 +358,12 @@ def split_tiles(beats):
     return tiles, ends
 
 
-def check_coverage(name, events, tokens, longest):
+def check_coverage(name, events, tokens, longest, tiles, timed):
     """The case holds the conditions it was written for."""
     matches = [token for token in tokens if not isinstance(token, int)]
     sizes = [len(event[1]) for event in events if event[0] == "tile"]
     depths = {event[2] for event in events if event[0] == "tile"}
+    changed = [(lead, lag) for index, lead, lag, _, other in timed if other != tiles[index][0]]
     wanted = {
         "workload": [("24 tiles", len(sizes) == 24)],
         "corners": [("tiles of 1, 2 and 3 bytes", {1, 2, 3} <= set(sizes)),
@@ -344,6 +383,13 @@ def check_coverage(name, events, tokens, longest):
         "repeats": [("input gaps", any(event[0] == "pressure" and event[1] >= 90 for event in events)),
                     ("matches of 258", any(length == 258 for length, _ in matches)),
                     ("several streams", sum(event[0] == "restart" for event in events) >= 4)],
+        "depth": [("12 tiles whose bytes change with the depth after the take", len(changed) >= 12),
+                  ("one with its depth at the take edge alone", (0, 0) in changed),
+                  ("changes 1, 2, 3 and 64 cycles after the take",
+                   {1, 2, 3, 64} <= {lag for _, lag in changed}),
+                  ("changes before the take", any(lead > 0 for lead, _ in changed)),
+                  ("a raw tile of 8,193 bytes ahead of a timed one",
+                   any(len(tiles[index - 1][2]) == 8193 for index, _, _, _, _ in timed))],
     }[name]
     for label, held in wanted:
         if not held:
@@ -366,13 +412,39 @@ def check_inflate(name, tiles):
             raise AssertionError(f"{name}: tile {index} does not inflate to its input")
 
 
+def check_depth(name, events, accepted, depths, timed):
+    """The bench drove each tile's depth at the edge that took its first beat, and a
+    timed tile's depth over its window and no longer."""
+    tile_depths = [event[2] for event in events if event[0] == "tile"]
+    if len(accepted) != len(tile_depths):
+        raise AssertionError(f"{name}: {len(accepted)} first beats taken, {len(tile_depths)} tiles")
+    for index, ((cycle, depth), want) in enumerate(zip(accepted, tile_depths)):
+        if depth != want:
+            raise AssertionError(f"{name}: tile {index} taken at depth {depth}, stimulus {want}")
+
+    changes = [cycle for cycle, _ in depths]
+    for index, lead, lag, after, _ in timed:
+        take = accepted[index][0]
+        last = bisect.bisect_right(changes, take) - 1
+        since = changes[last]
+        if since > take - lead or (lead == 0 and since != take):
+            raise AssertionError(f"{name}: tile {index} depth set at cycle {since}, "
+                                 f"{lead} before its take at {take} expected")
+        following = depths[last + 1] if last + 1 < len(depths) else None
+        if following != (take + lag + 1, after):
+            raise AssertionError(f"{name}: tile {index} depth changed to {following}, "
+                                 f"{(take + lag + 1, after)} expected")
+
+
 def check_case(name, events, log_path):
-    want, bist_runs, tokens, longest = expected(events)
-    check_coverage(name, events, tokens, longest)
-    beats, accepted, bist = read_log(log_path)
+    want, bist_runs, tokens, longest, timed = expected(events)
+    check_coverage(name, events, tokens, longest, want, timed)
+    beats, accepted, bist, depths = read_log(log_path)
     got, ends = split_tiles(beats)
     if len(got) != len(want):
         raise AssertionError(f"{name}: {len(got)} tiles out, {len(want)} expected")
+    check_depth(name, events, accepted, depths, timed)
+    later = {index: other for index, _, _, _, other in timed}
     for index, ((payload, flag), (want_payload, want_flag, _)) in enumerate(zip(got, want)):
         if flag != want_flag:
             raise AssertionError(f"{name}: tile {index} new_stream {flag}, model {want_flag}")
@@ -382,8 +454,11 @@ def check_case(name, events, log_path):
                     break
             else:
                 offset = min(len(payload), len(want_payload))
+            hint = ""
+            if later.get(index) == payload:
+                hint = ", equal to the model at the depth after the take"
             raise AssertionError(f"{name}: tile {index} differs at byte {offset} "
-                                 f"({len(payload)} bytes, model {len(want_payload)})")
+                                 f"({len(payload)} bytes, model {len(want_payload)}{hint})")
 
     check_inflate(name, [(payload, flag, data) for (payload, flag), (_, _, data) in zip(got, want)])
 
@@ -402,7 +477,7 @@ def cycle_report(workload, accepted, ends, depth):
     kinds, zrle = workload
     model = deflate_cycles.DeflateCycles()
     model_ends = model.run(zrle, depth)
-    start = accepted[0] - 1 if accepted else 0
+    start = accepted[0][0] - 1 if accepted else 0
     print(f"{'tile':>4}  {'kind':<13}{'zrle':>6}  {'rtl':>7}  {'model':>7}")
     rtl_previous, model_previous = start, 0
     rtl_total = model_total = 0
@@ -436,7 +511,7 @@ def mutated_log(source, target, change):
 
 def selftest(directory, workload):
     """Each check of this bench rejects one bad input, made from the passing logs."""
-    events = {name: case_events(name, workload) for name in ("corners", "bist", "long")}
+    events = {name: case_events(name, workload) for name in ("corners", "bist", "long", "depth")}
     bad = os.path.join(directory, "selftest.log")
 
     def beat_lines(lines):
@@ -470,6 +545,22 @@ def selftest(directory, workload):
     def no_end(lines):
         return [line for line in lines if not line.startswith("E ")]
 
+    def wrong_take_depth(lines):
+        index = next(i for i, line in enumerate(lines) if line.startswith("A "))
+        fields = lines[index].split()
+        fields[2] = str(int(fields[2]) ^ 7)
+        lines[index] = " ".join(fields) + "\n"
+        return lines
+
+    def late_change(lines):
+        take = next(int(line.split()[1]) for line in lines if line.startswith("A "))
+        index = next(i for i, line in enumerate(lines)
+                     if line.startswith("D ") and int(line.split()[1]) > take)
+        fields = lines[index].split()
+        fields[1] = str(int(fields[1]) + 1)
+        lines[index] = " ".join(fields) + "\n"
+        return lines
+
     cases = [
         ("a payload byte changed", "corners", flip_byte),
         ("new_stream cleared on a first beat", "corners", clear_new_stream),
@@ -477,12 +568,18 @@ def selftest(directory, workload):
         ("a BIST fail bit set", "bist", fail_bist),
         ("an unknown log line", "corners", garbage),
         ("no end record", "corners", no_end),
+        ("a first beat taken at another depth", "depth", wrong_take_depth),
+        ("depth changed a cycle late", "depth", late_change),
     ]
     for label, name, change in cases:
         mutated_log(os.path.join(directory, f"{name}.log"), bad, change)
         expect_failure(label, lambda name=name: check_case(name, events[name], bad))
 
-    want, _, _, _ = expected(events["corners"])
+    def coverage(name, case):
+        tiles, _, tokens, longest, timed = expected(case)
+        check_coverage(name, case, tokens, longest, tiles, timed)
+
+    want = expected(events["corners"])[0]
     tiles = [(payload, flag, data) for payload, flag, data in want]
     payload, flag, data = tiles[5]
     tiles[5] = (payload[:-6] + bytes([payload[-6] ^ 0x40]) + payload[-5:], flag, data)
@@ -492,12 +589,19 @@ def selftest(directory, workload):
     harmless = [("preset", 0xFFFF, 0xFFFF) if event[0] == "preset" else event for event in stale]
     harmless = [event for event in harmless if event[0] != "restart"]
     expect_failure("a stale case whose tables change nothing",
-                   lambda: check_coverage("stale", harmless, *expected(harmless)[2:]))
+                   lambda: coverage("stale", harmless))
 
     short = [event for event in events["long"] if event[0] != "tile"]
     short.append(("tile", bytes(range(200)) * 3, 3, -1))
     expect_failure("a long case without its matches",
-                   lambda: check_coverage("long", short, expected(short)[2], expected(short)[3]))
+                   lambda: coverage("long", short))
+
+    steady = list(events["depth"])
+    for index, event in enumerate(steady[:-1]):
+        if event[0] == "depth":
+            steady[index] = event[:3] + (steady[index + 1][2],)
+    expect_failure("a depth case whose tiles keep their depth",
+                   lambda: coverage("depth", steady))
 
     kinds, zrle = workload
     model = deflate_cycles.DeflateCycles()

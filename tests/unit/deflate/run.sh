@@ -6,19 +6,20 @@ set -euo pipefail
 
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
 OUT=${OUT:-$ROOT/build/deflate_unit}
+RTL=${RTL:-$ROOT/rtl}
 PYTHON=${PYTHON:-python3}
 SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 HERE=$ROOT/tests/unit/deflate
-CASES=${*:-workload corners long wrap bist stale gaps repeats}
+CASES=${*:-workload corners long wrap bist stale gaps repeats depth}
 
 mkdir -p "$OUT"
 cd "$ROOT"
 
 iverilog -g2012 -DFUNCTIONAL -s deflate_tb -o "$OUT/deflate_tb.vvp" \
   "$HERE/deflate_tb.sv" \
-  rtl/rfbe_deflate.sv rtl/rfbe_deflate_input.sv rtl/rfbe_deflate_engine.sv \
-  rtl/rfbe_deflate_window.sv rtl/rfbe_deflate_coder.sv rtl/rfbe_bist.sv \
-  rtl/rfbe_sram_512x64.sv rtl/rfbe_sram_512x16.sv \
+  "$RTL/rfbe_deflate.sv" "$RTL/rfbe_deflate_input.sv" "$RTL/rfbe_deflate_engine.sv" \
+  "$RTL/rfbe_deflate_window.sv" "$RTL/rfbe_deflate_coder.sv" "$RTL/rfbe_bist.sv" \
+  "$RTL/rfbe_sram_512x64.sv" "$RTL/rfbe_sram_512x16.sv" \
   "$SRAM/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$SRAM/RM_IHPSG13_1P_512x16_c2_bm_bist.v" \
   "$SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v" > "$OUT/compile.log" 2>&1 || { cat "$OUT/compile.log"; exit 1; }
 
