@@ -206,6 +206,7 @@ module rfbe_core (
   logic [31:0] zrle_data;
   logic [2:0]  zrle_count;
   logic        zrle_last;
+  logic [2:0]  zrle_depth;
 
   logic        zlib_valid;
   logic        zlib_ready;
@@ -218,6 +219,7 @@ module rfbe_core (
     .clk          (clk),
     .rst_n        (pipe_rst_n),
     .encoding     (encoding),
+    .depth        (depth),
     .tile_valid   (tile_valid),
     .tile_slot    (tile_slot),
     .tile_release (tile_release),
@@ -235,6 +237,7 @@ module rfbe_core (
     .zrle_data    (zrle_data),
     .zrle_count   (zrle_count),
     .zrle_last    (zrle_last),
+    .zrle_depth   (zrle_depth),
     .frame_done   (frame_done),
     .busy         (encoder_busy)
   );
@@ -261,7 +264,7 @@ module rfbe_core (
     .out_last       (zlib_last),
     .out_new_stream (zlib_new_stream),
     .restart        (restart),
-    .depth          (depth),
+    .depth          (zrle_depth),
     .bist_start     (bist_start),
     .bist_running   (deflate_bist_running),
     .bist_fail      (deflate_bist_fail),

@@ -8,6 +8,7 @@ module rfbe_encoder #(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         encoding,
+  input  logic [2:0]   depth,
 
   // tile hand-off
   input  logic         tile_valid,
@@ -33,6 +34,7 @@ module rfbe_encoder #(
   output logic [31:0]  zrle_data,
   output logic [2:0]   zrle_count,
   output logic         zrle_last,
+  output logic [2:0]   zrle_depth,
 
   input  logic         frame_done,
   output logic         busy
@@ -47,6 +49,7 @@ module rfbe_encoder #(
 
   logic       held;
   logic       tile_zrle;
+  logic [2:0] tile_depth;
   logic [3:0] open_tiles;
   logic       take;
   logic       release_now;
@@ -60,14 +63,16 @@ module rfbe_encoder #(
       held          <= 1'b0;
       read_slot     <= 1'b0;
       tile_zrle     <= 1'b0;
+      tile_depth    <= 3'd0;
       open_tiles    <= 4'd0;
       release_pulse <= 1'b0;
     end else begin
       release_pulse <= release_now;
       if (take) begin
-        held      <= 1'b1;
-        read_slot <= tile_slot;
-        tile_zrle <= encoding;
+        held       <= 1'b1;
+        read_slot  <= tile_slot;
+        tile_zrle  <= encoding;
+        tile_depth <= depth;
       end else if (release_pulse) begin
         held <= 1'b0;
       end
@@ -474,6 +479,7 @@ module rfbe_encoder #(
     .palette_count    (palette_count),
     .palette_overflow (palette_overflow),
     .palette          (palette),
+    .tile_depth       (tile_depth),
     .read_start       (zrle_read_start),
     .read_skip        (zrle_read_skip),
     .group_valid      (head_valid),
@@ -484,7 +490,8 @@ module rfbe_encoder #(
     .zrle_ready       (zrle_ready),
     .zrle_data        (zrle_data),
     .zrle_count       (zrle_count),
-    .zrle_last        (zrle_last)
+    .zrle_last        (zrle_last),
+    .zrle_depth       (zrle_depth)
   );
 
   // ==========================================================================

@@ -148,22 +148,25 @@ module rfbe_hextile (
   // Raw subtiles of the held tile whose second read has not started
   logic [4:0] raw_owed;
   logic       last_decided;
-  logic       owed_up;
+  logic       owed_cut;
+  logic       owed_take;
   logic       owed_down;
+  logic [5:0] owed_total;
+  logic [4:0] owed_next;
 
-  assign owed_up   = merge_cut || (merge_take && take_overflow);
-  assign owed_down = raw_start;
+  // A list cut and a raw hand-off can land in the same cycle, so both are counted
+  assign owed_cut   = merge_cut;
+  assign owed_take  = merge_take && take_overflow;
+  assign owed_down  = raw_start;
+  assign owed_total = {1'b0, raw_owed} + {5'd0, owed_cut} + {5'd0, owed_take};
+  assign owed_next  = owed_total[4:0] - {4'd0, owed_down};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       raw_owed     <= 5'd0;
       last_decided <= 1'b0;
     end else begin
-      if (owed_up && !owed_down) begin
-        raw_owed <= raw_owed + 5'd1;
-      end else if (owed_down && !owed_up) begin
-        raw_owed <= raw_owed - 5'd1;
-      end
+      raw_owed <= owed_next;
       if (tile_release) begin
         last_decided <= 1'b0;
       end else if (merge_finish && merge_subtile == 4'd15) begin
@@ -174,8 +177,10 @@ module rfbe_hextile (
 
   assign tile_settled = last_decided && raw_owed == 5'd0;
 
+  // Owed count stays in range
   always_ff @(posedge clk) begin
-    assert (!rst_n || (!(owed_down && !owed_up && raw_owed == 5'd0)));
+    assert (!rst_n || (!(owed_down && owed_total == 6'd0)));
+    assert (!rst_n || (owed_total <= 6'd31 + {5'd0, owed_down}));
   end
 
 endmodule

@@ -19,6 +19,7 @@ module rfbe_zrle #(
   input  logic [5:0]                    palette_count,
   input  logic                          palette_overflow,
   input  logic [PALETTE_ENTRIES*16-1:0] palette,
+  input  logic [2:0]                    tile_depth,
 
   // second pass
   output logic                          read_start,
@@ -33,7 +34,8 @@ module rfbe_zrle #(
   input  logic                          zrle_ready,
   output logic [31:0]                   zrle_data,
   output logic [2:0]                    zrle_count,
-  output logic                          zrle_last
+  output logic                          zrle_last,
+  output logic [2:0]                    zrle_depth
 );
 
   localparam int P = PALETTE_ENTRIES;
@@ -165,6 +167,7 @@ module rfbe_zrle #(
   logic [13:0] plain_size;
   logic [2:0]  mode;
   logic [15:0] solid_colour;
+  logic [2:0]  depth;
 
   assign choose_load = statistics_ready && emitter_idle;
 
@@ -176,6 +179,7 @@ module rfbe_zrle #(
       packed_allowed  <= !palette_overflow && palette_count <= 6'd16;
       palette_allowed <= !palette_overflow;
       solid_colour    <= palette[15:0];
+      depth           <= tile_depth;
       // Packed size 1 + 2 * colours + 256 * bits is odd, so only its upper
       // bits are registered
       if (palette_count == 6'd2) begin
@@ -716,6 +720,15 @@ module rfbe_zrle #(
   always_ff @(posedge clk) begin
     if (out_free && beat_valid) begin
       zrle_data <= beat_data;
+    end
+  end
+
+  // Loaded with each beat, because the next tile is chosen while the last beat may still wait
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      zrle_depth <= 3'd0;
+    end else if (out_free && beat_valid) begin
+      zrle_depth <= depth;
     end
   end
 

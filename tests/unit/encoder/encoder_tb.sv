@@ -29,6 +29,11 @@ module encoder_tb;
   int    zrle_frame_delay;
   int    seed;
   int    reset_at;
+  int    zrle_burst;
+  int    depth_change;
+  int    encoding_change;
+  int    tile_limit;
+  int    fill_cycles;
 
   logic [15:0] tile_pixels [MAX_TILES*4096];
   logic [3:0]  tile_encoding [MAX_TILES];
@@ -49,6 +54,11 @@ module encoder_tb;
     if (!$value$plusargs("zrle_frame_delay=%d", zrle_frame_delay)) zrle_frame_delay = 60;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("reset_at=%d", reset_at)) reset_at = 0;
+    if (!$value$plusargs("zrle_burst=%d", zrle_burst)) zrle_burst = 0;
+    if (!$value$plusargs("depth_change=%d", depth_change)) depth_change = 0;
+    if (!$value$plusargs("encoding_change=%d", encoding_change)) encoding_change = 0;
+    if (!$value$plusargs("tile_limit=%d", tile_limit)) tile_limit = 0;
+    if (!$value$plusargs("fill_cycles=%d", fill_cycles)) fill_cycles = 0;
     $readmemh({vectors, ".tiles.hex"}, tile_pixels, 0, tiles * 4096 - 1);
     $readmemh({vectors, ".enc.hex"}, tile_encoding, 0, tiles - 1);
     $readmemh({vectors, ".len.hex"}, tile_length, 0, tiles - 1);
@@ -69,6 +79,7 @@ module encoder_tb;
   // ==========================================================================
 
   logic         encoding;
+  logic [2:0]   depth = 3'd0;
   logic         tile_valid;
   logic         tile_slot;
   logic         tile_release;
@@ -86,6 +97,7 @@ module encoder_tb;
   logic [31:0]  zrle_data;
   logic [2:0]   zrle_count;
   logic         zrle_last;
+  logic [2:0]   zrle_depth;
   logic         frame_done;
   logic         busy;
 
@@ -95,6 +107,7 @@ module encoder_tb;
     .clk          (clk),
     .rst_n        (rst_n),
     .encoding     (encoding),
+    .depth        (depth),
     .tile_valid   (tile_valid),
     .tile_slot    (tile_slot),
     .tile_release (tile_release),
@@ -112,6 +125,7 @@ module encoder_tb;
     .zrle_data    (zrle_data),
     .zrle_count   (zrle_count),
     .zrle_last    (zrle_last),
+    .zrle_depth   (zrle_depth),
     .frame_done   (frame_done),
     .busy         (busy)
   );
@@ -125,12 +139,24 @@ module encoder_tb;
   int          slot_tile [2];
   logic        head;
   int          next_fill;
+  longint      slot_ready [2];
+  longint      fill_free;
   int          errors;
   longint      cycle;
 
-  assign tile_valid = slot_full[head];
+  // A slot is handed over fill_cycles after its fill begins, one fill at a time
+  assign tile_valid = slot_full[head] && cycle >= slot_ready[head];
   assign tile_slot  = head;
-  assign encoding   = tile_valid ? tile_encoding[slot_tile[head]][0] : 1'b0;
+
+  // With encoding_change set, the encoding input is turned over while a tile is held
+  assign encoding = tile_valid ? tile_encoding[slot_tile[head]][0] ^ (busy && encoding_change != 0) : 1'b0;
+
+  // Depth changes every cycle without a held tile, so it differs on both sides of a take
+  always_ff @(posedge clk) begin
+    if (depth_change > 0 && (!busy || $urandom_range(99, 0) < depth_change)) begin
+      depth <= depth + 3'($urandom_range(7, 1));
+    end
+  end
 
   always_ff @(posedge clk) begin
     cycle <= cycle + 1;
@@ -141,6 +167,7 @@ module encoder_tb;
       slot_full <= 2'b00;
       head      <= 1'b0;
       next_fill <= 0;
+      fill_free <= 0;
     end else begin
       logic [1:0] full;
       full = slot_full;
@@ -153,11 +180,13 @@ module encoder_tb;
         head <= !head;
       end
       // The next tile goes into the slot after the last one filled
-      if (next_fill < tiles && !full[next_fill % 2]) begin
+      if (next_fill < tiles && !full[next_fill % 2] && cycle >= fill_free) begin
         for (int i = 0; i < 4096; i++) begin
           slot[next_fill % 2][i] <= tile_pixels[next_fill * 4096 + i];
         end
         slot_tile[next_fill % 2] <= next_fill;
+        slot_ready[next_fill % 2] <= cycle + longint'(fill_cycles);
+        fill_free <= cycle + longint'(fill_cycles);
         full[next_fill % 2] = 1'b1;
         next_fill <= next_fill + 1;
       end
@@ -176,7 +205,8 @@ module encoder_tb;
       read_held_address <= read_address;
       read_held_slot    <= read_slot;
       if (!busy || read_slot != head || !slot_full[read_slot]) begin
-        $display("FAIL: read of slot %0d not held by the encoder at cycle %0d", read_slot, cycle);
+        $display("FAIL: read of slot %0d not held by the encoder at cycle %0d (%0d taken, %0d released)",
+                 read_slot, cycle, taken, released);
         errors++;
       end
     end
@@ -223,8 +253,23 @@ module encoder_tb;
     zrle_random <= $urandom_range(99, 0);
   end
 
+  // With zrle_burst set, the ZRLE ready holds for runs of 1 to zrle_burst cycles
+  int   zrle_run;
+  logic zrle_open;
+
+  always_ff @(posedge clk) begin
+    if (zrle_burst > 0) begin
+      if (zrle_run <= 1) begin
+        zrle_run  <= $urandom_range(zrle_burst, 1);
+        zrle_open <= $urandom_range(99, 0) >= zrle_stall;
+      end else begin
+        zrle_run <= zrle_run - 1;
+      end
+    end
+  end
+
   assign hex_ready  = rst_n && hex_random >= hex_stall;
-  assign zrle_ready = rst_n && zrle_random >= zrle_stall;
+  assign zrle_ready = rst_n && (zrle_burst > 0 ? zrle_open : zrle_random >= zrle_stall);
 
   task automatic take_beat(input int kind, input logic [31:0] data, input logic [2:0] count,
                            input logic last, ref int tile, ref int position);
@@ -313,20 +358,26 @@ module encoder_tb;
   // Hand-off order and cycles per tile
   // ==========================================================================
 
-  int     taken;
-  int     released;
-  longint take_cycle;
-  longint tile_cycles [MAX_TILES];
-  logic   busy_before;
+  int         taken;
+  int         released;
+  longint     take_cycle;
+  longint     tile_cycles [MAX_TILES];
+  logic       busy_before;
+  logic       held_too_long;
+  logic [2:0] depth_before;
+  logic [2:0] tile_depth [MAX_TILES];
 
   always_ff @(posedge clk) begin
-    busy_before <= busy;
+    busy_before  <= busy;
+    depth_before <= depth;
     if (!rst_n) begin
       taken    <= 0;
       released <= 0;
     end
     if (rst_n && busy && !busy_before) begin
-      take_cycle <= cycle - 1;
+      take_cycle        <= cycle - 1;
+      tile_depth[taken] <= depth_before;
+      held_too_long     <= 1'b0;
       // A change of encoding waits for the framer to finish the tile before
       if (taken > 0 && tile_encoding[taken] != tile_encoding[taken - 1] && frames_done < taken) begin
         $display("FAIL: tile %0d taken before frame_done of tile %0d, cycle %0d", taken, taken - 1, cycle);
@@ -335,8 +386,39 @@ module encoder_tb;
       taken <= taken + 1;
     end
     if (rst_n && tile_release) begin
+      if (released >= taken) begin
+        $display("FAIL: release at cycle %0d with no tile held (%0d taken, %0d released)", cycle, taken, released);
+        errors++;
+      end
       tile_cycles[released] <= cycle - take_cycle;
       released <= released + 1;
+    end
+    if (rst_n && busy && busy_before && tile_limit > 0 && !held_too_long
+        && cycle - take_cycle > longint'(tile_limit)) begin
+      $display("FAIL: tile %0d held for more than %0d cycles, cycle %0d", taken - 1, tile_limit, cycle);
+      held_too_long <= 1'b1;
+      errors++;
+    end
+  end
+
+  // Every ZRLE beat carries the depth of its tile at the take
+  int depth_errors;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      depth_errors <= 0;
+    end else if (zrle_valid) begin
+      if (zrle_tile >= taken) begin
+        $display("FAIL: ZRLE beat of tile %0d before its take, cycle %0d", zrle_tile, cycle);
+        errors++;
+      end else if (zrle_depth !== tile_depth[zrle_tile]) begin
+        if (depth_errors < 10) begin
+          $display("FAIL: tile %0d byte %0d depth %0d, %0d at its take, cycle %0d", zrle_tile, zrle_position,
+                   zrle_depth, tile_depth[zrle_tile], cycle);
+        end
+        depth_errors <= depth_errors + 1;
+        errors++;
+      end
     end
   end
 

@@ -93,6 +93,88 @@ def hextile_edges(rng):
     return tiles
 
 
+# ---------------------------------------------------------------- raw subtile pairs
+SUBTILE = 16
+BACKGROUND = 0x1111
+
+
+def spots(x, y):
+    """Three colours in 128 one-pixel subrectangles, a full coloured list."""
+    if (x + y) % 2 == 0:
+        return BACKGROUND
+    return 0x2222 if y % 2 else 0x3333
+
+
+def over_limit(colours):
+    """The given number of colours in turn, in raster order."""
+    return lambda x, y: 0x4000 + (SUBTILE * y + x) % colours
+
+
+def subtiles_tile(patterns):
+    """A tile of background subtiles, with patterns placed by subtile number."""
+    def pixel(x, y):
+        pattern = patterns.get((y // SUBTILE) * 4 + x // SUBTILE)
+        return pattern(x % SUBTILE, y % SUBTILE) if pattern else BACKGROUND
+    return tile_from(pixel)
+
+
+def raw_pair(first):
+    return subtiles_tile({first: spots, first + 1: over_limit(17)})
+
+
+def raw_mix(palette_entries):
+    alternate = subtiles_tile({n: spots if n % 2 == 0 else over_limit(17) for n in range(16)})
+    swapped = subtiles_tile({n: over_limit(17) if n % 2 == 0 else spots for n in range(16)})
+    nine = subtiles_tile({n: spots if n % 2 == 0 else over_limit(9) for n in range(16)})
+    check_raw(alternate, palette_entries, range(16))
+    check_raw(swapped, palette_entries, range(16))
+    check_raw(nine, palette_entries, range(16))
+    return [
+        ("full coloured lists and over-limit subtiles alternating", alternate),
+        ("over-limit subtiles and full coloured lists alternating", swapped),
+        ("full coloured lists and nine colours alternating", nine),
+    ]
+
+
+def subencodings(data):
+    """Offset and subencoding byte of the sixteen subtiles of a Hextile tile."""
+    found = []
+    at = 0
+    for _ in range(16):
+        code = data[at]
+        found.append((at, code))
+        at += 1
+        if code & 0x01:
+            at += 2 * SUBTILE * SUBTILE
+            continue
+        at += 2 * bool(code & 0x02) + 2 * bool(code & 0x04)
+        if code & 0x08:
+            count = data[at]
+            at += 1 + count * (4 if code & 0x10 else 2)
+    assert at == len(data), (at, len(data))
+    return found
+
+
+def check_raw(pixels, palette_entries, raw):
+    """The model must send the named subtiles raw, pixels in raster order."""
+    data = rfbe.hextile_tile(pixels, palette_entries)
+    found = subencodings(data)
+    for subtile in raw:
+        at, code = found[subtile]
+        assert code == 0x01, (subtile, code)
+        left = (subtile % 4) * SUBTILE
+        top = (subtile // 4) * SUBTILE
+        block = [pixels[(top + y) * SIZE + left + x] for y in range(SUBTILE) for x in range(SUBTILE)]
+        assert list(data[at + 1:at + 513]) == [byte for value in block for byte in (value & 0xFF, value >> 8)]
+
+
+def raw_pairs(tiles, palette_entries, first):
+    pair = raw_pair(first)
+    check_raw(pair, palette_entries, (first, first + 1))
+    plan = [(f"full coloured list at subtile {first}, over-limit subtile {first + 1}", pair, HEXTILE)]
+    return plan + [(f"workload {n}", tiles[n], HEXTILE) for n in (first, first + 1, first + 2)]
+
+
 # ---------------------------------------------------------------- ZRLE cases
 def runs_tile(runs):
     pixels = []
@@ -148,6 +230,13 @@ def runs(palette_entries):
         "zrle_workload":    [(f"workload {n}", pixels, ZRLE) for n, pixels in enumerate(tiles)],
         "zrle_cases":       [(name, pixels, ZRLE) for name, pixels in zrle_cases(rng)],
     }
+
+    # A full coloured list meets an over-limit subtile, then ordinary tiles
+    plans["hextile_raw_head"] = raw_pairs(tiles, palette_entries, 0)
+    plans["hextile_raw_tail"] = raw_pairs(tiles, palette_entries, 14)
+    plans["hextile_raw_mix"] = []
+    for number, (name, pixels) in enumerate(raw_mix(palette_entries)):
+        plans["hextile_raw_mix"] += [(name, pixels, HEXTILE), (f"workload {number}", tiles[number], HEXTILE)]
 
     # Encodings change from tile to tile
     order = [HEXTILE, ZRLE, ZRLE, HEXTILE, ZRLE, HEXTILE, HEXTILE, ZRLE, HEXTILE, ZRLE, ZRLE, ZRLE]

@@ -10,9 +10,10 @@ BUILD=${BUILD:-$ROOT/build/encoder_unit}
 PYTHON=${PYTHON:-python3}
 JOBS=${JOBS:-3}
 HERE=$ROOT/tests/unit/encoder
+RTL_DIR=${RTL_DIR:-$ROOT/rtl}
 
-RTL="$ROOT/rtl/rfbe_encoder.sv $ROOT/rtl/rfbe_color.sv $ROOT/rtl/rfbe_hextile.sv
-     $ROOT/rtl/rfbe_hextile_merge.sv $ROOT/rtl/rfbe_hextile_emit.sv $ROOT/rtl/rfbe_zrle.sv"
+RTL="$RTL_DIR/rfbe_encoder.sv $RTL_DIR/rfbe_color.sv $RTL_DIR/rfbe_hextile.sv
+     $RTL_DIR/rfbe_hextile_merge.sv $RTL_DIR/rfbe_hextile_emit.sv $RTL_DIR/rfbe_zrle.sv"
 
 for tool in verilator "$PYTHON" timeout; do
   command -v "$tool" > /dev/null || { echo "FAIL: $tool not found"; exit 1; }
@@ -23,11 +24,19 @@ failed=0
 mkdir -p "$BUILD"
 
 # ---------------------------------------------------------------- one run
+# log_of NAME P PLUSARGS...: one log for each set of plusargs
+log_of() {
+  local name=$1 entries=$2
+  shift 2
+  echo "$BUILD/p$entries/$name${*:+.$(printf '%s' "$*" | tr -cs 'A-Za-z0-9' '_')}.log"
+}
+
 # run NAME P TILES PLUSARGS...: PASS only with the bench's own PASS line
 run() {
   local name=$1 entries=$2 tiles=$3
   shift 3
-  local log="$BUILD/p$entries/$name.log"
+  local log
+  log=$(log_of "$name" "$entries" "$@")
   if timeout 300 "$BUILD/obj$entries/encoder_tb" +vectors="$BUILD/p$entries/$name" +tiles="$tiles" "$@" \
        > "$log" 2>&1 && grep -q "^PASS " "$log"; then
     passed=$((passed + 1))
@@ -35,17 +44,19 @@ run() {
   else
     failed=$((failed + 1))
     echo "FAIL p$entries $name $* (see $log)"
-    grep -E "FAIL" "$log" | head -5 || true
+    grep -E "FAIL|%Error" "$log" | head -5 || true
   fi
 }
 
 # Cycles per tile from the bench must equal the Hextile cycle model, tile by tile
 cycle_check() {
   local name=$1 entries=$2
-  local log="$BUILD/p$entries/$name.log"
+  shift 2
+  local log
+  log=$(log_of "$name" "$entries" "$@")
   local bench="$BUILD/p$entries/$name.bench_cycles"
   local model="$BUILD/p$entries/$name.model_cycles"
-  grep -E "^tile " "$log" | awk '{print $5}' > "$bench"
+  { grep -E "^tile " "$log" || true; } | awk '{print $5}' > "$bench"
   "$PYTHON" "$ROOT/model/hextile_cycles.py" --palette-entries "$entries" \
     --pixels "$BUILD/p$entries/$name.tiles.hex" --per-tile | awk '$1 == "tile" {print $3}' > "$model"
   if [ -s "$bench" ] && cmp -s "$bench" "$model"; then
@@ -54,7 +65,7 @@ cycle_check() {
   else
     failed=$((failed + 1))
     echo "FAIL p$entries $name cycle model and bench differ"
-    paste "$bench" "$model" | awk '$1 != $2 {print "  tile " NR - 1 ": bench " $1 ", model " $2}' | head -5
+    paste "$bench" "$model" | awk -F '\t' '$1 != $2 {print "  tile " NR - 1 ": bench " $1 ", model " $2}' | head -5
   fi
 }
 
@@ -74,11 +85,26 @@ for entries in 16 8 32; do
   cycle_check hextile_stress   "$entries"
   cycle_check hextile_edges    "$entries"
 
+  # Full coloured lists next to over-limit subtiles, each tile within its budget
+  run hextile_raw_head "$entries" 4 +tile_limit=4096
+  run hextile_raw_tail "$entries" 4 +tile_limit=4096
+  run hextile_raw_tail "$entries" 4 +tile_limit=4096 +fill_cycles=3000
+  run hextile_raw_mix  "$entries" 6 +tile_limit=4096
+  cycle_check hextile_raw_head "$entries" +tile_limit=4096
+  cycle_check hextile_raw_tail "$entries" +tile_limit=4096
+  cycle_check hextile_raw_mix  "$entries" +tile_limit=4096
+
   # Back-pressure, ZRLE into a slow deflate, and encoding changes
   run hextile_workload "$entries" 24 +hex_stall=40 +seed=3
+  run hextile_raw_mix  "$entries" 6 +hex_stall=40 +seed=17
   run zrle_workload    "$entries" 24 +zrle_stall=60 +seed=5
   run zrle_cases       "$entries" 34 +zrle_stall=30 +seed=7
   run mixed            "$entries" 12 +zrle_stall=50 +hex_stall=20 +zrle_frame_delay=300 +seed=11
+
+  # Depth and encoding inputs changed around every take, ZRLE stalled in long runs
+  run zrle_cases "$entries" 34 +zrle_stall=70 +zrle_burst=400 +depth_change=2 +encoding_change=1 +seed=13
+  run mixed      "$entries" 12 +zrle_stall=70 +zrle_burst=400 +depth_change=2 +encoding_change=1 \
+                 +zrle_frame_delay=300 +seed=19
 done
 
 # Encoder pipeline reset in mid-tile, Hextile and ZRLE
