@@ -65,56 +65,108 @@ module rfbe_core (
   logic pipe_rst_n;
   logic video_rst_n;
   logic vi_rst_n;
+  logic vi_early_rst_n;
+  logic vi_pin_rst_n;
+  logic vi_rst_seen_n;
+  logic video_wait;
   logic out_rst_n;
   logic so_rst_n;
+  logic so_early_rst_n;
+  logic so_pin_rst_n;
+  logic so_rst_seen_n;
+  logic out_wait;
 
   rfbe_reset_sync u_core_reset_sync (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .soft_rst  (1'b0),
-    .test_mode (test_mode),
-    .rst_out_n (core_rst_n)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .soft_rst    (1'b0),
+    .test_mode   (test_mode),
+    .rst_out_n   (core_rst_n),
+    .rst_early_n ()
   );
 
   rfbe_reset_sync u_pipe_reset_sync (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .soft_rst  (pipe_hold),
-    .test_mode (test_mode),
-    .rst_out_n (pipe_rst_n)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .soft_rst    (pipe_hold),
+    .test_mode   (test_mode),
+    .rst_out_n   (pipe_rst_n),
+    .rst_early_n ()
   );
 
-  // The far side of each FIFO is released after the core side, so neither side works alone
+  // The far side of each FIFO enters reset at an edge of its own clock and is released after the
+  // core side, so neither side works alone. The core side is held past its hold until the far
+  // side is seen in reset, because a far clock stopped through the hold leaves the far side as it was.
+  assign video_wait = !video_rst_n && vi_rst_seen_n;
+  assign out_wait   = !out_rst_n && so_rst_seen_n;
+
   rfbe_reset_sync u_video_reset_sync (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .soft_rst  (video_hold),
-    .test_mode (test_mode),
-    .rst_out_n (video_rst_n)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .soft_rst    (video_hold || video_wait),
+    .test_mode   (test_mode),
+    .rst_out_n   (video_rst_n),
+    .rst_early_n ()
   );
 
-  rfbe_reset_sync u_vi_reset_sync (
-    .clk       (vi_clock),
-    .rst_n     (rst_n),
-    .soft_rst  (~video_rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (vi_rst_n)
+  rfbe_reset_sync #(.SOFT_THROUGH_STAGES(1'b1)) u_vi_reset_sync (
+    .clk         (vi_clock),
+    .rst_n       (rst_n),
+    .soft_rst    (~video_rst_n),
+    .test_mode   (test_mode),
+    .rst_out_n   (vi_rst_n),
+    .rst_early_n (vi_early_rst_n)
+  );
+
+  rfbe_sync #(.WIDTH(1)) u_vi_reset_seen_sync (
+    .clk   (clk),
+    .rst_n (core_rst_n),
+    .d     (vi_early_rst_n),
+    .q     (vi_rst_seen_n)
   );
 
   rfbe_reset_sync u_out_reset_sync (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .soft_rst  (out_hold),
-    .test_mode (test_mode),
-    .rst_out_n (out_rst_n)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .soft_rst    (out_hold || out_wait),
+    .test_mode   (test_mode),
+    .rst_out_n   (out_rst_n),
+    .rst_early_n ()
   );
 
-  rfbe_reset_sync u_so_reset_sync (
-    .clk       (so_clock),
-    .rst_n     (rst_n),
-    .soft_rst  (~out_rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (so_rst_n)
+  rfbe_reset_sync #(.SOFT_THROUGH_STAGES(1'b1)) u_so_reset_sync (
+    .clk         (so_clock),
+    .rst_n       (rst_n),
+    .soft_rst    (~out_rst_n),
+    .test_mode   (test_mode),
+    .rst_out_n   (so_rst_n),
+    .rst_early_n (so_early_rst_n)
+  );
+
+  rfbe_sync #(.WIDTH(1)) u_so_reset_seen_sync (
+    .clk   (clk),
+    .rst_n (core_rst_n),
+    .d     (so_early_rst_n),
+    .q     (so_rst_seen_n)
+  );
+
+  // Pin registers: only rst_n clears them at once
+  rfbe_reset_sync u_vi_pin_reset_sync (
+    .clk         (vi_clock),
+    .rst_n       (rst_n),
+    .soft_rst    (1'b0),
+    .test_mode   (test_mode),
+    .rst_out_n   (vi_pin_rst_n),
+    .rst_early_n ()
+  );
+
+  rfbe_reset_sync u_so_pin_reset_sync (
+    .clk         (so_clock),
+    .rst_n       (rst_n),
+    .soft_rst    (1'b0),
+    .test_mode   (test_mode),
+    .rst_out_n   (so_pin_rst_n),
+    .rst_early_n ()
   );
 
   // ==========================================================================
@@ -131,6 +183,8 @@ module rfbe_core (
   rfbe_vin u_vin (
     .vi_clk      (vi_clock),
     .vi_rst_n    (vi_rst_n),
+    .pin_rst_n   (vi_pin_rst_n),
+    .pin_clear_n (vi_early_rst_n),
     .vi_data     (vi_data),
     .vi_valid    (vi_valid),
     .vi_first    (vi_first),
@@ -308,18 +362,20 @@ module rfbe_core (
   logic [7:0] stream_data;
 
   rfbe_sout u_sout (
-    .clk        (clk),
-    .rst_n      (out_rst_n),
-    .fifo_write (fifo_write),
-    .fifo_data  (fifo_data),
-    .fifo_count (fifo_count),
-    .fifo_full  (fifo_full),
-    .so_clk     (so_clock),
-    .so_rst_n   (so_rst_n),
-    .so_ready   (so_ready),
-    .so_clk_out (so_clk_out),
-    .so_data    (stream_data),
-    .so_valid   (so_valid)
+    .clk         (clk),
+    .rst_n       (out_rst_n),
+    .fifo_write  (fifo_write),
+    .fifo_data   (fifo_data),
+    .fifo_count  (fifo_count),
+    .fifo_full   (fifo_full),
+    .so_clk      (so_clock),
+    .so_rst_n    (so_rst_n),
+    .pin_rst_n   (so_pin_rst_n),
+    .pin_clear_n (so_early_rst_n),
+    .so_ready    (so_ready),
+    .so_clk_out  (so_clk_out),
+    .so_data     (stream_data),
+    .so_valid    (so_valid)
   );
 
   // Scan chain k leaves on so_data[k], and the flow connects the chain ends tied low here

@@ -14,6 +14,8 @@ module rfbe_sout (
   // stream port, so_clk
   input  logic        so_clk,
   input  logic        so_rst_n,
+  input  logic        pin_rst_n,
+  input  logic        pin_clear_n,
   input  logic        so_ready,
   output logic        so_clk_out,
   output logic [7:0]  so_data,
@@ -105,8 +107,13 @@ module rfbe_sout (
   // Launch
   // ==========================================================================
 
-  always_ff @(posedge so_clk or negedge so_rst_n) begin
-    if (!so_rst_n) begin
+  // Only rst_n clears the pins at once. A soft reset loads 0 through the data path at the edge after
+  // which the stream side's own clear lands, because a clear through the reset tree is not timed to the pads.
+  always_ff @(posedge so_clk or negedge pin_rst_n) begin
+    if (!pin_rst_n) begin
+      so_valid <= 1'b0;
+      so_data  <= 8'd0;
+    end else if (!pin_clear_n) begin
       so_valid <= 1'b0;
       so_data  <= 8'd0;
     end else begin

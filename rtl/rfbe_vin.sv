@@ -6,6 +6,8 @@ module rfbe_vin (
   // video port, vi_clk
   input  logic        vi_clk,
   input  logic        vi_rst_n,
+  input  logic        pin_rst_n,
+  input  logic        pin_clear_n,
   input  logic [15:0] vi_data,
   input  logic        vi_valid,
   input  logic        vi_first,
@@ -131,8 +133,12 @@ module rfbe_vin (
 
   logic [ADDR_BITS:0] fifo_used;
 
-  always_ff @(posedge vi_clk or negedge vi_rst_n) begin
-    if (!vi_rst_n) begin
+  // Only rst_n clears vi_ready at once. A soft reset loads 0 through the data path at the edge after
+  // which the video side's own clear lands, because a clear through the reset tree is not timed to the pad.
+  always_ff @(posedge vi_clk or negedge pin_rst_n) begin
+    if (!pin_rst_n) begin
+      vi_ready <= 1'b0;
+    end else if (!pin_clear_n) begin
       vi_ready <= 1'b0;
     end else begin
       vi_ready <= (fifo_used + {{ADDR_BITS{1'b0}}, write_pixel}) <= READY_LIMIT;

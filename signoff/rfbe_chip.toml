@@ -152,13 +152,19 @@ reason = "rst_n resets the SPI registers directly and is released while spi_sclk
 scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func", "bist"]
-reason = "asserted asynchronously and released through a reset synchronizer in each of core_clk, vi_clk and so_clk"
+reason = "asserted asynchronously and released through reset synchronizers in core_clk, vi_clk and so_clk"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from   = ["u_core/u_video_reset_sync/stage2", "u_core/u_out_reset_sync/stage2"]
 modes  = ["func", "bist"]
-reason = "the core side's reset of each FIFO asserts the far side's at once and is released through the far side's reset synchronizer"
+reason = "the core side's reset of each FIFO is the data input of the far side's reset synchronizer, so the far side enters and leaves a soft reset at edges of its own clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core/u_vi_reset_sync/stage2", "u_core/u_so_reset_sync/stage2"]
+modes  = ["func", "bist"]
+reason = "each far side's reset state, synchronized into core_clk, holds the core side of its FIFO in reset until the far side has entered reset"
 
 [[crossing]]
 scheme = "synchroniser"

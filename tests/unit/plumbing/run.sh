@@ -145,6 +145,20 @@ done
 if compile core_tb core_tb $here/core_tb.sv $core_files $here/standin_encoder.sv $here/standin_deflate.sv \
      tb/kit_cells.sv $macros; then
   expect_pass core_tb core
+  expect_pass core_tb core_resets_100mhz +case=soft_resets
+  expect_pass core_tb core_resets_skew +case=soft_resets +vi_half=5.3 +so_half=5.71 +vi_start=1.13 +so_start=2.71
+  expect_pass core_tb core_resets_slow +case=soft_resets +clk_half=4.3 +vi_half=7.9 +so_half=6.37 \
+    +vi_start=4.07 +so_start=0.23
+  expect_pass core_tb core_bist_hold +case=bist_hold
+  expect_pass core_tb core_vi_stopped +case=vi_stopped
+  expect_pass core_tb core_so_stopped +case=so_stopped +so_half=4.6
+  timeout 120 vvp -n "$out/core_tb.vvp" +case=bist_hold +break > "$out/core_break.log" 2>&1
+  if grep -q "^FAIL core_tb" "$out/core_break.log" && grep -q "went 0 at" "$out/core_break.log"; then
+    echo "pass core_break: the fault was caught"
+    passes=$((passes + 1))
+  else
+    fail "core_break: pins cleared between clock edges went unnoticed (log $out/core_break.log)"
+  fi
 fi
 
 # ---------------------------------------------------------------- summary

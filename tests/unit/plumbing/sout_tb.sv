@@ -25,6 +25,10 @@ module sout_tb;
 
   logic out_rst_n;
   logic so_rst_n;
+  logic so_early_rst_n;
+  logic so_rst_seen_n;
+  logic so_pin_rst_n;
+  logic out_wait;
 
   int errors = 0;
 
@@ -39,38 +43,60 @@ module sout_tb;
   end
 
   // ==========================================================================
-  // Resets as in the core: the so_clk side is released after the core side
+  // Resets as in the core: the so_clk side enters reset at its own edges, after the core side
   // ==========================================================================
 
+  assign out_wait = !out_rst_n && so_rst_seen_n;
+
   rfbe_reset_sync u_out_reset_sync (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .soft_rst  (out_hold),
-    .test_mode (1'b0),
-    .rst_out_n (out_rst_n)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .soft_rst    (out_hold || out_wait),
+    .test_mode   (1'b0),
+    .rst_out_n   (out_rst_n),
+    .rst_early_n ()
   );
 
-  rfbe_reset_sync u_so_reset_sync (
-    .clk       (so_clk),
-    .rst_n     (rst_n),
-    .soft_rst  (~out_rst_n),
-    .test_mode (1'b0),
-    .rst_out_n (so_rst_n)
+  rfbe_reset_sync #(.SOFT_THROUGH_STAGES(1'b1)) u_so_reset_sync (
+    .clk         (so_clk),
+    .rst_n       (rst_n),
+    .soft_rst    (~out_rst_n),
+    .test_mode   (1'b0),
+    .rst_out_n   (so_rst_n),
+    .rst_early_n (so_early_rst_n)
+  );
+
+  rfbe_sync #(.WIDTH(1)) u_so_reset_seen_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (so_early_rst_n),
+    .q     (so_rst_seen_n)
+  );
+
+  rfbe_reset_sync u_so_pin_reset_sync (
+    .clk         (so_clk),
+    .rst_n       (rst_n),
+    .soft_rst    (1'b0),
+    .test_mode   (1'b0),
+    .rst_out_n   (so_pin_rst_n),
+    .rst_early_n ()
   );
 
   rfbe_sout u_sout (
-    .clk        (clk),
-    .rst_n      (out_rst_n),
-    .fifo_write (fifo_write),
-    .fifo_data  (fifo_data),
-    .fifo_count (fifo_count),
-    .fifo_full  (fifo_full),
-    .so_clk     (so_clk),
-    .so_rst_n   (so_rst_n),
-    .so_ready   (so_ready),
-    .so_clk_out (so_clk_out),
-    .so_data    (so_data),
-    .so_valid   (so_valid)
+    .clk         (clk),
+    .rst_n       (out_rst_n),
+    .fifo_write  (fifo_write),
+    .fifo_data   (fifo_data),
+    .fifo_count  (fifo_count),
+    .fifo_full   (fifo_full),
+    .so_clk      (so_clk),
+    .so_rst_n    (so_rst_n),
+    .pin_rst_n   (so_pin_rst_n),
+    .pin_clear_n (so_early_rst_n),
+    .so_ready    (so_ready),
+    .so_clk_out  (so_clk_out),
+    .so_data     (so_data),
+    .so_valid    (so_valid)
   );
 
   // ==========================================================================

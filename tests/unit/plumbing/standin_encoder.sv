@@ -3,13 +3,14 @@
 // ============================================================================
 
 // Reads the whole slot, releases it, then sends the tile's pixels in raster order, two bytes
-// each, in beats of 1 to 4 bytes on the stream that CTRL.ENC selected at hand-off. It waits
-// for frame_done before it takes the next tile.
+// each, in beats of 1 to 4 bytes on the stream that CTRL.ENC selected at hand-off, with the
+// CTRL.DEPTH of the hand-off on zrle_depth. It waits for frame_done before it takes the next tile.
 
 module rfbe_encoder (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         encoding,
+  input  logic [2:0]   depth,
   input  logic         tile_valid,
   input  logic         tile_slot,
   output logic         tile_release,
@@ -27,6 +28,7 @@ module rfbe_encoder (
   output logic [31:0]  zrle_data,
   output logic [2:0]   zrle_count,
   output logic         zrle_last,
+  output logic [2:0]   zrle_depth,
   input  logic         frame_done,
   output logic         busy
 );
@@ -56,6 +58,7 @@ module rfbe_encoder (
       read_enable  <= 1'b0;
       hex_valid    <= 1'b0;
       zrle_valid   <= 1'b0;
+      zrle_depth   <= 3'd0;
       busy         <= 1'b0;
       address      <= 0;
       position     <= 0;
@@ -65,11 +68,12 @@ module rfbe_encoder (
         // hand-off
         0: begin
           if (tile_valid) begin
-            step      <= 1;
-            busy      <= 1'b1;
-            address   <= 0;
-            read_slot <= tile_slot;
-            tile_zrle <= encoding;
+            step       <= 1;
+            busy       <= 1'b1;
+            address    <= 0;
+            read_slot  <= tile_slot;
+            tile_zrle  <= encoding;
+            zrle_depth <= depth;
           end
         end
 

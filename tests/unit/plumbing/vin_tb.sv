@@ -44,6 +44,8 @@ module vin_tb;
   rfbe_vin u_vin (
     .vi_clk      (vi_clk),
     .vi_rst_n    (rst_n),
+    .pin_rst_n   (rst_n),
+    .pin_clear_n (rst_n),
     .vi_data     (vi_data),
     .vi_valid    (vi_valid),
     .vi_first    (vi_first),
