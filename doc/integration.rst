@@ -104,17 +104,20 @@ them is needed on the board. The clocks are listed below.
    Pin            Frequency         Source                         Use
    ============== ================= ============================== ==========================
    ``clk``        118 MHz (8.47 ns) Board oscillator               Core, SRAMs, BIST, scan
-   ``vi_clk``     100 MHz           Video capture device           Video capture
-   ``so_clk``     100 MHz           Network SoC                    Stream launch, returned on
+   ``vi_clk``     100 MHz at most   Video capture device           Video capture
+   ``so_clk``     100 MHz at most   Network SoC                    Stream launch, returned on
                                                                    ``so_clk_out``
    ``spi_sclk``   25 MHz at most    SoC, SPI master, mode 0        SPI shift register
    ============== ================= ============================== ==========================
 
 ``rst_n`` is asserted asynchronously. Its release passes a two-stage
-synchronizer in each of the core, video and stream domains, so each domain
-leaves reset at the second rising edge of its own clock after ``rst_n``
-rises. The video and stream paths therefore stay in reset until ``vi_clk``
-and ``so_clk`` run, with ``vi_ready`` and ``so_valid`` low. The SPI target
+synchronizer in each of the core, video and stream domains. The core domain
+leaves reset at the second rising edge of ``clk`` after ``rst_n`` rises, and
+the video and stream domains at the second rising edge of their own clock
+after the core domain has. A soft reset is released the same way, counted
+from the ``clk`` edge after its bit is cleared. The video and stream paths
+therefore stay in reset until ``vi_clk`` and ``so_clk`` run, with
+``vi_ready`` and ``so_valid`` low. The SPI target
 has no free-running clock and is reset by ``rst_n`` alone, but every register
 access is completed in the core domain, so ``clk`` must run for SPI accesses
 to take effect.

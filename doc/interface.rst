@@ -27,12 +27,12 @@ output ``sg13g2_IOPadOut16mA``. The signal pins are listed below.
    ============== ===== ========= ==================================================
    ``clk``        in    --        Core clock, 118 MHz; scan clock in test mode
    ``rst_n``      in    async     Chip reset, active low
-   ``vi_clk``     in    --        Video clock, 100 MHz, from the source
+   ``vi_clk``     in    --        Video clock, 100 MHz at most, from the source
    ``vi_data``    in    vi_clk    Pixel, RGB565 (red in bits 15:11); scan inputs 3:0
    ``vi_valid``   in    vi_clk    A pixel is transferred at this edge
    ``vi_first``   in    vi_clk    The pixel is the first of a tile
    ``vi_ready``   out   vi_clk    The chip can take pixels (section 3.2)
-   ``so_clk``     in    --        Stream clock, 100 MHz, from the SoC
+   ``so_clk``     in    --        Stream clock, 100 MHz at most, from the SoC
    ``so_ready``   in    async     The SoC can take bytes
    ``so_clk_out`` out   --        ``so_clk`` forwarded with the data
    ``so_data``    out   so_clk    Stream byte; scan outputs 3:0 in test mode
@@ -98,7 +98,8 @@ the SoC samples them on its falling edge. A byte is transferred in each
 ``so_clk_out`` cycle in which ``so_valid`` is high.
 
 ``so_ready`` is asynchronous to every clock. After ``so_ready`` falls at the
-pin, the chip sends at most four more bytes. It resumes no earlier than the
+pin, the SoC samples at most four more bytes at falling edges of
+``so_clk_out``. Once the chip has stopped, it resumes no earlier than the
 third ``so_clk`` edge after ``so_ready`` rises. ``so_valid`` is low while the
 stream-out path or the encoder pipeline is in reset.
 
@@ -182,6 +183,9 @@ bit ``FRAME_ERR``.
    ================================================= ==========================================
 
 A discarded tile takes no sequence number and produces no frame.
+``FRAME_ERR`` is set by the fifth rising edge of ``clk`` after the ``vi_clk``
+edge that follows the transfer of the faulty pixel, which is within six
+core cycles of the transfer at 100 MHz.
 
 4. SPI Target
 =============
@@ -213,19 +217,20 @@ The register map is given below.
 
 .. table:: Register map
 
-   ======= ================ ===== ============ ============================================
+   ======= ================ ===== ============ ==================================================
    Address Name             Type  Reset        Function
-   ======= ================ ===== ============ ============================================
+   ======= ================ ===== ============ ==================================================
    0x00    ``ID``           RO    0x52464245   Device identifier
    0x01    ``CTRL``         RW    0x00000006   Encoding, chain depth, soft resets
-   0x02    ``CMD``          WO    --           Commands, each bit acts when written as 1
+   0x02    ``CMD``          WO    --           Commands, each bit acts when written as 1. Reads 0
    0x03    ``STATUS``       RO    0x00000000   Pipeline and BIST status
    0x04    ``IRQ_STATUS``   W1C   0x00000000   Interrupt events, cleared by writing 1
-   0x05    ``IRQ_ENABLE``   RW    0x00000000   Interrupt enables, one per event
+   0x05    ``IRQ_ENABLE``   RW    0x00000000   Interrupt enables in bits 1:0, one per event.
+                                               Bits 31:2 read 0
    0x06    ``TILE_COUNT``   RO    0x00000000   Tiles released by the encoder
    0x07    ``BUSY_CYCLES``  RO    0x00000000   Core cycles with a tile in the encoder
    0x08    ``STALL_CYCLES`` RO    0x00000000   Busy cycles with the output FIFO full
-   ======= ================ ===== ============ ============================================
+   ======= ================ ===== ============ ==================================================
 
 The fields of ``CTRL`` are listed below.
 
@@ -292,26 +297,48 @@ in reset for as long as they are set. Their effects are listed below.
    Reset               Parts held                                 Effect on data in flight
    =================== ========================================== ===============================================
    ``VID_RST``         Video capture, video FIFO (both sides)     The tile being received is discarded. Complete
-                                                                  tiles in the slots are encoded and sent
+                                                                  tiles in the slots are encoded and sent. A tile
+                                                                  counts as received once the tile writer has
+                                                                  taken its last pixel, by the fifth ``clk`` edge
+                                                                  after the ``vi_clk`` edge that follows that
+                                                                  pixel's transfer (six core cycles at 100 MHz).
+                                                                  A tile not yet received is discarded
    ``ENC_RST``         The whole data path: video capture, both   Every tile being received, in the slots or in
                        FIFOs, tile writer, both slots, encoders,  the encoder is discarded. The sequence number
                        deflate, framer, stream launch             returns to 0 and the next ZRLE tile begins a
                                                                   new stream
    ``SO_RST``          Output FIFO (both sides), stream launch    Bytes in the FIFO are lost. Frames begun before
                                                                   the reset are dropped whole, so the first byte
-                                                                  sent afterwards is a frame header. The release
-                                                                  restarts the zlib stream, and ZRLE frames are
-                                                                  dropped until one begins the new stream
+                                                                  sent afterwards is a frame header. A frame is
+                                                                  begun once its header has entered the output
+                                                                  FIFO. ZRLE frames are then dropped until one
+                                                                  begins a stream. The release starts a new
+                                                                  stream at the first ZRLE tile that the deflate
+                                                                  takes after it, so a stream begun by a tile
+                                                                  compressed during the hold is followed by
+                                                                  another
    ``spi_cs_n`` high   SPI bit counter and shift register         A transfer cut short has no effect
    ``rst_n``           Everything                                 All registers return to their reset values
    =================== ========================================== ===============================================
 
 No port takes a transfer while the logic behind it is in reset: ``vi_ready``
-and ``so_valid`` are low. A port is ready again in the first cycle after its
-reset ends, and a transfer in that cycle is taken. The SPI target is held in
-reset by ``rst_n`` alone, and ``spi_cs_n`` clears only the bit counter and the
-shift register, so a write completed just before ``spi_cs_n`` rises is neither
-lost nor repeated.
+and ``so_valid`` are low. ``vi_ready`` rises at the first ``vi_clk`` edge
+after the video path leaves reset, and a pixel transferred at that edge is
+taken.
+
+A soft reset reaches the video and stream sides at edges of their own
+clocks, and only ``rst_n`` clears ``vi_ready``, ``so_valid`` and ``so_data``
+at once. Counted from the ``clk`` edge that takes the ``CTRL`` write, each of
+these pins is low after the third to fifth rising edge of its own clock, and
+the logic behind it is held from that edge on. Until then the port works,
+so pixels taken then are discarded with their tile, and up to four bytes of
+the frame being sent leave after the write. A side whose clock is stopped
+keeps its pins until the clock returns and then enters reset in the same
+way, and the core side of its FIFO stays in reset until it has.
+
+The SPI target is held in reset by ``rst_n`` alone, and ``spi_cs_n`` clears
+only the bit counter and the shift register, so a write completed just
+before ``spi_cs_n`` rises is neither lost nor repeated.
 
 6. Memory BIST
 ==============

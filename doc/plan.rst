@@ -91,26 +91,29 @@ the table says otherwise.
                             ``pixel_ready``, ``tile_abort``
    ``rfbe_tile_writer`` to  ``tile_valid``, ``tile_slot``,   ``tile_valid`` high while a whole tile waits in
    ``rfbe_encoder``         ``tile_release``                 ``tile_slot``. One ``tile_release`` pulse hands the slot
-                                                             back after its last read
+                                                             back after its last read. ``tile_valid`` and ``tile_slot``
+                                                             stay on a tile until the edge that takes its
+                                                             ``tile_release``
    Slot read port           ``read_enable``,                 ``read_address[8:0]`` is ``(row / 2) * 16 + column / 4`` of
                             ``read_address[8:0]``,           the slot held by the encoder. ``read_data[127:0]`` holds
                             ``read_data[127:0]``             the odd row's word in bits 127:64 and the even row's in
                                                              63:0, two cycles after the address
    ``rfbe_encoder`` to      Stream (section 2.2)             Hextile payload of each tile
    ``rfbe_framer``                                          
-   ``rfbe_encoder`` to      Stream (section 2.2)             ZRLE bytes of each tile
-   ``rfbe_deflate``                                         
+   ``rfbe_encoder`` to      Stream (section 2.2) and         ZRLE bytes of each tile. ``depth`` is valid with every beat
+   ``rfbe_deflate``         ``depth[2:0]``                   and holds ``CTRL.DEPTH`` as sampled when the encoder took
+                                                             the tile. The partition keeps the value of a tile's first
+                                                             beat for the whole tile
    ``rfbe_deflate`` to      Stream (section 2.2) and         zlib bytes of each tile. ``new_stream`` is valid with the
    ``rfbe_framer``          ``new_stream``                   first beat of a tile
-   ``rfbe_framer`` to       ``frame_done``                   Pulses when the framer has taken the last beat of a tile
-   ``rfbe_encoder``                                         
+   ``rfbe_framer`` to       ``frame_done``                   Pulses in the cycle after the framer takes the last beat
+   ``rfbe_encoder``                                          of a tile
    ``rfbe_framer`` to       ``fifo_write``,                  One word of 1 to 4 bytes (``fifo_count`` 0 for 1 byte, up
    ``rfbe_sout``            ``fifo_data[31:0]``,             to 3 for 4), first byte in bits 7:0, written when
                             ``fifo_count[1:0]``,             ``fifo_full`` is low
                             ``fifo_full``                   
-   ``rfbe_regs`` to         ``restart``, ``depth[2:0]``,     ``restart`` pulses for ``CMD.RESTART`` and for a stream-out
-   ``rfbe_deflate``         ``bist_start``                   reset. ``depth`` is ``CTRL.DEPTH``. ``bist_start`` pulses
-                                                             for an accepted BIST start
+   ``rfbe_regs`` to         ``restart``, ``bist_start``      ``restart`` pulses for ``CMD.RESTART`` and for a stream-out
+   ``rfbe_deflate``                                          reset. ``bist_start`` pulses for an accepted BIST start
    ``rfbe_deflate`` to      ``bist_running``,                ``bist_running`` is high from the start until the guard
    ``rfbe_regs``            ``bist_fail[3:0]``               cycles after the run have passed. ``bist_fail`` (hist, head,
                                                              link0, link1) is valid once it falls
@@ -246,7 +249,8 @@ Its index is a colour's position in that list. The palette CAM holds
 palette encoding: the Hextile limit is the smaller of ``PALETTE_ENTRIES`` and
 16, the ZRLE limit the smaller of ``PALETTE_ENTRIES`` and 127. The background
 is the most frequent colour, and among equally frequent colours the one with
-the lowest index.
+the lowest index. The chip is built with ``PALETTE_ENTRIES`` = 8, so its
+Hextile and ZRLE limits are both 8 colours.
 
 3.2 Hextile
 -----------
@@ -410,7 +414,14 @@ transfer. ``so_ready`` is synchronized in ``so_clk``.
 
 ``rst_n`` is asserted asynchronously and released by a synchronizer in each
 of ``core_clk``, ``vi_clk`` and ``so_clk``. A soft-reset bit asserts its
-domain's reset at once and releases it through the same synchronizer. The SPI
+``core_clk`` side at once and releases it through the same synchronizer. The
+``vi_clk`` and ``so_clk`` sides take the soft reset as data through their
+two stages, so they enter and leave it at their own edges. Their pin
+registers are cleared at once by ``rst_n`` alone and by a soft reset through
+their data path, at the edge after which a third stage clears the rest of
+the side. The core side of each FIFO stays in reset until its far side has
+been seen in reset, synchronized back into ``core_clk``, so a far clock
+stopped through the whole hold leaves the two sides' pointers in step. The SPI
 domain has no free-running clock, so ``spi_cs_n`` resets only the bit counter
 and the shift register, and its release is timed as recovery against the
 first rising edge half a period later.

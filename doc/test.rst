@@ -117,19 +117,22 @@ before the next run if ``irq`` is used to detect its end.
 2.4 Duration
 ------------
 
-A run takes 5,137 core cycles, 43.5 us at 8.47 ns, from the 40th rising edge
-of ``spi_sclk`` in the ``CMD`` write to the rise of ``irq``. Of these, 5,120
-are accesses and eight are guard cycles. The rest are the SPI crossing, the
-start register of each level, and the status and interrupt registers. The
-count depends neither on the data nor on a fault, and the time scales with
-the period of ``clk``. A fixed wait in place of step 5 must therefore exceed
-5,137 core cycles.
+``irq`` is launched by the 5,136th rising edge of ``clk`` after the 40th
+rising edge of ``spi_sclk`` in the ``CMD`` write, or one edge later where the
+SPI crossing resolves late, so a run takes about 43.5 us at 8.47 ns. Of these
+cycles, 5,120 are accesses and eight are guard cycles. The rest are the SPI
+crossing, the start register of each level, and the status and interrupt
+registers. The count depends neither on the data nor on a fault, and the
+time scales with the period of ``clk``. A fixed wait in place of step 5 must
+therefore exceed 5,137 core cycles.
 
-The figure is the testbench's (run ``bist``), taken by the sign-off
-command's bench check at both levels in run r11. It was measured again at
-commit 935995b with ``bash tb/run_bench.sh --only bist``, which printed
-``FIGURE bist_cycles 5137``. Every one of the 16 fault runs of section 2.6
-on the partition's netlists of run r11 took the same 5,137 cycles.
+The testbench (run ``bist``) measures the time from that ``spi_sclk`` edge
+to the first ``clk`` edge at which it sees ``irq`` high, in core periods
+rounded up. It read 5,137 in the sign-off command's bench check at both
+levels in run r11 and on the RTL of commit c831f7d, and ``bash
+tb/run_bench.sh --only bist`` printed ``FIGURE bist_cycles 5137`` at commit
+935995b. Every one of the 16 fault runs of section 2.6 on the partition's
+netlists of run r11 took the same 5,137 cycles.
 
 2.5 Result
 ----------
