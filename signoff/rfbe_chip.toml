@@ -156,13 +156,13 @@ reason = "asserted asynchronously and released through reset synchronizers in co
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_core/u_video_reset_sync/stage2", "u_core/u_out_reset_sync/stage2"]
+from   = ["u_core/u_video_reset_sync/held_n", "u_core/u_out_reset_sync/held_n"]
 modes  = ["func", "bist"]
 reason = "the core side's reset of each FIFO is the data input of the far side's reset synchronizer, so the far side enters and leaves a soft reset at edges of its own clock"
 
 [[crossing]]
-scheme = "synchroniser"
-from   = ["u_core/u_vi_reset_sync/stage2", "u_core/u_so_reset_sync/stage2"]
+scheme = "reset"
+from   = ["u_core.u_vi_reset_sync.rst_early_n_reg", "u_core.u_so_reset_sync.rst_early_n_reg"]
 modes  = ["func", "bist"]
 reason = "each far side's reset state, synchronized into core_clk, holds the core side of its FIFO in reset until the far side has entered reset"
 
