@@ -29,15 +29,15 @@ rfbe_deflate,bench_workload_port_from_ns,2.22457e+06
 rfbe_deflate,bench_workload_port_to_ns,4.89793e+06
 rfbe_deflate,bench_zrle_cycles_per_tile,5062
 rfbe_deflate,bench_zrle_port_cycles_per_tile,7296
-rfbe_deflate,cell_area_um2,505612
+rfbe_deflate,cell_area_um2,502805
 rfbe_deflate,core_area_um2,1.4576e+06
 rfbe_deflate,die_area_um2,1.482e+06
 rfbe_deflate,excepted_endpoints,0
 rfbe_deflate,exceptions,4
-rfbe_deflate,hold_slack_ns,0.044671
+rfbe_deflate,hold_slack_ns,0.055412
 rfbe_deflate,period_ns,8.47
-rfbe_deflate,power_mw,26.1439
-rfbe_deflate,setup_slack_ns,0.383337
-rfbe_deflate,synth_cells,23839
-rfbe_deflate,timed_endpoints,31768
-rfbe_deflate,wire_length_um,1.7874e+06
+rfbe_deflate,power_mw,26.1135
+rfbe_deflate,setup_slack_ns,0.54142
+rfbe_deflate,synth_cells,23794
+rfbe_deflate,timed_endpoints,31852
+rfbe_deflate,wire_length_um,1.73655e+06
