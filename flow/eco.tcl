@@ -57,6 +57,9 @@ set eco_hold_margin 0.03
 set eco_setup_margin 0.1
 set eco_macro_delay_cell sg13g2_dlygate4sd2_1
 set prefix [expr {$mode eq "func" ? "eco_delay" : "eco_${mode}_delay"}]
+if {[info exists ::env(FLOW_ECO_PREFIX)]} {
+  set prefix $::env(FLOW_ECO_PREFIX)
+}
 set before {}
 set masters {}
 foreach inst [[flow_block] getInsts] {
@@ -101,6 +104,42 @@ foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_
 
 puts "FLOW: [llength $delayed] macro inputs delayed"
 report_worst_slack -max -digits 3
+
+# ---------------------------------------------------------------- clock slew
+# A pass can be given a limit on clock-pin slew at the slow corner
+# (FLOW_ECO_CLOCK_SLEW, ns). The driver of each tree net over it takes the
+# next larger buffer. In run r18 a buf_8 drove 290 um of wire to a far
+# buffer, and a video FIFO register's clock pin read 160 ps at the typical
+# corner, against 150.
+if {[info exists ::env(FLOW_ECO_CLOCK_SLEW)]} {
+  set larger {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8
+              sg13g2_buf_8 sg13g2_buf_16}
+  set larger [dict create {*}$larger]
+  set upsized 0
+  foreach inst [[flow_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^clk} [$inst getName]] || ![dict exists $larger $master]} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set worst 0.0
+    set sta_net [get_nets -quiet [string map {\\ {}} [$net getName]]]
+    foreach pin [get_pins -quiet -of_objects $sta_net -filter "direction == input"] {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst > $::env(FLOW_ECO_CLOCK_SLEW)} {
+      set name [string map {\\ {}} [$inst getName]]
+      replace_cell $name [dict get $larger $master]
+      incr upsized
+      puts [format "FLOW: %s (%s) drives %.3f ns of clock slew, now %s" $name $master $worst \
+              [dict get $larger $master]]
+    }
+  }
+  puts "FLOW: $upsized clock drivers upsized"
+}
 
 # A net that the repair changes (a resized or swapped cell's nets, a new
 # buffer's) loses its extracted parasitics, and with no estimate set the

@@ -45,6 +45,12 @@ FLOW_EXTRA_PLACE_rfbe_chip     := $(filter %.lib,$(FLOW_VIEWS)) build/rfbe_defla
 FLOW_ROUTED_rfbe_deflate := 5_eco
 FLOW_ROUTED_rfbe_chip    := 5_eco
 
+# The top repairs setup and clock slew once more after the shift pass. In
+# run r18 the router's incremental passes rerouted nets that no ECO had
+# touched: one register's output net grew from 0.106 to 0.289 pF, and its
+# path went from +0.10 to -0.30 ns.
+FLOW_ECO_LAST_rfbe_chip := 1
+
 # Timing reports: the slow corner before the clock tree, both after it
 FLOW_REPORT_CORNERS = $(if $(filter 4_% 5_% final,$(1)),slow fast,slow)
 
@@ -171,7 +177,12 @@ build/$(1)/5_eco.odb: build/$(1)/stamps/eco.sha
 	  $(FLOW_OPENROAD) flow/eco.tcl)
 	$$(call flow_run,$(1),5_4_extract,$$(ENV_$(1)) FLOW_STAGE=5_3_eco_func $(FLOW_OPENROAD) flow/extract.tcl)
 	$$(call flow_run,$(1),5_4_eco_shift,$$(ENV_$(1)) FLOW_SDC=$$(FLOW_SDC_shift_$(1)) FLOW_ECO_FROM=5_3_eco_func \
-	  FLOW_ECO_TO=5_eco FLOW_ECO_MODE=shift $(FLOW_OPENROAD) flow/eco.tcl)
+	  FLOW_ECO_TO=$(if $(FLOW_ECO_LAST_$(1)),5_4_eco_shift,5_eco) FLOW_ECO_MODE=shift $(FLOW_OPENROAD) flow/eco.tcl)
+	$(if $(FLOW_ECO_LAST_$(1)),$$(call flow_run,$(1),5_5_extract,$$(ENV_$(1)) FLOW_STAGE=5_4_eco_shift \
+	  $(FLOW_OPENROAD) flow/extract.tcl))
+	$(if $(FLOW_ECO_LAST_$(1)),$$(call flow_run,$(1),5_5_eco_func,$$(ENV_$(1)) FLOW_ECO_FROM=5_4_eco_shift \
+	  FLOW_ECO_TO=5_eco FLOW_ECO_MODE=func FLOW_ECO_PREFIX=eco_last_delay FLOW_ECO_CLOCK_SLEW=0.30 \
+	  $(FLOW_OPENROAD) flow/eco.tcl))
 
 # final database, netlist, DEF and parasitics
 build/$(1)/stamps/final.sha: build/$(1)/$(FLOW_ROUTED_$(1)).odb FORCE
