@@ -854,4 +854,22 @@ Changes after the freeze:
   ``rtl`` check of run r10 left the two mode registers that read that bit
   unproved, since synthesis folds it to a constant. Run r11 passes ``rtl``
   at the top.
+- 83789d3, ``rfbe_hextile``: the count of owed raw subtiles adds a list cut
+  and a raw hand-off that land in one cycle. Reason: encoder bench runs
+  ``hextile_raw_head``, ``hextile_raw_tail`` and ``hextile_raw_mix``, in
+  which the slot was never released or released before its last read.
+- f7c69b5 and 83789d3, ``rfbe_deflate``, ``rfbe_deflate_input``,
+  ``rfbe_encoder``, ``rfbe_zrle``, ``rfbe_core``: ``CTRL.DEPTH`` is sampled
+  with the encoding at the take and kept with the tile. Reason: deflate
+  bench case ``depth`` and the encoder bench's depth runs, in which a tile
+  was compressed at a depth written after its encoding began.
+- c831f7d, ``rfbe_reset_sync``, ``rfbe_core``, ``rfbe_vin``, ``rfbe_sout``:
+  soft resets enter the vi_clk and so_clk sides through their own
+  synchronizers. Reason: plumbing bench runs ``core_resets_*``,
+  ``core_bist_hold``, ``core_vi_stopped`` and ``core_so_stopped``, in which
+  ``vi_ready``, ``so_valid`` and ``so_data`` changed between their clock
+  edges.
+
+Run r18 laid both levels out again on these changes. The partition passes
+its sign-off run, and the top's layout fails ``routing`` (run record r18).
 

@@ -76,3 +76,10 @@ router's count after detailed routing).
    r17, 07152da, ``rfbe_chip``, "second top layout, global route (after repair; from the clock tree stage with tile-buffer clocks 0.5 ns ahead and buffers beside far clock gates)", -0.390, -18.801, +0.050, 0, --, --
    r17, 15c83d8, ``rfbe_chip``, "second top layout, routed (flow; 12 route threads, one antenna round; routed ECO with estimates for changed nets)", +0.083, 0, +0.035, 0, 1.204, 0
    r17, 15c83d8, ``rfbe_chip``, "second top layout, record run (--only bench, size, placement, routing, slack, exceptions, constrained, clocks, power, ir: SIGNOFF FAIL on ``clocks``' stale pending row, port skew 0.973 ns; ``routing`` open on its ``tool:`` row)", +0.274, 0, +0.056, 0, 1.204, 0
+   r18, f7c69b5, ``rfbe_deflate``, "routed (flow; RTL mends; routed ECO with the fast corner at minimum RC)", +0.322, 0, +0.030, 0, 0.503, 0
+   r18, f7c69b5, ``rfbe_deflate``, sign-off (SIGNOFF PASS; record written), +0.541, 0, +0.055, 0, 0.503, 0
+   r18, f7c69b5, ``rfbe_deflate``, release run (SIGNOFF PASS; 29 passed), +0.541, 0, +0.055, 0, 0.503, 0
+   r18, c831f7d, ``rfbe_chip``, global route (after repair), +0.002, 0, +0.050, 0, --, --
+   r18, c831f7d, ``rfbe_chip``, "routed (flow; ECO passes in ``func`` and ``shift``; the router left 114 markers on two nets after its first pass and 72 after the ``func`` pass)", -0.301, -25.672, +0.030, 0, 1.188, --
+   r18, f93680c, ``rfbe_chip``, "routed (flow; last ``func`` ECO pass with clock drivers upsized)", +0.214, 0, +0.030, 0, 1.188, 38
+   r18, f93680c, ``rfbe_chip``, "record run (--only bench, size, placement, routing, slack, exceptions, constrained, clocks, crossings, power, ir: SIGNOFF PARTIAL; ``routing`` finds two shorts of one net with the grid over ``u_tb3``, listed as unmet)", +0.398, 0, +0.048, 0, 1.188, 38

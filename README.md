@@ -77,73 +77,68 @@ The chip is therefore not signed off. Every open item is listed under
 "What is closed and what is open" below; those that the sign-off command
 or an own check reports are also in `signoff/pending` with their figures.
 
-### Release 1.2 (run r17, in progress)
+### Release 1.2 (run r18, in progress)
 
-Release 1.2 lays out both levels again with shared tie cells (at most eight
-tied pins a tie, Design Specification, section 7.4), groups of spare cells
+Release 1.2 lays out both levels with shared tie cells (at most eight tied
+pins a tie, Design Specification, section 7.4), groups of spare cells
 within 150 um of every cell (section 7.3), decoupling cells in the free row
 space (section 8), a diode beside every SRAM data input, and the top's core
-of 4,297 by 1,228 um for 53% on the new cell area (section 7.1). The RTL is
-unchanged. The flow's own faults found on the way, the routed setup ECO and
-the first layouts are described in `runs/r17_shared_ties_spares.rst`.
+of 4,297 by 1,228 um (section 7.1), as first laid out in run r17
+(`runs/r17_shared_ties_spares.rst`). Run r18 (`runs/r18_rtl_mends.rst`)
+lays both levels out again from synthesis with three RTL mends, each with a
+unit-bench case that fails on the released RTL:
 
-- Partition (commit 11959b7, this machine's build): `signoff run --record`
-  says **SIGNOFF PASS** (28 passed), setup +0.383 ns and hold +0.045 ns,
-  with 536 tie cells (largest fanout 8), 33 spare groups (297 cells, 1.02%
-  of its 29,048 cells, every cell within 149.3 um of a group's nearest
-  cell, `make own-spares`'s script) and 29,132 decoupling cells. LVS, DRC,
-  `grid`, `ir`, `equiv`, `structure` and `clocks` pass with the spare and
-  decoupling cells; `structure` needs no allowance for them.
-  `signoff run --release` on the same build says **SIGNOFF PASS** (29
-  passed), and the record of `runs/signoff.csv` now holds its figures.
-- Top, second layout (commit 15c83d8, this machine's build from the clock
-  tree stage on, on the first layout's placement; the first layout, routed
-  at commit ce985ed, missed the flow's timing on the reads of `u_tb1` and
-  the port skew of mode `shift`, `runs/r17_shared_ties_spares.rst`): the
-  tile buffers' clock pins hang 0.5 ns up the tree, a buffer stands beside
-  each clock gate whose output reaches a load over 100 um away (the two
-  video FIFO gates whose rows set the port skew), and the routed ECO times
-  the nets it changes on estimates. 1,753 tie cells (2,289 with the
-  partition's, against 2,500 allowed, `make unit-cells`), 99 spare groups
-  (891 cells, 1.77%, every cell within 149.3 um of a group, `make
-  own-spares`), 140,255 decoupling cells, flat utilization 53.32% on a die
-  of 4,977 by 1,908 um (9,496,116 um2, `make own-utilization`). The flow's
-  final report reads +0.083 ns of setup and +0.035 ns of hold.
-- Top record run (`signoff run --record --only bench,size,placement,
-  routing,slack,exceptions,constrained,clocks,power,ir`): `slack` passes at
-  setup +0.274 ns and hold +0.056 ns; `clocks` passes every figure (port
-  skew of mode `shift` 0.973 ns against 1.2, clock-pin slew 137.7 ps
-  against 150) and failed only on its pending row, since removed;
-  `routing` is open on its `tool:` row alone. Its `power` and `ir` ran
-  without the partition's sign-off report in the build folder and so left
-  the partition's power out; run again with it (`--record --only
-  power,ir`), they pass at 66.21 mW (typical corner, an estimate) and
-  0.77% of IR drop. These are the top's record in `runs/signoff.csv`.
-  Own checks that pass on this layout: flat timing (+0.083 ns setup,
-  +0.014 ns hold), scan shift (8 of 8 chains), the four-state
-  reset simulation, the floorplan check of both levels, the partition in
-  the chip's GDS, the pad list, current density, the partition's
-  `fill-effect`, and `make fill-signoff` at both levels (top +0.166 ns of
-  setup and +0.040 ns of hold with the fill).
-- Top, missed on this layout (listed in `signoff/pending`): `make
-  fill-effect LEVEL=rfbe_chip` reads -0.026 ns of setup with the metal fill
-  in the flow's timing (at `u_color/palette[119]_reg`, +0.086 ns without)
-  and 157.8 ps of clock-pin slew at the typical corner with the fill at a
-  spare flip-flop hung on an upper tree net (139.2 ps without). `make
-  handoff` passes its own check (74 files), but its chip sessions, which
-  read the kit's Liberty and the extraction with the fill, find the same
-  two palette registers at -0.026 ns (hold +0.006 ns); the partition's
-  pass. `make timing-split` ran on this layout (run record).
-- The stricter antenna deck marks nothing on the chip's GDS of either top
-  layout (`make strict-antenna`: 31 rules, 0 markers), so its pending row
-  is gone; the sign-off `antenna` check passes at both levels on the first
-  layout and has not been run on the second.
-- Not yet run on the second top layout: the top's full sign-off run (with
-  the kit's extra DRC rules; `drc`, `lvs`, `antenna`, `equiv` and the
-  other checks outside the record run) and its release run, and the second
-  build from an empty build folder with `make signoff`. Release 1.2 is
-  therefore not yet released, and the figures of the tables below are those
-  of release 1.1.
+- Hextile: a coloured list cut at 128 subrectangles in the cycle in which
+  an over-limit subtile was taken counted one owed raw subtile for two, so
+  the slot was never released or was released before its last read
+  (83789d3; encoder bench `hextile_raw_*`).
+- `CTRL.DEPTH` is sampled with `CTRL.ENC` when the encoder takes a tile and
+  travels with its beats; the partition keeps the value of the tile's
+  first beat (f7c69b5, 83789d3; deflate bench `depth`, encoder depth runs).
+- Soft resets reach the vi_clk and so_clk sides through their own
+  synchronizers, so `vi_ready`, `so_valid` and `so_data` change only after
+  their own clock edges (c831f7d; plumbing bench `core_resets_*` and
+  others).
+
+The routed ECO now reads the fast corner at minimum RC as sign-off does
+(7182dd1), and the top gets a last ECO pass in mode `func` that repairs
+setup and clock-pin slew after the shift pass (f93680c). The chip
+testbench, held as released, passes with its figures unchanged.
+
+- Partition (commit f7c69b5, this machine's build, unchanged to HEAD):
+  `signoff run --record` says **SIGNOFF PASS** (28 passed), setup
+  +0.541 ns and hold +0.055 ns, and `signoff run --release` says
+  **SIGNOFF PASS** (29 passed).
+- Top (commit c831f7d with the last ECO pass of f93680c, this machine's
+  build): the flow's final report reads +0.214 ns of setup and +0.030 ns
+  of hold. Its record run (`signoff run --record --only bench,size,
+  placement,routing,slack,exceptions,constrained,clocks,crossings,power,ir`,
+  commit f93680c) passes `slack` (setup +0.398 ns at `vi_ready`, +0.418 ns
+  inside the core, hold +0.048 ns), `clocks` (clock-pin slew 127.35 ps at
+  the typical corner, port skew of mode `shift` 1.051 ns), `crossings` (19
+  of 19), `bench`, `power` (66.29 mW, typical corner, an estimate) and `ir`
+  (0.77% on VDD). It **fails `routing`**: net `_11996_`, the output of
+  `u_merge/map_index[0][10]_reg`, crosses tile buffer `u_tb3` on Metal5
+  through the macro grid and shorts VDD and VSS (2 shorts, 19 markers in
+  the check, 38 in the router's report). Detailed routing of this layout
+  never converged (114 markers on two nets after the first route) and the
+  flow went on. The layout is therefore not usable, and the shorts are
+  listed in `signoff/pending` as unmet.
+- Own checks on the r18 layouts, all passing: scan shift (8 of 8 chains),
+  the four-state reset simulation (12 of 12), flat timing (+0.214 ns setup,
+  +0.016 ns hold), flat utilization (52.96%), the partition in the chip's
+  GDS, the floorplan check of both levels, `make fill-effect` of both
+  levels (top with the fill: +0.198 ns of setup, 146.90 ps of clock-pin
+  slew at the typical corner), `make fill-signoff LEVEL=rfbe_deflate`,
+  `make own-spares` (891 spare cells, 1.81%, worst distance 149.3 um), the
+  pad list, `make unit-cells` (2,300 tie cells at both levels) and current
+  density.
+- Not run on the r18 layouts: the top's full sign-off run and release run
+  (a release run was started and stopped once the shorts were found), the
+  top's `fill-signoff`, the strict antenna deck, `make handoff` and the
+  timing split, and a second build from an empty build folder. Release 1.2
+  is therefore not released, and the tables below keep release 1.1's
+  figures.
 
 Release 1.0 is the layout of run r15. It is rebuilt by `make` at commit
 771b610 (its top) with the partition of commit bdbfad9, as its records in
@@ -225,18 +220,21 @@ Closed (release 1.1, run r16, unless an item names release 1.2):
 - Specification, three review tables and reference model (74 tests; every
   stream decoded by Python's zlib).
 - RTL of every unit, frozen at 6d55aa1, with one later change (f96b05a)
-  whose reason is the top's `rtl` report of run r10; unit benches (plumbing
-  21 runs, encoder 33, deflate 8). Chip bench: nine runs pass; the
-  workload and run `match_limit` hold the encoders to the cycle counts of
-  the frozen RTL. Release 1.1 changes no RTL.
+  whose reason is the top's `rtl` report of run r10, and the three mends of
+  release 1.2 (83789d3, f7c69b5, c831f7d), each citing its failing case.
+  Unit benches: plumbing 28 runs, encoder 63, deflate 9, every new case
+  seen to fail on the released RTL. Chip bench: nine runs pass on the
+  mended RTL with the same figures; the workload and run `match_limit` hold
+  the encoders to the cycle counts of the frozen RTL.
 - The outline of 53%: die 5,025 by 1,922 um, south pads at about 122 um
-  (release 1.1); release 1.2: die 4,977 by 1,908 um, 53.32% (run r17, second top layout).
-- Release 1.2, items met on run r17: at most 2,500 tie cells (2,289), spare
+  (release 1.1); release 1.2: die 4,977 by 1,908 um, 52.96% (run r18).
+- Release 1.2, items met on run r18: at most 2,500 tie cells (2,300), spare
   cells within 150 um of every cell at 0.5% to 2% of each level (1.02% and
-  1.77%), decoupling cells in the free rows, and the stricter antenna deck
-  with no marker (both top layouts). On the second top layout: flat timing
-  (+0.083 ns), `make fill-signoff` at both levels, the port skew of mode
-  `shift` (0.973 ns) and the sign-off `slack` check (+0.274 ns).
+  1.81%), decoupling cells in the free rows; the partition's sign-off and
+  release runs pass; on the top, flat timing (+0.214 ns), the sign-off
+  `slack`, `clocks` and `crossings` checks, and the fill's effect on the
+  flow's timing. The stricter antenna deck found no marker on either top
+  layout of run r17 and has not run on r18.
 - Every north supply pad joined directly to the core ring; the current
   shares of the pads follow their positions, and each pad is held to its
   pin's and joint's DC limit (`make own-current-density`).
@@ -277,19 +275,20 @@ Closed (release 1.1, run r16, unless an item names release 1.2):
 Open (each in `signoff/pending` where the sign-off command or an own check
 reports it):
 
-- Release 1.2 (run r17): the partition is laid out and signed off (sign-off
-  and release runs pass). The top is laid out a second time (flow at
-  15c83d8): tie cells (2,289 of 2,500), spare cells, decoupling cells and
-  the 53% band (53.32%) are met, the flow's final report reads +0.083 ns of
-  setup and +0.035 ns of hold, and its record run passes `slack` (+0.274
-  and +0.056 ns) and `clocks` (port skew 0.973 ns). With the metal fill the
-  flow's timing misses by 0.026 ns of setup and 7.8 ps of clock-pin slew at
-  a spare flip-flop (`make fill-effect`, listed). Still to run on this
-  layout: the top's full sign-off run with the kit's extra rules and its
-  release run, and the second build and `make signoff` from a clean
-  checkout. The top now routes in 1 h 12 min on 12 threads (2 h 37 min on
-  eight for the first layout), so `make signoff` from an empty build folder
-  needs about seven to eight hours on this machine, about a whole session.
+- Release 1.2 (run r18): the top layout fails the sign-off `routing`
+  check on two shorts of one net with the supply grid over tile buffer
+  `u_tb3` (listed in `signoff/pending`). Its register lies south of the
+  macro and its loads north of it, and the router crossed the macro on
+  Metal5 through the macro grid's straps. Detailed routing left 114
+  markers on two nets after its first pass and the flow did not stop. The
+  fix needs a new top layout (keep Metal5 over the tile buffers out of
+  global routing, or the register beside its loads, and stop the flow on
+  routing violations). Not run on r18 either: the top's full sign-off and
+  release runs, its `fill-signoff`, the strict antenna deck, `make
+  handoff`, the timing split and a second build. The top routes in about
+  72 minutes on 12 threads, and `make signoff` from an empty build folder
+  needs about six to seven hours on this machine, most of it in the top's
+  sign-off run with the kit's extra DRC rules.
 
 - Top `routing`: the check counts the 41 signal pads' bond-pad terminals on
   TopMetal2 as nets above Metal5. This is listed as a fault of the command
@@ -333,7 +332,7 @@ Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make fill-effect LEVEL=...` | Slack and clock slew of every mode and corner with and without the metal fill in the extraction |
 | `make fill-signoff LEVEL=... FILL_SIGNOFF_FOLDERS=...` | After `make fill-effect` and the level's sign-off run: each endpoint's change with fill added to its slack in the sign-off run, every mode, setup at the slow corner and hold at the fast; fails below zero |
 | `make unit-cells` | The cells of each unit, as in the Design Specification, section 2.4, and the final cells of each level by kind (logic, clock tree, tie, spare, antenna diode, decoupling, fill) |
-| `make flow-final-LEVEL`, `make gds-LEVEL` | One level to its routed database (the top's through the hold ECO, in mode `func` and then `shift`), netlist, DEF and SPEF, or to GDS |
+| `make flow-final-LEVEL`, `make gds-LEVEL` | One level to its routed database (the top's through the routed ECO in mode `func`, then `shift`, then a last `func` pass that also upsizes the drivers of clock nets over 0.30 ns of slew), netlist, DEF and SPEF, or to GDS |
 | `make flow-abstract` | The partition's LEF and one Liberty view per corner, each from a session with that corner alone |
 | `make own-flat-timing`, `make own-current-density`, `make own-utilization`, `make own-block-in-chip`, `make own-spares` | The own checks on the built levels; `own-spares` holds the spare groups of both levels to their rules (complete groups, open outputs, tied inputs, 0.5% to 2% of the cells, every cell within 150 um of a group's nearest cell) and lists the spare cells |
 | `make timing-split` | After the sign-off runs, `make fill-effect` and `make handoff`: the ten worst setup and hold endpoints of each level in a chain of timing sessions from the sign-off setting to the hand-off's, split into Liberty revision, extraction, fill and the partition's view (Integration Notes, section 8) |
