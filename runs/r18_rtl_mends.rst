@@ -210,12 +210,12 @@ Own checks on the r18 layouts, run one by one beside the record run:
    Fill-signoff, partition          PASS     no estimate below zero
    Spare cells                      PASS     891 at the top, 1.81%, worst distance 149.3 um
    Pad list                         PASS     ``doc/pads.rst`` unchanged
+   Current density, both grids      PASS     --
    Unit cells                       --       2,300 tie cells at both levels
    ================================ ======== ===============================================
 
 Not run on the r18 layouts: the top's full sign-off run with the kit's
 extra DRC rules and its release run (a release run was started and stopped
-once the shorts were read), the top's ``fill-signoff`` and current density
-(started after the record run, not ended when this record was written),
-the strict antenna deck, ``make handoff`` and the timing split, and a
+once the shorts were read), the top's ``fill-signoff`` (started after the record run), the strict
+antenna deck, ``make handoff`` and the timing split, and a
 second build from an empty build folder.

@@ -311,6 +311,17 @@ reports it):
   now carry diodes. The sign-off `antenna` check and the kit's own deck
   pass every net. In release 1.2 every SRAM data input has a diode, and the
   deck marks nothing on the first top layout of run r17.
+- Weaknesses found while mending release 1.2, not mended: a `CMD.RESTART`
+  written while a solid ZRLE tile's only beat waits between the encoder and
+  the partition flags that tile, which the Interface Specification, section
+  7, allows ("that tile or the next") but which was found by reading and
+  not simulated; `so_ready` has a maximum delay to its synchronizer but no
+  minimum, so a fast pad path could resume one `so_clk` edge early; the
+  chip bench's check that the stream goes quiet after a soft reset passes
+  with little margin on the mended RTL (70.6 ns against its 77.8 ns in a
+  unit probe); the flow does not stop on markers that detailed routing
+  leaves; the unit benches are zero-delay, so pad and gate delays and
+  metastability in the new reset synchronizers are left to timing sign-off.
 - Ball identifiers: the board's ball map is not among the design's inputs,
   so `doc/pads.rst` ties each pad to the board's pin order only.
 - The customer's estimate of about 31,000 cells is exceeded (59,841
