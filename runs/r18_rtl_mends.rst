@@ -208,6 +208,7 @@ Own checks on the r18 layouts, run one by one beside the record run:
    Fill effect, partition           PASS     no margin turns into a miss
    Fill effect, top                 PASS     setup +0.198 ns, clock slew 146.90 ps (typical)
    Fill-signoff, partition          PASS     no estimate below zero
+   Fill-signoff, top                PASS     setup +0.285 ns, hold +0.041 ns with the fill
    Spare cells                      PASS     891 at the top, 1.81%, worst distance 149.3 um
    Pad list                         PASS     ``doc/pads.rst`` unchanged
    Current density, both grids      PASS     --
@@ -216,6 +217,5 @@ Own checks on the r18 layouts, run one by one beside the record run:
 
 Not run on the r18 layouts: the top's full sign-off run with the kit's
 extra DRC rules and its release run (a release run was started and stopped
-once the shorts were read), the top's ``fill-signoff`` (started after the record run), the strict
-antenna deck, ``make handoff`` and the timing split, and a
+once the shorts were read), the strict antenna deck, ``make handoff`` and the timing split, and a
 second build from an empty build folder.

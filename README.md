@@ -129,13 +129,14 @@ testbench, held as released, passes with its figures unchanged.
   +0.016 ns hold), flat utilization (52.96%), the partition in the chip's
   GDS, the floorplan check of both levels, `make fill-effect` of both
   levels (top with the fill: +0.198 ns of setup, 146.90 ps of clock-pin
-  slew at the typical corner), `make fill-signoff LEVEL=rfbe_deflate`,
+  slew at the typical corner), `make fill-signoff` of both levels (top
+  +0.285 ns of setup and +0.041 ns of hold with the fill),
   `make own-spares` (891 spare cells, 1.81%, worst distance 149.3 um), the
   pad list, `make unit-cells` (2,300 tie cells at both levels) and current
   density.
 - Not run on the r18 layouts: the top's full sign-off run and release run
   (a release run was started and stopped once the shorts were found), the
-  top's `fill-signoff`, the strict antenna deck, `make handoff` and the
+  strict antenna deck, `make handoff` and the
   timing split, and a second build from an empty build folder. Release 1.2
   is therefore not released, and the tables below keep release 1.1's
   figures.
@@ -284,7 +285,7 @@ reports it):
   fix needs a new top layout (keep Metal5 over the tile buffers out of
   global routing, or the register beside its loads, and stop the flow on
   routing violations). Not run on r18 either: the top's full sign-off and
-  release runs, its `fill-signoff`, the strict antenna deck, `make
+  release runs, the strict antenna deck, `make
   handoff`, the timing split and a second build. The top routes in about
   72 minutes on 12 threads, and `make signoff` from an empty build folder
   needs about six to seven hours on this machine, most of it in the top's
