@@ -190,7 +190,12 @@ the flow went on to the GDS. The row is now narrowed to ``top_layer``, and
 the shorts are listed as unmet. The layout is not usable. A new top layout
 must keep global routing off Metal5 over the tile buffers (or keep this
 register beside its loads), and the flow must stop on markers left by
-detailed routing.
+detailed routing. One trial on a scratch copy of the routed database
+(``set_global_routing_region_adjustment`` of 1.0 on Metal5 over the four
+tile buffers, the net's wire destroyed, incremental global and detailed
+route) left 19 markers on the same net over ``u_tb3``, so the incremental
+router does not take the adjustment, and the fix belongs in the first
+global route or in placement.
 
 Own checks on the r18 layouts, run one by one beside the record run:
 
