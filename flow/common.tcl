@@ -188,6 +188,19 @@ proc flow_save {name} {
   write_db $out/$name.odb
 }
 
+# The detailed router ends after its last iteration even with markers left,
+# and in run r18 the top went on to its GDS with two nets shorted to the
+# grid. A stage stops on any marker in its last report.
+proc flow_check_route {report} {
+  set handle [open $report]
+  set markers [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+  puts "FLOW: $markers markers left by detailed routing ($report)"
+  if {$markers > 0} {
+    error "FLOW: detailed routing left $markers markers, see $report"
+  }
+}
+
 # ---------------------------------------------------------------- objects
 proc flow_block {} {
   return [ord::get_db_block]

@@ -26,6 +26,7 @@ while {[check_antennas -report_file $out/reports/5_2_antenna.rpt] > 0 && $rounds
   detailed_route -output_drc $out/reports/5_2_route_drc.rpt -droute_end_iter 64 -verbose 1
 }
 puts "FLOW: antenna rounds after routing: $rounds"
+flow_check_route $out/reports/5_2_route_drc.rpt
 check_placement -verbose
 global_connect
 

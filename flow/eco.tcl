@@ -227,6 +227,9 @@ while {[set violations [check_antennas -report_file $out/reports/${to}_antenna.r
   detailed_route -output_drc $out/reports/${to}_drc.rpt -droute_end_iter 64 -verbose 1
 }
 puts "FLOW: antenna rounds after the ECO: $rounds, nets over: $violations"
+if {[llength $added] || $rounds} {
+  flow_check_route $out/reports/${to}_drc.rpt
+}
 filler_placement $kit_row_fill
 global_connect
 check_placement -verbose

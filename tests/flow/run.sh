@@ -205,5 +205,35 @@ TCL
   fi
 fi
 
+# ---------------------------------------------------------------- routing markers
+# flow_check_route must stop a stage on any marker of the router's report
+route_check() {
+  local name=$1 report=$2 expect=$3 line=$4
+  tclsh > "$work/$name.log" 2>&1 <<TCL
+set handle [open flow/common.tcl]
+set text [read \$handle]
+close \$handle
+if {![regexp {proc flow_check_route \{report\} \{.*?\n\}\n} \$text body]} {
+  puts "no proc flow_check_route"
+  exit 3
+}
+eval \$body
+if {[catch {flow_check_route $report} message]} {
+  puts \$message
+  exit 1
+}
+TCL
+  local code=$?
+  if [ "$code" -ne "$expect" ]; then
+    result fail "$name: exit $code, expected $expect"; tail -3 "$work/$name.log"
+  elif ! grep -q "^$line" "$work/$name.log"; then
+    result fail "$name: no line '$line'"; tail -3 "$work/$name.log"
+  else
+    result ok "$name"
+  fi
+}
+route_check route_markers tests/cases/flow_route/markers.rpt 1 "FLOW: detailed routing left 2 markers"
+route_check route_clean tests/cases/flow_route/clean.rpt 0 "FLOW: 0 markers left by detailed routing"
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

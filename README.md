@@ -283,8 +283,9 @@ reports it):
   Metal5 through the macro grid's straps. Detailed routing left 114
   markers on two nets after its first pass and the flow did not stop. The
   fix needs a new top layout (keep Metal5 over the tile buffers out of
-  global routing, or the register beside its loads, and stop the flow on
-  routing violations). Not run on r18 either: the top's full sign-off and
+  global routing, or the register beside its loads). The flow now stops a
+  stage on any marker that detailed routing leaves (commit after e8db5c0),
+  so `make` stops at the top's detailed routing until that fix is in. Not run on r18 either: the top's full sign-off and
   release runs, the strict antenna deck, `make
   handoff`, the timing split and a second build. The top routes in about
   72 minutes on 12 threads, and `make signoff` from an empty build folder
