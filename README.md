@@ -284,7 +284,7 @@ reports it):
   markers on two nets after its first pass and the flow did not stop. The
   fix needs a new top layout (keep Metal5 over the tile buffers out of
   global routing, or the register beside its loads). The flow now stops a
-  stage on any marker that detailed routing leaves (commit after e8db5c0),
+  stage on any marker that detailed routing leaves (commit ae9b1bb),
   so `make` stops at the top's detailed routing until that fix is in. Not run on r18 either: the top's full sign-off and
   release runs, the strict antenna deck, `make
   handoff`, the timing split and a second build. The top routes in about
