@@ -136,10 +136,9 @@ testbench, held as released, passes with its figures unchanged.
   density.
 - Not run on the r18 layouts: the top's full sign-off run and release run
   (a release run was started and stopped once the shorts were found), the
-  strict antenna deck, `make handoff` and the
-  timing split, and a second build from an empty build folder. Release 1.2
-  is therefore not released, and the tables below keep release 1.1's
-  figures.
+  strict antenna deck, `make handoff` and the timing split, and a second
+  build from an empty build folder. Release 1.2 is therefore not released,
+  and the tables below keep release 1.1's figures.
 
 Release 1.0 is the layout of run r15. It is rebuilt by `make` at commit
 771b610 (its top) with the partition of commit bdbfad9, as its records in
@@ -276,17 +275,17 @@ Closed (release 1.1, run r16, unless an item names release 1.2):
 Open (each in `signoff/pending` where the sign-off command or an own check
 reports it):
 
-- Release 1.2 (run r18): the top layout fails the sign-off `routing`
-  check on two shorts of one net with the supply grid over tile buffer
-  `u_tb3` (listed in `signoff/pending`). Its register lies south of the
-  macro and its loads north of it, and the router crossed the macro on
-  Metal5 through the macro grid's straps. Detailed routing left 114
-  markers on two nets after its first pass and the flow did not stop. The
-  fix needs a new top layout (keep Metal5 over the tile buffers out of
-  global routing, or the register beside its loads). The flow now stops a
-  stage on any marker that detailed routing leaves (commit ae9b1bb),
-  so `make` stops at the top's detailed routing until that fix is in. Not run on r18 either: the top's full sign-off and
-  release runs, the strict antenna deck, `make
+- Release 1.2 (run r18): the top layout fails the sign-off `routing` check
+  on two shorts of one net with the supply grid over tile buffer `u_tb3`
+  (listed in `signoff/pending`). Its register lies south of the macro and
+  its loads north of it, and the router crossed the macro on Metal5
+  through the macro grid's straps. Detailed routing left 114 markers on
+  two nets after its first pass and the flow did not stop. The fix needs a
+  new top layout (keep Metal5 over the tile buffers out of global routing,
+  or the register beside its loads). The flow now stops a stage on any
+  marker that detailed routing leaves (commit ae9b1bb), so `make` stops at
+  the top's detailed routing until that fix is in. Not run on r18 either:
+  the top's full sign-off and release runs, the strict antenna deck, `make
   handoff`, the timing split and a second build. The top routes in about
   72 minutes on 12 threads, and `make signoff` from an empty build folder
   needs about six to seven hours on this machine, most of it in the top's
@@ -295,8 +294,8 @@ reports it):
 - Top `routing`: the check counts the 41 signal pads' bond-pad terminals on
   TopMetal2 as nets above Metal5. This is listed as a fault of the command
   (`tool:`); the floorplan check stands in and finds no signal wire above
-  Metal5. It was tried again on the r12 to r16 layouts, with the same
-  result.
+  Metal5. It was tried again on the r12 to r16 layouts and on r18, with
+  the same result.
 - Partition `mutants` (passes; weaknesses listed): 27 of 30 caught. Two
   survivors are not reached from the chip's pins, which are all that the
   bench drives and reads: mutant 22 sets a BIST fail flag once the run has
