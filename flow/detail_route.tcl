@@ -3,10 +3,12 @@
 # ============================================================================
 
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/guides.tcl
 
 set_thread_count $route_threads
 flow_read_liberty slow
 read_db $out/5_1_grt.odb
+guide_check
 
 # ---------------------------------------------------------------- route
 set_routing_layers -signal $route_layers -clock $route_layers

@@ -152,14 +152,14 @@ build/$(1)/4_cts.odb: build/$(1)/stamps/shift_hold.sha
 # global route with repair, antenna diodes and fill cells
 build/$(1)/stamps/global_route.sha: build/$(1)/4_cts.odb FORCE
 	$$(call flow_stamp,build/$(1)/4_cts.odb $$(FLOW_SDC_SET_$(1)) $(FLOW_COMMON) \
-	  flow/global_route.tcl flow/$(1)/setup.tcl flow/$(1)/route.tcl $$(FLOW_EXTRA_PLACE_$(1)),)
+	  flow/global_route.tcl flow/guides.tcl flow/$(1)/setup.tcl flow/$(1)/route.tcl $$(FLOW_EXTRA_PLACE_$(1)),)
 
 build/$(1)/5_1_grt.odb: build/$(1)/stamps/global_route.sha
 	$$(call flow_run,$(1),5_1_grt,$$(ENV_$(1)) $(FLOW_OPENROAD) flow/global_route.tcl)
 
 # detailed route and antenna rounds
 build/$(1)/stamps/detail_route.sha: build/$(1)/5_1_grt.odb FORCE
-	$$(call flow_stamp,build/$(1)/5_1_grt.odb $(FLOW_COMMON) flow/detail_route.tcl flow/$(1)/setup.tcl flow/$(1)/route.tcl,)
+	$$(call flow_stamp,build/$(1)/5_1_grt.odb $(FLOW_COMMON) flow/detail_route.tcl flow/guides.tcl flow/$(1)/setup.tcl flow/$(1)/route.tcl,)
 
 build/$(1)/5_route.odb: build/$(1)/stamps/detail_route.sha
 	$$(call flow_run,$(1),5_2_route,$$(ENV_$(1)) $(FLOW_OPENROAD) flow/detail_route.tcl)

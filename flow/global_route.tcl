@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/guides.tcl
 
 flow_load $out/4_cts.odb $::env(FLOW_SDC) {slow fast}
 set_routing_layers -signal $route_layers -clock $route_layers
@@ -193,6 +194,13 @@ global_route -start_incremental
 detailed_placement -max_displacement $place_reach
 global_route -end_incremental -congestion_report_file $out/reports/5_1_congestion_timing.rpt
 
+# The chains of rebuffer cells are removed outside an incremental session,
+# so their merged nets can keep the guides of the old route
+# (flow/guides.tcl). Any such net sends the die through global routing
+# again.
+guide_mend -congestion_iterations 50 -allow_congestion -verbose \
+  -congestion_report_file $out/reports/5_1_congestion_guides.rpt
+
 estimate_parasitics -global_routing
 puts "FLOW: global route, after repair"
 report_worst_slack -max -digits 3
@@ -215,5 +223,6 @@ check_antennas -report_file $out/reports/5_1_antenna.rpt
 filler_placement $kit_row_fill
 check_placement -verbose
 global_connect
+guide_check
 
 flow_save 5_1_grt
