@@ -235,5 +235,87 @@ TCL
 route_check route_markers tests/cases/flow_route/markers.rpt 1 "FLOW: detailed routing left 2 markers"
 route_check route_clean tests/cases/flow_route/clean.rpt 0 "FLOW: 0 markers left by detailed routing"
 
+# ---------------------------------------------------------------- guides
+# flow/guides.tcl on the partition's database after a global route: the
+# check passes, fails once a load is moved to another net outside an
+# incremental session (as removed buffers leave their merged nets), and
+# passes again after guide_mend.
+guide_case() {
+  local name=$1 line=$2
+  if grep -q "^$line" "$work/guides.log"; then
+    result ok "$name"
+  else
+    result fail "$name: no line '$line'"; tail -5 "$work/guides.log"
+  fi
+}
+if [ ! -f "$database" ]; then
+  result fail "guides: database $database missing"
+else
+  cat > "$work/guides.tcl" <<TCL
+source flow/guides.tcl
+read_db $database
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+global_route -allow_congestion
+if {[catch {guide_check} message]} {
+  puts "CASE routed: \$message"
+} else {
+  puts "CASE routed: passed"
+}
+# The first two-pin net, and the first input pin of another net that lies
+# over 100 um from every guide of it
+set block [ord::get_db_block]
+set target ""
+foreach net [\$block getNets] {
+  if {[\$net getSigType] eq "SIGNAL" && [llength [\$net getITerms]] == 2 && [llength [\$net getBTerms]] == 0} {
+    set target \$net
+    break
+  }
+}
+set far 100000
+set moved ""
+foreach net [\$block getNets] {
+  if {\$net eq \$target || [\$net getSigType] ne "SIGNAL"} continue
+  foreach iterm [\$net getITerms] {
+    if {![\$iterm isInputSignal]} continue
+    set pin [\$iterm getBBox]
+    set near 0
+    foreach guide [\$target getGuides] {
+      set box [\$guide getBox]
+      if {[\$box xMin] - \$far <= [\$pin xMax] && [\$pin xMin] <= [\$box xMax] + \$far &&
+          [\$box yMin] - \$far <= [\$pin yMax] && [\$pin yMin] <= [\$box yMax] + \$far} {
+        set near 1
+      }
+    }
+    if {!\$near} {
+      set moved \$iterm
+      break
+    }
+  }
+  if {\$moved ne ""} break
+}
+if {\$target eq "" || \$moved eq ""} {
+  puts "CASE moved: no net and pin to move"
+  exit 3
+}
+\$moved disconnect
+\$moved connect \$target
+puts "CASE moved pin: [\$target getName] at [[\$moved getInst] getName]/[[\$moved getMTerm] getName]"
+if {[catch {guide_check} message]} {
+  puts "CASE moved: \$message"
+} else {
+  puts "CASE moved: passed"
+}
+if {[catch {guide_mend -allow_congestion} message]} {
+  puts "CASE mended: \$message"
+} else {
+  puts "CASE mended: passed"
+}
+TCL
+  openroad -no_init -no_splash -exit "$work/guides.tcl" > "$work/guides.log" 2>&1
+  guide_case guides_routed "CASE routed: passed"
+  guide_case guides_moved_pin "CASE moved: FLOW: pins outside the routing guides: "
+  guide_case guides_mended "CASE mended: passed"
+fi
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
