@@ -16,31 +16,17 @@ flow_load $out/final.odb $::env(FLOW_SDC) slow
 set block [flow_block]
 set wires_file $out/critical_wires.txt
 
-set critical {}
-
 # ---------------------------------------------------------------- nets left out
-# The scan enable is held constant in this mode
+# Clock trees are balanced and the scan enable is held constant in this mode
 set skipped {}
-dict set skipped $scan_enable_net 1
-
-# ---------------------------------------------------------------- clock nets
-# Every clock net keeps the fill away too, whatever its slack: with the fill
-# at the standard gap, the clock pin of u_core/u_encoder/tile_zrle_reg read
-# 154.82 ps of slew at the typical corner, against 150, where it read 134.66
-# ps without fill (run r19, make fill-effect LEVEL=rfbe_chip). They are kept
-# with a slack of 0 for the count below.
-set clock_nets 0
 foreach net [sta::find_all_clk_nets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
-    continue
-  }
-  dict set critical [$net getName] 0.0
-  incr clock_nets
+  dict set skipped [$net getName] 1
 }
-puts "FLOW: $clock_nets clock nets keep the fill away"
+dict set skipped $scan_enable_net 1
 
 # ---------------------------------------------------------------- drivers
 # Worst setup slack through the driver of each net, output pins and input ports
+set critical {}
 set drivers [concat [get_pins -hierarchical -quiet -filter "direction == output" *] [all_inputs]]
 foreach driver $drivers {
   set slack [get_property $driver slack_max]
@@ -112,7 +98,7 @@ close $handle
 file rename -force $wires_file.part $wires_file
 
 set units [$block getDbUnitsPerMicron]
-puts [format "FLOW: critical wires of %d nets, clock nets and those under %.2f ns setup slack (%d of them unrouted), %d shapes in %s" \
+puts [format "FLOW: critical wires of %d nets under %.2f ns setup slack (%d of them unrouted), %d shapes in %s" \
   [dict size $critical] $critical_slack_ns $unrouted $shapes $wires_file]
 puts [format "FLOW: critical wire length %.0f um of %.0f um on %d routed signal nets, %.1f%%" \
   [expr {double($critical_length) / $units}] [expr {double($total_length) / $units}] $signal_nets \

@@ -50,6 +50,13 @@ FLOW_ROUTED_rfbe_chip    := 5_eco
 # touched: one register's output net grew from 0.106 to 0.289 pF, and its
 # path went from +0.10 to -0.30 ns.
 FLOW_ECO_LAST_rfbe_chip := 1
+# Clock nets whose pins read more slew than this at the slow corner (ns)
+# get a larger driver in that pass. At 0.30 the top of run r19 kept a buf_8
+# whose leaf read 133.72 ps at the typical corner without fill and 155.60
+# ps with it (make fill-effect), against 150; the fill added up to 22 ps,
+# about 16%. Slew at the typical corner is about 0.59 of the slow corner's
+# on these leaves, so 0.20 ns holds a leaf to about 118 ps before fill.
+FLOW_ECO_CLOCK_SLEW_rfbe_chip := 0.20
 
 # Timing reports: the slow corner before the clock tree, both after it
 FLOW_REPORT_CORNERS = $(if $(filter 4_% 5_% final,$(1)),slow fast,slow)
@@ -169,7 +176,7 @@ build/$(1)/5_route.odb: build/$(1)/stamps/detail_route.sha
 # hold checks there alone. Each pass reads its own extraction.
 build/$(1)/stamps/eco.sha: build/$(1)/5_route.odb FORCE
 	$$(call flow_stamp,build/$(1)/5_route.odb $$(FLOW_SDC_SET_$(1)) $(FLOW_COMMON) flow/extract.tcl flow/eco.tcl \
-	  flow/$(1)/setup.tcl flow/$(1)/route.tcl $$(FLOW_EXTRA_PLACE_$(1)),)
+	  flow/$(1)/setup.tcl flow/$(1)/route.tcl $$(FLOW_EXTRA_PLACE_$(1)),$(strip $(FLOW_ECO_LAST_$(1)) $(FLOW_ECO_CLOCK_SLEW_$(1))))
 
 build/$(1)/5_eco.odb: build/$(1)/stamps/eco.sha
 	$$(call flow_run,$(1),5_3_extract,$$(ENV_$(1)) FLOW_STAGE=5_route $(FLOW_OPENROAD) flow/extract.tcl)
@@ -181,7 +188,7 @@ build/$(1)/5_eco.odb: build/$(1)/stamps/eco.sha
 	$(if $(FLOW_ECO_LAST_$(1)),$$(call flow_run,$(1),5_5_extract,$$(ENV_$(1)) FLOW_STAGE=5_4_eco_shift \
 	  $(FLOW_OPENROAD) flow/extract.tcl))
 	$(if $(FLOW_ECO_LAST_$(1)),$$(call flow_run,$(1),5_5_eco_func,$$(ENV_$(1)) FLOW_ECO_FROM=5_4_eco_shift \
-	  FLOW_ECO_TO=5_eco FLOW_ECO_MODE=func FLOW_ECO_PREFIX=eco_last_delay FLOW_ECO_CLOCK_SLEW=0.30 \
+	  FLOW_ECO_TO=5_eco FLOW_ECO_MODE=func FLOW_ECO_PREFIX=eco_last_delay FLOW_ECO_CLOCK_SLEW=$(FLOW_ECO_CLOCK_SLEW_$(1)) \
 	  $(FLOW_OPENROAD) flow/eco.tcl))
 
 # final database, netlist, DEF and parasitics

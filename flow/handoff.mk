@@ -5,7 +5,7 @@
 HANDOFF_PYTHON      ?= $(or $(PYTHON_EXE),python3)
 HANDOFF_OUT         ?= build/handoff
 HANDOFF_WORK        ?= build/h_handoff
-HANDOFF_RUN         ?= r17
+HANDOFF_RUN         ?= r19
 HANDOFF_FROM        ?= build
 HANDOFF_SIGNOFF_rfbe_deflate ?= build/signoff/rfbe_deflate
 HANDOFF_SIGNOFF_rfbe_chip    ?= build/signoff/rfbe_chip
