@@ -78,6 +78,14 @@ CRITICAL_GAP_UM = 2.5
 # with 1% for the window estimate.
 CRITICAL_GAP_LADDER_UM = [1.5]
 CRITICAL_WINDOW_FLOOR = 0.26
+# Global density of each cut metal, drawn and filled, over the die: the
+# kit asks at least 35% (M1.j, M2.j, M3.j, M4.j, M5.j). Run r19's top left
+# Metal2 at 34.28% (its critical gap took 4.71% of the die), and sign-off's
+# density deck failed M2.j. While a layer is under this floor, the tiles at
+# its lowest rung of the ladder move up one rung and are filled again, so
+# the critical gap is given up last, and then only in as many tiles as the
+# missing area needs.
+GLOBAL_FLOOR = 0.36
 METAL_STACK = list(METALS)
 
 TILE_UM     = 240.0
@@ -455,6 +463,13 @@ def windows(die, cells, drawn, pieces, name):
     return result
 
 
+def global_density(die, cells, drawn, pieces, name):
+    """Density of name with its fill over the whole die."""
+    total = sum(drawn[cell.left, cell.bottom][name] for cell in cells)
+    total += sum(polygon.area() for tile in pieces.values() for polygon in tile)
+    return total / die.die.area()
+
+
 def area_work(box):
     """Area of each density layer inside box, drawn and filled."""
     result = {}
@@ -548,7 +563,40 @@ def fill(layout, top, die, blocks=(), threads=1, keep_outs=()):
                 else:
                     print(f"fill: {name:10s} {count:8d} tiles under windows short of {100 * WINDOW_TARGET:.0f}%"
                           f" filled again with a gap of {gap:g} um")
+            # Once no window is short, a layer under its global floor moves
+            # the tiles of its lowest rung up one rung
+            if not jobs:
+                for name in CUT_METALS:
+                    density = global_density(DIE, cells, drawn, pieces[name], name)
+                    movable = [box for box in cut_tiles(DIE) if level[name, box.left, box.bottom] + 1 < len(gaps[name])]
+                    if density >= GLOBAL_FLOOR or not movable:
+                        continue
+                    lowest = min(level[name, box.left, box.bottom] for box in movable)
+                    chosen = [box for box in movable if level[name, box.left, box.bottom] == lowest]
+                    # Where the next rung narrows the critical gap, only as
+                    # many tiles move as the missing area asks, those whose
+                    # critical gap took most first, with a quarter to spare
+                    if gaps[name][lowest + 1][1] != gaps[name][lowest][1]:
+                        missing = (GLOBAL_FLOOR - density) * DIE.die.area() * 1.25
+                        chosen.sort(key=lambda box: (-removed[name].get((box.left, box.bottom), 0),
+                                                     box.left, box.bottom))
+                        taken_area, count = 0, 0
+                        for box in chosen:
+                            count += 1
+                            taken_area += removed[name].get((box.left, box.bottom), 0)
+                            if taken_area >= missing:
+                                break
+                        chosen = chosen[:count]
+                    for box in chosen:
+                        key = (name, box.left, box.bottom)
+                        level[key] += 1
+                        jobs.append((name, box, *gaps[name][level[key]]))
+                    print(f"fill: {name:10s} global density {100 * density:.2f}% under {100 * GLOBAL_FLOOR:.0f}%:"
+                          f" {sum(1 for job in jobs if job[0] == name)} tiles filled again at"
+                          f" {rung_label(gaps[name][lowest + 1], critical)}")
         for name in CUT_METALS:
+            density = global_density(DIE, cells, drawn, pieces[name], name)
+            print(f"fill: {name:10s} global density {100 * density:5.2f}% with its fill (floor {100 * GLOBAL_FLOOR:.0f}%)")
             density, window = min(windows(DIE, cells, drawn, pieces[name], name), key=lambda item: item[0])
             print(f"fill: {name:10s} window minimum {100 * density:5.1f}% in the {WINDOW_UM:g} um window at"
                   f" ({window.left * DIE.dbu:g}, {window.bottom * DIE.dbu:g}) um")
