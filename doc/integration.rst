@@ -38,8 +38,8 @@ corners only, and operation outside them has not been analysed.
 
 The core ring is fed from the four north pairs only, each pad joined to the
 ring directly. The static IR drop of the core grid fed at those pads is
-0.63% (7.55 mV) on ``VDD`` and 0.35% (4.21 mV) on ``VSS`` against a limit of
-2.0% (run r16), with the pads' own current left out. The ``IOVDD`` and ``IOVSS``
+0.78% (9.31 mV) on ``VDD`` and 0.43% (5.11 mV) on ``VSS`` against a limit of
+2.0% (run r19), with the pads' own current left out. The ``IOVDD`` and ``IOVSS``
 ring was not analysed, because it feeds no logic cell or macro.
 
 1.2 Power-up order
@@ -59,37 +59,38 @@ low.
 
 The power of the chip in the bench's workload run at port rate (``clk`` at
 8.47 ns, both port clocks at 10 ns, ``spi_sclk`` at 40 ns) is listed below.
-It comes from the sign-off power check of run r16 at the typical corner, with
+It comes from the sign-off power check of run r19 at the typical corner, with
 activity from a simulation without cell delays, so glitch power is left out.
-The whole chip's figure is the sum of the check's table of the top's
-instances (37.72 mW, pads and tile-buffer macros included) and the
-partition's 26.18 mW from its own run, which is how the check counts the
-partition. The figures are therefore estimates.
+The whole chip's figure, 66.36 mW, counts the partition at the 26.11 mW of
+its own run (run r18, on the same layout), which is how the check counts
+the partition. The top's own instances, pads and tile-buffer macros
+included, make up the remaining 40.25 mW. The figures are therefore
+estimates.
 
-.. table:: Power, workload at port rate (run r16, estimate)
+.. table:: Power, workload at port rate (run r19, estimate)
 
    ================================ ==========
    Part                             Power
    ================================ ==========
-   Whole chip                       63.9 mW
-   Of which the deflate partition   26.2 mW
+   Whole chip                       66.4 mW
+   Of which the deflate partition   26.1 mW
    Of which the pads                18.3 mW
    ================================ ==========
 
 The four pads of each supply share the current by their position, as
-listed below (run r16, ``make own-current-density``). The two western pads
+listed below (run r19, ``make own-current-density``). The two western pads
 of each rail lie over the tile buffers and the encoder, which draw most of
 the top's current, and the two eastern pads over the partition, which is
 fed through the top's TopMetal2 straps as well. The busiest pad carries
-14.2 mA, and no pad more than 11.5% of the DC limit of its pin and its joint to the ring.
+16.1 mA, and no pad more than 8.4% of the DC limit of its pin and its joint to the ring.
 
-.. table:: Share of each supply pad in its rail's current (run r16)
+.. table:: Share of each supply pad in its rail's current (run r19)
 
    ======= ===== ===== ===== =====
    Rail    Pad 0 Pad 1 Pad 2 Pad 3
    ======= ===== ===== ===== =====
-   ``VDD`` 33.6% 36.4% 13.9% 16.1%
-   ``VSS`` 28.4% 35.9% 14.1% 21.6%
+   ``VDD`` 37.1% 40.3% 14.4% 8.3%
+   ``VSS`` 31.4% 37.7% 11.9% 19.0%
    ======= ===== ===== ===== =====
 
 2. Clocks and Reset
@@ -229,12 +230,12 @@ follows.
   clock is needed if the board's MISO path takes longer. ``spi_cs_n`` may rise
   half a period after the last rising edge.
 
-Run r16 meets these budgets at the top in every mode and at every corner,
-with a worst setup slack of +0.363 ns at the pins (``so_data[0]``; +0.378 ns
-at ``vi_ready``) and a worst hold slack of +0.051 ns over the core and port
+Run r19 meets these budgets at the top in every mode and at every corner,
+with a worst setup slack of +0.280 ns at the pins (``so_data[0]``; +0.402 ns
+at ``vi_ready``) and a worst hold slack of +0.043 ns over the core and port
 clocks. The sign-off extraction leaves the metal fill out. Taken as
-grounded metal it costs ``vi_ready`` 0.104 ns in the flow's session, which
-keeps +0.262 ns there (``make fill-effect``).
+grounded metal it costs ``vi_ready`` 0.111 ns in the flow's session, which
+keeps +0.279 ns there (``make fill-effect``, run r19).
 
 4.1 Tile rate at 100 MHz ports
 ------------------------------
@@ -263,19 +264,20 @@ Scan uses ``test_mode`` high, which runs every domain from ``clk`` and takes
 every domain reset from ``rst_n`` directly, so ``rst_n`` must stay high while
 patterns shift and capture. ``scan_en`` high selects shift. The four chains
 enter on ``vi_data[3:0]`` and leave on ``so_data[3:0]``, and shift at 25 MHz.
-Each chain takes 3,851 to 3,853 shift cycles in the layout of run r16, the
+Each chain takes 3,859 to 3,860 shift cycles in the layout of run r19, the
 partition's part included. The tester sequences and pattern use are given in
 the Test Procedures.
 
 6. Open Items
 =============
 
-Release 1.1 is signed off at the partition (SIGNOFF PASS in its sign-off
-and release runs). At the top every check of the sign-off command passes
-but one, which is held as a fault of the sign-off command, so the top is
-not signed off (SIGNOFF OPEN on that check alone in its sign-off run,
-which runs the kit's extra DRC rules as well, and SIGNOFF FAIL on it alone
-in its release run).
+Release 1.2 is signed off at the partition (SIGNOFF PASS in its sign-off
+and release runs, run r18, on the same GDS as run r19). At the top every
+check of the sign-off command passes but one, which is held as a fault of
+the sign-off command, so the top is not signed off (SIGNOFF FAIL on that
+check alone in its release run, run r19). The top's sign-off run with the
+kit's extra DRC rules, which the release run leaves out, has not run on
+the layout of run r19.
 Both levels are timed with the metal fill as grounded metal, and no
 endpoint fails with it (section 7). The items still open are listed
 below, each with its figure.
@@ -285,15 +287,11 @@ below, each with its figure.
    ============================== ======================================================= ===========
    Item                           Figure                                                  Source
    ============================== ======================================================= ===========
-   Top ``routing`` check          The check counts the 41 signal pads' bond-pad           r07 to r16
+   Top ``routing`` check          The check counts the 41 signal pads' bond-pad           r07 to r19
                                   terminals on TopMetal2 as 41 nets above Metal5. It is
                                   held as a fault of the sign-off command. The floorplan
                                   check finds no signal wire above Metal5
-   Strict antenna deck            Two tile-buffer SRAM data inputs at the top (``u_tb2``  r16
-                                  ``A_DIN[36]``, ``u_tb3`` ``A_DIN[19]``) at a ratio of
-                                  206.8 against 200 (the kit's own deck passes). The
-                                  partition is clean
-   Partition ``mutants`` check    Passes with 27 of 30 mutants caught (26 needed). Two    r16
+   Partition ``mutants`` check    Passes with 27 of 30 mutants caught (26 needed). Two    r18
                                   survivors are not reached from the chip's pins, and
                                   one equivalent mutant's proof can run out of its CPU
                                   allowance under load
@@ -415,92 +413,94 @@ fill session the hand-off slack at every row, so the remainder is zero to
 8.2 Results
 -----------
 
-The Liberty revision is the main cause. It takes 0.215 ns from the top's
-worst setup endpoint and 0.15 to 0.23 ns from the partition's ten worst,
-and 0.01 to 0.05 ns from hold. The top's output ports, whose paths run
-mostly through pad cells, lose 0.01 to 0.03 ns. The fill takes a further
-0.01 to 0.10 ns of setup and moves hold by -0.012 to +0.054 ns. The
-partition's view is within 0.02 ns of its netlist at every row.
+The Liberty revision is the main cause. It takes 0.15 to 0.22 ns from the
+top's worst setup endpoints inside the core, 0.19 to 0.30 ns from the
+partition's ten worst, and 0.01 to 0.03 ns from hold. The top's output
+ports, whose paths run mostly through pad cells, lose 0.01 to 0.03 ns
+(``so_data[0]``, the top's worst setup endpoint at sign-off, 0.031 ns).
+The fill takes up to a further 0.11 ns of setup and moves hold by -0.007
+to +0.035 ns. The partition's view is within 0.02 ns of its netlist at
+every row (run r19).
 
 The partition's ten worst setup endpoints at the slow corner are listed
-below, in ns (run r16, ``make timing-split`` on the release 1.1 build).
+below, in ns (run r19, ``make timing-split`` on the release 1.2 build).
 
-.. table:: Setup split of rfbe_deflate, slow corner (run r16)
+.. table:: Setup split of rfbe_deflate, slow corner (run r19)
 
-   =====================================  ====  ========  ============  ==========  ========  ===========  ==============  ========  =============  =========
-   Endpoint                               Mode  Sign-off  Fill-signoff  Flow final  Hand-off  (a) Liberty  (b) Extraction  (c) Fill  (d) Partition  Remainder
-   =====================================  ====  ========  ============  ==========  ========  ===========  ==============  ========  =============  =========
-   u_engine/hist_address[2]_reg/D         func    0.2660        0.2011      0.1043    0.0395      -0.1617         +0.0000   -0.0648        +0.0106    +0.0000
-   u_engine/link1_enable_reg/D            func    0.2843        0.2310      0.1311    0.0778      -0.1532         +0.0000   -0.0534        +0.0106    +0.0000
-   u_engine/link1_write_reg/D             func    0.3200        0.2610      0.1656    0.1066      -0.1544         +0.0000   -0.0590        +0.0106    +0.0000
-   u_engine/hist_address[8]_reg/D         func    0.3776        0.3172      0.2098    0.1493      -0.1679         +0.0000   -0.0604        +0.0106    +0.0000
-   u_engine/choice_reach[0][10]_reg/D     func    0.4035        0.3425      0.1763    0.1153      -0.2272         +0.0000   -0.0610        +0.0000    +0.0000
-   u_engine/thread_span[1][1]_reg/D       func    0.4088        0.3554      0.2603    0.2069      -0.1485         +0.0000   -0.0534        +0.0106    +0.0000
-   u_engine/hist_address[3]_reg/D         func    0.4141        0.3619      0.2530    0.2008      -0.1611         +0.0000   -0.0522        +0.0106    +0.0000
-   u_engine/hist_address[4]_reg/D         func    0.4301        0.3569      0.2681    0.1950      -0.1619         +0.0000   -0.0731        +0.0106    +0.0000
-   u_engine/choice_candidate[0][3]_reg/D  func    0.4547        0.3923      0.2275    0.1651      -0.2272         +0.0000   -0.0623        +0.0000    +0.0000
-   u_engine/entry_old[7][11]_reg/D        func    0.4778        0.3950      0.2867    0.2040      -0.1911         +0.0000   -0.0828        +0.0182    +0.0000
-   =====================================  ====  ========  ============  ==========  ========  ===========  ==============  ========  =============  =========
+   ==================================  ====  ========  ============  ==========  ========  ===========  ==============  ========  =============  =========
+   Endpoint                            Mode  Sign-off  Fill-signoff  Flow final  Hand-off  (a) Liberty  (b) Extraction  (c) Fill  (d) Partition  Remainder
+   ==================================  ====  ========  ============  ==========  ========  ===========  ==============  ========  =============  =========
+   u_engine/stage_b_forward[6]_reg/D   func    0.5414        0.4706      0.3507    0.2799      -0.1907         +0.0000   -0.0708        +0.0000    +0.0000
+   u_engine/pre_end_offset[2]_reg/D    func    0.5505        0.5344      0.3645    0.3485      -0.1860         +0.0000   -0.0161        -0.0000    +0.0000
+   u_engine/stage_b_forward[3]_reg/D   func    0.6069        0.5527      0.4166    0.3623      -0.1903         +0.0000   -0.0543        +0.0000    +0.0000
+   u_engine/stage_b_forward[4]_reg/D   func    0.6115        0.5570      0.4213    0.3669      -0.1902         +0.0000   -0.0544        +0.0000    +0.0000
+   u_engine/hist_write_mask[41]_reg/D  func    0.6211        0.6152      0.3222    0.3162      -0.2989         +0.0000   -0.0059        +0.0052    +0.0000
+   u_engine/hist_write_mask[40]_reg/D  func    0.6230        0.6171      0.3241    0.3181      -0.2989         +0.0000   -0.0059        +0.0052    +0.0000
+   u_engine/stage_b_forward[2]_reg/D   func    0.6244        0.5780      0.4330    0.3866      -0.1914         +0.0000   -0.0464        +0.0000    +0.0000
+   u_engine/hist_write_mask[46]_reg/D  func    0.6354        0.6398      0.3368    0.3412      -0.2986         +0.0000   +0.0044        +0.0052    +0.0000
+   u_engine/hist_write_mask[45]_reg/D  func    0.6356        0.6401      0.3370    0.3415      -0.2986         +0.0000   +0.0046        +0.0052    +0.0000
+   u_engine/hist_write_mask[47]_reg/D  func    0.6356        0.6400      0.3370    0.3414      -0.2986         +0.0000   +0.0044        +0.0052    +0.0000
+   ==================================  ====  ========  ============  ==========  ========  ===========  ==============  ========  =============  =========
 
 The partition's ten worst hold endpoints at the fast corner are listed
-below, in ns (run r16).
+below, in ns (run r19).
 
-.. table:: Hold split of rfbe_deflate, fast corner (run r16)
+.. table:: Hold split of rfbe_deflate, fast corner (run r19)
 
    =========================  ====  ========  ============  ==========  ========  ===========  ==============  ========  =============  =========
    Endpoint                   Mode  Sign-off  Fill-signoff  Flow final  Hand-off  (a) Liberty  (b) Extraction  (c) Fill  (d) Partition  Remainder
    =========================  ====  ========  ============  ==========  ========  ===========  ==============  ========  =============  =========
-   u_link1/u_macro/A_BM[34]   func    0.0485        0.0582      0.0206    0.0304      -0.0279         +0.0000   +0.0097        +0.0051    +0.0000
-   u_link1/u_macro/A_DIN[17]  func    0.0501        0.0774      0.0217    0.0490      -0.0285         +0.0000   +0.0273        +0.0051    +0.0000
-   u_link1/u_macro/A_BM[23]   func    0.0521        0.0676      0.0238    0.0393      -0.0283         +0.0000   +0.0155        +0.0051    +0.0000
-   u_link1/u_macro/A_BM[19]   func    0.0521        0.0744      0.0238    0.0461      -0.0283         +0.0000   +0.0223        +0.0051    +0.0000
-   u_hist/u_macro/A_DIN[31]   func    0.0545        0.0792      0.0323    0.0570      -0.0222         +0.0000   +0.0247        +0.0051    +0.0000
-   u_link1/u_macro/A_DIN[23]  func    0.0552        0.0722      0.0269    0.0439      -0.0283         +0.0000   +0.0170        +0.0051    +0.0000
-   u_link1/u_macro/A_BM[36]   func    0.0558        0.0679      0.0285    0.0405      -0.0273         +0.0000   +0.0121        +0.0051    +0.0000
-   u_link1/u_macro/A_BM[37]   func    0.0606        0.0716      0.0326    0.0436      -0.0280         +0.0000   +0.0110        +0.0051    +0.0000
-   u_link1/u_macro/A_DIN[7]   func    0.0626        0.0857      0.0351    0.0582      -0.0275         +0.0000   +0.0231        +0.0051    +0.0000
-   u_link1/u_macro/A_DIN[9]   func    0.0630        0.0828      0.0355    0.0553      -0.0275         +0.0000   +0.0197        +0.0051    +0.0000
+   u_link0/u_macro/A_BM[15]   func    0.0554        0.0748      0.0301    0.0495      -0.0253         +0.0000   +0.0194        +0.0074    +0.0000
+   u_link0/u_macro/A_BM[17]   func    0.0570        0.0917      0.0311    0.0657      -0.0260         +0.0000   +0.0347        +0.0074    +0.0000
+   u_link0/u_macro/A_BM[41]   func    0.0591        0.0758      0.0329    0.0497      -0.0261         +0.0000   +0.0168        +0.0074    +0.0000
+   u_hist/u_macro/A_DIN[26]   func    0.0595        0.0718      0.0350    0.0473      -0.0245         +0.0000   +0.0123        +0.0074    +0.0000
+   u_link0/u_macro/A_BM[16]   func    0.0596        0.0919      0.0348    0.0671      -0.0248         +0.0000   +0.0323        +0.0074    +0.0000
+   u_link0/u_macro/A_DIN[34]  func    0.0599        0.0728      0.0350    0.0478      -0.0249         +0.0000   +0.0128        +0.0075    +0.0000
+   u_link0/u_macro/A_BM[35]   func    0.0600        0.0778      0.0348    0.0526      -0.0252         +0.0000   +0.0178        +0.0074    +0.0000
+   u_link0/u_macro/A_DIN[18]  func    0.0620        0.0965      0.0376    0.0721      -0.0244         +0.0000   +0.0345        +0.0074    +0.0000
+   u_link0/u_macro/A_BM[43]   func    0.0622        0.0822      0.0360    0.0561      -0.0262         +0.0000   +0.0200        +0.0075    +0.0000
+   u_link0/u_macro/A_DIN[2]   func    0.0625        0.0913      0.0369    0.0657      -0.0256         +0.0000   +0.0288        +0.0074    +0.0000
    =========================  ====  ========  ============  ==========  ========  ===========  ==============  ========  =============  =========
 
 The top's ten worst setup endpoints at the slow corner are listed below,
-in ns (run r16).
+in ns (run r19).
 
-.. table:: Setup split of rfbe_chip, slow corner (run r16)
+.. table:: Setup split of rfbe_chip, slow corner (run r19)
 
-   ========================================================  ====  ========  ============  ==========  ========  ===========  ==============  ========  =============  =========
-   Endpoint                                                  Mode  Sign-off  Fill-signoff  Flow final  Hand-off  (a) Liberty  (b) Extraction  (c) Fill  (d) Partition  Remainder
-   ========================================================  ====  ========  ============  ==========  ========  ===========  ==============  ========  =============  =========
-   u_core/u_encoder/u_color/palette[119]_reg/D               func    0.2786        0.2460      0.0641    0.0315      -0.2145         +0.0000   -0.0326        +0.0000    +0.0000
-   u_core/u_encoder/u_color/palette[116]_reg/D               func    0.3483        0.3157      0.1370    0.1044      -0.2113         +0.0000   -0.0326        +0.0000    +0.0000
-   so_data[0]                                                func    0.3631        0.3372      0.3322    0.3063      -0.0310         +0.0000   -0.0259        +0.0000    +0.0000
-   u_core/u_encoder/u_hextile/u_merge/covered[10][14]_reg/D  func    0.3680        0.3230      0.2109    0.1658      -0.1571         +0.0000   -0.0450        +0.0000    +0.0000
-   vi_ready                                                  func    0.3781        0.2737      0.3667    0.2624      -0.0113         +0.0000   -0.1043        +0.0000    +0.0000
-   u_core/u_encoder/u_color/palette[118]_reg/D               func    0.3873        0.3528      0.1847    0.1502      -0.2026         +0.0000   -0.0345        +0.0000    +0.0000
-   u_core/u_encoder/u_hextile/u_merge/list[86]_reg/D         func    0.3979        0.3798      0.2191    0.2010      -0.1788         +0.0000   -0.0181        -0.0136    +0.0000
-   u_core/u_encoder/u_hextile/u_merge/list[134]_reg/D        func    0.4017        0.3894      0.2261    0.2139      -0.1755         +0.0000   -0.0122        -0.0136    +0.0000
-   u_core/u_encoder/u_hextile/u_merge/list[166]_reg/D        func    0.4034        0.3944      0.2275    0.2184      -0.1759         +0.0000   -0.0090        -0.0136    +0.0000
-   u_core/u_encoder/u_hextile/u_merge/list[198]_reg/D        func    0.4074        0.3835      0.2304    0.2066      -0.1770         +0.0000   -0.0238        -0.0136    +0.0000
-   ========================================================  ====  ========  ============  ==========  ========  ===========  ==============  ========  =============  =========
+   ===================================================  ====  ========  ============  ==========  ========  ===========  ==============  ========  =============  =========
+   Endpoint                                             Mode  Sign-off  Fill-signoff  Flow final  Hand-off  (a) Liberty  (b) Extraction  (c) Fill  (d) Partition  Remainder
+   ===================================================  ====  ========  ============  ==========  ========  ===========  ==============  ========  =============  =========
+   so_data[0]                                           func    0.2803        0.2663      0.2496    0.2356      -0.0306         +0.0000   -0.0140        -0.0001    +0.0000
+   _29335_/GATE                                         func    0.3881        0.3366      0.2365    0.1849      -0.1516         +0.0000   -0.0515        +0.0000    +0.0000
+   vi_ready                                             func    0.4018        0.2904      0.3908    0.2794      -0.0110         +0.0000   -0.1114        +0.0000    +0.0000
+   u_core/u_encoder/u_color/palette[127]_reg/D          func    0.4205        0.3772      0.2342    0.1909      -0.1863         +0.0000   -0.0433        +0.0000    +0.0000
+   _29338_/GATE                                         func    0.4434        0.4014      0.2905    0.2484      -0.1529         +0.0000   -0.0421        +0.0000    +0.0000
+   u_core/u_encoder/u_hextile/u_emit/hex_data[0]_reg/D  func    0.4619        0.3545      0.2667    0.1593      -0.1952         +0.0000   -0.1074        -0.0179    +0.0000
+   u_core/u_encoder/u_color/palette[126]_reg/D          func    0.4718        0.3924      0.3056    0.2262      -0.1662         +0.0000   -0.0794        +0.0000    +0.0000
+   u_core/u_encoder/u_color/palette[113]_reg/D          func    0.5055        0.4634      0.3364    0.2943      -0.1691         +0.0000   -0.0421        +0.0000    +0.0000
+   u_core/u_encoder/u_hextile/u_merge/list[689]_reg/D   func    0.5264        0.4142      0.3045    0.1923      -0.2219         +0.0000   -0.1122        -0.0179    +0.0000
+   u_core/u_encoder/u_hextile/u_merge/list[721]_reg/D   func    0.5317        0.4267      0.3098    0.2047      -0.2219         +0.0000   -0.1051        -0.0179    +0.0000
+   ===================================================  ====  ========  ============  ==========  ========  ===========  ==============  ========  =============  =========
 
 The top's ten worst hold endpoints at the fast corner are listed below,
-in ns (run r16).
+in ns (run r19).
 
-.. table:: Hold split of rfbe_chip, fast corner (run r16)
+.. table:: Hold split of rfbe_chip, fast corner (run r19)
 
-   ==========================================================  =====  ========  ============  ==========  ========  ===========  ==============  ========  =============  =========
-   Endpoint                                                    Mode   Sign-off  Fill-signoff  Flow final  Hand-off  (a) Liberty  (b) Extraction  (c) Fill  (d) Partition  Remainder
-   ==========================================================  =====  ========  ============  ==========  ========  ===========  ==============  ========  =============  =========
-   u_core/u_tile_writer/u_tb2/u_macro/A_DIN[61]                shift    0.0505        0.0668      0.0134    0.0298      -0.0370         +0.0000   +0.0164        +0.0000    +0.0000
-   u_core/u_tile_writer/u_tb0/u_macro/A_BIST_ADDR[6]            func    0.0519        0.1058      0.0065    0.0605      -0.0453         +0.0000   +0.0540        +0.0000    +0.0000
-   u_core/u_encoder/u_hextile/fill_index[56][12]_reg/D         shift    0.0591        0.0515      0.0439    0.0362      -0.0152         +0.0000   -0.0077        +0.0000    +0.0000
-   u_core/u_vin/u_fifo/memory[13][1]_reg/SCD                    func    0.0656        0.0653      0.0454    0.0451      -0.0202         +0.0000   -0.0003        +0.0000    +0.0000
-   u_core/u_encoder/u_hextile/fill_index[56][8]_reg/D          shift    0.0658        0.0542      0.0505    0.0390      -0.0152         +0.0000   -0.0115        +0.0000    +0.0000
-   u_core/u_encoder/u_hextile/u_merge/map_above[3][9]_reg/SCD   func    0.0666        0.0659      0.0397    0.0390      -0.0268         +0.0000   -0.0007        +0.0000    +0.0000
-   u_core/u_encoder/u_hextile/u_merge/row_starts[3]_reg/SCD    shift    0.0694        0.0671      0.0427    0.0404      -0.0267         +0.0000   -0.0023        +0.0000    +0.0000
-   u_core/u_encoder/u_hextile/u_merge/row_starts[5]_reg/SCD    shift    0.0702        0.0666      0.0433    0.0398      -0.0269         +0.0000   -0.0035        +0.0000    +0.0000
-   u_core/u_tile_writer/u_tb0/u_macro/A_BIST_MEN               shift    0.0707        0.0940      0.0597    0.0829      -0.0110         +0.0000   +0.0232        +0.0000    +0.0000
-   u_core/u_encoder/u_hextile/fill_index[57][10]_reg/SCD        func    0.0727        0.0676      0.0430    0.0380      -0.0296         +0.0000   -0.0050        +0.0000    +0.0000
-   ==========================================================  =====  ========  ============  ==========  ========  ===========  ==============  ========  =============  =========
+   ====================================================  =====  ========  ============  ==========  ========  ===========  ==============  ========  =============  =========
+   Endpoint                                              Mode   Sign-off  Fill-signoff  Flow final  Hand-off  (a) Liberty  (b) Extraction  (c) Fill  (d) Partition  Remainder
+   ====================================================  =====  ========  ============  ==========  ========  ===========  ==============  ========  =============  =========
+   u_core/u_tile_writer/u_tb1/u_macro/A_DIN[61]           func    0.0434        0.0733      0.0258    0.0557      -0.0176         +0.0000   +0.0299        +0.0000    +0.0000
+   u_core/u_encoder/u_hextile/fill_index[48][14]_reg/D   shift    0.0456        0.0407      0.0272    0.0224      -0.0183         +0.0000   -0.0049        +0.0000    +0.0000
+   u_core/u_encoder/u_hextile/fill_index[47][2]_reg/SCD  shift    0.0492        0.0438      0.0309    0.0254      -0.0183         +0.0000   -0.0054        +0.0000    +0.0000
+   u_core/u_encoder/u_hextile/fill_index[46][2]_reg/D    shift    0.0493        0.0427      0.0311    0.0245      -0.0182         +0.0000   -0.0066        +0.0000    +0.0000
+   u_core/u_encoder/u_hextile/fill_index[50][8]_reg/D    shift    0.0540        0.0495      0.0359    0.0314      -0.0181         +0.0000   -0.0045        +0.0000    +0.0000
+   u_core/u_tile_writer/u_tb0/u_macro/A_BIST_ADDR[7]      func    0.0547        0.0797      0.0414    0.0664      -0.0133         +0.0000   +0.0250        +0.0000    +0.0000
+   u_core/u_encoder/u_hextile/fill_index[50][8]_reg/SCD  shift    0.0553        0.0531      0.0267    0.0245      -0.0285         +0.0000   -0.0022        +0.0000    +0.0000
+   u_core/u_framer/chunk_word[0][208]_reg/SCD             func    0.0569        0.0549      0.0353    0.0332      -0.0217         +0.0000   -0.0020        +0.0000    +0.0000
+   u_core/u_tile_writer/u_tb0/u_macro/A_DIN[6]            func    0.0588        0.0837      0.0345    0.0594      -0.0243         +0.0000   +0.0249        +0.0000    +0.0000
+   u_core/u_tile_writer/u_tb0/u_macro/A_DIN[32]          shift    0.0596        0.0901      0.0338    0.0643      -0.0258         +0.0000   +0.0305        +0.0000    +0.0000
+   ====================================================  =====  ========  ============  ==========  ========  ===========  ==============  ========  =============  =========
 
 The split covers the ten worst endpoints of each check at its own corner.
 The typical corner and endpoints beyond the ten were not split.

@@ -16,18 +16,19 @@ hardened on its own and placed as a block in the chip top ``rfbe_chip``,
 which holds the pad ring, the tile-buffer macros and every other unit. This
 document gives the timing of both routed levels in every mode at the kit's
 three corners, the static IR drop of each core rail and the order of the
-scan chains, all taken from the final databases of release 1.1, the
-layouts of run r16 at both levels.
+scan chains, all taken from the final databases of release 1.2, the
+layouts of run r19 at both levels (the partition's is byte-identical to that
+of run r18).
 
 .. handoff begin run
 
-The tables were generated from run r16 by ``make handoff`` at commit
-84a0318f735e, working tree clean. The packaged parasitics of ``rfbe_deflate``
-are the sign-off run's extraction and those of ``rfbe_chip`` the flow's own
-extraction of the final database, without metal fill. The timing sessions read
-the extraction of each level with the chip's metal fill taken as grounded
-metal, an upper bound on its capacitance, made by ``make fill-effect`` on the
-same database and GDS at full share.
+The tables were generated from run r19 by ``make handoff`` at commit
+ea92d58a042f, working tree modified (4 paths). The packaged parasitics of
+``rfbe_deflate`` are the sign-off run's extraction and those of ``rfbe_chip``
+the sign-off run's extraction of the final database, without metal fill. The
+timing sessions read the extraction of each level with the chip's metal fill
+taken as grounded metal, an upper bound on its capacitance, made by ``make
+fill-effect`` on the same database and GDS at full share.
 
 .. handoff end run
 
@@ -108,18 +109,18 @@ against -40 C for the cells.
 The sign-off command times the same databases with port budgets and drivers
 of its own configuration and with another copy of the standard-cell Liberty
 files (revision 0.1.3, against the kit's 0.1.4), so its slacks differ from
-these. It reports a worst setup slack of +0.266 ns for the partition and
-+0.279 ns for the chip (run r16) in mode ``func`` at the slow corner, and
-hold slacks of +0.048 and +0.050 ns at the fast corner, without the fill.
-Each endpoint's change with the fill, added to its sign-off slack
-(``make fill-signoff``), leaves the partition at +0.201 ns of setup and
-+0.058 ns of hold, and the chip at +0.246 ns and +0.052 ns, in every mode
-(setup at the slow corner, hold at the fast).
+these. It reports a worst setup slack of +0.541 ns for the partition (run
+r18, on the same GDS) and +0.280 ns for the chip (run r19) in mode ``func``
+at the slow corner, and hold slacks of +0.055 and +0.043 ns at the fast
+corner, without the fill. Each endpoint's change with the fill, added to its
+sign-off slack (``make fill-signoff``), leaves the partition at +0.471 ns of
+setup and +0.064 ns of hold, and the chip at +0.266 ns and +0.041 ns, in
+every mode (setup at the slow corner, hold at the fast).
 
 No endpoint fails in these sessions, which read the fill. Their worst
-setup slack is +0.0395 ns for the partition and +0.0315 ns for the chip
-(mode ``func``, slow corner), and their worst hold slack +0.0304 and
-+0.0298 ns (fast corner). In release 1.0 the same sessions, with the fill
+setup slack is +0.280 ns for the partition and +0.159 ns for the chip
+(mode ``func``, slow corner), and their worst hold slack +0.035 and
++0.022 ns (fast corner). In release 1.0 the same sessions, with the fill
 of that release put into their extraction, read -0.169 and -0.128 ns of
 setup.
 
@@ -134,20 +135,20 @@ The partition is timed as follows.
 
 .. handoff begin timing rfbe_deflate
 
-.. table:: Timing of ``rfbe_deflate`` with grounded metal fill, run r16
+.. table:: Timing of ``rfbe_deflate`` with grounded metal fill, run r19
 
    ===== ====== ============== ============== ======= ============= ============= =======
    Mode  Corner Setup WNS (ns) Setup TNS (ns) Failing Hold WNS (ns) Hold TNS (ns) Failing
    ===== ====== ============== ============== ======= ============= ============= =======
-   func  slow   +0.040         0              0       +0.194        0             0
-   func  typ    +2.115         0              0       +0.101        0             0
-   func  fast   +2.490         0              0       +0.030        0             0
-   shift slow   +8.504         0              0       +0.194        0             0
-   shift typ    +10.952        0              0       +0.101        0             0
-   shift fast   +12.399        0              0       +0.030        0             0
-   bist  slow   +0.040         0              0       +0.194        0             0
-   bist  typ    +2.115         0              0       +0.101        0             0
-   bist  fast   +2.490         0              0       +0.030        0             0
+   func  slow   +0.280         0              0       +0.138        0             0
+   func  typ    +1.936         0              0       +0.093        0             0
+   func  fast   +2.344         0              0       +0.035        0             0
+   shift slow   +8.364         0              0       +0.138        0             0
+   shift typ    +10.983        0              0       +0.093        0             0
+   shift fast   +12.501        0              0       +0.035        0             0
+   bist  slow   +0.280         0              0       +0.138        0             0
+   bist  typ    +1.936         0              0       +0.093        0             0
+   bist  fast   +2.344         0              0       +0.035        0             0
    ===== ====== ============== ============== ======= ============= ============= =======
 
 .. handoff end timing rfbe_deflate
@@ -159,20 +160,20 @@ The chip is timed as follows.
 
 .. handoff begin timing rfbe_chip
 
-.. table:: Timing of ``rfbe_chip`` with grounded metal fill, run r16
+.. table:: Timing of ``rfbe_chip`` with grounded metal fill, run r19
 
    ===== ====== ============== ============== ======= ============= ============= =======
    Mode  Corner Setup WNS (ns) Setup TNS (ns) Failing Hold WNS (ns) Hold TNS (ns) Failing
    ===== ====== ============== ============== ======= ============= ============= =======
-   func  slow   +0.032         0              0       +0.124        0             0
-   func  typ    +0.662         0              0       +0.063        0             0
-   func  fast   +0.865         0              0       +0.030        0             0
-   shift slow   +3.296         0              0       +0.124        0             0
-   shift typ    +7.402         0              0       +0.063        0             0
-   shift fast   +9.465         0              0       +0.030        0             0
-   bist  slow   +0.032         0              0       +0.124        0             0
-   bist  typ    +0.662         0              0       +0.063        0             0
-   bist  fast   +0.865         0              0       +0.030        0             0
+   func  slow   +0.159         0              0       +0.103        0             0
+   func  typ    +0.622         0              0       +0.086        0             0
+   func  fast   +0.843         0              0       +0.022        0             0
+   shift slow   +3.319         0              0       +0.179        0             0
+   shift typ    +7.404         0              0       +0.086        0             0
+   shift fast   +9.436         0              0       +0.022        0             0
+   bist  slow   +0.159         0              0       +0.103        0             0
+   bist  typ    +0.622         0              0       +0.086        0             0
+   bist  fast   +0.843         0              0       +0.022        0             0
    ===== ====== ============== ============== ======= ============= ============= =======
 
 .. handoff end timing rfbe_chip
@@ -188,15 +189,15 @@ as listed below.
 
 .. handoff begin ir
 
-.. table:: Static IR drop, run r16
+.. table:: Static IR drop, run r19
 
    ================ ==== ========== ================== ========= =============
    Level            Rail Worst (mV) Worst (% of 1.2 V) Mean (mV) Worst at (um)
    ================ ==== ========== ================== ========= =============
-   ``rfbe_deflate`` VDD  0.521      0.043              0.103     (1689, 627)
-   ``rfbe_deflate`` VSS  0.411      0.034              0.102     (1884, 623)
-   ``rfbe_chip``    VDD  7.547      0.629              4.418     (3745, 1190)
-   ``rfbe_chip``    VSS  4.210      0.351              2.691     (3806, 741)
+   ``rfbe_deflate`` VDD  0.949      0.079              0.105     (1130, 204)
+   ``rfbe_deflate`` VSS  0.383      0.032              0.102     (349, 375)
+   ``rfbe_chip``    VDD  9.307      0.776              4.790     (3697, 1175)
+   ``rfbe_chip``    VSS  5.106      0.425              3.103     (3656, 1175)
    ================ ==== ========== ================== ========= =============
 
 .. handoff end ir
@@ -220,15 +221,15 @@ The partition's chains are listed below.
 
 .. handoff begin scan rfbe_deflate
 
-.. table:: Scan chains of ``rfbe_deflate``, run r16
+.. table:: Scan chains of ``rfbe_deflate``, run r19
 
    ===== ========== =========== ============ ==========
    Chain Scan in    Scan out    Shift cycles Scan cells
    ===== ========== =========== ============ ==========
-   0     scan_in[0] scan_out[0] 973          973
-   1     scan_in[1] scan_out[1] 973          973
-   2     scan_in[2] scan_out[2] 973          973
-   3     scan_in[3] scan_out[3] 973          973
+   0     scan_in[0] scan_out[0] 976          976
+   1     scan_in[1] scan_out[1] 976          976
+   2     scan_in[2] scan_out[2] 976          976
+   3     scan_in[3] scan_out[3] 976          976
    ===== ========== =========== ============ ==========
 
 The traced order agrees with the flow's stitching record in every chain.
@@ -239,15 +240,15 @@ The chip's chains are listed below.
 
 .. handoff begin scan rfbe_chip
 
-.. table:: Scan chains of ``rfbe_chip``, run r16
+.. table:: Scan chains of ``rfbe_chip``, run r19
 
    ===== ========== ========== ============ ==========
    Chain Scan in    Scan out   Shift cycles Scan cells
    ===== ========== ========== ============ ==========
-   0     vi_data[0] so_data[0] 3852         3852
-   1     vi_data[1] so_data[1] 3853         3853
-   2     vi_data[2] so_data[2] 3852         3852
-   3     vi_data[3] so_data[3] 3851         3852
+   0     vi_data[0] so_data[0] 3860         3860
+   1     vi_data[1] so_data[1] 3860         3860
+   2     vi_data[2] so_data[2] 3860         3860
+   3     vi_data[3] so_data[3] 3859         3860
    ===== ========== ========== ============ ==========
 
 The traced order agrees with the flow's stitching record in every chain.

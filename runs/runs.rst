@@ -83,3 +83,10 @@ router's count after detailed routing).
    r18, c831f7d, ``rfbe_chip``, "routed (flow; ECO passes in ``func`` and ``shift``; the router left 114 markers on two nets after its first pass and 72 after the ``func`` pass)", -0.301, -25.672, +0.030, 0, 1.188, --
    r18, f93680c, ``rfbe_chip``, "routed (flow; last ``func`` ECO pass with clock drivers upsized)", +0.214, 0, +0.030, 0, 1.188, 38
    r18, f93680c, ``rfbe_chip``, "record run (--only bench, size, placement, routing, slack, exceptions, constrained, clocks, crossings, power, ir: SIGNOFF PARTIAL; ``routing`` finds two shorts of one net with the grid over ``u_tb3``, listed as unmet)", +0.398, 0, +0.048, 0, 1.188, 38
+   r19, b2fa729, ``rfbe_deflate``, "routed (flow; built again from the floorplan; views and GDS byte-identical to r18)", +0.322, 0, +0.030, 0, 0.503, 0
+   r19, b2fa729, ``rfbe_chip``, "global route (after repair and a second global route for five nets with pins outside their guides)", -0.159, -5.717, -0.108, 0, --, --
+   r19, 1a0c877, ``rfbe_chip``, "routed (flow; first build, last ``func`` pass at 0.30 ns of clock slew, 12 drivers upsized; 0 markers)", +0.234, 0, +0.029, 0, 1.188, 0
+   r19, 1a0c877, ``rfbe_chip``, "record run of the first build (SIGNOFF FAIL on two stale pending rows; ``routing`` finds no short)", +0.280, 0, +0.047, 0, 1.188, 0
+   r19, 2b29875, ``rfbe_chip``, "routed (flow; last ``func`` pass at 0.20 ns of clock slew, 33 drivers upsized; 0 markers)", +0.234, 0, +0.026, 0, 1.189, 0
+   r19, 2b29875, ``rfbe_chip``, "record run (--only bench, size, placement, routing, slack, exceptions, constrained, clocks, crossings, power, ir: SIGNOFF PARTIAL, ``routing`` open on its ``tool:`` row alone)", +0.280, 0, +0.043, 0, 1.189, 0
+   r19, ea92d58, ``rfbe_chip``, "release run (fill held to 36% on every cut metal; SIGNOFF FAIL on ``routing``'s ``tool:`` item alone, 30 passed; ``drc`` with the main and density rules passes)", +0.280, 0, +0.043, 0, 1.189, 0

@@ -8,9 +8,9 @@ to a network SoC on a byte-wide stream port, with the core at 118 MHz
 pads, a hardened deflate partition, memory BIST and four scan chains, on a
 die of 5,025 by 1,922 um.
 
-<img src="runs/img/r16_rfbe_chip_routed.png" width="640" alt="Routed chip, run r16">
+<img src="runs/img/r19_rfbe_chip_routed.png" width="640" alt="Routed chip, run r19">
 
-*The routed chip of run r16, release 1.1. Dark blue: the four 512x64 tile buffers (west)
+*The routed chip of run r19, release 1.2. Dark blue: the four 512x64 tile buffers (west)
 and the deflate partition (north-east, with its own four macros inside).
 Blue: the encoder (colour analyzer, Hextile and ZRLE). Green: tile writer.
 Red: video input. Orange: framer. Purple: stream output. Brown: SPI. Pink:
@@ -26,7 +26,95 @@ for integration, and `doc/reports.rst` the timing and IR tables of the
 hand-off. `doc/design_review.rst` keeps the findings of the plan's reviews,
 and `runs/` the record of each implementation run.
 
-**Release 1.1 is the layout of run r16** (`runs/r16_fill_margin.rst`),
+**Release 1.2 is the layout of run r19** (`runs/r19_clean_route.rst`).
+
+Release 1.2 lays out both levels with shared tie cells (at most eight tied
+pins a tie, Design Specification, section 7.4), groups of spare cells
+within 150 um of every cell (section 7.3), decoupling cells in the free row
+space (section 8), a diode beside every SRAM data input, and the top's core
+of 4,297 by 1,228 um (section 7.1), as first laid out in run r17
+(`runs/r17_shared_ties_spares.rst`). It carries three RTL mends, each with a
+unit-bench case that fails on the released RTL (run r18,
+`runs/r18_rtl_mends.rst`):
+
+- Hextile: a coloured list cut at 128 subrectangles in the cycle in which
+  an over-limit subtile was taken counted one owed raw subtile for two, so
+  the slot was never released or was released before its last read
+  (83789d3; encoder bench `hextile_raw_*`).
+- `CTRL.DEPTH` is sampled with `CTRL.ENC` when the encoder takes a tile and
+  travels with its beats; the partition keeps the value of the tile's
+  first beat (f7c69b5, 83789d3; deflate bench `depth`, encoder depth runs).
+- Soft resets reach the vi_clk and so_clk sides through their own
+  synchronizers, so `vi_ready`, `so_valid` and `so_data` change only after
+  their own clock edges (c831f7d; plumbing bench `core_resets_*` and
+  others).
+
+The routed ECO reads the fast corner at minimum RC as sign-off does
+(7182dd1). The top gets a last ECO pass in mode `func` that repairs setup
+and upsizes the driver of every clock net over 0.20 ns of slew at the slow
+corner (f93680c, 2b29875). The flow stops a stage on any marker left by
+detailed routing (ae9b1bb), and on any net with a pin outside its routing
+guides (2bf2170). The fill holds every cut metal to 36% over the die
+(ea92d58), since the kit asks 35% (M2.j) and the first filled top of run
+r19 read 34.28% Metal2. The chip testbench, held as released, passes with
+its figures unchanged.
+
+The top layout of run r18 failed sign-off `routing` on two shorts. Their
+cause was in the flow: the rebuffer chains that global routing removes
+after repair left five merged nets with the guides of their old routes.
+Run r19 (`runs/r19_clean_route.rst`) routes the die again whenever a net
+has such a gap. Detailed routing then converged to 0 markers in 26 minutes
+(72 in r18), and every ECO pass ended with 0 markers.
+
+- Partition (commit f7c69b5 for run r18, built again at b2fa729 for run
+  r19 with byte-identical views and GDS): `signoff run --record` says
+  **SIGNOFF PASS** (28 passed), setup +0.541 ns and hold +0.055 ns, and
+  `signoff run --release` says **SIGNOFF PASS** (29 passed). Both runs
+  were made in run r18 on this same GDS.
+- Top (run r19, commit 2b29875, this machine's build): the flow's final
+  report reads +0.234 ns of setup and +0.026 ns of hold. The record run
+  (`signoff run --record --only bench,size,placement,routing,slack,
+  exceptions,constrained,clocks,crossings,power,ir`) says SIGNOFF PARTIAL
+  with `routing` open on its `tool:` row alone (10 passed). It reads setup
+  +0.280 ns at `so_data[0]` (+0.388 ns inside the core), hold +0.043 ns,
+  clock-pin slew 98.44 ps at the typical corner, port skew of mode `shift`
+  1.007 ns, power 66.36 mW (typical corner only, an estimate) and IR drop
+  0.78% on VDD. The router left no short and no marker.
+  The release run (`signoff run --release`, commit ea92d58, 60 minutes)
+  says SIGNOFF FAIL on `routing`'s `tool:` item alone (30 passed), as for
+  release 1.1. Every other check passes, among them `drc` with the kit's
+  591 main rules and its density rules (Metal2 36.23% of the die), LVS,
+  antenna, gate-level simulation of every bench run on both netlists,
+  coverage (99.85% of lines, 99.54% of branches), mutants (90% and 80% in
+  control), `rtl`, `equiv` and the record.
+- Own checks on the r19 layouts, all passing: scan shift (8 of 8 chains),
+  the four-state reset simulation (12 of 12), flat timing (+0.234 ns setup,
+  +0.026 ns hold), flat utilization (52.98%), the partition in the chip's
+  GDS, the floorplan check of both levels, `make fill-effect` of both
+  levels (top with the fill: +0.159 ns of setup, 112.34 ps of clock-pin
+  slew at the typical corner), `make fill-signoff` of both levels (top
+  +0.266 ns of setup and +0.041 ns of hold with the fill; partition +0.471
+  and +0.064 ns), `make own-spares` (891 spare cells at the top, 1.80%,
+  worst distance 149.3 um), the pad list, `make unit-cells` (2,300 tie
+  cells at both levels) and current density.
+  `make handoff` (run r19, commit ea92d58) passes its check with 74 files,
+  and its timing sessions, which read the extraction with the fill, find
+  no failing endpoint (chip +0.159 ns setup, +0.022 ns hold). `make
+  timing-split` ran on this package, and its tables are in the Integration
+  Notes, section 8.2. The stricter antenna deck (`make strict-antenna`, 31
+  rules, 45 minutes) marks nothing on the top's GDS.
+- Not run on the r19 layout: the top's sign-off run with the kit's extra
+  DRC rules, which a release of over 10,000 cells leaves out (part 0 of
+  them alone took 3 h 6 min in run r16), and a second build from an empty
+  build folder. The release is therefore given as a single build.
+
+The chip is therefore not signed off: as in release 1.1, the top's release
+run fails on one item, which is listed as a fault of the sign-off command.
+Every open item is listed under "What is closed and what is open" below.
+
+### Release 1.1 (run r16)
+
+Release 1.1 is the layout of run r16 (`runs/r16_fill_margin.rst`),
 first built from commit 8691448 and built again from an empty build folder
 at commit 4b6b0e4 on a second machine of the same kind, with byte-identical
 GDS at both levels. Both levels were laid out again: the partition with its
@@ -77,69 +165,6 @@ The chip is therefore not signed off. Every open item is listed under
 "What is closed and what is open" below; those that the sign-off command
 or an own check reports are also in `signoff/pending` with their figures.
 
-### Release 1.2 (run r18, in progress)
-
-Release 1.2 lays out both levels with shared tie cells (at most eight tied
-pins a tie, Design Specification, section 7.4), groups of spare cells
-within 150 um of every cell (section 7.3), decoupling cells in the free row
-space (section 8), a diode beside every SRAM data input, and the top's core
-of 4,297 by 1,228 um (section 7.1), as first laid out in run r17
-(`runs/r17_shared_ties_spares.rst`). Run r18 (`runs/r18_rtl_mends.rst`)
-lays both levels out again from synthesis with three RTL mends, each with a
-unit-bench case that fails on the released RTL:
-
-- Hextile: a coloured list cut at 128 subrectangles in the cycle in which
-  an over-limit subtile was taken counted one owed raw subtile for two, so
-  the slot was never released or was released before its last read
-  (83789d3; encoder bench `hextile_raw_*`).
-- `CTRL.DEPTH` is sampled with `CTRL.ENC` when the encoder takes a tile and
-  travels with its beats; the partition keeps the value of the tile's
-  first beat (f7c69b5, 83789d3; deflate bench `depth`, encoder depth runs).
-- Soft resets reach the vi_clk and so_clk sides through their own
-  synchronizers, so `vi_ready`, `so_valid` and `so_data` change only after
-  their own clock edges (c831f7d; plumbing bench `core_resets_*` and
-  others).
-
-The routed ECO now reads the fast corner at minimum RC as sign-off does
-(7182dd1), and the top gets a last ECO pass in mode `func` that repairs
-setup and clock-pin slew after the shift pass (f93680c). The chip
-testbench, held as released, passes with its figures unchanged.
-
-- Partition (commit f7c69b5, this machine's build, unchanged to HEAD):
-  `signoff run --record` says **SIGNOFF PASS** (28 passed), setup
-  +0.541 ns and hold +0.055 ns, and `signoff run --release` says
-  **SIGNOFF PASS** (29 passed).
-- Top (commit c831f7d with the last ECO pass of f93680c, this machine's
-  build): the flow's final report reads +0.214 ns of setup and +0.030 ns
-  of hold. Its record run (`signoff run --record --only bench,size,
-  placement,routing,slack,exceptions,constrained,clocks,crossings,power,ir`,
-  commit f93680c) passes `slack` (setup +0.398 ns at `vi_ready`, +0.418 ns
-  inside the core, hold +0.048 ns), `clocks` (clock-pin slew 127.35 ps at
-  the typical corner, port skew of mode `shift` 1.051 ns), `crossings` (19
-  of 19), `bench`, `power` (66.29 mW, typical corner, an estimate) and `ir`
-  (0.77% on VDD). It **fails `routing`**: net `_11996_`, the output of
-  `u_merge/map_index[0][10]_reg`, crosses tile buffer `u_tb3` on Metal5
-  through the macro grid and shorts VDD and VSS (2 shorts, 19 markers in
-  the check, 38 in the router's report). Detailed routing of this layout
-  never converged (114 markers on two nets after the first route) and the
-  flow went on. The layout is therefore not usable, and the shorts are
-  listed in `signoff/pending` as unmet.
-- Own checks on the r18 layouts, all passing: scan shift (8 of 8 chains),
-  the four-state reset simulation (12 of 12), flat timing (+0.214 ns setup,
-  +0.016 ns hold), flat utilization (52.96%), the partition in the chip's
-  GDS, the floorplan check of both levels, `make fill-effect` of both
-  levels (top with the fill: +0.198 ns of setup, 146.90 ps of clock-pin
-  slew at the typical corner), `make fill-signoff` of both levels (top
-  +0.285 ns of setup and +0.041 ns of hold with the fill),
-  `make own-spares` (891 spare cells, 1.81%, worst distance 149.3 um), the
-  pad list, `make unit-cells` (2,300 tie cells at both levels) and current
-  density.
-- Not run on the r18 layouts: the top's full sign-off run and release run
-  (a release run was started and stopped once the shorts were found), the
-  strict antenna deck, `make handoff` and the timing split, and a second
-  build from an empty build folder. Release 1.2 is therefore not released,
-  and the tables below keep release 1.1's figures.
-
 Release 1.0 is the layout of run r15. It is rebuilt by `make` at commit
 771b610 (its top) with the partition of commit bdbfad9, as its records in
 `runs/` describe.
@@ -170,43 +195,42 @@ the top's 1 hour 55 minutes (against 19 and about 60 minutes before).
 
 ## Targets and results
 
-The layout figures come from run r16 (release 1.1): the sign-off command's
-runs and the own checks of the second build, whose GDS is byte-identical to
-the first build's (the partition's sign-off run at commit 4b6b0e4; the top's
-record and both levels' release runs, clocks, coverage, mutants and drc at
-commits b81d845, 8762e85 and cd4082a, and the top's whole sign-off run at
-commit faf386d, which change the bench, the records and the pending list but no
-layout). Timing is at the slow corner with
-maximum RC and the fast corner with minimum RC, 5% OCV; the sign-off
-command's extraction leaves the metal fill out, and the fill's effect on
-each endpoint is added to its sign-off slack by `make fill-effect` and
-`make fill-signoff`, with the fill taken as grounded metal (an upper bound).
-Bench figures come from the sign-off command's bench check at commit
-b81d845.
+The layout figures come from release 1.2: the top of run r19 (commit
+ea92d58, fill and GDS of that commit on the database of commit 2b29875) and
+the partition of run r18, rebuilt byte-identical in run r19. They are the
+sign-off command's record run of the top (commit 2b29875) and release run
+(commit ea92d58), the partition's sign-off and release runs of run r18
+(commit f7c69b5, same GDS), and the own checks of run r19. Timing is at the
+slow corner with maximum RC and the fast corner with minimum RC, 5% OCV;
+the sign-off command's extraction leaves the metal fill out, and the fill's
+effect on each endpoint is added to its sign-off slack by `make
+fill-effect` and `make fill-signoff`, with the fill taken as grounded metal
+(an upper bound). Bench figures come from the sign-off command's bench
+check of the top's record run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, every mode, every corner, partition | 0 slack | setup +0.266 ns, hold +0.048 ns | `signoff run`, r16 |
-| Core clock and port clocks, every mode, every corner, top | 0 slack | setup +0.279 ns (inside the core; +0.363 ns at `so_data[0]`); hold +0.050 ns | `signoff run` slack, r16 |
-| Timing with the metal fill as grounded metal, every mode (setup slow, hold fast) | 0 slack | partition setup +0.201 ns, hold +0.058 ns; top setup +0.246 ns, hold +0.052 ns | `make fill-signoff`, r16 |
-| Clock-pin slew, typical corner | 150 ps | partition 136.11 ps; top 85.02 ps | `signoff run` clocks, r16 |
-| Port skew of mode `shift`, slow corner | 1.2 ns | 1.111 ns at the top (`core_clk`) | `signoff run` clocks, r16 |
-| Flat timing across the hierarchy, every mode | 0 slack | setup +0.064 ns, hold +0.007 ns (fast corner) | `make own-flat-timing`, r16 |
+| Core clock, every mode, every corner, partition | 0 slack | setup +0.541 ns, hold +0.055 ns | `signoff run`, r18 |
+| Core clock and port clocks, every mode, every corner, top | 0 slack | setup +0.280 ns (at `so_data[0]`; +0.388 ns inside the core); hold +0.043 ns | `signoff run` slack, r19 |
+| Timing with the metal fill as grounded metal, every mode (setup slow, hold fast) | 0 slack | partition setup +0.471 ns, hold +0.064 ns; top setup +0.266 ns, hold +0.041 ns | `make fill-signoff`, r19 |
+| Clock-pin slew, typical corner | 150 ps | partition 115.72 ps; top 98.44 ps (112.34 ps with the fill, `make fill-effect`) | `signoff run` clocks, r18 and r19 |
+| Port skew of mode `shift`, slow corner | 1.2 ns | 1.007 ns at the top (`core_clk`) | `signoff run` clocks, r19 |
+| Flat timing across the hierarchy, every mode | 0 slack | setup +0.234 ns, hold +0.026 ns (fast corner) | `make own-flat-timing`, r19 |
 | Hextile capacity, every tile | 4,096 cycles | worst tile 2,445; mean 1,356 | bench |
 | ZRLE capacity at depth 4, desktop workload | 6,144 cycles per tile | 5,062 | bench |
 | Tile interval at the pins, Hextile and ZRLE (10 ns video and stream clocks) | stated, not limited | 5,709 and 7,296 core cycles per tile; the causes are in the Design Specification, section 9.1 | bench, tile trace |
-| BIST, all eight macros | passes, names a stuck bit's macro | passes in 5,137 cycles; 16 injected faults named, on the RTL and on both netlists of each level | bench, gatesim, r16 |
-| Power, workload at port rate | stated | partition 26.18 mW; chip 63.90 mW (the top's `power` check, typical corner only, so an estimate; its instance table gives the top's own cells and macros 37.72 mW) | `signoff run` power, r16 |
-| Static IR drop, partition, at its block pins | 1.0% | 0.0434% (0.52 mV) | `signoff run`, r16 |
-| Static IR drop, top, fed at the supply pads | 2.0% | 0.63% (7.55 mV) on VDD, 0.35% on VSS | `signoff run` ir, r16 |
-| Grid and supply-pad current density against the technology LEF | 100% of the limit | partition Metal1 17.3%, top Metal1 15.7%; supply pads at most 11.5% of their joint's limit; the pads of each rail carry 14% to 36% of its current | `make own-current-density`, r16 |
-| Die area | 9,300,000 to 9,800,000 um2 (9,520,000 to 9,800,000 for release 1.1) | 9,658,050 um2 (5,025 by 1,922 um) | floorplan, r16 |
-| Flat utilization | 53% (52% to 54%) | 53.24% | `make own-utilization`, r16 |
-| Coverage, lines and branches | 90% | partition 100% and 100%; top 99.85% and 99.53% | `signoff run` coverage, r16 |
-| Mutants | 85% of 30, 70% of 20 in control | partition 90% and 100% (27 of 30 with the proof of an equivalent mutant undecided; 83.3% before commit b81d845, in two sign-off runs, three release runs and CI); top 100% and 80% | `signoff run` mutants, r16, commit b81d845 |
-| Scan chains: four, within 5%, shift simulation | every bit through | 8 of 8 chains pass on the routed netlists (3,851 to 3,853 top, 973 partition) | `make scan-shift SCAN_STAGE=final`, r16 |
-| Metal density of the filled chip | Metal2 35% of the die, 25% in every 800 um window | Metal2 35.7% of the die; smallest windows (fill step's own grid) Metal2 28.3%, Metal3 26.4%, Metal4 28.0%, Metal5 29.0%; the top's sign-off `drc` check, which holds the density rules, passes | GDS step log, `signoff run` drc, r16 |
-| Cells, partition and top (locked size limits, counted without buffers and ties) | 22,000 and 48,000 (size limits; the customer's estimate is about 31,000 cells for the whole chip) | the `size` check passes at both levels; 23,839 synthesized cells in the partition; 31,495 and 58,012 placed cells after layout | `signoff run` size, r16 |
+| BIST, all eight macros | passes, names a stuck bit's macro | passes in 5,137 cycles; 16 injected faults named, on the RTL, and on both netlists of the top (r19) and of the partition (r18) | bench,, and on both netlists of the top (r19) and of the partition (r18)SRC |
+| Power, workload at port rate | stated | partition 26.11 mW; chip 66.36 mW (the top's `power` check, typical corner only, so an estimate) | `signoff run` power, r18 and r19 |
+| Static IR drop, partition, at its block pins | 1.0% | 0.079% (0.95 mV) | `signoff run`, r18 |
+| Static IR drop, top, fed at the supply pads | 2.0% | 0.78% (9.31 mV) on VDD, 0.43% on VSS | `signoff run` ir, r19 |
+| Grid and supply-pad current density against the technology LEF | 100% of the limit | partition Metal1 14.3%, top Metal1 27.0%; supply pads at most 8.4% of their joint's limit; the pads of each rail carry 8% to 40% of its current | `make own-current-density`, r19 |
+| Die area | 9,300,000 to 9,800,000 um2 | 9,496,116 um2 (4,977 by 1,908 um) | floorplan, r19 |
+| Flat utilization | 53% (52% to 54%) | 52.98% | `make own-utilization`, r19 |
+| Coverage, lines and branches | 90% | partition 100% and 100%; top 99.85% and 99.54% | `signoff run` coverage, r18 and r19 |
+| Mutants | 85% of 30, 70% of 20 in control | partition 90% and 100% (27 of 30, run r18; the proof of an equivalent mutant can run out of its CPU allowance under load); top 90% and 80% | `signoff run` mutants, r18 and r19 |
+| Scan chains: four, within 5%, shift simulation | every bit through | 8 of 8 chains pass on the routed netlists (3,859 to 3,860 top, 976 partition) | `make scan-shift SCAN_STAGE=final`, r19 |
+| Metal density of the filled chip | 35% of the die on each metal, 25% in every 800 um window | Metal2 36.23% of the die (Metal1 44.21%, Metal3 41.04%, Metal4 42.23%, Metal5 41.92%); smallest windows (fill step's own grid) Metal2 27.3%, Metal3 26.4%, Metal4 27.7%, Metal5 28.4%; the top's release `drc` check, which holds the density rules, passes | GDS step log, r19 |
+| Cells, partition and top (locked size limits, counted without buffers and ties) | 22,000 and 48,000 (size limits; the customer's estimate is about 31,000 cells for the whole chip) | the `size` check passes at both levels; 23,794 synthesized cells in the partition, 36,123 at the top | `signoff run` size, r18 and r19 |
 
 The cells of each unit against the estimate are given in the Design
 Specification, section 2.4: 59,841 synthesized and 88,608 final standard
@@ -227,14 +251,17 @@ Closed (release 1.1, run r16, unless an item names release 1.2):
   mended RTL with the same figures; the workload and run `match_limit` hold
   the encoders to the cycle counts of the frozen RTL.
 - The outline of 53%: die 5,025 by 1,922 um, south pads at about 122 um
-  (release 1.1); release 1.2: die 4,977 by 1,908 um, 52.96% (run r18).
-- Release 1.2, items met on run r18: at most 2,500 tie cells (2,300), spare
-  cells within 150 um of every cell at 0.5% to 2% of each level (1.02% and
-  1.81%), decoupling cells in the free rows; the partition's sign-off and
-  release runs pass; on the top, flat timing (+0.214 ns), the sign-off
-  `slack`, `clocks` and `crossings` checks, and the fill's effect on the
-  flow's timing. The stricter antenna deck found no marker on either top
-  layout of run r17 and has not run on r18.
+  (release 1.1); release 1.2: die 4,977 by 1,908 um, 52.98% (run r19).
+- Release 1.2, items met on run r19: at most 2,500 tie cells (2,300), spare
+  cells within 150 um of every cell at 0.5% to 2% of each level (1.03% and
+  1.80%), decoupling cells in the free rows; the partition's sign-off and
+  release runs pass (run r18, same GDS); the top routes with no short and
+  no marker, and its record run passes every check but `routing`'s `tool:`
+  item; flat timing (+0.234 ns); the fill's effect on timing and clock
+  slew at both levels; `make handoff` (74 files, no failing endpoint with
+  the fill); the stricter antenna deck marks nothing on the top's GDS
+  (release 1.1 had 20 markers on two SRAM data inputs, which now carry
+  diodes).
 - Every north supply pad joined directly to the core ring; the current
   shares of the pads follow their positions, and each pad is held to its
   pin's and joint's DC limit (`make own-current-density`).
@@ -275,26 +302,16 @@ Closed (release 1.1, run r16, unless an item names release 1.2):
 Open (each in `signoff/pending` where the sign-off command or an own check
 reports it):
 
-- Release 1.2 (run r18): the top layout fails the sign-off `routing` check
-  on two shorts of one net with the supply grid over tile buffer `u_tb3`
-  (listed in `signoff/pending`). Its register lies south of the macro and
-  its loads north of it, and the router crossed the macro on Metal5
-  through the macro grid's straps. Detailed routing left 114 markers on
-  two nets after its first pass and the flow did not stop. The fix needs a
-  new top layout (keep Metal5 over the tile buffers out of global routing,
-  or the register beside its loads). The flow now stops a stage on any
-  marker that detailed routing leaves (commit ae9b1bb), so `make` stops at
-  the top's detailed routing until that fix is in. Not run on r18 either:
-  the top's full sign-off and release runs, the strict antenna deck, `make
-  handoff`, the timing split and a second build. The top routes in about
-  72 minutes on 12 threads, and `make signoff` from an empty build folder
-  needs about six to seven hours on this machine, most of it in the top's
-  sign-off run with the kit's extra DRC rules.
+- Release 1.2 (run r19), not run on its final GDS: the top's sign-off run
+  with the kit's extra DRC rules (part 0 of them alone took 3 h 6 min in
+  run r16; runs started on two earlier fills of r19 were stopped when the
+  fill changed), and a second build from an empty build folder. The
+  partition's sign-off runs are those of run r18, on the same GDS bytes.
 
 - Top `routing`: the check counts the 41 signal pads' bond-pad terminals on
   TopMetal2 as nets above Metal5. This is listed as a fault of the command
   (`tool:`); the floorplan check stands in and finds no signal wire above
-  Metal5. It was tried again on the r12 to r16 layouts and on r18, with
+  Metal5. It was tried again on the r12 to r16 layouts and on r18 and r19 (signoff 1.6d), with
   the same result.
 - Partition `mutants` (passes; weaknesses listed): 27 of 30 caught. Two
   survivors are not reached from the chip's pins, which are all that the
@@ -304,14 +321,6 @@ reports it):
   no next candidate is used. The proof of equivalent mutant 20 can run out
   of its CPU allowance under load, and it then counts as the third
   survivor.
-- Strict antenna deck (own check, release 1.1): 20 markers on two gates at the top, the
-  data inputs `u_tb2` `A_DIN[36]` and `u_tb3` `A_DIN[19]` of two
-  tile-buffer SRAMs, at a cumulative ratio of 206.84 against 200 (run r16,
-  first build; the deck run to its end on the second build's GDS gives the
-  same 20 markers). The partition is clean; its 12 pins of runs r12 to r15
-  now carry diodes. The sign-off `antenna` check and the kit's own deck
-  pass every net. In release 1.2 every SRAM data input has a diode, and the
-  deck marks nothing on the first top layout of run r17.
 - Weaknesses found while mending release 1.2, not mended: a `CMD.RESTART`
   written while a solid ZRLE tile's only beat waits between the encoder and
   the partition flags that tile, which the Interface Specification, section
@@ -320,9 +329,19 @@ reports it):
   minimum, so a fast pad path could resume one `so_clk` edge early; the
   chip bench's check that the stream goes quiet after a soft reset passes
   with little margin on the mended RTL (70.6 ns against its 77.8 ns in a
-  unit probe); the flow does not stop on markers that detailed routing
-  leaves; the unit benches are zero-delay, so pad and gate delays and
+  unit probe); the unit benches are zero-delay, so pad and gate delays and
   metastability in the new reset synchronizers are left to timing sign-off.
+- Weaknesses of the flow found in run r19, not mended: global routing
+  repairs setup after the rebuffer chains are removed on the stale routes
+  of the merged nets, and routes the die again only after hold repair, so
+  its report after repair read -0.159 ns of setup and -0.108 ns of hold and
+  the routed ECO passes repaired them (moving the second route ahead of
+  that repair needs a new layout); the routed ECO (`flow/eco.tcl`) does not
+  run the guide check, and only its check of the router's markers stands
+  there; the hand-off refuses final files whose dates disagree, while the
+  flow redoes a stage only when its inputs' content changes, so the
+  partition's GDS, kept by the flow in run r19 since its inputs were
+  byte-identical, had its date set by hand before `make handoff`.
 - Ball identifiers: the board's ball map is not among the design's inputs,
   so `doc/pads.rst` ties each pad to the board's pin order only.
 - The customer's estimate of about 31,000 cells is exceeded (59,841
@@ -344,7 +363,7 @@ Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make fill-effect LEVEL=...` | Slack and clock slew of every mode and corner with and without the metal fill in the extraction |
 | `make fill-signoff LEVEL=... FILL_SIGNOFF_FOLDERS=...` | After `make fill-effect` and the level's sign-off run: each endpoint's change with fill added to its slack in the sign-off run, every mode, setup at the slow corner and hold at the fast; fails below zero |
 | `make unit-cells` | The cells of each unit, as in the Design Specification, section 2.4, and the final cells of each level by kind (logic, clock tree, tie, spare, antenna diode, decoupling, fill) |
-| `make flow-final-LEVEL`, `make gds-LEVEL` | One level to its routed database (the top's through the routed ECO in mode `func`, then `shift`, then a last `func` pass that also upsizes the drivers of clock nets over 0.30 ns of slew), netlist, DEF and SPEF, or to GDS |
+| `make flow-final-LEVEL`, `make gds-LEVEL` | One level to its routed database (the top's through the routed ECO in mode `func`, then `shift`, then a last `func` pass that also upsizes the drivers of clock nets over 0.20 ns of slew at the slow corner; global and detailed routing stop on any net with a pin outside its routing guides, and every routing pass on any marker left), netlist, DEF and SPEF, or to GDS |
 | `make flow-abstract` | The partition's LEF and one Liberty view per corner, each from a session with that corner alone |
 | `make own-flat-timing`, `make own-current-density`, `make own-utilization`, `make own-block-in-chip`, `make own-spares` | The own checks on the built levels; `own-spares` holds the spare groups of both levels to their rules (complete groups, open outputs, tied inputs, 0.5% to 2% of the cells, every cell within 150 um of a group's nearest cell) and lists the spare cells |
 | `make timing-split` | After the sign-off runs, `make fill-effect` and `make handoff`: the ten worst setup and hold endpoints of each level in a chain of timing sessions from the sign-off setting to the hand-off's, split into Liberty revision, extraction, fill and the partition's view (Integration Notes, section 8) |
