@@ -840,7 +840,7 @@ photo tiles come near the end of this workload (estimate).
 10. RTL Freeze
 ==============
 
-The RTL is frozen at commit 6d55aa1, the last commit that changed ``rtl/``.
+The RTL was frozen at commit 6d55aa1.
 The first full pass (runs r04 to r07) routed and extracted both levels from
 it and ran the sign-off command on them. None of its results asked for an
 RTL change. Every later
@@ -870,6 +870,5 @@ Changes after the freeze:
   ``vi_ready``, ``so_valid`` and ``so_data`` changed between their clock
   edges.
 
-Run r18 laid both levels out again on these changes. The partition passes
-its sign-off run, and the top's layout fails ``routing`` (run record r18).
+Release 1.2 (run r19) is laid out on these changes.
 

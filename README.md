@@ -6,7 +6,7 @@ capture device on a source-synchronous port and sends RFB rectangle payloads
 to a network SoC on a byte-wide stream port, with the core at 118 MHz
 (8.47 ns). It holds eight single-port SRAM macros, a pad ring of 41 signal
 pads, a hardened deflate partition, memory BIST and four scan chains, on a
-die of 5,025 by 1,922 um.
+die of 4,977 by 1,908 um.
 
 <img src="runs/img/r19_rfbe_chip_routed.png" width="640" alt="Routed chip, run r19">
 
@@ -219,7 +219,7 @@ check of the top's record run.
 | Hextile capacity, every tile | 4,096 cycles | worst tile 2,445; mean 1,356 | bench |
 | ZRLE capacity at depth 4, desktop workload | 6,144 cycles per tile | 5,062 | bench |
 | Tile interval at the pins, Hextile and ZRLE (10 ns video and stream clocks) | stated, not limited | 5,709 and 7,296 core cycles per tile; the causes are in the Design Specification, section 9.1 | bench, tile trace |
-| BIST, all eight macros | passes, names a stuck bit's macro | passes in 5,137 cycles; 16 injected faults named, on the RTL, and on both netlists of the top (r19) and of the partition (r18) | bench,, and on both netlists of the top (r19) and of the partition (r18)SRC |
+| BIST, all eight macros | passes, names a stuck bit's macro | passes in 5,137 cycles; 16 injected faults named, on the RTL, and on both netlists of the top (r19) and of the partition (r18) | bench, gatesim, r18 and r19 |
 | Power, workload at port rate | stated | partition 26.11 mW; chip 66.36 mW (the top's `power` check, typical corner only, so an estimate) | `signoff run` power, r18 and r19 |
 | Static IR drop, partition, at its block pins | 1.0% | 0.079% (0.95 mV) | `signoff run`, r18 |
 | Static IR drop, top, fed at the supply pads | 2.0% | 0.78% (9.31 mV) on VDD, 0.43% on VSS | `signoff run` ir, r19 |
