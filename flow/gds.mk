@@ -63,8 +63,13 @@ define gds_level
 build/$(1)/stamps/gds.sha: build/$(1)/final.def $(GDS_INPUTS_$(1)) $(filter build/%,$(GDS_LEFS_$(1))) FORCE
 	$$(call flow_stamp,build/$(1)/final.def flow/gds.py $(GDS_INPUTS_$(1)) $(GDS_LEFS_$(1)) $(GDS_LIBRARIES_$(1)),$(GDS_OPTIONS_$(1)))
 
+# The GDS names the checksums of the build files that it was made from, so
+# that a later reader can tell by content, not by date, whether it is of the
+# level's current database (a stage that reruns with unchanged results
+# leaves the GDS's stamp, and so the GDS, untouched)
 build/$(1)/final.gds: build/$(1)/stamps/gds.sha
 	$$(call flow_run,$(1),7_gds,$$(call GDS_COMMAND,$(1)))
+	@cd build && sha256sum $(1)/final.def $(patsubst build/%,%,$(filter build/%,$(GDS_INPUTS_$(1)))) > $(1)/final.gds.sources
 
 gds-$(1): build/$(1)/final.gds
 endef

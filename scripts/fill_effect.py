@@ -3,6 +3,7 @@
 # fill_effect.py : slack and clock slew with and without metal fill
 # ============================================================================
 import argparse
+import hashlib
 import json
 import os
 import re
@@ -38,6 +39,54 @@ def require(path):
     if not Path(path).is_file():
         raise Failure(f"missing input {path}")
     return Path(path)
+
+
+# ---------------------------------------------------------------- GDS sources
+def digest(path):
+    hasher = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 22), b""):
+            hasher.update(block)
+    return hasher.hexdigest()
+
+
+def same_sources(build, level):
+    """A level's GDS is of its current database when the checksums that the
+    GDS's build wrote (final.gds.sources, paths under the build folder:
+    final.def and, at the top, the partition's GDS and the critical wires)
+    match the files now. Dates do not tell it, since a stage that reruns
+    with unchanged results leaves the GDS's stamp, and so the GDS, as it
+    was. Returns the number of files named."""
+    build = Path(build)
+    record = build / level / "final.gds.sources"
+    if not record.is_file() or record.stat().st_size == 0:
+        raise Failure(f"missing or empty file {record}: the GDS does not name the files it was made from")
+    names = []
+    for number, line in enumerate(record.read_text().splitlines(), 1):
+        parts = line.split("  ", 1)
+        if len(parts) != 2 or not re.fullmatch(r"[0-9a-f]{64}", parts[0]):
+            raise Failure(f"{record}:{number}: unparsed line '{line}'")
+        value, name = parts
+        names.append(name)
+        path = build / name
+        if not path.is_file():
+            raise Failure(f"{record}:{number}: missing file {path}")
+        if digest(path) != value:
+            raise Failure(f"{path} differs from the file that {build / level / 'final.gds'} was made from: "
+                          f"the final files are of two runs")
+    if f"{level}/final.def" not in names:
+        raise Failure(f"{record} does not name {level}/final.def")
+    return len(names)
+
+
+def same_session(odb):
+    """final.tcl writes final.def after final.odb, in one session."""
+    odb = Path(odb)
+    written = odb.parent / "final.def"
+    if not written.is_file():
+        raise Failure(f"missing file {written}")
+    if written.stat().st_mtime < odb.stat().st_mtime:
+        raise Failure(f"{written} is older than {odb}: the level's final files are of two runs")
 
 
 # ---------------------------------------------------------------- fill shapes
@@ -361,9 +410,14 @@ def run(arguments):
         for corner in CORNERS:
             require(arguments.partition_lib.replace("%CORNER%", corner))
         partition_lib = str(Path(arguments.partition_lib).resolve())
-    # A chip rebuilt since its GDS was drawn has other wires under the fill
-    if gds.stat().st_mtime < odb.stat().st_mtime:
-        raise Failure(f"{gds} is older than {odb}, so its fill may not match the layout")
+    # A level rebuilt since the chip's GDS was drawn has other wires under
+    # the fill: the GDS must name the current files of the chip and, for the
+    # partition, the partition's GDS, whose own record names its final.def
+    drawn = gds.resolve().parent.name
+    same_sources(gds.resolve().parent.parent, drawn)
+    if level != drawn:
+        same_sources(gds.resolve().parent.parent, level)
+    same_session(odb)
     scales = rc_scales()
     out.mkdir(parents=True, exist_ok=True)
 
@@ -642,6 +696,9 @@ def main():
     listed.add_argument("--mode", required=True)
     listed.add_argument("--check", required=True, choices=tuple(CHECKS))
     listed.add_argument("--list", required=True)
+    sourced = commands.add_parser("sources")
+    sourced.add_argument("--build", required=True)
+    sourced.add_argument("--level", required=True)
     estimated = commands.add_parser("signoff")
     estimated.add_argument("--level", required=True, choices=("rfbe_deflate", "rfbe_chip"))
     estimated.add_argument("--out", required=True, action="append")
@@ -662,6 +719,9 @@ def main():
                   f"{WINDOW_NS[arguments.check]:g} ns of the worst with fill")
         elif arguments.command == "signoff":
             signoff(arguments)
+        elif arguments.command == "sources":
+            count = same_sources(arguments.build, arguments.level)
+            print(f"fill_effect: {arguments.level}/final.gds is of the current files: {count} checksums match")
         else:
             finish(Path(arguments.out), arguments.level)
     except Failure as failure:

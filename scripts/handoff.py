@@ -10,7 +10,6 @@ import argparse
 import csv
 import filecmp
 import fnmatch
-import hashlib
 import itertools
 import os
 import re
@@ -186,9 +185,11 @@ def snapshot(source, work):
     for level in LEVELS:
         folder = Path(source) / level
         odb = folder / "final.odb"
-        for name in ("final.v", "final.gds"):
-            if (folder / name).is_file() and odb.is_file() and (folder / name).stat().st_mtime < odb.stat().st_mtime:
-                raise Failure(f"{folder / name} is older than {odb}: the level's final files are of two runs")
+        # final.tcl writes the netlist after the database in one session
+        if (folder / "final.v").is_file() and odb.is_file() and \
+                (folder / "final.v").stat().st_mtime < odb.stat().st_mtime:
+            raise Failure(f"{folder / 'final.v'} is older than {odb}: the level's final files are of two runs")
+        same_sources(Path(source), level)
         target = work / "inputs" / level
         target.mkdir(parents=True, exist_ok=True)
         lines = []
@@ -197,6 +198,14 @@ def snapshot(source, work):
             lines.append(f"{digest(target / name)}  {folder / name}")
         (target / "sha256.txt").write_text("\n".join(lines) + "\n")
         say(f"{level} inputs copied from {folder}")
+
+
+def same_sources(source, level):
+    """The GDS must be of the current database, by content (fill_effect.py)."""
+    try:
+        fill_effect.same_sources(source, level)
+    except fill_effect.Failure as error:
+        raise Failure(str(error))
 
 
 def unchanged(work, levels):
@@ -774,11 +783,7 @@ def check_constraints(level, out, work):
 
 # ---------------------------------------------------------------- manifest
 def digest(path):
-    hasher = hashlib.sha256()
-    with open(path, "rb") as handle:
-        for block in iter(lambda: handle.read(1 << 22), b""):
-            hasher.update(block)
-    return hasher.hexdigest()
+    return fill_effect.digest(path)
 
 
 def commit():

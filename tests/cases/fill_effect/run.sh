@@ -141,4 +141,28 @@ expect signoff_script 1 "missing session script .*timing/shift/fast_1p32V_m40C/s
 expect input 1 "missing input" "$python" scripts/fill_effect.py run --level rfbe_deflate --out "$work/run" \
   --fill-gds "$work/none.gds" --odb "$work/none.odb"
 
+# ---------------------------------------------------------------- GDS sources
+# A build folder whose GDS names its final.def, written as gds.mk writes it
+sources() {
+  "$python" scripts/fill_effect.py sources --build "$work/build" --level rfbe_chip
+}
+mkdir -p "$work/build/rfbe_chip" "$work/build/rfbe_deflate"
+echo "design chip" > "$work/build/rfbe_chip/final.def"
+echo "partition gds" > "$work/build/rfbe_deflate/final.gds"
+( cd "$work/build" && sha256sum rfbe_chip/final.def rfbe_deflate/final.gds > rfbe_chip/final.gds.sources )
+expect sources_good 0 "rfbe_chip/final.gds is of the current files: 2 checksums match" sources
+# The partition's GDS written again with other bytes, the chip's left as it was
+echo "partition gds, second run" > "$work/build/rfbe_deflate/final.gds"
+expect sources_stale 1 "rfbe_deflate/final.gds differs from the file that .*rfbe_chip/final.gds was made from" sources
+# Same bytes again, a later date: passes, as the flow's stamps do
+echo "partition gds" > "$work/build/rfbe_deflate/final.gds"
+touch -d "+1 hour" "$work/build/rfbe_deflate/final.gds"
+expect sources_later 0 "2 checksums match" sources
+sed -i '2s/^/x/' "$work/build/rfbe_chip/final.gds.sources"
+expect sources_unparsed 1 "final.gds.sources:2: unparsed line" sources
+( cd "$work/build" && sha256sum rfbe_deflate/final.gds > rfbe_chip/final.gds.sources )
+expect sources_no_def 1 "does not name rfbe_chip/final.def" sources
+rm "$work/build/rfbe_chip/final.gds.sources"
+expect sources_missing 1 "missing or empty file .*final.gds.sources" sources
+
 exit $failed

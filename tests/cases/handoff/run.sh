@@ -156,18 +156,26 @@ case_run views_differ   1 "views/rfbe_deflate/rfbe_deflate_typ.lib differs from 
   views check
 
 # ---------------------------------------------------------------- inputs
+# Each GDS names the files it was made from, as gds.mk writes them
 for level in rfbe_deflate rfbe_chip; do
   mkdir -p "$work/from/$level"
-  for name in final.odb final.v final.gds scan_chains.txt $level.lef ${level}_slow.lib ${level}_typ.lib ${level}_fast.lib; do
+  for name in final.odb final.def final.v final.gds scan_chains.txt $level.lef ${level}_slow.lib ${level}_typ.lib ${level}_fast.lib; do
     echo "$level $name" > "$work/from/$level/$name"
   done
 done
+( cd "$work/from" && sha256sum rfbe_deflate/final.def > rfbe_deflate/final.gds.sources &&
+  sha256sum rfbe_chip/final.def rfbe_deflate/final.gds > rfbe_chip/final.gds.sources )
 snapshot() {
   python3 scripts/handoff.py snapshot --from "$work/from" --work "$work/work"
 }
-touch -d '-1 hour' "$work/from/rfbe_chip/final.gds"
-case_run snapshot_two_runs 1 "final.gds is older than $work/from/rfbe_chip/final.odb" snapshot
-touch "$work/from/rfbe_chip/final.gds"
+touch -d '-1 hour' "$work/from/rfbe_chip/final.v"
+case_run snapshot_netlist  1 "final.v is older than $work/from/rfbe_chip/final.odb" snapshot
+touch "$work/from/rfbe_chip/final.v"
+echo "rfbe_deflate final.gds, second run" > "$work/from/rfbe_deflate/final.gds"
+case_run snapshot_two_runs 1 "rfbe_deflate/final.gds differs from the file that $work/from/rfbe_chip/final.gds was made from" snapshot
+# The same bytes written again later, as a rerun with unchanged results does
+echo "rfbe_deflate final.gds" > "$work/from/rfbe_deflate/final.gds"
+touch -d '+1 hour' "$work/from/rfbe_deflate/final.odb" "$work/from/rfbe_deflate/final.def" "$work/from/rfbe_deflate/final.v"
 case_run snapshot_good     0 "rfbe_chip inputs copied from $work/from/rfbe_chip" snapshot
 echo rewritten > "$work/from/rfbe_chip/final.odb"
 case_run input_changed     1 "FAIL $work/from/rfbe_chip/final.odb changed while the handoff ran" \
