@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/guides.tcl
 
 set from $::env(FLOW_ECO_FROM)
 set to   $::env(FLOW_ECO_TO)
@@ -210,7 +211,29 @@ puts "FLOW: [llength $added] cells added or resized by the ECO, $cleared nets cl
 global_route -end_incremental
 
 # ---------------------------------------------------------------- route
+# Nets with a pin outside their guides (flow/guides.tcl) are reported here
+# and in reports/<stage>_guides.rpt; they neither stop the stage nor are
+# routed globally again. In the last func pass of the top in run r19, 24
+# clock nets at the 33 upsized clock drivers had such a pin: a probe of that
+# pass found their wires gone after hold repair and their guides not renewed
+# by the end of the incremental session, while legalisation moved the wider
+# cells (up to 31.9 um). The router joined them with no marker. Routing the
+# die globally again there would change the released layout.
+proc eco_guide_report {where} {
+  global out to
+  set names [guide_gap_names [guide_gaps]]
+  puts "FLOW: $where: [llength $names] signal nets with a pin outside their guides"
+  set handle [open $out/reports/${to}_guides.rpt a]
+  puts $handle "$where: [llength $names] signal nets with a pin outside their guides"
+  foreach name $names {
+    puts "FLOW:   $name"
+    puts $handle "  $name"
+  }
+  close $handle
+}
+file delete $out/reports/${to}_guides.rpt
 if {[llength $added]} {
+  eco_guide_report "before detailed routing"
   detailed_route -output_drc $out/reports/${to}_drc.rpt -droute_end_iter 64 -verbose 1
 }
 
@@ -224,6 +247,7 @@ while {[set violations [check_antennas -report_file $out/reports/${to}_antenna.r
   incr rounds
   repair_antennas [lindex $kit_antenna_cell 0] -iterations 5 -ratio_margin 30
   global_connect
+  eco_guide_report "before detailed routing of antenna round $rounds"
   detailed_route -output_drc $out/reports/${to}_drc.rpt -droute_end_iter 64 -verbose 1
 }
 puts "FLOW: antenna rounds after the ECO: $rounds, nets over: $violations"

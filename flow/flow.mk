@@ -175,7 +175,7 @@ build/$(1)/5_route.odb: build/$(1)/stamps/detail_route.sha
 # Shift joins the functional domains on one clock, so their crossings get
 # hold checks there alone. Each pass reads its own extraction.
 build/$(1)/stamps/eco.sha: build/$(1)/5_route.odb FORCE
-	$$(call flow_stamp,build/$(1)/5_route.odb $$(FLOW_SDC_SET_$(1)) $(FLOW_COMMON) flow/extract.tcl flow/eco.tcl \
+	$$(call flow_stamp,build/$(1)/5_route.odb $$(FLOW_SDC_SET_$(1)) $(FLOW_COMMON) flow/extract.tcl flow/eco.tcl flow/guides.tcl \
 	  flow/$(1)/setup.tcl flow/$(1)/route.tcl $$(FLOW_EXTRA_PLACE_$(1)),$(strip $(FLOW_ECO_LAST_$(1)) $(FLOW_ECO_CLOCK_SLEW_$(1))))
 
 build/$(1)/5_eco.odb: build/$(1)/stamps/eco.sha

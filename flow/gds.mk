@@ -61,12 +61,13 @@ critical-wires: $(foreach level,$(FLOW_LEVEL_LIST),build/$(level)/critical_wires
 # ---------------------------------------------------------------- one level
 define gds_level
 build/$(1)/stamps/gds.sha: build/$(1)/final.def $(GDS_INPUTS_$(1)) $(filter build/%,$(GDS_LEFS_$(1))) FORCE
-	$$(call flow_stamp,build/$(1)/final.def flow/gds.py $(GDS_INPUTS_$(1)) $(GDS_LEFS_$(1)) $(GDS_LIBRARIES_$(1)),$(GDS_OPTIONS_$(1)))
+	$$(call flow_stamp,build/$(1)/final.def flow/gds.py flow/gds.mk $(GDS_INPUTS_$(1)) $(GDS_LEFS_$(1)) $(GDS_LIBRARIES_$(1)),$(GDS_OPTIONS_$(1)))
 
 # The GDS names the checksums of the build files that it was made from, so
 # that a later reader can tell by content, not by date, whether it is of the
 # level's current database (a stage that reruns with unchanged results
-# leaves the GDS's stamp, and so the GDS, untouched)
+# leaves the GDS's stamp, and so the GDS, untouched). The stamp reads this
+# file too, since the GDS's recipe is written here.
 build/$(1)/final.gds: build/$(1)/stamps/gds.sha
 	$$(call flow_run,$(1),7_gds,$$(call GDS_COMMAND,$(1)))
 	@cd build && sha256sum $(1)/final.def $(patsubst build/%,%,$(filter build/%,$(GDS_INPUTS_$(1)))) > $(1)/final.gds.sources
