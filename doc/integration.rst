@@ -275,9 +275,9 @@ Release 1.2 is signed off at the partition (SIGNOFF PASS in its sign-off
 and release runs, run r18, on the same GDS as run r19). At the top every
 check of the sign-off command passes but one, which is held as a fault of
 the sign-off command, so the top is not signed off (SIGNOFF FAIL on that
-check alone in its release run, run r19). The top's sign-off run with the
-kit's extra DRC rules, which the release run leaves out, has not run on
-the layout of run r19.
+check alone in its release run, run r19). The top's ``drc`` check with the
+kit's extra DRC rules, which the release run leaves out, passes on the
+final GDS of run r19.
 Both levels are timed with the metal fill as grounded metal, and no
 endpoint fails with it (section 7). The items still open are listed
 below, each with its figure.

@@ -23,12 +23,12 @@ of run r18).
 .. handoff begin run
 
 The tables were generated from run r19 by ``make handoff`` at commit
-ea92d58a042f, working tree modified (4 paths). The packaged parasitics of
-``rfbe_deflate`` are the sign-off run's extraction and those of ``rfbe_chip``
-the sign-off run's extraction of the final database, without metal fill. The
-timing sessions read the extraction of each level with the chip's metal fill
-taken as grounded metal, an upper bound on its capacitance, made by ``make
-fill-effect`` on the same database and GDS at full share.
+9bf3ef5f4a3a, working tree clean. The packaged parasitics of ``rfbe_deflate``
+are the sign-off run's extraction and those of ``rfbe_chip`` the sign-off
+run's extraction of the final database, without metal fill. The timing
+sessions read the extraction of each level with the chip's metal fill taken as
+grounded metal, an upper bound on its capacitance, made by ``make fill-
+effect`` on the same database and GDS at full share.
 
 .. handoff end run
 

@@ -281,9 +281,64 @@ its filled SPEF reads +0.141 ns of setup at
 ``u_core/u_encoder/u_hextile/u_emit/hex_data[0]_reg/D``, 0.018 ns under
 the session with the partition's view.
 
-Not run
--------
+Extra DRC rules
+---------------
 
-Not run on the final GDS of run r19: the top's sign-off run with the kit's
-extra DRC rules (part 0 of those rules alone took 3 h 6 min in run r16),
-and a second build from an empty build folder.
+``signoff run --only drc -j 8 --out build/signoff_drc/rfbe_chip`` without
+``--release``, at commit e08a65d on the final top GDS (sha256
+``d8b0c1a1...``), ran the kit's extra rules beside the main and density
+rules (80 minutes; part 0 alone 74 minutes, beside the second build)::
+
+   PASS  drc          3 of 3 items passed, 4813 s
+         note: black boxes, not checked inside: rfbe_deflate (passed in build/signoff/rfbe_deflate/report.json)
+   SIGNOFF PARTIAL rfbe_chip (not signed off): 1 passed; not run: ...
+
+The deck item reads "ran 863 KLayout rules, density". Parts 0 to 4 of the
+extra rules report 0 markers. Part 5 reports 431 minimum-area markers
+(M2.d 330, M3.d 72, M4.d 29). A script read their polygons from the
+report: all 431 lie inside the partition's outline (origin 2,736.96 by
+784.56 um, 1,900 by 780 um), which the check holds as a black box and
+does not count (release 1.1: 434).
+
+Second build
+------------
+
+A clean clone of commit e08a65d with an empty build folder ran
+``make flow-final-rfbe_deflate flow-final-report-rfbe_deflate``,
+``build/rfbe_deflate/final.gds``, ``flow-abstract``,
+``flow-final-rfbe_chip flow-final-report-rfbe_chip`` and
+``build/rfbe_chip/final.gds`` (2 h 9 min on four threads, beside the DRC
+run above: partition 31 minutes, top 91, top GDS 5). Every file compared
+is byte-identical to the first build: both GDS (``6d3f6f83...`` and
+``d8b0c1a1...``), both final databases, the partition's three timing
+views and its abstract.
+
+Guide report of the routed ECO
+------------------------------
+
+Commit 9bf3ef5 has the routed ECO report every net with a pin outside its
+guides before each detailed route. A first version stopped the stage on
+such a net, and stopped the top's last ``func`` pass on 24 clock nets
+(for example ``clknet_1_1_0_p2c_clk`` at ``clkbuf_1_1_1_p2c_clk/A`` and
+``_23822_`` at ``clkgate_116060/X``). A probe of that pass printed, after
+each step, whether three of those nets had wires and how many guides:
+the wires were there until hold repair and gone after it, and the guide
+counts stayed as loaded (one of 18 fell to 17) through the end of the
+incremental session. Legalisation moved the ECO's 52 new and resized
+cells by up to 31.9 um, the 33 upsized clock drivers among them. The
+released layout's router joined those nets with no marker. Stopping there,
+or routing the die globally again, would change the released layout, so
+the version kept reports the nets and goes on. With it, the ECO stages of
+both levels ran again from the release's routed databases in a copy of
+the build folder. The partition's ``func`` pass reports 0 nets before its
+route and before its one antenna round, and its ``shift`` pass adds no
+cell. The top's ``func`` and ``shift`` passes report 0, and its last
+``func`` pass 24 before its route and again before each of its two
+antenna rounds, since detailed routing does not renew guides. The
+databases and GDS of both levels came out byte-identical to the release.
+
+Commit 4538b35 has the GDS step write the checksums of the files that the
+GDS was made from (``final.gds.sources``), and the hand-off and ``make
+fill-effect`` compare those in place of file dates. At commit 9bf3ef5,
+``make handoff`` passes its check with 74 files and no date set by hand,
+with the same timing figures as above.

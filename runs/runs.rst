@@ -90,3 +90,7 @@ router's count after detailed routing).
    r19, 2b29875, ``rfbe_chip``, "routed (flow; last ``func`` pass at 0.20 ns of clock slew, 33 drivers upsized; 0 markers)", +0.234, 0, +0.026, 0, 1.189, 0
    r19, 2b29875, ``rfbe_chip``, "record run (--only bench, size, placement, routing, slack, exceptions, constrained, clocks, crossings, power, ir: SIGNOFF PARTIAL, ``routing`` open on its ``tool:`` row alone)", +0.280, 0, +0.043, 0, 1.189, 0
    r19, ea92d58, ``rfbe_chip``, "release run (fill held to 36% on every cut metal; SIGNOFF FAIL on ``routing``'s ``tool:`` item alone, 30 passed; ``drc`` with the main and density rules passes)", +0.280, 0, +0.043, 0, 1.189, 0
+   r19, e08a65d, ``rfbe_chip``, "``drc`` alone with the kit's extra rules on the final GDS (PASS: 863 rules and density; 431 minimum-area markers inside the partition's black box, not counted)", --, --, --, --, 1.189, 0
+   r19, 81e6d70, ``rfbe_chip``, "``routing`` alone on the final database (the ``tool:`` row tried again: the same 41 bond-pad terminals)", --, --, --, 0, 1.189, 0
+   r19, e08a65d, ``rfbe_deflate``, "routed (flow; second build from an empty build folder: GDS, database, views and abstract byte-identical)", +0.322, 0, +0.030, 0, 0.503, 0
+   r19, e08a65d, ``rfbe_chip``, "routed (flow; second build from an empty build folder: GDS and database byte-identical)", +0.234, 0, +0.026, 0, 1.189, 0

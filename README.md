@@ -54,7 +54,8 @@ The routed ECO reads the fast corner at minimum RC as sign-off does
 and upsizes the driver of every clock net over 0.20 ns of slew at the slow
 corner (f93680c, 2b29875). The flow stops a stage on any marker left by
 detailed routing (ae9b1bb), and on any net with a pin outside its routing
-guides (2bf2170). The fill holds every cut metal to 36% over the die
+guides (2bf2170); the routed ECO reports such nets without stopping
+(9bf3ef5, listed under the open items). The fill holds every cut metal to 36% over the die
 (ea92d58), since the kit asks 35% (M2.j) and the first filled top of run
 r19 read 34.28% Metal2. The chip testbench, held as released, passes with
 its figures unchanged.
@@ -103,10 +104,16 @@ has such a gap. Detailed routing then converged to 0 markers in 26 minutes
   timing-split` ran on this package, and its tables are in the Integration
   Notes, section 8.2. The stricter antenna deck (`make strict-antenna`, 31
   rules, 45 minutes) marks nothing on the top's GDS.
-- Not run on the r19 layout: the top's sign-off run with the kit's extra
-  DRC rules, which a release of over 10,000 cells leaves out (part 0 of
-  them alone took 3 h 6 min in run r16), and a second build from an empty
-  build folder. The release is therefore given as a single build.
+- The kit's extra DRC rules, which a release of over 10,000 cells leaves
+  out, on the top's final GDS (`signoff run --only drc` without
+  `--release`, commit e08a65d, 80 minutes): `drc` passes with 863 KLayout
+  rules and the density rules. Part 5 of the extra rules draws 431
+  minimum-area markers (M2.d 330, M3.d 72, M4.d 29), each inside the
+  partition's outline, which the check holds as a black box passed at its
+  own level, as in release 1.1 (434 markers).
+- A second build from an empty build folder (commit e08a65d, a clean
+  clone on this machine, 2 h 9 min) gave the same bytes as the first: both
+  levels' GDS and final databases and the partition's views and abstract.
 
 The chip is therefore not signed off: as in release 1.1, the top's release
 run fails on one item, which is listed as a fault of the sign-off command.
@@ -292,7 +299,16 @@ Closed (release 1.1, run r16, unless an item names release 1.2):
   netlist and Liberty files and the kit's, with no error and no unmatched
   object; the hand-off check runs that reading.
 - Rebuilds: two builds of run r16, the second on another machine from an
-  empty build folder, gave byte-identical GDS at both levels.
+  empty build folder, gave byte-identical GDS at both levels; so did two
+  builds of run r19 (release 1.2), the second from an empty build folder
+  at commit e08a65d.
+- The top's `drc` with the kit's extra rules on the final GDS of run r19
+  (863 rules and the density rules; the markers inside the partition's
+  black box are not counted).
+- The hand-off and `make fill-effect` judge a level's GDS by the checksums
+  of the files that it was made from (`final.gds.sources`, written by the
+  GDS step), not by file dates (4538b35): `make handoff` passes at commit
+  9bf3ef5 (74 files) with no date set by hand.
 - Own checks on the routed levels: scan shift through all eight chains, the
   four-state reset simulation, flat timing, flat utilization, the floorplan
   check of both levels, current densities of both grids and the supply
@@ -302,11 +318,8 @@ Closed (release 1.1, run r16, unless an item names release 1.2):
 Open (each in `signoff/pending` where the sign-off command or an own check
 reports it):
 
-- Release 1.2 (run r19), not run on its final GDS: the top's sign-off run
-  with the kit's extra DRC rules (part 0 of them alone took 3 h 6 min in
-  run r16; runs started on two earlier fills of r19 were stopped when the
-  fill changed), and a second build from an empty build folder. The
-  partition's sign-off runs are those of run r18, on the same GDS bytes.
+- The partition's sign-off runs for release 1.2 are those of run r18, on
+  the same GDS bytes as run r19.
 
 - Top `routing`: the check counts the 41 signal pads' bond-pad terminals on
   TopMetal2 as nets above Metal5. This is listed as a fault of the command
@@ -336,12 +349,15 @@ reports it):
   of the merged nets, and routes the die again only after hold repair, so
   its report after repair read -0.159 ns of setup and -0.108 ns of hold and
   the routed ECO passes repaired them (moving the second route ahead of
-  that repair needs a new layout); the routed ECO (`flow/eco.tcl`) does not
-  run the guide check, and only its check of the router's markers stands
-  there; the hand-off refuses final files whose dates disagree, while the
-  flow redoes a stage only when its inputs' content changes, so the
-  partition's GDS, kept by the flow in run r19 since its inputs were
-  byte-identical, had its date set by hand before `make handoff`.
+  that repair needs a new layout); the routed ECO (`flow/eco.tcl`) reports
+  nets with a pin outside their guides but neither stops on them nor routes
+  them globally again. Its report on the release's layout (the ECO stages
+  run again at commit 9bf3ef5, byte-identical result) names 24 clock nets
+  in the top's last `func` pass, at the 33 upsized clock drivers: hold
+  repair cleared their wires, the incremental session kept their old
+  guides, and legalisation moved the wider cells (up to 31.9 um). The
+  router joined them with no marker, and `routing`, LVS and DRC pass on the
+  result; routing them on renewed guides needs a new layout.
 - Ball identifiers: the board's ball map is not among the design's inputs,
   so `doc/pads.rst` ties each pad to the board's pin order only.
 - The customer's estimate of about 31,000 cells is exceeded (59,841
