@@ -76,6 +76,16 @@ what   = "unread_input"
 names  = ["test_mode"]
 reason = "the partition's resets arrive already bypassed from the top in test mode, so test_mode stands with the scan ports and nothing inside reads it"
 
+# ---------------------------------------------------------------- partition bench
+# The chip bench sees the BIST result only through the chip's registers,
+# which take it when bist_running falls. This bench reads bist_running and
+# bist_fail at the partition's ports in every cycle, and holds the flags to
+# their result for 400 cycles after each run.
+[[extra_bench]]
+top      = "rfbe_deflate_tb"
+files    = ["tb/rfbe_tb_pkg.sv", "tb/rfbe_tb_sram.sv", "tb/rfbe_deflate_tb.sv"]
+plusargs = ["+test=bist_pass", "+test=bist_fault", "+test=bist_again"]
+
 # ---------------------------------------------------------------- coverage
 # An exclusion takes every point of its line, so a covered arm beside an unreachable one
 # is left out too.
