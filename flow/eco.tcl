@@ -213,12 +213,10 @@ global_route -end_incremental
 # ---------------------------------------------------------------- route
 # Nets with a pin outside their guides (flow/guides.tcl) are reported here
 # and in reports/<stage>_guides.rpt; they neither stop the stage nor are
-# routed globally again. In the last func pass of the top in run r19, 24
-# clock nets at the 33 upsized clock drivers had such a pin: a probe of that
-# pass found their wires gone after hold repair and their guides not renewed
-# by the end of the incremental session, while legalisation moved the wider
-# cells (up to 31.9 um). The router joined them with no marker. Routing the
-# die globally again there would change the released layout.
+# routed globally again. In the last func pass of the top in run r19, the
+# guides of 24 clock nets end one global-routing cell short of an upsized
+# clock driver's input pin, and a second global route from the start left
+# 23 of them so. The router joined them with no marker.
 proc eco_guide_report {where} {
   global out to
   set names [guide_gap_names [guide_gaps]]

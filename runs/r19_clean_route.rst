@@ -325,10 +325,15 @@ each step, whether three of those nets had wires and how many guides:
 the wires were there until hold repair and gone after it, and the guide
 counts stayed as loaded (one of 18 fell to 17) through the end of the
 incremental session. Legalisation moved the ECO's 52 new and resized
-cells by up to 31.9 um, the 33 upsized clock drivers among them. The
-released layout's router joined those nets with no marker. Stopping there,
-or routing the die globally again, would change the released layout, so
-the version kept reports the nets and goes on. With it, the ECO stages of
+cells by up to 31.9 um. The released layout's router joined those nets
+with no marker. The guides end one global-routing cell short of an
+upsized buf_16's input pin: for ``clknet_0__23837_`` they reach x =
+619.2 um, and the pin of ``clkbuf_2_3_0__23837_`` lies at 622.74 to
+623.92 um. A trial copy of the pass that routed the die globally again
+from the start before detailed routing still found 23 such nets, and a
+full global route on the released database left the guides of both
+probed nets unchanged. A second global route is therefore no mend, and
+the cause was not found. The version kept reports the nets and goes on. With it, the ECO stages of
 both levels ran again from the release's routed databases in a copy of
 the build folder. The partition's ``func`` pass reports 0 nets before its
 route and before its one antenna round, and its ``shift`` pass adds no

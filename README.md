@@ -234,7 +234,7 @@ check of the top's record run.
 | Die area | 9,300,000 to 9,800,000 um2 | 9,496,116 um2 (4,977 by 1,908 um) | floorplan, r19 |
 | Flat utilization | 53% (52% to 54%) | 52.98% | `make own-utilization`, r19 |
 | Coverage, lines and branches | 90% | partition 100% and 100%; top 99.85% and 99.54% | `signoff run` coverage, r18 and r19 |
-| Mutants | 85% of 30, 70% of 20 in control | partition 90% and 100% (27 of 30, run r18; the proof of an equivalent mutant can run out of its CPU allowance under load); top 90% and 80% | `signoff run` mutants, r18 and r19 |
+| Mutants | 85% of 30, 70% of 20 in control | partition 90% and 100% with the chip bench (27 of 30, run r18), 93.3% with the partition bench as well; top 90% and 80% | `signoff run` mutants, r18 and r19 |
 | Scan chains: four, within 5%, shift simulation | every bit through | 8 of 8 chains pass on the routed netlists (3,859 to 3,860 top, 976 partition) | `make scan-shift SCAN_STAGE=final`, r19 |
 | Metal density of the filled chip | 35% of the die on each metal, 25% in every 800 um window | Metal2 36.23% of the die (Metal1 44.21%, Metal3 41.04%, Metal4 42.23%, Metal5 41.92%); smallest windows (fill step's own grid) Metal2 27.3%, Metal3 26.4%, Metal4 27.7%, Metal5 28.4%; the top's release `drc` check, which holds the density rules, passes | GDS step log, r19 |
 | Cells, partition and top (locked size limits, counted without buffers and ties) | 22,000 and 48,000 (size limits; the customer's estimate is about 31,000 cells for the whole chip) | the `size` check passes at both levels; 23,794 synthesized cells in the partition, 36,123 at the top | `signoff run` size, r18 and r19 |
@@ -256,7 +256,12 @@ Closed (release 1.1, run r16, unless an item names release 1.2):
   Unit benches: plumbing 28 runs, encoder 63, deflate 9, every new case
   seen to fail on the released RTL. Chip bench: nine runs pass on the
   mended RTL with the same figures; the workload and run `match_limit` hold
-  the encoders to the cycle counts of the frozen RTL.
+  the encoders to the cycle counts of the frozen RTL. Partition bench:
+  three runs (`bist_pass`, `bist_fault`, `bist_again`) check the BIST ports
+  at the partition's pins in every cycle, including the 5,128-cycle run
+  length and the flags held after each run; each of its checks was seen to
+  fail once on an altered copy of the bench. The sign-off command counts it
+  for coverage and mutants outside a release.
 - The outline of 53%: die 5,025 by 1,922 um, south pads at about 122 um
   (release 1.1); release 1.2: die 4,977 by 1,908 um, 52.98% (run r19).
 - Release 1.2, items met on run r19: at most 2,500 tie cells (2,300), spare
@@ -326,14 +331,18 @@ reports it):
   (`tool:`); the floorplan check stands in and finds no signal wire above
   Metal5. It was tried again on the r12 to r16 layouts and on r18 and r19 (signoff 1.6d), with
   the same result.
-- Partition `mutants` (passes; weaknesses listed): 27 of 30 caught. Two
-  survivors are not reached from the chip's pins, which are all that the
-  bench drives and reads: mutant 22 sets a BIST fail flag once the run has
-  ended, which only the partition's port shows, after the registers have
-  taken the result; mutant 25 changes a register that is read only where
-  no next candidate is used. The proof of equivalent mutant 20 can run out
-  of its CPU allowance under load, and it then counts as the third
-  survivor.
+- Partition `mutants` (passes; weaknesses listed). The chip bench alone,
+  which is what counts at a release, catches 27 of 30. The partition bench
+  (`tb/rfbe_deflate_tb.sv`, three runs listed as the partition's extra
+  bench) reads the BIST ports at the partition's pins in every cycle and
+  catches mutant 22, which sets a BIST fail flag once the run has ended and
+  is not seen at the chip's pins, since the registers have taken the
+  result by then: 28 of 30 (93.3%) in a non-release run (`signoff run
+  --only design,bench,coverage,mutants` on the files of commit 151cba9;
+  `gatesim`, which runs the chip bench alone, still passes 18 of 18). Mutant 25 changes a register that is read only where no next
+  candidate is used, and no bench reaches it. The proof that mutant 20
+  changes no output can run out of its CPU allowance under load, and it
+  then counts as a survivor (it did in that run).
 - Weaknesses found while mending release 1.2, not mended: a `CMD.RESTART`
   written while a solid ZRLE tile's only beat waits between the encoder and
   the partition flags that tile, which the Interface Specification, section
@@ -352,12 +361,16 @@ reports it):
   that repair needs a new layout); the routed ECO (`flow/eco.tcl`) reports
   nets with a pin outside their guides but neither stops on them nor routes
   them globally again. Its report on the release's layout (the ECO stages
-  run again at commit 9bf3ef5, byte-identical result) names 24 clock nets
-  in the top's last `func` pass, at the 33 upsized clock drivers: hold
-  repair cleared their wires, the incremental session kept their old
-  guides, and legalisation moved the wider cells (up to 31.9 um). The
-  router joined them with no marker, and `routing`, LVS and DRC pass on the
-  result; routing them on renewed guides needs a new layout.
+  run again from the routed databases, byte-identical result) names 24
+  clock nets in the top's last `func` pass, whose guides end one
+  global-routing cell short of an upsized clock driver's input pin (for
+  `clknet_0__23837_`, guides to x = 619.2 um and the buf_16's pin at 622.74
+  to 623.92 um). A trial that routed the die globally again from the start
+  before that detailed route still left 23 of them so, and a full global
+  route on the released database left their guides unchanged, so the
+  cause lies in how the global router places those pins and was not found.
+  The router joined them with no marker, and `routing`, LVS and DRC pass
+  on the result.
 - Ball identifiers: the board's ball map is not among the design's inputs,
   so `doc/pads.rst` ties each pad to the board's pin order only.
 - The customer's estimate of about 31,000 cells is exceeded (59,841
