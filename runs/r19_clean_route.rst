@@ -333,9 +333,10 @@ upsized buf_16's input pin: for ``clknet_0__23837_`` they reach x =
 from the start before detailed routing still found 23 such nets, and a
 full global route on the released database left the guides of both
 probed nets unchanged. A second global route is therefore no mend, and
-the cause was not found. The version kept reports the nets and goes on. With it, the ECO stages of
-both levels ran again from the release's routed databases in a copy of
-the build folder. The partition's ``func`` pass reports 0 nets before its
+the cause was not found. The version kept reports the nets and goes on.
+With it, the ECO stages of both levels ran again from the release's
+routed databases in a copy of the build folder, at commit 9bf3ef5 and
+again at 34bee0e, whose change is in the file's comment alone. The partition's ``func`` pass reports 0 nets before its
 route and before its one antenna round, and its ``shift`` pass adds no
 cell. The top's ``func`` and ``shift`` passes report 0, and its last
 ``func`` pass 24 before its route and again before each of its two
