@@ -234,7 +234,7 @@ check of the top's record run.
 | Die area | 9,300,000 to 9,800,000 um2 | 9,496,116 um2 (4,977 by 1,908 um) | floorplan, r19 |
 | Flat utilization | 53% (52% to 54%) | 52.98% | `make own-utilization`, r19 |
 | Coverage, lines and branches | 90% | partition 100% and 100%; top 99.85% and 99.54% | `signoff run` coverage, r18 and r19 |
-| Mutants | 85% of 30, 70% of 20 in control | partition 90% and 100% with the chip bench (27 of 30, run r18), 93.3% with the partition bench as well; top 90% and 80% | `signoff run` mutants, r18 and r19 |
+| Mutants | 85% of 30, 70% of 20 in control | partition 90% and 100% with the chip bench (27 of 30, run r18), 93.3% with the partition bench as well; top 90% and 80% | `signoff run` mutants, r18 and r19; partition bench at 151cba9 |
 | Scan chains: four, within 5%, shift simulation | every bit through | 8 of 8 chains pass on the routed netlists (3,859 to 3,860 top, 976 partition) | `make scan-shift SCAN_STAGE=final`, r19 |
 | Metal density of the filled chip | 35% of the die on each metal, 25% in every 800 um window | Metal2 36.23% of the die (Metal1 44.21%, Metal3 41.04%, Metal4 42.23%, Metal5 41.92%); smallest windows (fill step's own grid) Metal2 27.3%, Metal3 26.4%, Metal4 27.7%, Metal5 28.4%; the top's release `drc` check, which holds the density rules, passes | GDS step log, r19 |
 | Cells, partition and top (locked size limits, counted without buffers and ties) | 22,000 and 48,000 (size limits; the customer's estimate is about 31,000 cells for the whole chip) | the `size` check passes at both levels; 23,794 synthesized cells in the partition, 36,123 at the top | `signoff run` size, r18 and r19 |
