@@ -329,7 +329,8 @@ cells by up to 31.9 um. The released layout's router joined those nets
 with no marker. The guides end one global-routing cell short of an
 upsized buf_16's input pin: for ``clknet_0__23837_`` they reach x =
 619.2 um, and the pin of ``clkbuf_2_3_0__23837_`` lies at 622.74 to
-623.92 um. A trial copy of the pass that routed the die globally again
+623.92 um. The last guide cell (612.0 to 619.2 um) holds the cell's
+origin, 612.48 um, and not its pin. A trial copy of the pass that routed the die globally again
 from the start before detailed routing still found 23 such nets, and a
 full global route on the released database left the guides of both
 probed nets unchanged. A second global route is therefore no mend, and

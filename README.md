@@ -365,7 +365,7 @@ reports it):
   clock nets in the top's last `func` pass, whose guides end one
   global-routing cell short of an upsized clock driver's input pin (for
   `clknet_0__23837_`, guides to x = 619.2 um and the buf_16's pin at 622.74
-  to 623.92 um). A trial that routed the die globally again from the start
+  to 623.92 um; the last guide cell holds the cell's origin, 612.48 um). A trial that routed the die globally again from the start
   before that detailed route still left 23 of them so, and a full global
   route on the released database left their guides unchanged, so the
   cause lies in how the global router places those pins and was not found.
