@@ -100,7 +100,7 @@ the SoC samples them on its falling edge. A byte is transferred in each
 ``so_ready`` is asynchronous to every clock. After ``so_ready`` falls at the
 pin, the SoC samples at most four more bytes at falling edges of
 ``so_clk_out``. Once the chip has stopped, it resumes no earlier than the
-third ``so_clk`` edge after ``so_ready`` rises. ``so_valid`` is low while the
+second ``so_clk`` edge after ``so_ready`` rises. ``so_valid`` is low while the
 stream-out path or the encoder pipeline is in reset.
 
 2.2 Frames

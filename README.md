@@ -347,12 +347,11 @@ reports it):
   written while a solid ZRLE tile's only beat waits between the encoder and
   the partition flags that tile, which the Interface Specification, section
   7, allows ("that tile or the next") but which was found by reading and
-  not simulated; `so_ready` has a maximum delay to its synchronizer but no
-  minimum, so a fast pad path could resume one `so_clk` edge early; the
-  chip bench's check that the stream goes quiet after a soft reset passes
-  with little margin on the mended RTL (70.6 ns against its 77.8 ns in a
-  unit probe); the unit benches are zero-delay, so pad and gate delays and
-  metastability in the new reset synchronizers are left to timing sign-off.
+  not simulated; the chip bench's check that the stream goes quiet after a
+  soft reset passes with little margin on the mended RTL (70.6 ns against
+  its 77.8 ns in a unit probe); the unit benches are zero-delay, so pad and
+  gate delays and metastability in the new reset synchronizers are left to
+  timing sign-off.
 - Weaknesses of the flow found in run r19, not mended: global routing
   repairs setup after the rebuffer chains are removed on the stale routes
   of the merged nets, and routes the die again only after hold repair, so
